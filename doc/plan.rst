@@ -1,0 +1,254 @@
+Verden-SMR plan
+===============
+
+Verden-SMR is the shadow-map terrain renderer of the lander navigation
+processor. It takes a terrain tile as a vertex stream, renders it from the sun
+into a 128 x 64 map of 16-bit depths, renders it again from the camera into a
+64 x 64 tile, and streams that tile out. Each camera pixel holds a 12-bit depth
+and a 4-bit lit fraction, the bilinear share of a 2 x 2 shadow-texel footprint
+that sees the sun. The block is built on sky130hd at 105 MHz and is handed to
+chip integration as one hardened top, ``smr_top``, that holds four instances
+of the hardened fragment lane ``smr_lane`` and twelve 512 x 32 SRAMs
+(``sky130_sram_2kbyte_1rw1r_32x512_8``).
+
+The ports and registers are in ``doc/interface.rst``. This page gives the
+function exactly, then the microarchitecture, the clocks, the floorplan and
+the budgets.
+
+Function
+--------
+
+A render has two passes over the same triangle strips. Pass 1 transforms each
+vertex with the sun matrix, rasterizes every triangle into the shadow map and
+keeps the nearest sun depth per texel. Pass 2 transforms each vertex with the
+camera matrix and the sun matrix, culls triangles that face away or come
+nearer than ``W_NEAR``, rasterizes them into the camera tile with
+perspective-correct sun-space coordinates, filters four shadow texels per
+fragment, and keeps the nearest fragment per pixel. The read-out then streams
+the tile.
+
+All arithmetic is on two's-complement integers. ``a >> n`` is an arithmetic
+shift right (it rounds towards minus infinity), ``clamp(a, lo, hi)`` saturates,
+and ``sat18(a)`` is ``clamp(a, -2^17, 2^17 - 1)``. The reference model
+(``model/smr_model.py``) computes exactly the steps below, and the RTL matches
+it bit for bit.
+
+Reciprocal
+~~~~~~~~~~
+
+One reciprocal serves the vertex (1/w), the triangle (1/area) and the fragment
+(1/(1/w)). It is the polynomial method of *Function Evaluation on FPGAs Using
+On-Line Arithmetic Polynomial Approximation*, section on polynomial
+approximation with signed-digit coefficients, evaluated in parallel rather
+than digit-serially. For an integer ``x >= 1``::
+
+    p = floor(log2(x))                    # position of the leading one
+    m = (x << 15) >> p                    # mantissa, 2^15 <= m < 2^16
+    s = (m >> 12) & 7                     # segment, midpoint c = 1 + (2s + 1)/16
+    t = (m & 0xFFF) - 2048                # offset from the midpoint, signed
+    r = K0[s] - ((K1[s] * t) >> 15) + ((K2[s] * ((t * t) >> 15)) >> 15)
+    r = clamp(r, 2^15, 2^16)              # 2^16 / (x / 2^p), 16 fraction bits
+
+so ``1/x`` is about ``r / 2^(16 + p)``. The coefficients are 2^16/c, 2^16/c^2
+and 2^16/c^3, each rounded to a sparse signed-digit constant (at most seven,
+six and four non-zero digits):
+
+.. list-table:: Reciprocal coefficients
+   :header-rows: 1
+
+   * - s
+     - K0
+     - K1
+     - K2
+   * - 0
+     - 61681
+     - 58052
+     - 54784
+   * - 1
+     - 55188
+     - 46472
+     - 39168
+   * - 2
+     - 49932
+     - 38044
+     - 28992
+   * - 3
+     - 45590
+     - 31715
+     - 22016
+   * - 4
+     - 41943
+     - 26844
+     - 17184
+   * - 5
+     - 38836
+     - 23016
+     - 13568
+   * - 6
+     - 36158
+     - 19949
+     - 11008
+   * - 7
+     - 33825
+     - 17458
+     - 9024
+
+Over every 16-bit mantissa the relative error is at most 2.2e-4 (2^-12.2),
+measured by the model's own sweep.
+
+Vertex transform
+~~~~~~~~~~~~~~~~
+
+Each coordinate of the vertex beat becomes ``sat18(x >> 8)``, a signed value
+with 8 fraction bits. A matrix row (m0, m1, m2, t), with m in signed 6.12 and
+t in signed 10.8 format, gives::
+
+    row(v) = sat18((m0*vx + m1*vy + m2*vz + (t << 12)) >> 12)     # 8 fraction bits
+
+Pass 1 takes ``su, sv, sd`` from the three sun rows, and::
+
+    X = su >> 4                      # pixel column, 4 fraction bits
+    Y = sv >> 4
+    a = clamp(sd, 0, 65535) << 14    # sun depth code, 14 fraction bits
+
+Pass 2 takes ``cx, cy, cz, cw`` from the four camera rows and ``su, sv, sd``
+from the sun rows. A vertex is near when ``cw < W_NEAR``. Then::
+
+    (r, p) = recip(clamp(cw, W_NEAR, W_FAR))
+    q  = r << (22 - p)                              # 1/w, 30 fraction bits
+    X  = clamp((cx * q) >> 34, -8192, 8191)
+    Y  = clamp((cy * q) >> 34, -8192, 8191)
+    z  = clamp((cz * q) >> 14, 0, 2^24 - 1)         # screen depth, 24 fraction bits
+    uq = (clamp(su, -65536, 65535) * q) >> 16       # u/w, 22 fraction bits
+    vq = (clamp(sv, -65536, 65535) * q) >> 16
+    dc = clamp(sd, 0, 65535)
+    dq = (dc * q) >> 16                             # d/w, 14 fraction bits
+
+``W_NEAR`` must be at least 1.0 (0x100), so ``q <= 2^30``.
+
+Triangle setup
+~~~~~~~~~~~~~~
+
+Triangles come from the strips as stated in ``doc/interface.rst``. With the
+screen positions (X, Y) of vertices 0, 1, 2 in 4-fraction-bit units::
+
+    D = (X1 - X0)*(Y2 - Y0) - (X2 - X0)*(Y1 - Y0)
+
+Pass 1 drops a triangle with D = 0 and swaps vertices 1 and 2 when D < 0.
+Pass 2 drops a triangle with D <= 0 (back-facing or empty) or with a near
+vertex. The bounding box is::
+
+    xmin = max(0,  ceil((min(X) - 8) / 16))      ymin = max(0,  ceil((min(Y) - 8) / 16))
+    xmax = min(XW, floor((max(X) - 8) / 16))     ymax = min(YH, floor((max(Y) - 8) / 16))
+
+with (XW, YH) = (127, 63) in pass 1 and (63, 63) in pass 2. A triangle whose
+box is empty is dropped. The corner pixel centre is
+``(Xc, Yc) = (16 xmin + 8, 16 ymin + 8)``.
+
+Edge i runs from vertex j = (i + 1) mod 3 to vertex k = (i + 2) mod 3. With
+``dX = Xk - Xj`` and ``dY = Yk - Yj``::
+
+    top_left = (dY < 0) or (dY == 0 and dX > 0)
+    ex = -16 * dY                                    # step for x + 1
+    ey =  16 * dX                                    # step for y + 1
+    ec = dX * (Yc - Yj) - dY * (Xc - Xj) - (0 if top_left else 1)
+
+A pixel is covered when all three edge values are at least 0.
+
+A plane for per-vertex values a0, a1, a2 is::
+
+    (r, p) = recip(D)
+    Gx = (a1 - a0)*(Y2 - Y0) - (a2 - a0)*(Y1 - Y0)
+    Gy = (a2 - a0)*(X1 - X0) - (a1 - a0)*(X2 - X0)
+    px = (Gx * r) >> (12 + p)                        # step for x + 1
+    py = (Gy * r) >> (12 + p)                        # step for y + 1
+    pc = a0 + ((px * (Xc - X0)) >> 4) + ((py * (Yc - Y0)) >> 4)
+
+Each of pc, px and py is then kept as 32 bits (wrapped). Pass 1 has one plane,
+the sun depth a. Pass 2 has five: q, uq, vq, dq and z. Its slope bias is
+``clamp((max(dc) - min(dc)) >> SLOPE_SHIFT, 0, 65535)`` over the three
+vertices.
+
+Fragments
+~~~~~~~~~
+
+Lane l owns the rows y with ``y mod 4 = l``. It walks its rows of the box
+upwards, and in each row the pixel pairs (x, x + 1), x even, from
+``xmin & ~1`` to ``xmax``. A pixel is a fragment when it lies inside the box
+and is covered. A pair with no fragment is skipped. Edge and plane values at
+pixel (x, y) are ``value + step_x (x - xmin) + step_y (y - ymin)``, wrapped to
+32 bits.
+
+In pass 1 a fragment's depth is ``clamp(a >> 14, 0, 65535)``.
+
+In pass 2, with the planes' values q, uq, vq, dq and z at the fragment::
+
+    (r, p) = recip(clamp(q, q_min, q_max))
+    u  = clamp((uq * r) >> p, -32768, 32767)        # texel units, 8 fraction bits
+    v  = clamp((vq * r) >> p, -32768, 32767)
+    d  = clamp((dq * r) >> p, 0, 65535)             # sun depth code
+    depth = clamp(z >> 12, 0, 4095)
+
+where ``q_min`` and ``q_max`` are the q of ``W_FAR`` and of ``W_NEAR`` by the
+vertex formula. The footprint is::
+
+    su = u - 128                     sv = v - 128
+    bu = su >> 8                     bv = sv >> 8
+    fu = (su >> 4) & 15              fv = (sv >> 4) & 15
+    x0 = clamp(bu, 0, 127)           x1 = clamp(bu + 1, 0, 127)
+    y0 = clamp(bv, 0, 63)            y1 = clamp(bv + 1, 0, 63)
+
+With the texel depths T00 at (x0, y0), T10 at (x1, y0), T01 at (x0, y1) and
+T11 at (x1, y1), and ``b = BIAS + slope bias``, a texel is lit when
+``d <= T + b``, compared without overflow. Then::
+
+    L   = (16 - fu)(16 - fv) lit00 + fu (16 - fv) lit10 + (16 - fu) fv lit01 + fu fv lit11
+    lit = (15 L + 128) >> 8
+
+Depth test and read-out
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Every memory word starts cleared: 0xFFFF per texel and ``{0xFFF, 0}`` per
+camera pixel. A fragment replaces the stored half when its depth is strictly
+less than the stored depth (16 bits in pass 1, the 12-bit depth in pass 2,
+where it writes ``{depth, lit}``). Fragments take effect in stream order:
+triangles in the order of the stream, and a triangle's fragments in any
+order, since only the order of equal depths matters and one triangle gives a
+pixel once.
+
+Memory organisation
+-------------------
+
+Shadow texel (x, y) lies in word column ``k = x / 2``, bank
+``2 (y mod 4) + (k mod 2)``, address ``32 (y / 4) + k / 2``, half ``x mod 2``
+(half 0 in bits 15:0). A 2 x 2 footprint touches two words (x even) or four
+(x odd), always in different banks. Lane i owns shadow banks 2i and 2i + 1 in
+pass 1.
+
+Camera pixel (x, y) lies in bank ``y mod 4``, address
+``32 (y / 4) + x / 2``, half ``x mod 2``. Lane i owns camera bank i.
+
+.. list-table:: Port use
+   :header-rows: 1
+
+   * - Phase
+     - Port 1 (read)
+     - Port 0 (read/write)
+   * - Clear after ``rst_n``
+     - idle
+     - clear writes, both memories, 512 cycles
+   * - Shadow, pass 1
+     - depth read
+     - depth write
+   * - Shadow, pass 2
+     - lookup read
+     - lookup read
+   * - Camera, pass 2
+     - depth read
+     - depth write
+   * - Camera, read-out
+     - read-out
+     - read-out, then clear of rows already sent
+   * - Shadow, read-out
+     - idle
+     - clear writes
