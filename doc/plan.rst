@@ -252,3 +252,165 @@ Camera pixel (x, y) lies in bank ``y mod 4``, address
    * - Shadow, read-out
      - idle
      - clear writes
+
+Microarchitecture
+-----------------
+
+.. list-table:: Units
+   :header-rows: 1
+
+   * - Instance
+     - Module
+     - Contents
+   * - ``u_clock_reset``
+     - ``smr_clock_reset``
+     - divide-by-two for ``axi_clk``, reset synchronizers, scan-mode bypass,
+       ``axi_phase``
+   * - ``u_axi_regs``
+     - ``smr_axi_regs``
+     - AXI4-Lite slave and register file on ``axi_clk``
+   * - ``u_control``
+     - ``smr_control``
+     - core-side ``GO`` and ``DONE`` handshakes, ``STATUS``, counters, ``irq``
+   * - ``u_front_end``
+     - ``smr_front_end``
+     - vertex intake, configuration capture, transform, strip assembly,
+       setup, broadcast
+   * - ``u_lane0`` to ``u_lane3``
+     - ``smr_lane``
+     - edge stepping, interpolation, reciprocal, perspective multiplies,
+       footprint, lookup with replay, filtered compare, depth test
+   * - ``u_hub``
+     - ``smr_hub``
+     - lookup arbitration, depth paths, forwarding windows, phase control
+       and barrier, clears, read-out, twelve bank controllers with their SRAMs
+
+The front end transforms one vertex a cycle in pass 1 and one every two
+cycles in pass 2, on one set of time-shared multipliers, and sets up one
+triangle a cycle in pass 1 and one every two cycles in pass 2. It broadcasts
+each triangle to all four lanes on a 384-bit bus, in one beat in pass 1 and
+two in pass 2. The bus is wider than the 256 bits first estimated, because
+one pass-1 triangle (three edges, the box and one plane) needs 362 bits and
+pass 1 needs a triangle a beat.
+
+Lookup schedule
+~~~~~~~~~~~~~~~
+
+Every bank access follows one schedule, counted from the lane's request
+register (cycle 0). The schedule is the same for all banks, near or far, so
+the lookup latency is 7 cycles for every shadow bank and nothing in a lane
+depends on which bank answered.
+
+.. list-table:: Schedule
+   :header-rows: 1
+
+   * - Cycle
+     - Register
+     - Place
+   * - 0
+     - lane request register
+     - lane, north edge
+   * - 1
+     - hub request register, arbitration
+     - avenue
+   * - 2
+     - bank port register; hub grant register (drives ``lk_grant``)
+     - register strip beside the SRAM
+   * - 3
+     - SRAM input registers (rising edge); read data after the falling edge
+     - SRAM
+   * - 4
+     - bank data register
+     - register strip
+   * - 5
+     - hub return register (drives ``lk_texels``, ``dp_old``)
+     - avenue
+   * - 6
+     - lane input register
+     - lane, north edge
+   * - 7
+     - compare input
+     - lane
+   * - 8 to 11
+     - lane write register, hub write register, bank port register, SRAM
+       write edge
+     - lane to SRAM
+
+A bank read therefore has only the half cycle after the falling edge of
+cycle 3 (4.76 ns less the SRAM's access time) to reach the bank data
+register. This rests on the SRAM's typical-only timing view, so every figure
+for that path is an estimate.
+
+Pass-2 arbitration
+~~~~~~~~~~~~~~~~~~
+
+In pass 2 each lane presents one request a cycle: the footprints of its two
+pipes, up to eight words. The eight shadow banks have sixteen read ports.
+Requests for one word are merged onto one port. A lane's request is granted
+only when every one of its words gets a port. Lanes are served in order of
+``lk_prio`` (the number of denials so far), ties broken by a rotating
+pointer, so a denied request is granted within a bounded number of cycles. A
+lane sees its grant in cycle 3; after a denial it presents the denied request
+again in the next cycle and drops the results of the requests that it issued
+behind it, which it presents again in order. Fragments therefore reach the
+depth stage in issue order and replay costs four cycles.
+
+Forwarding
+~~~~~~~~~~
+
+A depth read samples the SRAM in cycle 3 of its request, and the write of the
+same lane lands in cycle 11. A request cannot see the writes of the requests
+issued in the eight cycles before it, so the hub keeps, for each bank, a
+window of those requests (address, mask, new halves, age). An entry leaves
+the window by age. The hub returns for each half the smallest of the stored
+half and the matching new halves, the earliest on a tie. The depth test keeps
+the smaller value, so this gives every request the value that in-order
+execution gives, back to back included, without a stall. A request issued
+exactly eight cycles after another to the same word reads at the SRAM edge
+where the other's write lands, and such a read may return a mixture of old
+and new bits. The hub therefore replaces the read data of each written half
+with the write data before it takes the minimum.
+
+Phase barrier
+~~~~~~~~~~~~~
+
+A bank's port use changes at the end of pass 1, at the end of pass 2 and
+after a clear. Each lane sends ``lane_eop`` behind its last depth request of
+the pass. The hub changes a bank group's use only when all four markers have
+arrived and eleven cycles have passed with no depth request or write from any
+lane, so every write has landed. The first pass-2 lookup, the read-out and
+the next tile's first vertex all wait for the barrier.
+
+Clocks and resets
+-----------------
+
+``axi_clk`` comes from a divide-by-two register on ``clk`` behind the
+``smr_clock_divider`` wrapper and is synchronous to the core clock, so paths
+between the domains are timed as ordinary single-cycle paths and need no
+synchronizer. Events that cross from the core domain are held until the AXI
+domain has sampled them, because ``axi_clk`` samples only every second core
+edge. The divider is reset by the AXI reset, so an AXI reset alone stops only
+``axi_clk``.
+
+Both reset pins pass through two-register synchronizers on ``clk``. Every
+register therefore enters and leaves reset at a core edge, and a capture
+across the domains never sees a reset arrive in mid-cycle. The minimum
+length of 4 core cycles covers the two synchronizer stages with one cycle of
+margin on each side, and the AXI domain's registers, which are reset
+asynchronously from the synchronized AXI reset, need no ``axi_clk`` edge to
+clear. In ``scan_mode`` the divider is bypassed by ``clk`` and the reset pins
+bypass the synchronizers.
+
+The configuration is captured into the front end at an accepted tile start.
+``CTRL.GO`` is a per-tile commit: the capture clears it, and the next tile's
+first vertex waits until software sets it again. Inside a started tile
+``vtx_ready`` depends only on the core domain, so an AXI reset during a
+render lets it finish on its captured configuration.
+
+Scan and clock gating
+---------------------
+
+Every register is on a scan chain. The top has eight chains of its own and
+each lane four, all brought to the top's ports (24 chains). Register groups
+with a load enable are clock-gated with ``sky130_fd_sc_hd__sdlclkp_1`` behind
+the ``smr_clock_gate`` wrapper, whose test enable is ``scan_en``.
