@@ -1,0 +1,114 @@
+// Front-end strip assembly
+
+module smr_fe_strip (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+  input  logic         advance,
+
+  input  logic [4:0]   vertex_token,
+  input  logic         vertex_strip_start,
+  input  logic         vertex_pass_end,
+  input  logic [105:0] vertex_data,
+
+  output logic [4:0]   triangle_token,
+  output logic [105:0] triangle_vertex0,
+  output logic [105:0] triangle_vertex1,
+  output logic [105:0] triangle_vertex2
+);
+
+  localparam int TOKEN_VERTEX = 0;
+  localparam int TOKEN_SECOND = 2;
+  localparam int TOKEN_KEEP   = 4;
+
+  // Slot A and pass-1 vertices carry the screen position; slot B the sun-space planes
+
+  logic first_part;
+  logic second_part;
+
+  assign first_part  = vertex_token[TOKEN_VERTEX] && !vertex_token[TOKEN_SECOND];
+  assign second_part = vertex_token[TOKEN_VERTEX] && vertex_token[TOKEN_SECOND];
+
+  // Count the strip and alternate the winding
+
+  logic [1:0] count;
+  logic       parity;
+  logic [1:0] count_now;
+  logic       parity_now;
+  logic       formed;
+  logic       swap_second;
+
+  assign count_now  = vertex_strip_start ? 2'd0 : count;
+  assign parity_now = vertex_strip_start ? 1'b0 : parity;
+  assign formed     = (count_now == 2'd2);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      count       <= 2'd0;
+      parity      <= 1'b0;
+      swap_second <= 1'b0;
+    end else if (advance && first_part) begin
+      swap_second <= parity_now;
+      if (vertex_pass_end) begin
+        count  <= 2'd0;
+        parity <= 1'b0;
+      end else begin
+        count  <= formed ? 2'd2 : count_now + 2'd1;
+        parity <= parity_now ^ formed;
+      end
+    end
+  end
+
+  // Keep the last two vertices of each part
+
+  logic         first_clk;
+  logic         second_clk;
+  logic [105:0] first_older;
+  logic [105:0] first_newer;
+  logic [85:0]  second_older;
+  logic [85:0]  second_newer;
+
+  smr_clock_gate u_gate_first (
+    .clk         (clk),
+    .enable      (advance && first_part),
+    .test_enable (scan_en),
+    .gated_clk   (first_clk)
+  );
+
+  smr_clock_gate u_gate_second (
+    .clk         (clk),
+    .enable      (advance && second_part),
+    .test_enable (scan_en),
+    .gated_clk   (second_clk)
+  );
+
+  always_ff @(posedge first_clk) begin
+    first_older <= first_newer;
+    first_newer <= vertex_data;
+  end
+
+  always_ff @(posedge second_clk) begin
+    second_older <= second_newer;
+    second_newer <= vertex_data[85:0];
+  end
+
+  // Order the triangle: the first two vertices swap on odd triangles
+
+  logic         swap;
+  logic [105:0] older;
+  logic [105:0] newer;
+
+  assign swap  = second_part ? swap_second : parity_now;
+  assign older = second_part ? {20'd0, second_older} : first_older;
+  assign newer = second_part ? {20'd0, second_newer} : first_newer;
+
+  assign triangle_vertex0 = swap ? newer : older;
+  assign triangle_vertex1 = swap ? older : newer;
+  assign triangle_vertex2 = second_part ? {20'd0, vertex_data[85:0]} : vertex_data;
+
+  always_comb begin
+    triangle_token = vertex_token;
+    triangle_token[TOKEN_KEEP] = vertex_token[TOKEN_VERTEX] && !vertex_token[TOKEN_SECOND] && formed;
+  end
+
+endmodule
