@@ -266,7 +266,7 @@ together) and one read at a time.
      - ``W_NEAR``
      - RW
      - 0x00100
-     - [17:0] near limit of camera w, unsigned, 8 fraction bits, at least 1.0
+     - [17:0] near limit of camera w, unsigned, 8 fraction bits; software must keep 0x100 <= ``W_NEAR`` <= ``W_FAR``
    * - 0x014
      - ``W_FAR``
      - RW
@@ -467,7 +467,8 @@ and screen depth z at 383:288. The formats are in ``doc/plan.rst``.
 Lookup
 ~~~~~~
 
-``lk_footprint`` holds, for pipe p (pixel x + p of the pair) at bits
+A footprint always spans adjacent texels: ``x1`` is ``x0`` or ``x0 + 1``
+and ``y1`` is ``y0`` or ``y0 + 1``. ``lk_footprint`` holds, for pipe p (pixel x + p of the pair) at bits
 ``26p + 25 : 26p``, the clamped footprint ``{y1[5:0], y0[5:0], x1[6:0],
 x0[6:0]}`` (x0 in the low bits). ``lk_mask`` marks the pipes with a fragment.
 The hub grants the whole request or denies it. ``lk_texels`` holds pipe p's
@@ -488,7 +489,8 @@ halves are 16-bit sun depths; in pass 2 the lane's camera bank is
 ``lane_id``, ``dp_bank`` is 0 and each half is ``{depth[11:0], lit[3:0]}``.
 ``dp_old`` returns, for each half, the smallest of the stored half and the
 ``dp_new`` halves of this lane's masked requests to the same bank and address
-issued in the eight cycles before, as 16-bit unsigned values. The lane writes
+issued in the eight cycles before, compared as 16-bit sun depths in pass 1
+and as 12-bit camera depths in pass 2, the earliest value on a tie. The lane writes
 the halves whose depth test passed (new depth strictly less than old) through
 ``wr_*`` in cycle 8. ``lane_eop`` pulses once per pass, after the end-of-pass
 marker and after the lane's last depth request of that pass.

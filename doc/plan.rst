@@ -378,14 +378,22 @@ A bank's port use changes at the end of pass 1, at the end of pass 2 and
 after a clear. Each lane sends ``lane_eop`` behind its last depth request of
 the pass. The hub changes a bank group's use only when all four markers have
 arrived and eleven cycles have passed with no depth request or write from any
-lane, so every write has landed. The first pass-2 lookup, the read-out and
+lane at the hub's own registers, so every write has landed. Counted in lane
+cycles, the next phase opens 14 cycles after the last depth write request
+(about 22 after the last depth request), or 3 cycles after the last marker,
+whichever is later. The first pass-2 lookup, the read-out and
 the next tile's first vertex all wait for the barrier.
 
 Clocks and resets
 -----------------
 
-``axi_clk`` comes from a divide-by-two register on ``clk`` behind the
-``smr_clock_divider`` wrapper and is synchronous to the core clock, so paths
+``axi_clk`` is ``clk`` gated by a divide-by-two phase register, behind the
+``smr_clock_divider`` wrapper (a clock gate on ``clk``). Each of its rising
+edges is therefore a rising edge of ``clk``, and its high time is half a core
+cycle. A register output used directly as the clock would rise one
+clock-to-output delay after the core edge, and AXI registers could then take
+core values launched at that same edge. The clock is synchronous to the core
+clock, so paths
 between the domains are timed as ordinary single-cycle paths and need no
 synchronizer. Events that cross from the core domain are held until the AXI
 domain has sampled them, because ``axi_clk`` samples only every second core
