@@ -422,3 +422,74 @@ Every register is on a scan chain. The top has eight chains of its own and
 each lane four, all brought to the top's ports (24 chains). Register groups
 with a load enable are clock-gated with ``sky130_fd_sc_hd__sdlclkp_1`` behind
 the ``smr_clock_gate`` wrapper, whose test enable is ``scan_en``.
+
+Throughput budget
+-----------------
+
+The reference tile (``doc/model.rst``) has 8,416 pass-1 and 4,185 pass-2
+fragments, 12,601 in all, so the 5.0 fragments a cycle of the requirements
+allow at most 2,520 cycles from the first accepted vertex to the last depth
+write of pass 2. The passes run in series and their budgets add.
+
+.. list-table:: Budget and throughput model (``model/throughput.py``)
+   :header-rows: 1
+
+   * - Phase
+     - Bound
+     - Budget (cycles)
+     - Model (cycles)
+   * - Pass 1
+     - lane rows, one pixel pair a cycle
+     - 1,280
+     - 1,814
+   * - Barrier
+     - last write lands, port use changes
+     - 25
+     - included above
+   * - Pass 2
+     - transform at one vertex every two cycles, lookups and replays
+     - 1,090
+     - 1,609
+   * - Fill and drain
+     - transform, setup, lookup and depth latency
+     - 60
+     - included above
+   * - Render
+     -
+     - 2,455 (5.1 a cycle)
+     - 3,423 (3.68 a cycle)
+
+The model shows the planned microarchitecture short of the target. Pass 1
+loses cycles to empty pairs at row starts and to imbalance between lanes, and
+pass 2 to lookup denials (about 140 a lane, four cycles each) and to a front
+end that cannot work ahead while pass 1 drains. The model reaches 5.03 with
+three changes together: the hub keeps a denied request and retries it itself
+instead of the lane replaying it, each row's walk starts at its first covered
+pair with the end of one triangle's row packed with the start of the next,
+and the lane's triangle FIFO holds 16 beats. These change the lane's lookup
+protocol and are open.
+
+Sizing
+------
+
+.. list-table:: Cells at the first synthesis (slow corner, 9.524 ns)
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - Plan
+   * - ``smr_front_end``
+     - about 75,000
+     - 25,000
+   * - ``smr_hub`` with bank controllers and read-out
+     - 24,235
+     - 15,000
+   * - registers, control, clocks
+     - about 3,000
+     - 5,000
+
+The front end is three times its share because the plane setup of the plan's
+arithmetic needs gradient products of up to 47 x 17 bits for five planes
+every two cycles (about 56 multipliers of 18 x 18 bits in all, against the 36
+first estimated). Narrowing the gradients before the reciprocal product would
+cut that part by about a third and changes the model; it is open.
