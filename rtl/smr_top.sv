@@ -213,6 +213,11 @@ module smr_top
   // Move a broadcast beat only when every lane can take it
   assign bcast_ready = &lane_bcast_ready;
 
+  // Offer each beat to the lanes only when all four can take it, so a lane
+  // that is ready early never takes the same beat twice.
+  logic lane_bcast_valid;
+  assign lane_bcast_valid = bcast_valid & bcast_ready;
+
   smr_lane u_lane0 (
     .clk          (clk),
     .rst_n        (core_rst_n),
@@ -223,7 +228,7 @@ module smr_top
     .cfg_bias     (lane_bias),
     .cfg_q_min    (lane_q_min),
     .cfg_q_max    (lane_q_max),
-    .bcast_valid  (bcast_valid),
+    .bcast_valid  (lane_bcast_valid),
     .bcast_kind   (bcast_kind),
     .bcast_data   (bcast_data),
     .bcast_ready  (lane_bcast_ready[0]),
@@ -258,7 +263,7 @@ module smr_top
     .cfg_bias     (lane_bias),
     .cfg_q_min    (lane_q_min),
     .cfg_q_max    (lane_q_max),
-    .bcast_valid  (bcast_valid),
+    .bcast_valid  (lane_bcast_valid),
     .bcast_kind   (bcast_kind),
     .bcast_data   (bcast_data),
     .bcast_ready  (lane_bcast_ready[1]),
@@ -293,7 +298,7 @@ module smr_top
     .cfg_bias     (lane_bias),
     .cfg_q_min    (lane_q_min),
     .cfg_q_max    (lane_q_max),
-    .bcast_valid  (bcast_valid),
+    .bcast_valid  (lane_bcast_valid),
     .bcast_kind   (bcast_kind),
     .bcast_data   (bcast_data),
     .bcast_ready  (lane_bcast_ready[2]),
@@ -328,7 +333,7 @@ module smr_top
     .cfg_bias     (lane_bias),
     .cfg_q_min    (lane_q_min),
     .cfg_q_max    (lane_q_max),
-    .bcast_valid  (bcast_valid),
+    .bcast_valid  (lane_bcast_valid),
     .bcast_kind   (bcast_kind),
     .bcast_data   (bcast_data),
     .bcast_ready  (lane_bcast_ready[3]),
