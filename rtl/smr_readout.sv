@@ -205,8 +205,21 @@ module smr_readout (
     .gated_clk   (output_clk)
   );
 
+  // Select the next beat
+  logic [64:0] next_beat;
+  assign next_beat = from_buffer ? buffer_q[head_q] : arriving;
+
   always_ff @(posedge output_clk) begin
-    {tile_last, tile_data} <= from_buffer ? buffer_q[head_q] : arriving;
+    tile_data <= next_beat[63:0];
+  end
+
+  // Keep tile_last on its own reset register, so it is never unknown
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tile_last <= 1'b0;
+    end else if (take & (from_buffer | valid_q[4])) begin
+      tile_last <= next_beat[64];
+    end
   end
 
 endmodule
