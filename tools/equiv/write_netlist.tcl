@@ -1,0 +1,4 @@
+# Netlist of a layout database
+
+read_db $::env(EQUIV_DB)
+write_verilog $::env(EQUIV_NETLIST_OUT)
