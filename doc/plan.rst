@@ -371,6 +371,30 @@ where the other's write lands, and such a read may return a mixture of old
 and new bits. The hub therefore replaces the read data of each written half
 with the write data before it takes the minimum.
 
+Protocol rules
+~~~~~~~~~~~~~~
+
+The crossbar's messages and the depth pipeline were model-checked before the
+hub was written (``doc/models.rst``). These rules came out of that work and
+bind the lane and the hub:
+
+* After a denial the lane presents the denied request again in cycle 4,
+  followed by every request that it presented in cycles 1 to 3, whatever
+  their grants. Replaying only the denied request retires fragments out of
+  order.
+* ``lk_prio`` counts the denials of that request alone. A request presented
+  again only because an earlier one was denied keeps its count.
+* ``lookup_open`` rises at the pass-1 barrier and stays high until every
+  lane's pass-2 marker has arrived. Letting it fall at the first marker
+  deadlocks a lane that still has lookups.
+* A lane sends its pass-2 marker only after its last fragment has retired and
+  its depth request has left.
+* The barrier needs at least 8 quiet cycles at the hub's registers; 11 leave
+  3 cycles of margin.
+* The window matches on bank, address and, per half, the entry's mask bit.
+* The same-edge substitution is enough only because a masked write leaves the
+  unwritten bytes of the word undisturbed.
+
 Phase barrier
 ~~~~~~~~~~~~~
 
