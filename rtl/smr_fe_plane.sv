@@ -41,43 +41,144 @@ module smr_fe_plane #(
     second_span  <= second_span_in;
   end
 
-  // Gradient G = first_value * first_span - second_value * second_span, in two halves of the span
+  // Rows left after levels of 3:2 compressors
 
-  logic signed [8:0]  first_low;
-  logic signed [6:0]  first_high;
-  logic signed [8:0]  second_low;
-  logic signed [6:0]  second_high;
-  logic signed [VALUE_WIDTH+8:0] low_sum;
-  logic signed [VALUE_WIDTH+7:0] high_sum;
+  function automatic int rows_after(input int rows, input int levels);
+    int count;
+    count = rows;
+    for (int level = 0; level < levels; level++) begin
+      if (count > 2)
+        count = 2 * (count / 3) + count % 3;
+    end
+    return count;
+  endfunction
 
-  assign first_low   = {1'b0, first_span[7:0]};
-  assign first_high  = first_span[14:8];
-  assign second_low  = {1'b0, second_span[7:0]};
-  assign second_high = second_span[14:8];
+  function automatic int levels_for(input int rows);
+    int count;
+    int levels;
+    count  = rows;
+    levels = 0;
+    while (count > 2) begin
+      count  = 2 * (count / 3) + count % 3;
+      levels = levels + 1;
+    end
+    return levels;
+  endfunction
 
-  assign low_sum  = (VALUE_WIDTH+9)'(first_value * first_low) - (VALUE_WIDTH+9)'(second_value * second_low);
-  assign high_sum = (VALUE_WIDTH+8)'(first_value * first_high) - (VALUE_WIDTH+8)'(second_value * second_high);
+  // Booth digit {negative, double, single} of bits {2j+1, 2j, 2j-1}
+  function automatic logic [2:0] booth_digit(input logic [2:0] bits);
+    booth_digit[0] = bits[1] ^ bits[0];
+    booth_digit[1] = (bits[2] && !bits[1] && !bits[0]) || (!bits[2] && bits[1] && bits[0]);
+    booth_digit[2] = bits[2] && !(bits[1] && bits[0]);
+  endfunction
 
-  logic               gradient_low_clk;
-  logic signed [VALUE_WIDTH+8:0] gradient_low;
-  logic signed [VALUE_WIDTH+7:0] gradient_high;
+  // Sign extension constant of the rows
+  function automatic logic [63:0] booth_extension(input int width, input int digits, input int copies);
+    logic [63:0] total;
+    total = '0;
+    for (int position = 0; position < digits; position++) begin
+      total = total + (64'(copies) << (width + 2 * position));
+    end
+    booth_extension = -total;
+  endfunction
+
+  // Gradient G = first_value * first_span - second_value * second_span, in Booth digits of the spans
+  // Each row has its sign bit inverted, and one constant row holds every sign extension. The second product takes
+  // its digits negated. A negative digit adds its one in the free low bits of the next row, the last digits in the constant row.
+
+  localparam int                        GRADIENT_WIDTH     = VALUE_WIDTH + 15;
+  localparam int                        GRADIENT_ROWS      = 17;
+  localparam int                        GRADIENT_LEVELS    = levels_for(GRADIENT_ROWS);
+  localparam logic [GRADIENT_WIDTH-1:0] GRADIENT_EXTENSION = GRADIENT_WIDTH'(booth_extension(VALUE_WIDTH, 8, 2));
+
+  logic [GRADIENT_WIDTH-1:0] gradient_row [0:GRADIENT_ROWS-1];
+  logic [16:0]               first_multiplier;
+  logic [16:0]               second_multiplier;
+  logic [2:0]                first_digit [0:7];
+  logic [2:0]                second_digit [0:7];
+  logic [VALUE_WIDTH:0]      first_selected;
+  logic [VALUE_WIDTH:0]      second_selected;
+
+  always_comb begin
+    first_multiplier  = {first_span[14], first_span, 1'b0};
+    second_multiplier = {second_span[14], second_span, 1'b0};
+    for (int position = 0; position < 8; position++) begin
+      first_digit[position]     = booth_digit(first_multiplier[2 * position +: 3]);
+      second_digit[position]    = booth_digit(second_multiplier[2 * position +: 3]);
+      second_digit[position][2] = (second_digit[position][0] || second_digit[position][1]) && !second_digit[position][2];
+    end
+    for (int position = 0; position < 8; position++) begin
+      first_selected  = first_digit[position][0] ? (VALUE_WIDTH+1)'(first_value)
+                      : first_digit[position][1] ? {first_value, 1'b0} : '0;
+      second_selected = second_digit[position][0] ? (VALUE_WIDTH+1)'(second_value)
+                      : second_digit[position][1] ? {second_value, 1'b0} : '0;
+      if (first_digit[position][2])
+        first_selected = ~first_selected;
+      if (second_digit[position][2])
+        second_selected = ~second_selected;
+      gradient_row[position]     = GRADIENT_WIDTH'({~first_selected[VALUE_WIDTH], first_selected[VALUE_WIDTH-1:0]}) << (2 * position);
+      gradient_row[8 + position] = GRADIENT_WIDTH'({~second_selected[VALUE_WIDTH], second_selected[VALUE_WIDTH-1:0]}) << (2 * position);
+      if (position > 0) begin
+        gradient_row[position][2 * position - 2]     = first_digit[position - 1][2];
+        gradient_row[8 + position][2 * position - 2] = second_digit[position - 1][2];
+      end
+    end
+    gradient_row[16] = GRADIENT_EXTENSION | ((GRADIENT_WIDTH'(first_digit[7][2]) + GRADIENT_WIDTH'(second_digit[7][2])) << 14);
+  end
+
+  // Reduce to carry-save form
+
+  for (genvar level = 0; level <= GRADIENT_LEVELS; level++) begin : g_gradient_level
+    localparam int COUNT = rows_after(GRADIENT_ROWS, level);
+
+    logic [GRADIENT_WIDTH-1:0] value [0:COUNT-1];
+
+    if (level == 0) begin : g_load
+      for (genvar index = 0; index < COUNT; index++) begin : g_index
+        assign value[index] = gradient_row[index];
+      end
+    end else begin : g_compress
+      localparam int PREVIOUS = rows_after(GRADIENT_ROWS, level - 1);
+
+      for (genvar group = 0; group < PREVIOUS / 3; group++) begin : g_group
+        logic [GRADIENT_WIDTH-1:0] a;
+        logic [GRADIENT_WIDTH-1:0] b;
+        logic [GRADIENT_WIDTH-1:0] c;
+        logic [GRADIENT_WIDTH-1:0] majority;
+
+        assign a        = g_gradient_level[level - 1].value[3 * group];
+        assign b        = g_gradient_level[level - 1].value[3 * group + 1];
+        assign c        = g_gradient_level[level - 1].value[3 * group + 2];
+        assign majority = (a & b) | (a & c) | (b & c);
+        assign value[2 * group]     = a ^ b ^ c;
+        assign value[2 * group + 1] = {majority[GRADIENT_WIDTH-2:0], 1'b0};
+      end
+      for (genvar rest = 0; rest < PREVIOUS % 3; rest++) begin : g_rest
+        assign value[2 * (PREVIOUS / 3) + rest] = g_gradient_level[level - 1].value[3 * (PREVIOUS / 3) + rest];
+      end
+    end
+  end
+
+  logic                      gradient_product_clk;
+  logic [GRADIENT_WIDTH-1:0] gradient_sum;
+  logic [GRADIENT_WIDTH-1:0] gradient_carry;
 
   smr_clock_gate u_gate_gradient_low (
     .clk         (clk),
     .enable      (load[1]),
     .test_enable (scan_en),
-    .gated_clk   (gradient_low_clk)
+    .gated_clk   (gradient_product_clk)
   );
 
-  always_ff @(posedge gradient_low_clk) begin
-    gradient_low  <= low_sum;
-    gradient_high <= high_sum;
+  always_ff @(posedge gradient_product_clk) begin
+    gradient_sum   <= g_gradient_level[GRADIENT_LEVELS].value[0];
+    gradient_carry <= g_gradient_level[GRADIENT_LEVELS].value[1];
   end
 
-  // Join the halves
+  // Add sum and carry
 
-  logic               gradient_clk;
-  logic signed [VALUE_WIDTH+14:0] gradient;
+  logic                             gradient_clk;
+  logic signed [GRADIENT_WIDTH-1:0] gradient;
 
   smr_clock_gate u_gate_gradient (
     .clk         (clk),
@@ -87,19 +188,74 @@ module smr_fe_plane #(
   );
 
   always_ff @(posedge gradient_clk) begin
-    gradient <= (VALUE_WIDTH+15)'(((VALUE_WIDTH+16)'(gradient_high) <<< 8) + (VALUE_WIDTH+16)'(gradient_low));
+    gradient <= gradient_sum + gradient_carry;
   end
 
-  // Scale by r in two halves of r
+  // Scale by r in Booth digits of r
+  // The last digit is never negative because r is unsigned. The sign extensions are folded into the rows as
+  // {~s, s, s} above the first row and {1, ~s} above the others.
 
-  logic signed [9:0]  r_low;
-  logic signed [8:0]  r_high;
-  logic               scaled_clk;
-  logic signed [VALUE_WIDTH+23:0] scaled_low;
-  logic signed [VALUE_WIDTH+22:0] scaled_high;
+  localparam int SCALED_WIDTH  = GRADIENT_WIDTH + 17;
+  localparam int SCALED_ROWS   = 9;
+  localparam int SCALED_LEVELS = levels_for(SCALED_ROWS);
 
-  assign r_low  = {1'b0, recip_r[8:0]};
-  assign r_high = {1'b0, recip_r[16:9]};
+  logic [SCALED_WIDTH-1:0] scaled_row [0:SCALED_ROWS-1];
+  logic [19:0]             scaled_multiplier;
+  logic [2:0]              scaled_digit [0:8];
+  logic [GRADIENT_WIDTH:0] scaled_selected;
+
+  always_comb begin
+    scaled_multiplier = {2'b00, recip_r, 1'b0};
+    for (int position = 0; position < 9; position++) begin
+      scaled_digit[position] = booth_digit(scaled_multiplier[2 * position +: 3]);
+      scaled_selected = scaled_digit[position][0] ? (GRADIENT_WIDTH+1)'(gradient)
+                      : scaled_digit[position][1] ? {gradient, 1'b0} : '0;
+      if (scaled_digit[position][2])
+        scaled_selected = ~scaled_selected;
+      if (position == 0)
+        scaled_row[position] = SCALED_WIDTH'({~scaled_selected[GRADIENT_WIDTH], {2{scaled_selected[GRADIENT_WIDTH]}},
+                                              scaled_selected[GRADIENT_WIDTH-1:0]});
+      else
+        scaled_row[position] = SCALED_WIDTH'({1'b1, ~scaled_selected[GRADIENT_WIDTH], scaled_selected[GRADIENT_WIDTH-1:0]}) << (2 * position);
+      if (position > 0)
+        scaled_row[position][2 * position - 2] = scaled_digit[position - 1][2];
+    end
+  end
+
+  for (genvar level = 0; level <= SCALED_LEVELS; level++) begin : g_scaled_level
+    localparam int COUNT = rows_after(SCALED_ROWS, level);
+
+    logic [SCALED_WIDTH-1:0] value [0:COUNT-1];
+
+    if (level == 0) begin : g_load
+      for (genvar index = 0; index < COUNT; index++) begin : g_index
+        assign value[index] = scaled_row[index];
+      end
+    end else begin : g_compress
+      localparam int PREVIOUS = rows_after(SCALED_ROWS, level - 1);
+
+      for (genvar group = 0; group < PREVIOUS / 3; group++) begin : g_group
+        logic [SCALED_WIDTH-1:0] a;
+        logic [SCALED_WIDTH-1:0] b;
+        logic [SCALED_WIDTH-1:0] c;
+        logic [SCALED_WIDTH-1:0] majority;
+
+        assign a        = g_scaled_level[level - 1].value[3 * group];
+        assign b        = g_scaled_level[level - 1].value[3 * group + 1];
+        assign c        = g_scaled_level[level - 1].value[3 * group + 2];
+        assign majority = (a & b) | (a & c) | (b & c);
+        assign value[2 * group]     = a ^ b ^ c;
+        assign value[2 * group + 1] = {majority[SCALED_WIDTH-2:0], 1'b0};
+      end
+      for (genvar rest = 0; rest < PREVIOUS % 3; rest++) begin : g_rest
+        assign value[2 * (PREVIOUS / 3) + rest] = g_scaled_level[level - 1].value[3 * (PREVIOUS / 3) + rest];
+      end
+    end
+  end
+
+  logic                    scaled_clk;
+  logic [SCALED_WIDTH-1:0] scaled_sum;
+  logic [SCALED_WIDTH-1:0] scaled_carry;
 
   smr_clock_gate u_gate_scaled (
     .clk         (clk),
@@ -109,19 +265,21 @@ module smr_fe_plane #(
   );
 
   always_ff @(posedge scaled_clk) begin
-    scaled_low  <= (VALUE_WIDTH+24)'(gradient * r_low);
-    scaled_high <= (VALUE_WIDTH+23)'(gradient * r_high);
+    scaled_sum   <= g_scaled_level[SCALED_LEVELS].value[0];
+    scaled_carry <= g_scaled_level[SCALED_LEVELS].value[1];
   end
 
-  // Join, then shift right by 12 + p; 36 bits are enough for the corner product modulo 2^36
+  // Add sum and carry, then shift right by 12 + p; 36 bits are enough for the corner product modulo 2^36
 
+  logic signed [SCALED_WIDTH-1:0] scaled_total;
   logic signed [63:0] scaled;
   logic signed [51:0] scaled_fixed;
   logic signed [51:0] scaled_shifted;
   logic               step_clk;
   logic [35:0]        step_wide;
 
-  assign scaled         = (64'(scaled_high) <<< 9) + 64'(scaled_low);
+  assign scaled_total   = scaled_sum + scaled_carry;
+  assign scaled         = 64'(scaled_total);
   assign scaled_fixed   = 52'(scaled >>> 12);
   assign scaled_shifted = scaled_fixed >>> recip_p;
 

@@ -351,13 +351,14 @@ module smr_fe_setup (
   logic               keep2;
   logic               swap2;
 
-  logic signed [30:0] recip_area;
+  // Slot B takes the magnitude held from slot A, so both slots see the same r and p
+  logic [28:0] magnitude2;
+  logic [28:0] magnitude_held;
 
-  // Slot B repeats the area of slot A one stage ahead, so both slots see the same r and p
   assign area2          = stage2[S2_D +: 31];
   assign area_negative  = area2[30];
-  assign recip_area     = token[2][TOKEN_SECOND] ? $signed(stage3[S3_D +: 31]) : area2;
-  assign area_magnitude = recip_area[30] ? 29'(-recip_area) : 29'(recip_area);
+  assign magnitude2     = area_negative ? 29'(-area2) : 29'(area2);
+  assign area_magnitude = token[2][TOKEN_SECOND] ? magnitude_held : magnitude2;
   assign swap2          = !token[2][TOKEN_PASS2] && area_negative;
 
   always_comb begin
@@ -443,7 +444,8 @@ module smr_fe_setup (
   );
 
   always_ff @(posedge stage3_clk) begin
-    stage3 <= stage3_in;
+    stage3         <= stage3_in;
+    magnitude_held <= magnitude2;
   end
 
   // Stage 4: edge products at the corner pixel centre

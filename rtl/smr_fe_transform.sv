@@ -78,8 +78,27 @@ module smr_fe_transform (
   assign issue_first  = issue_token[TOKEN_PASS2] && !issue_token[TOKEN_SECOND];
   assign issue_second = issue_token[TOKEN_PASS2] && issue_token[TOKEN_SECOND];
 
+  // Encode the coordinate halves in radix-4 Booth digits
+
+  logic signed [17:0] coordinate [0:2];
+  logic [11:0]        multiplier [0:2][0:1];
+  logic [2:0]         issue_digit [0:2][0:1][0:4];
+
+  always_comb begin
+    for (int column = 0; column < 3; column++) begin
+      coordinate[column]    = issue_vertex[18 * column +: 18];
+      multiplier[column][0] = {2'b00, coordinate[column][8:0], 1'b0};
+      multiplier[column][1] = {{2{coordinate[column][17]}}, coordinate[column][17:9], 1'b0};
+      for (int half = 0; half < 2; half++) begin
+        for (int position = 0; position < 5; position++) begin
+          issue_digit[column][half][position] = booth_digit(multiplier[column][half][2 * position +: 3]);
+        end
+      end
+    end
+  end
+
   logic               stage0_clk;
-  logic [53:0]        vertex0;
+  logic [2:0]         digit [0:2][0:1][0:4];
   logic signed [17:0] coefficient [0:2][0:2];
 
   smr_clock_gate u_gate_stage0 (
@@ -90,7 +109,7 @@ module smr_fe_transform (
   );
 
   always_ff @(posedge stage0_clk) begin
-    vertex0 <= issue_vertex;
+    digit <= issue_digit;
     for (int column = 0; column < 3; column++) begin
       coefficient[0][column] <= issue_first ? cam_entry(cam, 0, column) : sun_entry(sun, 0, column);
       coefficient[1][column] <= issue_first ? cam_entry(cam, 1, column) : sun_entry(sun, 1, column);
@@ -111,35 +130,135 @@ module smr_fe_transform (
     end
   end
 
-  logic signed [17:0] coordinate [0:2];
-  logic signed [9:0]  coordinate_low [0:2];
-  logic signed [8:0]  coordinate_high [0:2];
+  localparam int PRODUCT_ROWS = 16;
 
-  always_comb begin
-    for (int column = 0; column < 3; column++) begin
-      coordinate[column]      = vertex0[18 * column +: 18];
-      coordinate_low[column]  = {1'b0, coordinate[column][8:0]};
-      coordinate_high[column] = coordinate[column][17:9];
+  function automatic int rows_after(input int rows, input int levels);
+    int count;
+    count = rows;
+    for (int level = 0; level < levels; level++) begin
+      if (count > 2)
+        count = 2 * (count / 3) + count % 3;
     end
-  end
+    return count;
+  endfunction
 
-  logic signed [28:0] sum_low [0:3];
-  logic signed [28:0] sum_high [0:3];
+  function automatic int levels_for(input int rows);
+    int count;
+    int levels;
+    count  = rows;
+    levels = 0;
+    while (count > 2) begin
+      count  = 2 * (count / 3) + count % 3;
+      levels = levels + 1;
+    end
+    return levels;
+  endfunction
+
+  localparam int PRODUCT_LEVELS = levels_for(PRODUCT_ROWS);
+
+  // Booth digit {negative, double, single} of bits {2j+1, 2j, 2j-1}
+  function automatic logic [2:0] booth_digit(input logic [2:0] bits);
+    booth_digit[0] = bits[1] ^ bits[0];
+    booth_digit[1] = (bits[2] && !bits[1] && !bits[0]) || (!bits[2] && bits[1] && bits[0]);
+    booth_digit[2] = bits[2] && !(bits[1] && bits[0]);
+  endfunction
+
+  // Booth row with its sign bit inverted
+  function automatic logic [18:0] booth_row(input logic signed [17:0] multiplicand, input logic [2:0] code);
+    logic [18:0] selected;
+    if (code[0])
+      selected = 19'(multiplicand);
+    else if (code[1])
+      selected = {multiplicand, 1'b0};
+    else
+      selected = '0;
+    if (code[2])
+      selected = ~selected;
+    booth_row = {~selected[18], selected[17:0]};
+  endfunction
+
+  // Sign extension constant of the rows
+  function automatic logic [63:0] booth_extension(input int width, input int digits, input int copies);
+    logic [63:0] total;
+    total = '0;
+    for (int position = 0; position < digits; position++) begin
+      total = total + (64'(copies) << (width + 2 * position));
+    end
+    booth_extension = -total;
+  endfunction
+
+
+  // Build the partial products of each half
+  // A negative digit adds its one in the free low bits of the next row, and the last digits add theirs in the constant row.
+  // The high half keeps 29 bits, since only those reach the 38-bit row total after its shift by 9.
+
+  localparam logic [37:0] EXTENSION = 38'(booth_extension(18, 5, 3));
+
+  logic [37:0] product_row [0:3][0:1][0:PRODUCT_ROWS-1];
 
   always_comb begin
     for (int row = 0; row < 4; row++) begin
-      sum_low[row] = 29'(row_coefficient[row][0] * coordinate_low[0])
-                   + 29'(row_coefficient[row][1] * coordinate_low[1])
-                   + 29'(row_coefficient[row][2] * coordinate_low[2]);
-      sum_high[row] = 29'(row_coefficient[row][0] * coordinate_high[0])
-                    + 29'(row_coefficient[row][1] * coordinate_high[1])
-                    + 29'(row_coefficient[row][2] * coordinate_high[2]);
+      for (int half = 0; half < 2; half++) begin
+        for (int column = 0; column < 3; column++) begin
+          for (int position = 0; position < 5; position++) begin
+            product_row[row][half][5 * column + position] = 38'(booth_row(row_coefficient[row][column], digit[column][half][position])) << (2 * position);
+            if (position > 0)
+              product_row[row][half][5 * column + position][2 * position - 2] = digit[column][half][position - 1][2];
+          end
+        end
+        product_row[row][half][15] = EXTENSION | ((38'(digit[0][half][4][2]) + 38'(digit[1][half][4][2]) + 38'(digit[2][half][4][2])) << 8);
+      end
     end
   end
 
-  logic               stage1_clk;
-  logic signed [28:0] low1 [0:3];
-  logic signed [28:0] high1 [0:3];
+  // Reduce each half to carry-save form
+
+  logic [37:0] half_sum [0:3][0:1];
+  logic [37:0] half_carry [0:3][0:1];
+
+  for (genvar row = 0; row < 4; row++) begin : g_row
+    for (genvar half = 0; half < 2; half++) begin : g_half
+      for (genvar level = 0; level <= PRODUCT_LEVELS; level++) begin : g_level
+        localparam int COUNT = rows_after(PRODUCT_ROWS, level);
+
+        logic [37:0] value [0:COUNT-1];
+
+        if (level == 0) begin : g_load
+          for (genvar index = 0; index < COUNT; index++) begin : g_index
+            assign value[index] = product_row[row][half][index];
+          end
+        end else begin : g_compress
+          localparam int PREVIOUS = rows_after(PRODUCT_ROWS, level - 1);
+
+          for (genvar group = 0; group < PREVIOUS / 3; group++) begin : g_group
+            logic [37:0] a;
+            logic [37:0] b;
+            logic [37:0] c;
+            logic [37:0] majority;
+
+            assign a        = g_level[level - 1].value[3 * group];
+            assign b        = g_level[level - 1].value[3 * group + 1];
+            assign c        = g_level[level - 1].value[3 * group + 2];
+            assign majority = (a & b) | (a & c) | (b & c);
+            assign value[2 * group]     = a ^ b ^ c;
+            assign value[2 * group + 1] = {majority[36:0], 1'b0};
+          end
+          for (genvar rest = 0; rest < PREVIOUS % 3; rest++) begin : g_rest
+            assign value[2 * (PREVIOUS / 3) + rest] = g_level[level - 1].value[3 * (PREVIOUS / 3) + rest];
+          end
+        end
+      end
+
+      assign half_sum[row][half]   = g_level[PRODUCT_LEVELS].value[0];
+      assign half_carry[row][half] = g_level[PRODUCT_LEVELS].value[1];
+    end
+  end
+
+  logic        stage1_clk;
+  logic [37:0] low_sum1 [0:3];
+  logic [37:0] low_carry1 [0:3];
+  logic [28:0] high_sum1 [0:3];
+  logic [28:0] high_carry1 [0:3];
 
   smr_clock_gate u_gate_stage1 (
     .clk         (clk),
@@ -150,8 +269,10 @@ module smr_fe_transform (
 
   always_ff @(posedge stage1_clk) begin
     for (int row = 0; row < 4; row++) begin
-      low1[row]  <= sum_low[row];
-      high1[row] <= sum_high[row];
+      low_sum1[row]    <= half_sum[row][0];
+      low_carry1[row]  <= half_carry[row][0];
+      high_sum1[row]   <= half_sum[row][1][28:0];
+      high_carry1[row] <= half_carry[row][1][28:0];
     end
   end
 
@@ -176,10 +297,11 @@ module smr_fe_transform (
   logic signed [26:0] row_shifted [0:3];
   logic signed [17:0] row_value [0:3];
 
+  // Add halves and translation
   always_comb begin
     for (int row = 0; row < 4; row++) begin
-      row_total[row]   = (38'(high1[row]) <<< 9) + 38'(low1[row]);
-      row_shifted[row] = 27'(row_total[row] >>> 12) + 27'(translation[row]);
+      row_total[row]   = low_sum1[row] + low_carry1[row] + {high_sum1[row], 9'd0} + {high_carry1[row], 9'd0} + (38'(translation[row]) <<< 12);
+      row_shifted[row] = 27'(row_total[row] >>> 12);
       if (row_shifted[row] < -27'sd131072)
         row_value[row] = -18'sd131072;
       else if (row_shifted[row] > 27'sd131071)
@@ -412,22 +534,89 @@ module smr_fe_transform (
   logic [142:0]       stage6;
   logic [16:0]        r_operand;
   logic [3:0]         k_operand;
-  logic signed [34:0] product [0:2];
   logic [142:0]       stage6_in;
 
   assign r_operand = recip_r;
   assign k_operand = shift_k;
 
+  // Build the partial products by r
+
+  // The sign extensions are folded into the rows as {~s, s, s} above the first row and {1, ~s} above the others.
+
+  localparam int SCALE_ROWS   = 9;
+  localparam int SCALE_LEVELS = levels_for(SCALE_ROWS);
+
+  logic [34:0] scale_row [0:2][0:SCALE_ROWS-1];
+  logic [34:0] scale_sum [0:2];
+  logic [34:0] scale_carry [0:2];
+  logic [19:0] scale_multiplier;
+  logic [2:0]  scale_digit [0:8];
+  logic [18:0] scale_selected;
+
+  // Encode r, whose last digit is never negative because r is unsigned
   always_comb begin
+    scale_multiplier = {2'b00, r_operand, 1'b0};
+    for (int position = 0; position < 9; position++) begin
+      scale_digit[position] = booth_digit(scale_multiplier[2 * position +: 3]);
+    end
     for (int index = 0; index < 3; index++) begin
-      product[index] = $signed(slot5[18 * index +: 18]) * $signed({1'b0, r_operand});
+      for (int position = 0; position < 9; position++) begin
+        scale_selected = booth_row(slot5[18 * index +: 18], scale_digit[position]);
+        if (position == 0)
+          scale_row[index][position] = 35'({scale_selected[18], {2{~scale_selected[18]}}, scale_selected[17:0]});
+        else
+          scale_row[index][position] = 35'({1'b1, scale_selected}) << (2 * position);
+        if (position > 0)
+          scale_row[index][position][2 * position - 2] = scale_digit[position - 1][2];
+      end
     end
   end
 
+  for (genvar index = 0; index < 3; index++) begin : g_scale
+    for (genvar level = 0; level <= SCALE_LEVELS; level++) begin : g_level
+      localparam int COUNT = rows_after(SCALE_ROWS, level);
+
+      logic [34:0] value [0:COUNT-1];
+
+      if (level == 0) begin : g_load
+        for (genvar row = 0; row < COUNT; row++) begin : g_index
+          assign value[row] = scale_row[index][row];
+        end
+      end else begin : g_compress
+        localparam int PREVIOUS = rows_after(SCALE_ROWS, level - 1);
+
+        for (genvar group = 0; group < PREVIOUS / 3; group++) begin : g_group
+          logic [34:0] a;
+          logic [34:0] b;
+          logic [34:0] c;
+          logic [34:0] majority;
+
+          assign a        = g_level[level - 1].value[3 * group];
+          assign b        = g_level[level - 1].value[3 * group + 1];
+          assign c        = g_level[level - 1].value[3 * group + 2];
+          assign majority = (a & b) | (a & c) | (b & c);
+          assign value[2 * group]     = a ^ b ^ c;
+          assign value[2 * group + 1] = {majority[33:0], 1'b0};
+        end
+        for (genvar rest = 0; rest < PREVIOUS % 3; rest++) begin : g_rest
+          assign value[2 * (PREVIOUS / 3) + rest] = g_level[level - 1].value[3 * (PREVIOUS / 3) + rest];
+        end
+      end
+    end
+
+    assign scale_sum[index]   = g_level[SCALE_LEVELS].value[0];
+    assign scale_carry[index] = g_level[SCALE_LEVELS].value[1];
+  end
+
+  // Pass 1 keeps its fields in the sum with a zero carry
+  logic [104:0] carry6_in;
+
   always_comb begin
     stage6_in = '0;
+    carry6_in = '0;
     if (stage5_pass2) begin
-      stage6_in[104:0]   = {product[2], product[1], product[0]};
+      stage6_in[104:0]   = {scale_sum[2], scale_sum[1], scale_sum[0]};
+      carry6_in          = {scale_carry[2], scale_carry[1], scale_carry[0]};
       stage6_in[121:105] = r_operand;
       stage6_in[125:122] = k_operand;
       stage6_in[141:126] = slot5[51:36];
@@ -446,8 +635,11 @@ module smr_fe_transform (
     .gated_clk   (stage6_clk)
   );
 
+  logic [104:0] carry6;
+
   always_ff @(posedge stage6_clk) begin
     stage6 <= stage6_in;
+    carry6 <= carry6_in;
   end
 
   // Stage 7: scale the products by q and clamp
@@ -463,9 +655,9 @@ module smr_fe_transform (
   logic [3:0]         k6;
   logic [16:0]        r6;
 
-  assign product6[0] = stage6[34:0];
-  assign product6[1] = stage6[69:35];
-  assign product6[2] = stage6[104:70];
+  assign product6[0] = stage6[34:0] + carry6[34:0];
+  assign product6[1] = stage6[69:35] + carry6[69:35];
+  assign product6[2] = stage6[104:70] + carry6[104:70];
   assign r6          = stage6[121:105];
   assign k6          = stage6[125:122];
 
