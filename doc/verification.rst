@@ -13,18 +13,22 @@ Top-level testbench
 -------------------
 
 The bench drives ``clk`` at ``+period_ns`` (9.524 ns unless given) and keeps
-``scan_mode`` and ``scan_en`` low, with noise on ``scan_in``. Its three port
+``scan_mode`` and ``scan_en`` low, with noise on ``scan_in``, except in the
+scan-mode part of the ``axi`` run and the prelude of ``reset_both``. Its three port
 partners behave as the integration rules ask:
 
 * The vertex source offers the case's stream at full rate or with random
   gaps, holds each beat until ``vtx_ready`` takes it, and fills the reserved
   bits 127:100 with noise. It shares ``rst_n``, so it drops its beat when the
-  pin falls and starts again at the first vertex of the aborted tile.
+  pin falls and starts again at the first vertex of the aborted tile. With
+  ``+pass_gap`` it pauses before the last triangle of each pass.
 * The tile receiver takes beats with ``tile_ready`` always high or at random,
   and starts again at beat 0 when ``rst_n`` falls.
 * The AXI master runs on the core clock and moves only at AXI edges, which
-  are the core edges that end a cycle with ``axi_phase`` high. It shares
-  ``axi_rst_n`` and drops its transfer when the pin falls.
+  are the core edges that end a cycle with ``axi_phase`` high. With
+  ``scan_mode`` high, where ``clk`` replaces the divider, every core edge is
+  an AXI edge. It shares ``axi_rst_n`` and drops its transfer when the pin
+  falls.
 
 Inputs change a tenth of a cycle after the edge at which the bench sampled
 the outputs. Every run but ``reset_both`` starts with both reset pins high
@@ -119,9 +123,12 @@ These checks run in every test:
        offsets that bring them to the same AXI edge (the read must return the
        old value); requests held only in the core cycle between two AXI
        edges, which must be ignored; then a render for ``STATUS``, write 1 to
-       clear and ``irq`` against ``CTRL.IRQ_EN``.
+       clear and ``irq`` against ``CTRL.IRQ_EN``. Last, with ``scan_mode``
+       high and ``scan_en`` low, six writes and twelve reads back to back
+       with a handshake at every core edge, each read returning the value
+       written or ``ID``.
      - AXI4-Lite registers; read and write of one register in one cycle;
-       ``axi_phase``
+       ``axi_phase``; ``clk`` as the AXI clock in test mode
    * - ``reset_core``
      - ``border`` twice
      - ``rst_n`` alone for 4 cycles in mid pass 2 (with ``CTRL.GO`` already
@@ -167,9 +174,16 @@ These checks run in every test:
      - Triangles across and at ``W_NEAR``.
      - review finding 7
    * - ``grazing``
-     - ``grazing``
-     - A lit slope under a grazing sun.
-     - review finding 8
+     - ``grazing``, ``sun_limit``
+     - A lit slope under a grazing sun. Then, with ``BIAS`` 0, a pass-2 slope
+       on its own pass-1 texels, so that d falls within a few codes of the
+       texel depth, and a pass-2 plane whose d exceeds 65,535 over texels at
+       65,400, which must stay in shadow. The source pauses 600 cycles
+       before the last triangle of each pass, and pass 2 ends on one row of
+       lane 0, so the other lanes end the pass while lane 0 has not started
+       on it. ``tests/top_cases.py`` writes ``sun_limit``.
+     - review finding 8; d clamp; texel compare without bias; pass-2 end
+       waits for every lane
    * - ``same_pixel``
      - ``same_pixel``, ``barrier``
      - Back-to-back depth writes to one word, then a tile whose first pass-2
@@ -243,6 +257,13 @@ this lane's masked requests to the same bank and address of the eight cycles
 before, compared as 16-bit sun depths in pass 1 and as 12-bit camera depths
 in pass 2, the earliest value on a tie.
 
+The bench raises ``lookup_open`` 10 to 60 cycles after reset in a pass-2
+case. The lane samples it at the edge that loads its request register, so a
+lookup may still be presented in the cycle after it falls, but never in a
+cycle that follows one with ``lookup_open`` low. In the ``gaps`` run it falls
+for 1 to 8 cycles at random once open, so that some denials reach the lane
+while it may not present the replay.
+
 The bench denies only the oldest lookup that has not been granted. It then
 expects the lane to present that lookup again with ``lk_prio`` equal to its
 number of denials (saturating at 7), and the lookups issued behind it again
@@ -252,13 +273,50 @@ presented again.
 
 These checks run in every lane test: each depth request and each distinct
 lookup against ``expected_dp.hex`` and ``expected_lk.hex`` in order; no lookup
-while ``lookup_open`` is low; footprints of adjacent texels inside the map;
-``dp_bank`` 0 in pass 2; each write in cycle 8 with exactly the halves that
+after a cycle with ``lookup_open`` low; footprints of adjacent texels inside
+the map; ``dp_bank`` 0 in pass 2; each write in cycle 8 with exactly the halves that
 pass the depth test against the returned ``dp_old`` and the new data; no write
 without a request eight cycles before; ``lane_eop`` one cycle long, once per
 pass, after the end-of-pass marker and after the last depth request; and the
 bench's memory after the pass equal to the requests applied one at a time in
 order.
+
+The front end sends a pass-1 triangle every cycle and a pass-2 triangle every
+two cycles, so a lane must take a beat in every cycle while each triangle
+holds at most one pixel pair in its rows. The ``rate`` run offers such
+triangles back to back, opens lookups at reset, grants every lookup and fails
+on any cycle in which a beat waits with ``bcast_ready`` low.
+
+The cases ``lane_pass1`` and ``lane_pass2`` are lane 0 of the reference tile.
+``tests/lane_cases.py`` writes the other lane cases: it builds triangle beats
+field by field and takes every expected request from the reference model.
+Run it from the repository root after a change to the model.
+
+.. list-table:: Lane cases of ``tests/lane_cases.py``
+   :header-rows: 1
+
+   * - Case
+     - Lane
+     - Contents
+   * - ``lane_corners1``
+     - 1
+     - Pass 1: boxes with odd ``xmin`` whose edges cover the pixel left of
+       the box; sun depths below 0 and above 65,535; planes with a step of 1
+       that cross a depth code between neighbouring pixels; a wide box over
+       many rows.
+   * - ``lane_corners2``
+     - 2
+     - Pass 2: the same odd boxes; u/w, v/w, d/w and z planes with a step of
+       1 that cross a texel, lit or depth boundary between neighbouring
+       pixels; u and v of 32,766 to 32,769 and -32,767 to -32,770 before the
+       clamp; 1/w from 0x300000 to 0x3C00000 with u and v on a texel
+       boundary; depths just under a stored depth with bit 4 set (0x410 then
+       0x40F) and under a cleared word; depths below 0 and above 4,095; a
+       wide box over many rows.
+   * - ``lane_rate``
+     - 3
+     - Pass 2: 64 triangles of at most one pixel pair in lane 3, a fifth of
+       them with no row in it.
 
 .. list-table:: Runs of ``smr_lane_tb``
    :header-rows: 1
@@ -280,6 +338,20 @@ order.
    * - ``stalls``
      - ``lane_pass2``
      - 70% broadcast gaps and half of the decisions denials.
+   * - ``gaps``
+     - ``lane_pass2``
+     - 40% of the decisions denials and ``lookup_open`` low for 1 to 8 cycles
+       at random. At least five denials must reach the lane while lookups are
+       closed.
+   * - ``corners1``
+     - ``lane_corners1``
+     - Pass 1 with 20% broadcast gaps.
+   * - ``corners2``
+     - ``lane_corners2``
+     - Pass 2 with 20% broadcast gaps and 25% denials.
+   * - ``rate``
+     - ``lane_rate``
+     - No broadcast gaps, no denials, and the full-rate check above.
 
 Running the benches
 -------------------
@@ -314,9 +386,9 @@ built, the runs are short:
    * - ``smr_tb``, all twelve runs
      - 8.7, of which ``reset_both`` 5.7
      - 11.7, of which ``reset_both`` 3.2
-   * - ``smr_lane_tb``, all four runs
-     - under 0.1
-     - 0.6
+   * - ``smr_lane_tb``, all eight runs
+     - 0.12
+     - 1.7
 
 Every top-level run also passed from five random register starts in
 Verilator and in the simulator.
@@ -339,13 +411,17 @@ Verilator and in the simulator.
        200,000 in the lane)
    * - ``+offsets=N``
      - core cycles of the ``CTRL.GO`` write swept by ``reset_both`` (12)
+   * - ``+pass_gap=N``
+     - core cycles that the source pauses before the last triangle of each
+       pass (0)
 
 Not checked
 -----------
 
 * Scan: ``scan_out`` is not observed, and the random scan shift of
   ``reset_both`` reaches registers only in a netlist, where the chains are
-  stitched.
+  stitched. Test mode is checked only at the AXI port, with the core idle
+  and both reset pins high.
 * The per-pass throughput, and ``STATUS.BUSY`` and ``STATUS.CLEARING``
   between the points where the bench reads them.
 * Arbitration between lanes and the crossbar's forwarding inside
@@ -353,5 +429,6 @@ Not checked
 * ``DISCARDS`` saturation, ``W_NEAR`` or ``W_FAR`` outside the range that
   software must keep, and unused vertex encodings other than the case files'.
 * The lane with ``lk_grant`` high in cycles where it has no request two
-  cycles before, with ``lookup_open`` falling inside a pass, and under reset
-  in mid-pass.
+  cycles before, and under reset in mid-pass.
+* The lane's intake rate in pass 1, and in pass 2 for triangles with more
+  than one pixel pair in its rows.

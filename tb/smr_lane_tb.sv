@@ -20,6 +20,8 @@ module smr_lane_tb;
   int          gap_percent = 20;
   int          deny_percent = 0;
   bit          deny_alternate = 1'b0;
+  int          close_percent = 0;
+  bit          full_rate = 1'b0;
 
   // ports
   logic         clk = 1'b0;
@@ -249,6 +251,17 @@ module smr_lane_tb;
     scan_in <= 4'(rand32());
   end
 
+  // A lane whose triangles each hold at most one pixel pair in its rows keeps
+  // pace with the front end, which sends a beat every cycle.
+  int rate_stalls = 0;
+
+  always @(posedge clk)
+    if (full_rate && rst_n && bcast_offer && bcast_ready !== 1'b1) begin
+      rate_stalls++;
+      if (rate_stalls == 1)
+        fail("bcast_ready low while a beat waits in the full-rate run");
+    end
+
   // ---------------------------------------------------------------------
   // Hub: lookups
 
@@ -258,6 +271,7 @@ module smr_lane_tb;
   logic [127:0] texel_slot [SLOTS];
   logic         old_set [SLOTS];
   logic [31:0]  old_slot [SLOTS];
+  logic         denial_slot [SLOTS];
 
   int lookup_next = 0;
   int lookup_denials [MAX_REQUESTS];
@@ -268,6 +282,9 @@ module smr_lane_tb;
   int denials = 0;
   int presentations = 0;
   int open_cycle = -1;
+  int closed_until = 0;
+  int closed_denials = 0;
+  bit open_before = 1'b0;
 
   // texel (x, y): word column x / 2, bank 2 (y mod 4) + column mod 2
   function automatic logic [15:0] texel(input int x, input int y);
@@ -320,8 +337,8 @@ module smr_lane_tb;
     int expect_prio;
     presentations++;
     grant = 1'b1;
-    if (!lookup_open)
-      fail("lookup presented while lookup_open is low");
+    if (!open_before)
+      fail("lookup presented after a cycle with lookup_open low");
     if (mask == 2'b00)
       fail("lookup presented with an empty mask");
     if (rewinding && prio == 3'd0) begin
@@ -503,11 +520,17 @@ module smr_lane_tb;
       if (lk_valid === 1'b1) begin
         lookup_presented(lk_mask, lk_prio, lk_footprint, grant);
         grant_slot[(cycle + 2) % SLOTS] = grant;
+        denial_slot[(cycle + 3) % SLOTS] = !grant;
         texel_set[(cycle + 5) % SLOTS] = grant;
         footprint_texels(lk_footprint, lk_mask, texel_slot[(cycle + 5) % SLOTS]);
       end
       if (dp_valid === 1'b1)
         depth_presented();
+
+      // denials that reach the lane in its cycle 3 while lookups are closed
+      if (denial_slot[cycle % SLOTS] && !lookup_open)
+        closed_denials++;
+      denial_slot[cycle % SLOTS] = 1'b0;
 
       // the read of a request samples the SRAM in its cycle 3
       while (read_index < depth_index && request_cycle[read_index] + 3 <= cycle) begin
@@ -556,11 +579,17 @@ module smr_lane_tb;
 
   // Lookups open after a random delay, and in a two-pass case only after
   // the pass-1 barrier: every eop seen and 11 cycles without requests.
+  // Once open, the gaps run closes them for 1 to 8 cycles at random.
   always @(posedge clk) begin
+    open_before <= lookup_open;
     if (!rst_n)
       lookup_open <= 1'b0;
-    else if (!lookup_open && open_cycle >= 0 && cycle >= open_cycle)
+    else if (!lookup_open && open_cycle >= 0 && cycle >= open_cycle && cycle >= closed_until)
       lookup_open <= 1'b1;
+    else if (lookup_open && close_percent > 0 && chance(close_percent)) begin
+      lookup_open <= 1'b0;
+      closed_until = cycle + rand_range(1, 8);
+    end
   end
 
   // ---------------------------------------------------------------------
@@ -624,6 +653,7 @@ module smr_lane_tb;
       grant_slot[i] = 1'b0;
       texel_set[i] = 1'b0;
       old_set[i] = 1'b0;
+      denial_slot[i] = 1'b0;
     end
     foreach (lookup_denials[i])
       lookup_denials[i] = 0;
@@ -645,6 +675,23 @@ module smr_lane_tb;
         folder = "lane_pass2";
         gap_percent = 70;
         deny_percent = 50;
+      end
+      "gaps": begin
+        folder = "lane_pass2";
+        deny_percent = 40;
+        close_percent = 8;
+      end
+      "corners1": begin
+        folder = "lane_corners1";
+      end
+      "corners2": begin
+        folder = "lane_corners2";
+        deny_percent = 25;
+      end
+      "rate": begin
+        folder = "lane_rate";
+        gap_percent = 0;
+        full_rate = 1'b1;
       end
       default: begin
         folder = "lane_pass2";
@@ -680,7 +727,7 @@ module smr_lane_tb;
     #(period_ns * 0.3);
     rst_n = 1'b1;
     if (marker_pass[0] == 1)
-      open_cycle = cycle + rand_range(10, 60);
+      open_cycle = full_rate ? cycle : cycle + rand_range(10, 60);
     else if (marker_total > 1) begin
       while (eop_count < 1)
         @(posedge clk);
@@ -717,6 +764,13 @@ module smr_lane_tb;
                    depth_index, write_total));
     if (deny_alternate && denials < 9)
       fail("the alternate run denied fewer than nine requests");
+    if (close_percent > 0) begin
+      note($sformatf("%0d denials reached the lane while lookups were closed", closed_denials));
+      if (closed_denials < 5)
+        fail("the gaps run closed lookups during fewer than five denials");
+    end
+    if (full_rate && rate_stalls > 0)
+      fail($sformatf("the lane held back %0d beats in the full-rate run", rate_stalls));
     finish_run();
   end
 
