@@ -25,7 +25,7 @@ case $bench in
   lane)
     top=smr_lane_tb
     bench_files="tb/smr_lane_tb.sv"
-    runs=("test=pass1" "test=pass2" "test=alternate" "test=stalls")
+    runs=("test=pass1" "test=pass2" "test=alternate" "test=stalls" "test=gaps" "test=corners1" "test=corners2" "test=rate")
     ;;
   *)
     echo "usage: $0 [top|lane] [NAME]"
