@@ -1,0 +1,277 @@
+Implementation flow
+===================
+
+Verden-SMR is implemented at two levels. The fragment lane ``smr_lane`` is
+hardened once and placed four times at the top, ``smr_top``, beside twelve
+512 x 32 SRAMs. Each level is synthesized, given an outline derived from its
+measured cell area, floorplanned, scan-inserted and placed with
+OpenROAD-flow-scripts and the project's own Tcl hooks. The top uses the
+lane's views from the lane's own placed run. Routing and the hand-off views
+are not part of the flow yet; the stage structure is ready for them.
+
+Running a level
+---------------
+
+Every target takes ``LEVEL=smr_lane`` or ``LEVEL=smr_top`` (the default).
+A stage is redone when the content of its inputs changes, never on a date
+alone: each stage keeps a stamp file of the hashes of its sources and
+settings under ``build/LEVEL``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - What it does
+   * - ``make synth``
+     - synthesizes the level into ``build/LEVEL/synth/synth.v``
+   * - ``make floorplan``
+     - derives the outline, then floorplan, macros, pins, taps, power grid
+       and the scan flop swap
+   * - ``make place``
+     - global placement, scan stitching, pin placement, repair and
+       detailed placement
+   * - ``make check-floorplan``
+     - holds the placed layout to the floorplan and scan targets
+   * - ``make gate``
+     - fails on negative placed slack that ``signoff/pending`` does not list
+   * - ``make early``
+     - early sign-off (constraints and taps) on the placed DEF
+   * - ``make bench``
+     - the sign-off command's lock, design and bench checks
+   * - ``make picture``
+     - a small picture of the placed level in ``runs/``
+   * - ``make ci``
+     - both benches, then both levels through placement with the check,
+       the gate and early sign-off
+   * - ``make route``, ``make views``
+     - not built yet; they stop with an error
+
+Making the top builds the lane first when the lane's views are missing or
+out of date. Results, logs and reports of each level lie in
+``build/LEVEL/results``, ``logs`` and ``reports``; every stage saves its
+database there, and the floorplan and placement also as DEF.
+
+The tools behind each step are listed in ``tools/README.rst``.
+
+Stages and settings
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Settings
+     - Reason
+   * - Synthesis
+     - slow corner (ss, 1.60 V, 100 C), register names and polarity kept,
+       no scan flops or ungated latches
+     - timing closes at the slow corner; sign-off pairs registers by name;
+       the scan swap expects plain flops
+   * - SRAM views
+     - run-time Liberty without the 0.04 ns pin limit, LEF with an input
+       gate area of 0.06 um2
+     - no cell meets the limit and repair stops on it; the kit's LEF has no
+       antenna data
+   * - Outline
+     - ``TARGET_UTILIZATION`` 0.60 (lane), 0.55 (top), ``CELL_GROWTH``
+     - the specification's utilization targets, on the area expected after
+       placement
+   * - Floorplan
+     - ``MACRO_HALO`` 40 um, ``LANE_CHANNEL`` 20 um, ``KEEPOUT_SIZE`` 350 um
+     - halos carry routing only; channels stay under 25 um
+   * - Power grid
+     - met1 rails, met4 straps (27.14 um pitch); top only: met5 pairs
+       (27.2 um pitch)
+     - the lane keeps to met1 to met4 and the top's met5 joins its met4
+       pins
+   * - Scan
+     - swap after the floorplan, stitch after the first global placement
+     - chains follow the placement
+   * - Placement
+     - slow and fast corners, timing- and routability-driven, hold margin
+       0.1 ns, density 0.66 (lane) and 0.62 (top)
+     - the stock flow repairs a single corner otherwise
+   * - Layers
+     - lane met1 to met4, top met1 to met5
+     - the specification's layer split
+
+Constraints
+-----------
+
+Constraints stand in ``flow/sdc``, one file per level and mode:
+``smr_top.func.sdc``, ``smr_top.shift.sdc``, ``smr_lane.func.sdc`` and
+``smr_lane.shift.sdc``. The flow runs on the functional files with
+``FLOW_SHIFT_PATHS`` set. Sign-off's functional mode holds ``scan_en`` at 0;
+the flow leaves it free and takes only the enable's own paths out of timing,
+so that it also times the shift paths at the functional period and repairs
+their hold. Port budgets
+count from the mean clock arrival at the registers, through sign-off's
+``at_mean_arrival``. The divided AXI clock is created on the output of the
+divider's clock gate, as a pulse on edges 1, 2 and 5 of the core clock.
+
+The lane's ports are registered on both sides of the hub avenue. Of the
+9.224 ns left after the setup uncertainty, about 1.0 ns is given to the
+avenue's wire and each side gets about 4.1 ns, so every lane port has an
+outside budget of 5.4 ns. ``lane_id`` is tied to constants at the top and
+gets 0.5 ns. One set of budgets serves all four instances.
+
+Outline of the lane
+-------------------
+
+The lane's width follows the shadow rows above the lane row, so that the
+register strips of the shadow rows line up with the lanes. Four rotated
+banks with their halos and five strips of width *s* are as wide as four
+lanes and three channels of width *c*:
+
+.. math::
+
+   w_{lane} = \frac{4\,(416.54 + 2 \cdot 40) + 5 s - 3 c}{4}
+
+With *s* = 26 um and *c* = 20 um this gives 514.04 um, which rounds to a
+core of 1,097 sites (504.62 um) and a die of 513.82 um. The height comes
+from the cell area:
+
+.. math::
+
+   h_{core} = \frac{(A_{cells} + A_{scan}) \cdot g}{0.60 \cdot w_{core}}
+
+where *A*\ :sub:`scan` is the area that the scan twins add to every flop and
+*g* = 1.05 is the growth from taps and repair that the first placed run
+showed. The latest synthesis of the lane gave 359,481 um2 in 37,058 cells with
+7,640 flops, and the scan twins add 47,796 um2. The core is then 504.62 x
+1,414.40 um and the die 513.82 x 1,425.28 um. The lane's setup pins are on
+its south face and its crossbar pins on its north face, on met2 and met4.
+
+Outline of the top
+------------------
+
+The top is built of these fixed blocks, all placed by query from their
+instance and master names:
+
+* four lanes in one row, 20 um apart, above the front-end band;
+* two rows of four shadow banks, rotated by 90 degrees (416.54 x 683.1 um),
+  with the banks of each row alternately in R90 and MXR90, so that facing
+  data faces share a vertical register strip;
+* four camera banks, unrotated and mirrored in pairs (MX, R0), in a column
+  on the east side under the keep-out, with a read-out strip at the east
+  edge;
+* the keep-out, 350 x 350 um at the north-east corner of the die.
+
+Every SRAM has a 40 um halo in which rows are removed, so it carries routing
+only. The lanes have a 10 um halo at their sides and 5.44 um at their north
+and south faces. The strip width follows from the lane row:
+
+.. math::
+
+   s = \frac{4 w_{lane} + 3 c - 4\,(416.54 + 2 \cdot 40)}{5}
+
+which is 25.82 um. The second shadow row stands 761.6 um above the first, a
+whole number of met5 pitches, so that the met5 straps lie on the supply pins
+along the short edges of every rotated bank. The die width is the lane row
+plus the camera column (683.1 + 80 + *s* um).
+
+The height of the front-end band *f* below the lanes and of the hub avenue
+*a* above them is chosen so that the top's cells fill 55% of the free area,
+the core less the lane row with its halos and channels, the SRAMs with their
+halos and the keep-out:
+
+.. math::
+
+   w_{core}\,(f + h_{lane} + 10.88 + a + h_{shadow}) - A_{fixed} = \frac{(A_{cells} + A_{scan}) \cdot g}{0.55}
+
+with *f* = *a* and *g* = 1.31, the growth from taps and repair that the
+placed run with scan showed while setup was missed by 5.2 ns. ``flow/scripts/outline.tcl``
+does this sum on every synthesis and prints it.
+
+.. list-table:: Outline of the latest build
+   :header-rows: 1
+
+   * - Figure
+     - Lane
+     - Top
+   * - Synthesized cells
+     - 37,058
+     - 99,501
+   * - Cell area
+     - 359,481 um2
+     - 948,684 um2
+   * - Flops (scan twins add)
+     - 7,640 (47,796 um2)
+     - 15,665 (98,028 um2)
+   * - Strips, front-end band, avenue
+     -
+     - 25.82, 280.16, 277.44 um
+   * - Die
+     - 513.82 x 1,425.28 um
+     - 2,913.64 x 3,530.56 um
+
+The die of the top is about 10.3 mm2, against the 7.0 to 7.5 mm2 of the
+plan, because the lane came out at 0.36 mm2 of cells against 0.2 mm2 and the
+top at 0.95 mm2 against 0.5 mm2, and because repair grows the top by 31%
+while setup is missed. The outline is not frozen yet.
+
+Power grid
+----------
+
+Both levels have met1 rails and met4 straps of 1.6 um every 27.14 um. The
+lane's supply pins are its met4 straps. The top adds met5 pairs of 1.6 um,
+ground first and power 1.8 um above it, every 27.2 um. Their offset is
+taken from a placed shadow bank, so that each pair lies inside the bank's
+ground pin (1.36 to 3.10 um above its lower edge) and power pin (4.76 to
+6.50 um above it). Both rows of banks stand a whole number of pitches apart,
+so one offset serves all eight. The grid builder drops the vias where a
+strap runs along a pin rather than across it, so ``flow/scripts/pdn_banks.tcl``
+adds a met4 to met5 via every 10 um along both pins of every rotated bank. The
+unrotated camera banks and the lanes are reached where the met5 pairs cross
+their met4 pins. The keep-out has no rows, so no met1 rail runs through it.
+
+Scan
+----
+
+After the floorplan, ``flow/scripts/scan_swap.tcl`` replaces every flop by
+its scan twin under the same name and ties its scan enable to ``scan_en``.
+After the first global placement, ``flow/scripts/scan_stitch.tcl`` orders the
+flops along serpentine bands and cuts them into the level's chains: four in
+a lane, and eight at the top, of which the AXI-clock flops behind the test
+clock multiplexer get their own. Each chain runs from ``scan_in[k]`` to
+``scan_out[k]``, and no chain ends on a synchronizer's first stage. The
+chains hold 1,910 flops in the lane and about 2,150 at the top (599 on the
+AXI chain), about twice the 1,000 that the chain count was set for.
+
+Floorplan check
+---------------
+
+``scripts/check_floorplan.tcl`` reads the placed DEF and prints one line for
+each target:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Target
+   * - utilization
+     - cells and taps over the rows, which cover exactly the free area:
+       60% in the lane and 55% at the top, each within 5 points
+   * - layers
+     - the flow routes on met1 to met4 (lane) or met5 (top), and no shape
+       lies above
+   * - supply
+     - every shape of both supply nets, macro pins included, joined to the
+       grid
+   * - pin_sides
+     - lane setup pins south, crossbar pins north; at the top ``tile_*``
+       east and every other pin south
+   * - scan_chains
+     - every flop is a scan flop on a chain traced from ``scan_out[k]`` back
+       to ``scan_in[k]``
+   * - keepout_cells, keepout_routing
+     - no cell or row in the keep-out; a placement blockage and met1 to
+       met3 routing blockages over it, and no supply shape on those layers
+   * - macro_orientation
+     - shadow banks rotated and mirrored in pairs, camera banks unrotated,
+       all lanes in one orientation
+   * - channels
+     - the lanes in one row, at most 25 um apart
+
+Figures that rest on the SRAM's typical-only timing, and every figure of the
+top that rests on the lane's views from placement, are estimates.

@@ -1,0 +1,31 @@
+# Settings shared by both levels
+
+export PLATFORM = sky130hd
+export NUM_CORES = 8
+
+# Corners: slow for setup, fast for hold
+KIT_LIB = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(KIT_LIB)/sky130_fd_sc_hd__ss_100C_1v60.lib $(MACRO_SLOW_LIBS)
+export FAST_LIB_FILES = $(KIT_LIB)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(MACRO_FAST_LIBS)
+export ADDITIONAL_LIBS = $(MACRO_SLOW_LIBS)
+
+# Floorplan
+export OUTLINE_DIR = $(BUILD_DIR)
+-include $(BUILD_DIR)/outline.mk
+export IO_CONSTRAINTS = flow/scripts/pins.tcl
+export PDN_TCL = flow/scripts/pdn.tcl
+
+# Scan: flops are swapped after the floorplan and stitched by place after
+# the first global placement
+export POST_FLOORPLAN_TCL = flow/scripts/scan_swap.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = flow/scripts/scan_stitch.tcl
+export FLOW_SHIFT_PATHS = 1
+export MACRO_HALO = 40
+export LANE_CHANNEL = 20
+
+# Placement
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export HOLD_SLACK_MARGIN = 0.1
+export SETUP_SLACK_MARGIN = 0.0

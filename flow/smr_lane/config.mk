@@ -1,0 +1,24 @@
+# Fragment lane
+
+export DESIGN_NAME = smr_lane
+export DESIGN_NICKNAME = smr_lane
+export SDC_FILE = flow/sdc/smr_lane.func.sdc
+include flow/common.mk
+
+# Floorplan
+# The lane is 60% full once placed. Taps and repair added 5% to the
+# synthesized area in the first placed run. The lane's width follows the
+# shadow rows above the lane row, with strips of 26 um and channels of
+# 20 um between the lanes.
+export TARGET_UTILIZATION = 0.60
+export CELL_GROWTH = 1.05
+export STRIP_WIDTH = 26
+
+# Layers and pins: met1 to met4, power on met4 for the top's met5 to join
+export MIN_ROUTING_LAYER = met1
+export MAX_ROUTING_LAYER = met4
+export IO_PLACER_H = met3
+export IO_PLACER_V = met2 met4
+
+# Placement
+export PLACE_DENSITY = 0.66
