@@ -1,0 +1,186 @@
+# Verden-SMR build
+
+include tools/tools.mk
+
+LEVEL ?= smr_top
+BUILD = build
+SRAM_DIR = $(BUILD)/sram
+RUNS = runs
+
+RTL = rtl/smr_pkg.sv $(filter-out rtl/smr_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+KIT_LIB = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+KIT_LEF = $(FLOW_HOME)/platforms/sky130hd/lef
+SLOW_LIB = $(KIT_LIB)/sky130_fd_sc_hd__ss_100C_1v60.lib
+SRAM_LIB = $(SRAM_DIR)/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
+SRAM_LEF = $(SRAM_DIR)/sky130_sram_2kbyte_1rw1r_32x512_8.lef
+FLOW_HOOKS = $(addprefix flow/scripts/,pins.tcl macros.tcl pdn.tcl scan_swap.tcl scan_stitch.tcl)
+FLOW_HOOKS_smr_top = flow/scripts/pdn_banks.tcl
+
+# Lane views for the top, from the lane's placed database
+LANE_VIEWS = $(BUILD)/smr_lane/views
+LANE_LEF = $(LANE_VIEWS)/smr_lane.lef
+LANE_LIB = $(LANE_VIEWS)/smr_lane_slow.lib
+
+.PHONY: all synth floorplan place route views check-floorplan picture gate early bench bench-mutants model ci ci-bench ci-flow clean FORCE
+all: place
+
+# Content stamps: a stamp is rewritten only when the hashes of its inputs
+# change, so a stage reruns on new content and never on a new date alone.
+define stamp
+	@mkdir -p $(dir $@)
+	@{ sha256sum $(sort $(1)); echo '$(2)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $@ changed"; fi
+endef
+
+# SRAM run-time views
+$(SRAM_DIR)/views.stamp: flow/scripts/sram_views.sh
+	flow/scripts/sram_views.sh $(SRAM_DIR)
+	touch $@
+
+# Flow call for one level: results, logs and reports stay under build/LEVEL
+orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk FLOW_VARIANT=base \
+	BUILD_DIR=$(BUILD)/$(1) WORK_HOME=$(BUILD)/$(1) \
+	RESULTS_DIR=$(CURDIR)/$(BUILD)/$(1)/results LOG_DIR=$(CURDIR)/$(BUILD)/$(1)/logs \
+	REPORTS_DIR=$(CURDIR)/$(BUILD)/$(1)/reports OBJECTS_DIR=$(CURDIR)/$(BUILD)/$(1)/objects \
+	SRAM_DIR=$(SRAM_DIR) LANE_VIEWS=$(LANE_VIEWS)
+
+# One flow step, its output in the level's log folder
+flow_step = mkdir -p $(BUILD)/$(1)/logs && $(call orfs,$(1)) $(2) $(3) > $(BUILD)/$(1)/logs/make_$(2).log 2>&1 \
+	|| { tail -40 $(BUILD)/$(1)/logs/make_$(2).log; exit 1; }
+
+# Own script in the flow's settings of one level
+run_in = $(call orfs,$(1)) run RUN_SCRIPT=$(2) RUN_LOG_NAME_STEM=$(basename $(notdir $(2)))
+
+# Stages of one level
+define level_rules
+$(1)_CONFIG = flow/$(1)/config.mk flow/common.mk $(2)
+
+$(BUILD)/$(1)/synth.stamp: FORCE $(3)
+	$$(call stamp,$(RTL) tools/synth.tcl tools/tools.mk $(2) $(3),$(4))
+
+$(BUILD)/$(1)/synth/synth.v: $(BUILD)/$(1)/synth.stamp $(SRAM_DIR)/views.stamp $(3)
+	@mkdir -p $(BUILD)/$(1)/synth
+	@echo "synth: $(1)"
+	@SYNTH_TOP=$(1) SYNTH_FILES="$(RTL)" SYNTH_SDC=$(2) SYNTH_OUT=$(BUILD)/$(1)/synth \
+	SYNTH_LIBS="$(SLOW_LIB) $(5)" SYNTH_LEFS="$(KIT_LEF)/sky130_fd_sc_hd.tlef $(KIT_LEF)/sky130_fd_sc_hd_merged.lef $(6)" \
+	SYNTH_BLACKBOXES="$(7)" NUM_CORES=8 $(SYNTH_CMD) > $(BUILD)/$(1)/synth/synth.log 2>&1 \
+	|| { tail -20 $(BUILD)/$(1)/synth/synth.log; exit 1; }
+	@grep -E "^(cells|registers|area|worst slack) " $(BUILD)/$(1)/synth/synth.log
+
+$(BUILD)/$(1)/outline.mk: $(BUILD)/$(1)/synth/synth.v flow/scripts/outline.tcl $$($(1)_CONFIG)
+	@$$(call run_in,$(1),flow/scripts/outline.tcl) OUTLINE_NETLIST=$(BUILD)/$(1)/synth/synth.v > /dev/null
+	@grep "^outline:" $(BUILD)/$(1)/logs/outline.log
+	@test -s $$@
+
+$(BUILD)/$(1)/results/1_synth.odb: $(BUILD)/$(1)/synth/synth.v $(BUILD)/$(1)/outline.mk
+	@mkdir -p $(BUILD)/$(1)/results
+	@cp $(BUILD)/$(1)/synth/synth.v $(BUILD)/$(1)/results/1_2_yosys.v
+	@cp $(2) $(BUILD)/$(1)/results/1_2_yosys.sdc
+	@echo "flow: $(1) netlist"
+	@$$(call flow_step,$(1),do-1_synth)
+
+$(BUILD)/$(1)/floorplan.stamp: FORCE
+	$$(call stamp,$$($(1)_CONFIG) $(FLOW_HOOKS) $(FLOW_HOOKS_$(1)),floorplan)
+
+$(BUILD)/$(1)/results/2_floorplan.odb: $(BUILD)/$(1)/results/1_synth.odb $(BUILD)/$(1)/floorplan.stamp
+	@echo "flow: $(1) floorplan"
+	@$$(call flow_step,$(1),do-floorplan)
+	@grep -h "^macros:\|^pdn:\|^pins:\|^scan_swap:\|Design area" $(BUILD)/$(1)/logs/make_do-floorplan.log | tail -30
+	@$$(call run_in,$(1),flow/scripts/write_def.tcl) DEF_STAGE=2_floorplan > /dev/null
+
+$(BUILD)/$(1)/results/3_place.odb: $(BUILD)/$(1)/results/2_floorplan.odb
+	@echo "flow: $(1) placement"
+	@$$(call flow_step,$(1),do-place)
+	@grep -h "^scan_stitch:\|Final overflow\|Design area" $(BUILD)/$(1)/logs/make_do-place.log | tail -14
+	@$$(call run_in,$(1),flow/scripts/write_def.tcl) DEF_STAGE=3_place > /dev/null
+
+$(RUNS)/$(1)_place.png: $(BUILD)/$(1)/results/3_place.odb flow/scripts/picture.tcl
+	TECH_LEF=$(KIT_LEF)/sky130_fd_sc_hd.tlef SC_LEF=$(KIT_LEF)/sky130_fd_sc_hd_merged.lef ADDITIONAL_LEFS="$(6)" \
+	PICTURE_DEF=$(BUILD)/$(1)/results/3_place.def PICTURE_FILE=$$@ $(VIEWER_CMD) flow/scripts/picture.tcl > $(BUILD)/$(1)/logs/picture.log 2>&1
+
+$(BUILD)/$(1)/checked.stamp: $(BUILD)/$(1)/results/3_place.odb scripts/check_floorplan.tcl
+	@$$(call run_in,$(1),scripts/check_floorplan.tcl) CHECK_LAYOUT=$(CURDIR)/$(BUILD)/$(1)/results/3_place.def \
+		> $(BUILD)/$(1)/logs/check.out 2>&1; status=$$$$?; grep "^check_floorplan" $(BUILD)/$(1)/logs/check.out; exit $$$$status
+	touch $$@
+endef
+
+$(eval $(call level_rules,smr_lane,flow/sdc/smr_lane.func.sdc,,lane,,,))
+$(eval $(call level_rules,smr_top,flow/sdc/smr_top.func.sdc,$(LANE_LEF) $(LANE_LIB),top,$(SRAM_LIB) $(LANE_LIB),$(SRAM_LEF) $(LANE_LEF),smr_lane))
+
+# Lane views for the top: abstract and timing from the placed lane, one
+# corner a session. The timing views come from constraints without the
+# input drivers, which would otherwise count in every arc and name the
+# slow library at the fast corner.
+LANE_RESULTS = $(BUILD)/smr_lane/results
+$(LANE_LEF) $(LANE_LIB): $(LANE_RESULTS)/3_place.odb
+	@echo "flow: smr_lane views"
+	@mkdir -p $(LANE_VIEWS)
+	@cp $(LANE_RESULTS)/3_place.odb $(LANE_RESULTS)/3_views.odb
+	@grep -v '^set_driving_cell' $(LANE_RESULTS)/3_place.sdc > $(LANE_RESULTS)/3_views.sdc
+	@for corner in slow fast typical; do \
+		$(call flow_step,smr_lane,do-generate_abstract,ABSTRACT_SOURCE=3_views CORNERS=$$corner \
+			TYPICAL_LIB_FILES=$(KIT_LIB)/sky130_fd_sc_hd__tt_025C_1v80.lib) && \
+		mv $(LANE_RESULTS)/smr_lane_$$corner.lib $(LANE_VIEWS)/ || exit 1; \
+	done
+	@cp $(LANE_RESULTS)/smr_lane.lef $(LANE_LEF)
+
+# Per-level targets
+synth: $(BUILD)/$(LEVEL)/synth/synth.v
+floorplan: $(BUILD)/$(LEVEL)/results/2_floorplan.odb
+place: $(BUILD)/$(LEVEL)/results/3_place.odb
+check-floorplan: $(BUILD)/$(LEVEL)/checked.stamp
+picture: $(RUNS)/$(LEVEL)_place.png
+
+# Placed slack, unless signoff/pending lists the miss
+gate: $(BUILD)/$(LEVEL)/results/3_place.odb
+	tclsh flow/scripts/flow_gate.tcl $(LEVEL) $(BUILD)/$(LEVEL)/logs/3_5_place_dp.json
+
+# Sign-off: constraints and taps on the placed layout, and the bench
+early: $(BUILD)/$(LEVEL)/results/3_place.odb
+	signoff run signoff/$(LEVEL).toml --early $(BUILD)/$(LEVEL)/results/3_place.def
+
+bench:
+	signoff run signoff/$(LEVEL).toml --only lock,design,bench
+
+# Bench with its mutants, as CI runs it
+bench-mutants:
+	signoff run signoff/$(LEVEL).toml --only lock,design,bench,mutants -j 6 --out $(BUILD)/signoff/$(LEVEL).bench
+
+# Equivalence and the four-state reset check
+include tools/equiv.mk
+include tools/xcheck.mk
+
+# Model checks of the crossbar protocol, from the models' own make include
+-include model/murphi/murphi.mk
+ifeq ($(wildcard model/murphi/murphi.mk),)
+model:
+	@echo "model: model/murphi/murphi.mk is missing" >&2
+	@exit 1
+endif
+
+# Continuous integration: benches, then the flow of both levels as far as
+# it goes, with the floorplan check, the slack gate and early sign-off
+ci:
+	$(MAKE) -j 2 ci-bench ci-flow
+
+# Benches and mutants of both levels
+ci-bench:
+	$(MAKE) bench-mutants LEVEL=smr_lane
+	$(MAKE) bench-mutants LEVEL=smr_top
+
+# Both levels as far as the flow goes, then equivalence and the reset check
+ci-flow:
+	$(MAKE) check-floorplan gate early LEVEL=smr_lane
+	$(MAKE) check-floorplan gate early LEVEL=smr_top
+	$(MAKE) equiv
+	$(MAKE) xcheck
+
+route views:
+	@echo "$@: not part of the flow yet; the flow stops after placement" >&2
+	@exit 1
+
+clean:
+	rm -rf $(BUILD)/smr_lane $(BUILD)/smr_top $(SRAM_DIR)
+
+FORCE:

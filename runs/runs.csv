@@ -1,0 +1,16 @@
+run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,utilization_pct,note
+r01,smr_lane,place,-0.28,-13.45,-0.36,0.0996,not routed,377180,47696,55.7,no scan; outline from the synthesized area alone
+r01,smr_top,place,-2.289,-433.6,0.078,0.0991,not routed,1207840,166657,66.3,no scan; utilization over target: taps and repair added 26% to the cell area
+r02,smr_lane,place,-0.327,-11.43,-0.291,0.0995,not routed,378140,48101,,no scan; outline with 5% growth
+r02,smr_top,place,-4.966,-979.9,0.083,0.0996,not routed,1249930,178276,54.0,no scan; outline with 26% growth; new front-end RTL
+r03,smr_lane,place,-0.778,-83.42,-0.229,0.0994,not routed,430636,49022,60.7,scan swapped and stitched; 4 chains of 1910
+r03,smr_top,place,-7.808,-2503,0.128,0.1000,not routed,1401700,185710,,scan; AXI chain found only 7 of 599 flops
+r04,smr_top,place,-4.556,-933.7,0.072,0.1000,not routed,1364460,181837,58.5,AXI flops found by tracing the test clock multiplexer; check 9 of 9
+r05,smr_lane,place,-0.446,-20.10,-0.382,0.0994,not routed,433054,49572,60.7,clean CI build; lane_id budget 0.5 ns
+r05,smr_top,place,-5.227,-1571,0.158,0.0985,not routed,1388610,186610,60.2,clean CI build; utilization over target: lane halos not in the outline and 31% growth
+r06,smr_lane,place,-0.446,-20.10,-0.382,0.0997,not routed,433054,49572,60.7,CI build; same lane netlist as r05
+r06,smr_top,place,-7.292,-1830,0.143,0.0996,not routed,1409380,192167,55.8,CI build; outline counts lane halos and 31% growth; check 9 of 9; early sign-off PARTIAL with sdc passing
+r07,smr_lane,place,-0.602,-36.90,-0.360,0.0993,not routed,432978,49455,60.7,clean CI build; scan_en free in the flow only
+r07,smr_top,place,-5.469,-3778.5,0.157,0.0989,not routed,1427420,181982,57.0,supply vias on the rotated banks; scan_en free in the flow with its own paths timed
+r08,smr_lane,place,-0.602,-36.90,-0.360,0.0993,not routed,432978,49455,60.7,clean CI build (854 s for everything); same lane netlist as r07
+r08,smr_top,place,-8.526,-1420.5,0.158,0.0982,not routed,1411640,180643,56.4,clean CI build; rotated banks' supply vias; scan_en paths out of the flow's timing; check 10 of 10; early sign-off PARTIAL
