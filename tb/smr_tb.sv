@@ -114,6 +114,7 @@ module smr_tb;
     .enable    (axi_checks_on),
     .axi_rst_n (axi_rst_n),
     .axi_phase (axi_phase),
+    .scan_mode (scan_mode),
     .awvalid   (s_axi_awvalid),
     .awready   (s_axi_awready),
     .awaddr    (s_axi_awaddr),
@@ -420,6 +421,12 @@ module smr_tb;
   int src_index = 0;
   int src_end = 0;
   int src_gap_percent = 0;
+
+  // The source pauses this many cycles before the last triangle of each
+  // pass, so that the lanes run dry before it and the end-of-pass marker.
+  int pass_gap = 0;
+  int gap_left = 0;
+  int gap_index = -1;
   bit src_hold = 1'b0;
 
   // front-end order model
@@ -509,7 +516,13 @@ module smr_tb;
       vtx_valid <= 1'b0;
       vtx_data <= rand128();
     end else if (!vtx_valid || vtx_ready) begin
-      if (!src_hold && src_index < src_end && !chance(src_gap_percent)) begin
+      if (pass_gap > 0 && src_index + 2 < src_end && vertex_mem[src_index + 2][97]
+          && gap_index != src_index) begin
+        gap_left = pass_gap;
+        gap_index = src_index;
+        note($sformatf("source pauses %0d cycles before vertex %0d", pass_gap, src_index));
+      end
+      if (!src_hold && gap_left == 0 && src_index < src_end && !chance(src_gap_percent)) begin
         vtx_valid <= 1'b1;
         vtx_data <= {rand32() & 32'hFFFFFFF0, vertex_mem[src_index][95:0]} | {vertex_mem[src_index][127:96], 96'd0};
       end else begin
@@ -517,6 +530,9 @@ module smr_tb;
         vtx_data <= rand128();
       end
     end
+
+    if (gap_left > 0)
+      gap_left--;
 
     // scan inputs carry noise in functional mode
     scan_in <= rand32();
@@ -657,7 +673,8 @@ module smr_tb;
   // AXI4-Lite master
 
   // The master runs on the core clock and moves only at AXI edges, which
-  // are the core edges that end a cycle with axi_phase high.
+  // are the core edges that end a cycle with axi_phase high, or every core
+  // edge while scan_mode is high.
   bit axi_lock = 1'b0;
   int axi_aw_delay = 0;
   int axi_w_delay = 0;
@@ -688,7 +705,7 @@ module smr_tb;
         aborted = 1'b1;
         return;
       end
-      if (axi_phase === 1'b1)
+      if (axi_phase === 1'b1 || scan_mode)
         return;
       waited++;
       if (waited > 8) begin
@@ -1485,6 +1502,45 @@ module smr_tb;
       fail($sformatf("FRAGMENTS reads %0d, expected %0d", data, tile_fragments[0]));
     reg_check(ADDR_DISCARDS, 32'(expected_discards), "DISCARDS after the render");
     check_register_file(config_model, "configuration after the render");
+    scan_mode_access();
+  endtask
+
+  // In test mode clk replaces the divider, so the AXI port must move at
+  // every core edge. Switch the mode while clk is low to avoid a glitch on
+  // the AXI clock.
+  task automatic scan_mode_access();
+    logic [31:0] data;
+    int          accept_cycle;
+    int          b_cycle;
+    bit          ok;
+
+    note("AXI accesses with scan_mode high");
+    axi_acquire();
+    @(negedge clk);
+    scan_mode = 1'b1;
+    scan_en = 1'b0;
+
+    // back-to-back accesses, one handshake a core edge
+    for (int k = 0; k < 6; k++) begin
+      logic [31:0] value;
+      value = 32'(16'h5A00 + k * 16'h0111);
+      axi_write_raw(ADDR_BIAS, value, 4'hF, k % 2, (k / 2) % 2, k % 3, 1'b1, accept_cycle, b_cycle, ok);
+      if (!ok)
+        fail($sformatf("scan_mode write %0d got no response", k));
+      axi_read_raw(ADDR_BIAS, k % 2, (k + 1) % 3, 1'b1, data, accept_cycle, ok);
+      if (!ok || data !== value)
+        fail($sformatf("scan_mode read %0d of BIAS: %08x, expected %08x, ok %0d", k, data, value, ok));
+      axi_read_raw(ADDR_ID, k % 3, 0, 1'b1, data, accept_cycle, ok);
+      if (!ok || data !== ID_VALUE)
+        fail($sformatf("scan_mode read %0d of ID: %08x, ok %0d", k, data, ok));
+    end
+    config_model[ADDR_BIAS / 4] = 32'h5A00 + 5 * 32'h0111;
+
+    @(negedge clk);
+    scan_mode = 1'b0;
+    axi_release();
+    tick(4);
+    check_register_file(config_model, "configuration after scan_mode accesses");
   endtask
 
   // Wait until the source has passed a vertex index.
@@ -1876,6 +1932,7 @@ module smr_tb;
     void'($value$plusargs("cases=%s", case_root));
     void'($value$plusargs("case=%s", case_names));
     void'($value$plusargs("watchdog=%d", watchdog_cycles));
+    void'($value$plusargs("pass_gap=%d", pass_gap));
     rng = 32'h2545F491 ^ (seed * 32'h9E3779B9);
     if (rng == 0)
       rng = 1;

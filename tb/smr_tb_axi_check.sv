@@ -5,6 +5,7 @@ module smr_tb_axi_check (
   input  logic        enable,
   input  logic        axi_rst_n,
   input  logic        axi_phase,
+  input  logic        scan_mode,
   input  logic        awvalid,
   input  logic        awready,
   input  logic [11:0] awaddr,
@@ -43,6 +44,7 @@ module smr_tb_axi_check (
   logic        last_phase = 1'b0;
   logic [40:0] last_outputs = '0;
   logic        last_settled = 1'b0;
+  logic        last_scan = 1'b0;
   logic        pending_b = 1'b0;
   logic        pending_r = 1'b0;
   logic [1:0]  held_bresp = '0;
@@ -73,14 +75,16 @@ module smr_tb_axi_check (
 
   always @(posedge clk) begin
     logic axi_edge;
-    axi_edge = axi_phase;
+
+    // clk replaces the divider in test mode, so every core edge is an AXI edge
+    axi_edge = axi_phase || scan_mode;
 
     // outputs change only just after an AXI edge
     if (last_settled && settled && outputs != last_outputs && !last_axi_edge)
       fail("an AXI output changed at a core edge that is not an AXI edge");
 
     // the phase alternates while the divider runs
-    if (last_settled && settled && axi_phase == last_phase)
+    if (last_settled && settled && !scan_mode && !last_scan && axi_phase == last_phase)
       fail($sformatf("axi_phase did not alternate (stayed %0d)", axi_phase));
 
     // outputs held low in reset
@@ -158,6 +162,7 @@ module smr_tb_axi_check (
     last_phase <= axi_phase;
     last_outputs <= outputs;
     last_settled <= settled;
+    last_scan <= scan_mode;
   end
 
 endmodule
