@@ -512,6 +512,16 @@ Sizing
      - about 3,000
      - 5,000
 
+The lane synthesizes to 37,058 cells at two pipes (run r08) and to about
+26,900 at one pipe (a trial synthesis of the lane alone), and the whole top,
+front end, hub and registers, to 99,501. Four lanes and the top therefore
+come to about 248,000 cells at two pipes and about 207,000 at one, both far
+from the 110,000 of the requirements' estimate. One pipe comes nearer, but
+``PIPES_PER_LANE`` stays at 2 for now: one pipe was not run through the hub
+and the top bench, and it halves the peak rate to four fragments a cycle,
+below the sign-off goal of 5.0. The choice is open until the arithmetic is
+narrowed.
+
 The front end is three times its share because the plane setup of the plan's
 arithmetic needs gradient products of up to 47 x 17 bits for five planes
 every two cycles (about 56 multipliers of 18 x 18 bits in all, against the 36
