@@ -32,6 +32,7 @@
     "rtl/smr_lane_setup.sv",
     "rtl/smr_readout.sv",
     "rtl/smr_recip.sv",
+    "rtl/smr_reset_pipe.sv",
     "rtl/smr_sram.sv",
     "rtl/smr_sync.sv",
     "rtl/smr_top.sv"

@@ -142,9 +142,9 @@ Every input is driven by ``sky130_fd_sc_hd__buf_4`` and every output drives
        reset pins bypass the synchronizers)
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 24
+     - 48
      - south
-     - scan chains: 0 to 7 are the top's own, 8 + 4i to 11 + 4i are lane i's
+     - scan chains: 0 to 15 are the top's own, 16 + 8i to 23 + 8i are lane i's
 
 Vertex stream
 -------------
@@ -372,7 +372,7 @@ which the lane's own request register holds a request.
    * - ``scan_en``, ``scan_in``, ``scan_out``
      - in, in, out
      - 1, 4, 4
-     - the lane's four scan chains
+     - the lane's eight scan chains
    * - ``lane_id``
      - in
      - 2
@@ -380,7 +380,7 @@ which the lane's own request register holds a request.
    * - ``cfg_bias``
      - in
      - 16
-     - ``BIAS`` as captured at tile start
+     - ``BIAS`` as captured at tile start; the lane registers the three settings ports each cycle, so they must be stable from the cycle before a tile's first beat
    * - ``cfg_q_min``, ``cfg_q_max``
      - in
      - 31

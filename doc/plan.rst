@@ -442,10 +442,15 @@ render lets it finish on its captured configuration.
 Scan and clock gating
 ---------------------
 
-Every register is on a scan chain. The top has eight chains of its own and
-each lane four, all brought to the top's ports (24 chains). Register groups
-with a load enable are clock-gated with ``sky130_fd_sc_hd__sdlclkp_1`` behind
-the ``smr_clock_gate`` wrapper, whose test enable is ``scan_en``.
+Every register is on a scan chain, and chains hold about 1,000 registers, so
+a load takes about 40 us at the 25 MHz shift clock. The first synthesis with
+scan counted 15,665 registers at the top and 7,640 in a lane, so the top has
+16 chains of its own (about 980 registers each) and each lane 8 (about 955),
+all brought to the top's ports (48 chains). Flops on the divided clock get
+chains of their own, so no shift path crosses between the two clock trees.
+Register groups with a load enable are clock-gated with
+``sky130_fd_sc_hd__sdlclkp_1`` behind the ``smr_clock_gate`` wrapper, whose
+test enable is ``scan_en``.
 
 Throughput budget
 -----------------

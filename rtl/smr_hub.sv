@@ -4,6 +4,7 @@ module smr_hub (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         scan_en,
+  input  logic         scan_mode,
   input  logic         start_taken,
   output logic         tile_idle,
   output logic         clearing,
@@ -58,9 +59,76 @@ module smr_hub (
   logic [15:0] store_mask;
   logic [127:0] store_data;
 
+  // Reset pipeline
+  // The hub's registers spread over most of the die, so its reset passes a
+  // register of the hub's own and one more for each unit. No recovery path
+  // then crosses the die in one cycle.
+  logic       hub_rst_n;
+  logic       phase_rst_n;
+  logic       lookup_rst_n;
+  logic       readout_rst_n;
+  logic [3:0] depth_rst_n;
+  logic [7:0] shadow_rst_n;
+  logic [3:0] camera_rst_n;
+
+  smr_reset_pipe u_reset_pipe (
+    .clk       (clk),
+    .scan_mode (scan_mode),
+    .rst_n     (rst_n),
+    .rst_out_n (hub_rst_n)
+  );
+
+  smr_reset_pipe u_phase_reset (
+    .clk       (clk),
+    .scan_mode (scan_mode),
+    .rst_n     (hub_rst_n),
+    .rst_out_n (phase_rst_n)
+  );
+
+  smr_reset_pipe u_lookup_reset (
+    .clk       (clk),
+    .scan_mode (scan_mode),
+    .rst_n     (hub_rst_n),
+    .rst_out_n (lookup_rst_n)
+  );
+
+  smr_reset_pipe u_readout_reset (
+    .clk       (clk),
+    .scan_mode (scan_mode),
+    .rst_n     (hub_rst_n),
+    .rst_out_n (readout_rst_n)
+  );
+
+  for (genvar l = 0; l < 4; l++) begin : g_depth_reset
+    smr_reset_pipe u_pipe (
+      .clk       (clk),
+      .scan_mode (scan_mode),
+      .rst_n     (hub_rst_n),
+      .rst_out_n (depth_rst_n[l])
+    );
+  end
+
+  for (genvar b = 0; b < 8; b++) begin : g_shadow_reset
+    smr_reset_pipe u_pipe (
+      .clk       (clk),
+      .scan_mode (scan_mode),
+      .rst_n     (hub_rst_n),
+      .rst_out_n (shadow_rst_n[b])
+    );
+  end
+
+  for (genvar b = 0; b < 4; b++) begin : g_camera_reset
+    smr_reset_pipe u_pipe (
+      .clk       (clk),
+      .scan_mode (scan_mode),
+      .rst_n     (hub_rst_n),
+      .rst_out_n (camera_rst_n[b])
+    );
+  end
+
   smr_hub_phase u_phase (
     .clk              (clk),
-    .rst_n            (rst_n),
+    .rst_n            (phase_rst_n),
     .scan_en          (scan_en),
     .start_taken      (start_taken),
     .lane_eop         (lane_eop),
@@ -109,7 +177,7 @@ module smr_hub (
 
   smr_hub_lookup u_lookup (
     .clk            (clk),
-    .rst_n          (rst_n),
+    .rst_n          (lookup_rst_n),
     .scan_en        (scan_en),
     .open           (open),
     .lk_valid       (lk_valid),
@@ -130,7 +198,7 @@ module smr_hub (
   for (genvar l = 0; l < 4; l++) begin : g_depth
     smr_hub_depth u_depth (
       .clk            (clk),
-      .rst_n          (rst_n),
+      .rst_n          (depth_rst_n[l]),
       .scan_en        (scan_en),
       .pass_two       (pass_two),
       .dp_valid       (dp_valid[l]),
@@ -175,7 +243,7 @@ module smr_hub (
 
   smr_readout u_readout (
     .clk           (clk),
-    .rst_n         (rst_n),
+    .rst_n         (readout_rst_n),
     .scan_en       (scan_en),
     .start         (readout_start),
     .port0_enable  (readout_enable0),
@@ -216,7 +284,7 @@ module smr_hub (
     .LOOKUP (1'b1)
   ) u_shadow0 (
     .clk             (clk),
-    .rst_n           (rst_n),
+    .rst_n           (shadow_rst_n[0]),
     .scan_en         (scan_en),
     .port0_enable    (g_shadow[0].enable0),
     .port0_write     (g_shadow[0].write0),
@@ -239,7 +307,7 @@ module smr_hub (
     .LOOKUP (1'b1)
   ) u_shadow1 (
     .clk             (clk),
-    .rst_n           (rst_n),
+    .rst_n           (shadow_rst_n[1]),
     .scan_en         (scan_en),
     .port0_enable    (g_shadow[1].enable0),
     .port0_write     (g_shadow[1].write0),
@@ -262,7 +330,7 @@ module smr_hub (
     .LOOKUP (1'b1)
   ) u_shadow2 (
     .clk             (clk),
-    .rst_n           (rst_n),
+    .rst_n           (shadow_rst_n[2]),
     .scan_en         (scan_en),
     .port0_enable    (g_shadow[2].enable0),
     .port0_write     (g_shadow[2].write0),
@@ -285,7 +353,7 @@ module smr_hub (
     .LOOKUP (1'b1)
   ) u_shadow3 (
     .clk             (clk),
-    .rst_n           (rst_n),
+    .rst_n           (shadow_rst_n[3]),
     .scan_en         (scan_en),
     .port0_enable    (g_shadow[3].enable0),
     .port0_write     (g_shadow[3].write0),
@@ -308,7 +376,7 @@ module smr_hub (
     .LOOKUP (1'b1)
   ) u_shadow4 (
     .clk             (clk),
-    .rst_n           (rst_n),
+    .rst_n           (shadow_rst_n[4]),
     .scan_en         (scan_en),
     .port0_enable    (g_shadow[4].enable0),
     .port0_write     (g_shadow[4].write0),
@@ -331,7 +399,7 @@ module smr_hub (
     .LOOKUP (1'b1)
   ) u_shadow5 (
     .clk             (clk),
-    .rst_n           (rst_n),
+    .rst_n           (shadow_rst_n[5]),
     .scan_en         (scan_en),
     .port0_enable    (g_shadow[5].enable0),
     .port0_write     (g_shadow[5].write0),
@@ -354,7 +422,7 @@ module smr_hub (
     .LOOKUP (1'b1)
   ) u_shadow6 (
     .clk             (clk),
-    .rst_n           (rst_n),
+    .rst_n           (shadow_rst_n[6]),
     .scan_en         (scan_en),
     .port0_enable    (g_shadow[6].enable0),
     .port0_write     (g_shadow[6].write0),
@@ -377,7 +445,7 @@ module smr_hub (
     .LOOKUP (1'b1)
   ) u_shadow7 (
     .clk             (clk),
-    .rst_n           (rst_n),
+    .rst_n           (shadow_rst_n[7]),
     .scan_en         (scan_en),
     .port0_enable    (g_shadow[7].enable0),
     .port0_write     (g_shadow[7].write0),
@@ -426,7 +494,7 @@ module smr_hub (
     .LOOKUP (1'b0)
   ) u_camera0 (
     .clk             (clk),
-    .rst_n           (rst_n),
+    .rst_n           (camera_rst_n[0]),
     .scan_en         (scan_en),
     .port0_enable    (g_camera[0].enable0),
     .port0_write     (g_camera[0].write0),
@@ -449,7 +517,7 @@ module smr_hub (
     .LOOKUP (1'b0)
   ) u_camera1 (
     .clk             (clk),
-    .rst_n           (rst_n),
+    .rst_n           (camera_rst_n[1]),
     .scan_en         (scan_en),
     .port0_enable    (g_camera[1].enable0),
     .port0_write     (g_camera[1].write0),
@@ -472,7 +540,7 @@ module smr_hub (
     .LOOKUP (1'b0)
   ) u_camera2 (
     .clk             (clk),
-    .rst_n           (rst_n),
+    .rst_n           (camera_rst_n[2]),
     .scan_en         (scan_en),
     .port0_enable    (g_camera[2].enable0),
     .port0_write     (g_camera[2].write0),
@@ -495,7 +563,7 @@ module smr_hub (
     .LOOKUP (1'b0)
   ) u_camera3 (
     .clk             (clk),
-    .rst_n           (rst_n),
+    .rst_n           (camera_rst_n[3]),
     .scan_en         (scan_en),
     .port0_enable    (g_camera[3].enable0),
     .port0_write     (g_camera[3].write0),

@@ -232,13 +232,21 @@ module smr_hub_phase (
     .gated_clk   (cycle_clk)
   );
 
+  // Count in two halves. The upper half steps on a flag that the lower
+  // half sets one count ahead, so no carry crosses all 32 bits in a cycle.
+  logic low_full_q;
+
   always_ff @(posedge cycle_clk or negedge rst_n) begin
     if (!rst_n) begin
       cycle_total_q <= 32'd0;
+      low_full_q    <= 1'b0;
     end else if (start) begin
       cycle_total_q <= 32'd1;
+      low_full_q    <= 1'b0;
     end else begin
-      cycle_total_q <= cycle_total_q + 32'd1;
+      cycle_total_q[15:0]  <= cycle_total_q[15:0] + 16'd1;
+      cycle_total_q[31:16] <= cycle_total_q[31:16] + {15'd0, low_full_q};
+      low_full_q           <= cycle_total_q[15:0] == 16'hfffe;
     end
   end
 

@@ -53,6 +53,17 @@ module smr_lane
   // Scan chains are stitched after synthesis
   assign scan_out = '0;
 
+  // Register the tile settings at the port, as every other input
+  logic [BIAS_WIDTH-1:0] bias_q;
+  logic [Q_WIDTH-1:0]    q_min_q;
+  logic [Q_WIDTH-1:0]    q_max_q;
+
+  always_ff @(posedge clk) begin
+    bias_q  <= cfg_bias;
+    q_min_q <= cfg_q_min;
+    q_max_q <= cfg_q_max;
+  end
+
   // Broadcast beat queue
   logic         queue_valid;
   logic [1:0]   queue_kind;
@@ -101,7 +112,7 @@ module smr_lane
     .rst_n            (rst_n),
     .scan_en          (scan_en),
     .lane_id          (lane_id),
-    .cfg_bias         (cfg_bias),
+    .cfg_bias         (bias_q),
     .head_valid       (queue_valid),
     .head_kind        (queue_kind),
     .head_data        (queue_data),
@@ -355,8 +366,8 @@ module smr_lane
       .offset       (pipe_offset[p]),
       .plane_value  (emit_value),
       .plane_step   (emit_step),
-      .q_min        (cfg_q_min),
-      .q_max        (cfg_q_max),
+      .q_min        (q_min_q),
+      .q_max        (q_max_q),
       .depth_value  (depth_value[p]),
       .load_recip   (load_recip1 || load_recip2 || load_recip3),
       .load_carry1  (load_recip1),

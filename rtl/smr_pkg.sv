@@ -54,8 +54,8 @@ package smr_pkg;
   parameter int COUNT_WIDTH      = 32;
 
   // Scan
-  parameter int TOP_SCAN_CHAINS  = 8;
-  parameter int LANE_SCAN_CHAINS = 4;
+  parameter int TOP_SCAN_CHAINS  = 16;
+  parameter int LANE_SCAN_CHAINS = 8;
   parameter int SCAN_CHAINS      = TOP_SCAN_CHAINS + LANES * LANE_SCAN_CHAINS;
 
 endpackage

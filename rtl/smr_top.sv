@@ -364,6 +364,7 @@ module smr_top
     .clk          (clk),
     .rst_n        (core_rst_n),
     .scan_en      (scan_en),
+    .scan_mode    (scan_mode),
     .start_taken  (start_taken),
     .tile_idle    (tile_idle),
     .clearing     (clearing),

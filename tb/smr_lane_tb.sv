@@ -27,8 +27,8 @@ module smr_lane_tb;
   logic         clk = 1'b0;
   logic         rst_n = 1'b0;
   logic         scan_en = 1'b0;
-  logic [3:0]   scan_in = '0;
-  logic [3:0]   scan_out;
+  logic [7:0]   scan_in = '0;
+  logic [7:0]   scan_out;
   logic [1:0]   lane_id = '0;
   logic [15:0]  cfg_bias = '0;
   logic [30:0]  cfg_q_min = '0;
@@ -248,7 +248,7 @@ module smr_lane_tb;
       end
     end
     others_ready <= !chance(gap_percent / 2);
-    scan_in <= 4'(rand32());
+    scan_in <= 8'(rand32());
   end
 
   // A lane whose triangles each hold at most one pixel pair in its rows keeps

@@ -66,8 +66,8 @@ module smr_tb;
   logic         axi_phase;
   logic         scan_en = 1'b0;
   logic         scan_mode = 1'b0;
-  logic [23:0]  scan_in = '0;
-  logic [23:0]  scan_out;
+  logic [47:0]  scan_in = '0;
+  logic [47:0]  scan_out;
 
   smr_top dut (
     .clk           (clk),
@@ -535,7 +535,7 @@ module smr_tb;
       gap_left--;
 
     // scan inputs carry noise in functional mode
-    scan_in <= rand32();
+    scan_in <= 48'({rand32(), rand32()});
 
     // the order model restarts with the core domain
     if (!rst_n) begin

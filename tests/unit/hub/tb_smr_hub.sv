@@ -10,6 +10,7 @@ module tb_smr_hub;
 
   // Hub ports
   logic         scan_en = 1'b0;
+  logic         scan_mode = 1'b0;
   logic         start_taken = 1'b0;
   logic         tile_idle;
   logic         clearing;
@@ -769,7 +770,7 @@ module tb_smr_hub;
         @(posedge clk);
         clearing_cycles++;
       end
-      check(clearing_cycles >= 511 && clearing_cycles <= 514, $sformatf("clear took %0d cycles", clearing_cycles));
+      check(clearing_cycles >= 511 && clearing_cycles <= 516, $sformatf("clear took %0d cycles", clearing_cycles));
       check(lookup_open === 4'h0 && tile_valid === 1'b0 && busy === 1'b0, "outputs quiet after the clear");
     end
     wait_until_idle(10, "the clear");
