@@ -18,7 +18,9 @@ output changes, at a rising edge of ``clk`` that is also a rising edge of
 
 Both resets are active low and asynchronous at the pins. Each is synchronized
 to ``clk`` by two registers, so the logic behind it enters and leaves reset at
-a core edge, two core edges after the pin changes.
+a core edge, two core edges after the pin changes. The front end and the
+lanes leave the core reset one core edge later, and the crossbar hub and the
+memories two edges later, since their resets pass pipeline registers.
 
 .. list-table:: Resets
    :header-rows: 1
@@ -371,7 +373,7 @@ which the lane's own request register holds a request.
      - core clock; synchronized core reset from the top
    * - ``scan_en``, ``scan_in``, ``scan_out``
      - in, in, out
-     - 1, 4, 4
+     - 1, 8, 8
      - the lane's eight scan chains
    * - ``lane_id``
      - in

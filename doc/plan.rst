@@ -433,6 +433,14 @@ asynchronously from the synchronized AXI reset, need no ``axi_clk`` edge to
 clear. In ``scan_mode`` the divider is bypassed by ``clk`` and the reset pins
 bypass the synchronizers.
 
+The core reset reaches registers across the whole die, more than one cycle
+of buffered wire from the synchronizer. It therefore passes pipeline stages
+(``smr_reset_pipe``) that assert at once and release one core edge later:
+one for the front end, one for each lane, and two in series for the hub, one
+of its own and one for each bank controller, depth path, the lookup, the
+phase control and the read-out. Each release then leaves a register near its
+loads. In ``scan_mode`` the stages are bypassed like the synchronizers.
+
 The configuration is captured into the front end at an accepted tile start.
 ``CTRL.GO`` is a per-tile commit: the capture clears it, and the next tile's
 first vertex waits until software sets it again. Inside a started tile

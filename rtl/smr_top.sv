@@ -150,6 +150,29 @@ module smr_top
     .irq            (irq)
   );
 
+  // Reset pipelines
+  // The front end and each lane take the core reset through a register of
+  // their own, so the reset's wide fan-out leaves the clock and reset unit
+  // as a few short register paths.
+  logic             front_end_rst_n;
+  logic [LANES-1:0] lane_rst_n;
+
+  smr_reset_pipe u_front_end_reset (
+    .clk       (clk),
+    .scan_mode (scan_mode),
+    .rst_n     (core_rst_n),
+    .rst_out_n (front_end_rst_n)
+  );
+
+  for (genvar l = 0; l < LANES; l++) begin : g_lane_reset
+    smr_reset_pipe u_pipe (
+      .clk       (clk),
+      .scan_mode (scan_mode),
+      .rst_n     (core_rst_n),
+      .rst_out_n (lane_rst_n[l])
+    );
+  end
+
   // Front end
 
   logic                         tile_idle;
@@ -163,7 +186,7 @@ module smr_top
 
   smr_front_end u_front_end (
     .clk             (clk),
-    .rst_n           (core_rst_n),
+    .rst_n           (front_end_rst_n),
     .scan_en         (scan_en),
     .vtx_valid       (vtx_valid),
     .vtx_data        (vtx_data),
@@ -220,7 +243,7 @@ module smr_top
 
   smr_lane u_lane0 (
     .clk          (clk),
-    .rst_n        (core_rst_n),
+    .rst_n        (lane_rst_n[0]),
     .scan_en      (scan_en),
     .scan_in      (scan_in[TOP_SCAN_CHAINS + 0*LANE_SCAN_CHAINS +: LANE_SCAN_CHAINS]),
     .scan_out     (scan_out[TOP_SCAN_CHAINS + 0*LANE_SCAN_CHAINS +: LANE_SCAN_CHAINS]),
@@ -255,7 +278,7 @@ module smr_top
 
   smr_lane u_lane1 (
     .clk          (clk),
-    .rst_n        (core_rst_n),
+    .rst_n        (lane_rst_n[1]),
     .scan_en      (scan_en),
     .scan_in      (scan_in[TOP_SCAN_CHAINS + 1*LANE_SCAN_CHAINS +: LANE_SCAN_CHAINS]),
     .scan_out     (scan_out[TOP_SCAN_CHAINS + 1*LANE_SCAN_CHAINS +: LANE_SCAN_CHAINS]),
@@ -290,7 +313,7 @@ module smr_top
 
   smr_lane u_lane2 (
     .clk          (clk),
-    .rst_n        (core_rst_n),
+    .rst_n        (lane_rst_n[2]),
     .scan_en      (scan_en),
     .scan_in      (scan_in[TOP_SCAN_CHAINS + 2*LANE_SCAN_CHAINS +: LANE_SCAN_CHAINS]),
     .scan_out     (scan_out[TOP_SCAN_CHAINS + 2*LANE_SCAN_CHAINS +: LANE_SCAN_CHAINS]),
@@ -325,7 +348,7 @@ module smr_top
 
   smr_lane u_lane3 (
     .clk          (clk),
-    .rst_n        (core_rst_n),
+    .rst_n        (lane_rst_n[3]),
     .scan_en      (scan_en),
     .scan_in      (scan_in[TOP_SCAN_CHAINS + 3*LANE_SCAN_CHAINS +: LANE_SCAN_CHAINS]),
     .scan_out     (scan_out[TOP_SCAN_CHAINS + 3*LANE_SCAN_CHAINS +: LANE_SCAN_CHAINS]),
