@@ -44,6 +44,8 @@
       "+test=gaps",
       "+test=corners1",
       "+test=corners2",
+      "+test=clamps1",
+      "+test=clamps2",
       "+test=rate"
     ]
   },

@@ -170,8 +170,11 @@ These checks run in every test:
      - Footprints beyond the map edges.
      - review finding 4
    * - ``near``
-     - ``near``
-     - Triangles across and at ``W_NEAR``.
+     - ``near``, ``clamps``
+     - Triangles across and at ``W_NEAR``. Then a tile whose vertices lie
+       beyond both ends of the sun-depth and camera-depth ranges, with sun u
+       beyond 256 texels either way and fragment u below -128 texels, so
+       that every clamp of the arithmetic acts.
      - review finding 7
    * - ``grazing``
      - ``grazing``, ``sun_limit``
@@ -301,7 +304,7 @@ Run it from the repository root after a change to the model.
    * - ``lane_corners1``
      - 1
      - Pass 1: boxes with odd ``xmin`` whose edges cover the pixel left of
-       the box; sun depths below 0 and above 65,535; planes with a step of 1
+       the box; sun depths below 0; planes with a step of 1
        that cross a depth code between neighbouring pixels; a wide box over
        many rows.
    * - ``lane_corners2``
@@ -317,6 +320,11 @@ Run it from the repository root after a change to the model.
      - 3
      - Pass 2: 64 triangles of at most one pixel pair in lane 3, a fifth of
        them with no row in it.
+   * - ``lane_clamps1``, ``lane_clamps2``
+     - 0, 3
+     - Pass 1 and pass 2 of the top's ``clamps`` tile, written by
+       ``model/gen_cases.py``: sun depths above 65,535 and below 0, camera
+       depths beyond 4,095, u and v beyond the map.
 
 .. list-table:: Runs of ``smr_lane_tb``
    :header-rows: 1
@@ -352,6 +360,9 @@ Run it from the repository root after a change to the model.
    * - ``rate``
      - ``lane_rate``
      - No broadcast gaps, no denials, and the full-rate check above.
+   * - ``clamps1``, ``clamps2``
+     - ``lane_clamps1``, ``lane_clamps2``
+     - Pass 1 and pass 2 with 20% broadcast gaps.
 
 Running the benches
 -------------------
@@ -364,7 +375,7 @@ or a build fails.
 .. code-block:: sh
 
    tests/run_bench.sh top                 # the twelve runs of smr_tb
-   tests/run_bench.sh lane                # the four runs of smr_lane_tb
+   tests/run_bench.sh lane                # the ten runs of smr_lane_tb
    tests/run_bench.sh top reset_core      # one run
    SIMULATORS=sim tests/run_bench.sh top  # one simulator only
 
@@ -432,3 +443,11 @@ Not checked
   cycles before, and under reset in mid-pass.
 * The lane's intake rate in pass 1, and in pass 2 for triangles with more
   than one pixel pair in its rows.
+* Mutants that survive the top bench: an inverted bit of a lane's registered
+  ``cfg_q_min`` (no case clamps fragments at ``q_min`` with ``W_FAR`` above
+  64), and a reset pipeline stage that loses its reset (the stage releases
+  within a cycle, which no run sees); the others found were equivalent or
+  unreachable, or slowed the lane only.
+* The ``lk_prio`` saturation at 7 at the top level (the lane bench reaches
+  it); no top-level run was found that denies one lookup more than three
+  times.

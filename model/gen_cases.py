@@ -502,6 +502,86 @@ def case_realign():
     return case
 
 
+# saturation at the ends of the ranges
+
+def pass1_depth_codes(tile):
+    """Every pass-1 fragment's depth code before its clamp, as (lane, a >> 14)."""
+    for tri in tile.triangles1:
+        for lane in range(model.LANES):
+            for x, y, mask in model.lane_pairs(tri, lane):
+                for half in range(2):
+                    if mask >> half & 1:
+                        yield lane, model.plane_at(tri.planes[0], x + half - tri.xmin, y - tri.ymin) >> 14
+
+
+def pass2_unclamped(tile):
+    """Every pass-2 fragment's u, d and camera depth before their clamps, as (lane, u, d, depth)."""
+    cfg = tile.cfg
+    for tri in tile.triangles2:
+        for lane in range(model.LANES):
+            for x, y, mask in model.lane_pairs(tri, lane):
+                for half in range(2):
+                    if mask >> half & 1:
+                        q, uq, vq, dq, z = (model.plane_at(plane, x + half - tri.xmin, y - tri.ymin)
+                                            for plane in tri.planes)
+                        r, p = model.recip(model.clamp(q, cfg.q_min, cfg.q_max))
+                        yield lane, (uq * r) >> p, (dq * r) >> p, z >> 12
+
+
+def case_clamps():
+    case = Case("clamps")
+    cfg = Config()
+    # u = 4 x - 150 texels, v = y; sun depth code 0 at z = 16 and 65535 just above z = -16
+    cfg.sun = [
+        [matrix_entry(4), 0, 0, translation_entry(-150)],
+        [0, matrix_entry(1), 0, 0],
+        [0, 0, matrix_entry(-8), translation_entry(128)],
+    ]
+    # constant w = 2, X = x, Y = y, camera z 0 at z = 8 and 1 at z = -8
+    cfg.cam = flat_camera(1, 1, 0, 0, 2, Fraction(1, 2), Fraction(1, 16))
+
+    # Every vertex at z = 17 or -17 lies beyond both depth ranges, so its
+    # depths saturate and the planes between such vertices round past the
+    # ends at some pixels.
+    half = Fraction(1, 2)
+    pass1 = [
+        [(40, 23, 17), (50, 15, 17), (53, 59, -17)],
+        [(68 + half, 61 + half, 17), (59 + half, 0, -17), (64 + half, 60, -17)],
+    ]
+    pass2 = [
+        [(4 + half, 18, 17), (59, 31 + half, -17), (53 + half, 43, 17)],
+        [(-4, -3 - half, -17), (57 + half, -1, 17), (16, 27, 17)],
+        [(6 + half, 61, 17), (23, 8 + half, -17), (30, 7 + half, -17)],
+        # u from beyond -256 to beyond 256 texels across the tile
+        [(-30, 50, 0), (130, 50, 0), (40, 63 + half, 0)],
+    ]
+    case.configure(0, cfg)
+    case.beats = tile_beats(pass1, [front_facing(cfg, t) for t in pass2])
+    case.run()
+    tile = case.result.tiles[0]
+
+    sun_u = [model.transform_row(cfg.sun[0], *model.vertex_inputs(b)) for b in case.beats if b.pass_number]
+    check(min(sun_u) < -65536 and max(sun_u) > 65535, "clamps misses a vertex u beyond 256 texels")
+    codes = list(pass1_depth_codes(tile))
+    check(any(a < 0 for _, a in codes) and any(a > 65535 for _, a in codes),
+          "clamps misses a pass-1 depth beyond a range end")
+    values = list(pass2_unclamped(tile))
+    check(any(u < -32768 for _, u, _, _ in values), "clamps misses a u below -128 texels")
+    check(any(d < 0 for _, _, d, _ in values) and any(d > 65535 for _, _, d, _ in values),
+          "clamps misses a sun depth beyond a range end")
+    check(any(z < 0 for _, _, _, z in values) and any(z > 4095 for _, _, _, z in values),
+          "clamps misses a camera depth beyond a range end")
+
+    # lanes for the lane cases: one with a pass-1 depth above the range, one with d at both ends
+    case.lanes = (
+        min(lane for lane, a in codes if a > 65535),
+        min(lane for lane in range(model.LANES)
+            if any(l == lane and d < 0 for l, _, d, _ in values)
+            and any(l == lane and d > 65535 for l, _, d, _ in values)),
+    )
+    return case
+
+
 # lane cases
 
 def lane_case(name, tile, pass_number, lane=0):
@@ -550,15 +630,18 @@ def main():
 
     start = time.time()
     builders = [case_reference, case_two_tiles, case_border, case_near, case_grazing,
-                case_same_pixel, case_barrier, case_realign]
+                case_same_pixel, case_barrier, case_realign, case_clamps]
     everything = model.Ranges()
     reference = None
+    clamps = None
     for builder in builders:
         name = builder.__name__[5:]
         case = builder()
         everything.merge(case.ranges)
         if name == "reference":
             reference = case
+        if name == "clamps":
+            clamps = case
         if not wanted or name in wanted:
             case.write()
         tiles = case.result.tiles
@@ -575,6 +658,15 @@ def main():
             info = lane_case(name, tile, pass_number)
             print("%-12s beats %d  depth requests %d  lookups %d" % (name, info[0], info[1], info[2]),
                   flush=True)
+
+    # lane cases from the clamps tile, each on a lane that meets the saturations
+    tile = clamps.result.tiles[0]
+    for pass_number, lane in zip((1, 2), clamps.lanes):
+        name = "lane_clamps%d" % pass_number
+        if not wanted or name in wanted:
+            info = lane_case(name, tile, pass_number, lane)
+            print("%-12s lane %d  beats %d  depth requests %d  lookups %d" % (
+                name, lane, info[0], info[1], info[2]), flush=True)
 
     if args.ranges:
         with open(args.ranges, "w") as handle:

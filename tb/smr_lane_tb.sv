@@ -688,6 +688,13 @@ module smr_lane_tb;
         folder = "lane_corners2";
         deny_percent = 25;
       end
+      "clamps1": begin
+        folder = "lane_clamps1";
+      end
+      "clamps2": begin
+        folder = "lane_clamps2";
+        deny_percent = 25;
+      end
       "rate": begin
         folder = "lane_rate";
         gap_percent = 0;

@@ -3,7 +3,8 @@
 #
 # usage: tests/run_bench.sh [top|lane] [NAME]
 #   NAME picks one run (for example reset_core); SIMULATORS="verilator sim"
-#   chooses the simulators, SEED sets the random start of the registers.
+#   chooses the simulators, SEED sets the random start of the registers and
+#   BENCH_WORK the build folder (build/tb).
 set -u
 
 ROOT=$(cd "$(dirname "$0")/.." && pwd)
@@ -13,19 +14,20 @@ bench=${1:-top}
 only=${2:-}
 simulators=${SIMULATORS:-verilator sim}
 seed=${SEED:-1}
-work=build/tb
+work=${BENCH_WORK:-build/tb}
 
 case $bench in
   top)
     top=smr_tb
     bench_files="tb/smr_tb_axi_check.sv tb/smr_tb.sv"
     runs=("test=workload" "test=two_tiles" "test=stalls seed=1" "test=axi" "test=reset_core" "test=reset_axi"
-          "test=reset_both" "test=border" "test=near" "test=grazing case=grazing,sun_limit pass_gap=600" "test=same_pixel" "test=realign")
+          "test=reset_both" "test=border" "test=near case=near,clamps" "test=grazing case=grazing,sun_limit pass_gap=600" "test=same_pixel" "test=realign")
     ;;
   lane)
     top=smr_lane_tb
     bench_files="tb/smr_lane_tb.sv"
-    runs=("test=pass1" "test=pass2" "test=alternate" "test=stalls" "test=gaps" "test=corners1" "test=corners2" "test=rate")
+    runs=("test=pass1" "test=pass2" "test=alternate" "test=stalls" "test=gaps" "test=corners1" "test=corners2" "test=clamps1" "test=clamps2"
+          "test=rate")
     ;;
   *)
     echo "usage: $0 [top|lane] [NAME]"
