@@ -373,11 +373,14 @@ module smr_fe_setup (
     token3_in[TOKEN_KEEP] = keep2;
   end
 
-  logic [16:0] area_r;
-  logic [5:0]  area_p;
+  logic [4:0][16:0] area_r;
+  logic [5:0]       area_p;
 
+  // One copy of r for each plane: r feeds every plane's Booth digits, and
+  // the planes spread along the front-end band
   smr_recip #(
-    .WIDTH (29)
+    .WIDTH  (29),
+    .COPIES (5)
   ) u_recip (
     .clk     (clk),
     .advance (advance),
@@ -562,7 +565,7 @@ module smr_fe_setup (
   logic [S6_WIDTH-1:0] stage6;
   logic [S5_WIDTH-1:0] stage7;
   logic [S5_WIDTH-1:0] stage8;
-  logic [16:0]         lane_r;
+  logic [4:0][16:0]    lane_r;
   logic [4:0]          lane_p;
   logic signed [14:0]  lane_corner_dx;
   logic signed [14:0]  lane_corner_dy;
@@ -610,7 +613,7 @@ module smr_fe_setup (
         .first_span_in    (lane_first_span[lane_index]),
         .second_value_in  (lane_second_value[lane_index][VALUE_WIDTH-1:0]),
         .second_span_in   (lane_second_span[lane_index]),
-        .recip_r          (lane_r),
+        .recip_r          (lane_r[lane_index]),
         .recip_p          (lane_p),
         .corner_offset_in (lane_corner),
         .corner_part      (final_corner_part[32 * lane_index +: 32]),

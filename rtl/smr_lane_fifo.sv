@@ -24,14 +24,16 @@ module smr_lane_fifo #(
   logic [COUNT_WIDTH-1:0] count_next;
   logic [WIDTH-1:0]       column [DEPTH];
 
-  // Storage, one clock gate an entry
+  // Storage, one clock gate an entry. The free entry at the write pointer
+  // loads every cycle while there is room, and push only counts it in, so
+  // the late bcast_valid reaches no clock gate.
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
     logic             entry_clk;
     logic [WIDTH-1:0] data;
 
     smr_clock_gate u_gate (
       .clk         (clk),
-      .enable      (push && write_ptr == PTR_WIDTH'(i)),
+      .enable      (ready && write_ptr == PTR_WIDTH'(i)),
       .test_enable (scan_en),
       .gated_clk   (entry_clk)
     );

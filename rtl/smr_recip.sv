@@ -1,13 +1,14 @@
 // Reciprocal unit
 
 module smr_recip #(
-  parameter int WIDTH = 32
+  parameter int WIDTH  = 32,
+  parameter int COPIES = 1
 ) (
-  input  logic             clk,
-  input  logic             advance,
-  input  logic [WIDTH-1:0] x,
-  output logic [16:0]      r,
-  output logic [5:0]       p
+  input  logic                   clk,
+  input  logic                   advance,
+  input  logic [WIDTH-1:0]       x,
+  output logic [COPIES-1:0][16:0] r,
+  output logic [5:0]             p
 );
 
   // Stage 1: leading one and mantissa
@@ -124,9 +125,10 @@ module smr_recip #(
       clamped = estimate[16:0];
   end
 
+  // Register r once for each group of loads, where these spread wide
   always_ff @(posedge clk) begin
     if (advance) begin
-      r <= clamped;
+      r <= {COPIES{clamped}};
       p <= position2_q;
     end
   end
