@@ -3,25 +3,32 @@
 include tools/tools.mk
 
 LEVEL ?= smr_top
+PYTHON_EXE ?= python3
 BUILD = build
 SRAM_DIR = $(BUILD)/sram
 RUNS = runs
 
 RTL = rtl/smr_pkg.sv $(filter-out rtl/smr_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+# A level's synthesis reruns when its own sources change: the lane's are
+# those of its design description
+RTL_smr_lane := $(shell $(PYTHON_EXE) -c "import json; print(' '.join(json.load(open('designs/smr_lane.json'))['files']))")
+RTL_smr_top = $(RTL)
 KIT_LIB = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 KIT_LEF = $(FLOW_HOME)/platforms/sky130hd/lef
 SLOW_LIB = $(KIT_LIB)/sky130_fd_sc_hd__ss_100C_1v60.lib
 SRAM_LIB = $(SRAM_DIR)/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
 SRAM_LEF = $(SRAM_DIR)/sky130_sram_2kbyte_1rw1r_32x512_8.lef
-FLOW_HOOKS = $(addprefix flow/scripts/,pins.tcl macros.tcl pdn.tcl scan_swap.tcl scan_stitch.tcl)
-FLOW_HOOKS_smr_top = flow/scripts/pdn_banks.tcl
+FLOW_HOOKS = $(addprefix flow/scripts/,pins.tcl macros.tcl pdn.tcl scan_swap.tcl scan_stitch.tcl pad_ties.tcl)
+FLOW_HOOKS_smr_top = flow/scripts/pdn_banks.tcl flow/scripts/regions.tcl flow/scripts/regions_end.tcl
+CTS_HOOKS = flow/scripts/pad_ties.tcl flow/scripts/post_cts.tcl
+ROUTE_HOOKS = flow/scripts/pre_global_route.tcl flow/scripts/post_global_route.tcl
 
 # Lane views for the top, from the lane's placed database
 LANE_VIEWS = $(BUILD)/smr_lane/views
 LANE_LEF = $(LANE_VIEWS)/smr_lane.lef
 LANE_LIB = $(LANE_VIEWS)/smr_lane_slow.lib
 
-.PHONY: all synth floorplan place route views check-floorplan picture gate early bench bench-mutants model ci ci-bench ci-flow clean FORCE
+.PHONY: all synth floorplan place cts route final check-floorplan picture gate early bench bench-mutants model ci ci-bench ci-flow clean FORCE
 all: place
 
 # Content stamps: a stamp is rewritten only when the hashes of its inputs
@@ -57,7 +64,7 @@ define level_rules
 $(1)_CONFIG = flow/$(1)/config.mk flow/common.mk $(2)
 
 $(BUILD)/$(1)/synth.stamp: FORCE $(3)
-	$$(call stamp,$(RTL) tools/synth.tcl tools/tools.mk $(2) $(3),$(4))
+	$$(call stamp,$$(RTL_$(1)) tools/synth.tcl tools/tools.mk $(2) $(3),$(4))
 
 $(BUILD)/$(1)/synth/synth.v: $(BUILD)/$(1)/synth.stamp $(SRAM_DIR)/views.stamp $(3)
 	@mkdir -p $(BUILD)/$(1)/synth
@@ -99,6 +106,29 @@ $(RUNS)/$(1)_place.png: $(BUILD)/$(1)/results/3_place.odb flow/scripts/picture.t
 	TECH_LEF=$(KIT_LEF)/sky130_fd_sc_hd.tlef SC_LEF=$(KIT_LEF)/sky130_fd_sc_hd_merged.lef ADDITIONAL_LEFS="$(6)" \
 	PICTURE_DEF=$(BUILD)/$(1)/results/3_place.def PICTURE_FILE=$$@ $(VIEWER_CMD) flow/scripts/picture.tcl > $(BUILD)/$(1)/logs/picture.log 2>&1
 
+$(BUILD)/$(1)/cts.stamp: FORCE
+	$$(call stamp,$$($(1)_CONFIG) $(CTS_HOOKS),cts)
+
+$(BUILD)/$(1)/results/4_cts.odb: $(BUILD)/$(1)/results/3_place.odb $(BUILD)/$(1)/cts.stamp
+	@echo "flow: $(1) clock tree"
+	@$$(call flow_step,$(1),do-cts)
+	@grep -h "^worst slack\|Clock net\|Sinks" $(BUILD)/$(1)/logs/4_1_cts.log | tail -8
+
+$(BUILD)/$(1)/route.stamp: FORCE
+	$$(call stamp,$$($(1)_CONFIG) $(ROUTE_HOOKS),route)
+
+$(BUILD)/$(1)/results/5_route.odb: $(BUILD)/$(1)/results/4_cts.odb $(BUILD)/$(1)/route.stamp
+	@echo "flow: $(1) routing"
+	@$$(call flow_step,$(1),do-route)
+	@grep -h "^worst slack\|Final overflow\|Total wire length =\|Number of violations\|antenna violations" \
+		$(BUILD)/$(1)/logs/5_1_grt.log $(BUILD)/$(1)/logs/5_2_route.log | tail -12
+
+$(BUILD)/$(1)/results/6_final.gds: $(BUILD)/$(1)/results/5_route.odb
+	@echo "flow: $(1) fill, final report and GDS"
+	@$$(call flow_step,$(1),do-finish)
+	@$$(call flow_step,$(1),do-gds)
+	@$$(call run_in,$(1),flow/scripts/write_def.tcl) DEF_STAGE=6_final > /dev/null
+
 $(BUILD)/$(1)/checked.stamp: $(BUILD)/$(1)/results/3_place.odb scripts/check_floorplan.tcl
 	@$$(call run_in,$(1),scripts/check_floorplan.tcl) CHECK_LAYOUT=$(CURDIR)/$(BUILD)/$(1)/results/3_place.def \
 		> $(BUILD)/$(1)/logs/check.out 2>&1; status=$$$$?; grep "^check_floorplan" $(BUILD)/$(1)/logs/check.out; exit $$$$status
@@ -108,27 +138,33 @@ endef
 $(eval $(call level_rules,smr_lane,flow/sdc/smr_lane.func.sdc,,lane,,,))
 $(eval $(call level_rules,smr_top,flow/sdc/smr_top.func.sdc,$(LANE_LEF) $(LANE_LIB),top,$(SRAM_LIB) $(LANE_LIB),$(SRAM_LEF) $(LANE_LEF),smr_lane))
 
-# Lane views for the top: abstract and timing from the placed lane, one
+# Lane views for the top: abstract, timing and GDS from the routed lane, one
 # corner a session. The timing views come from constraints without the
 # input drivers, which would otherwise count in every arc and name the
 # slow library at the fast corner.
 LANE_RESULTS = $(BUILD)/smr_lane/results
-$(LANE_LEF) $(LANE_LIB): $(LANE_RESULTS)/3_place.odb
+LANE_GDS = $(LANE_VIEWS)/smr_lane.gds
+$(LANE_LEF) $(LANE_LIB) $(LANE_GDS): $(LANE_RESULTS)/6_final.gds flow/scripts/lef_antenna.awk flow/scripts/pin_shapes.py
 	@echo "flow: smr_lane views"
 	@mkdir -p $(LANE_VIEWS)
-	@cp $(LANE_RESULTS)/3_place.odb $(LANE_RESULTS)/3_views.odb
-	@grep -v '^set_driving_cell' $(LANE_RESULTS)/3_place.sdc > $(LANE_RESULTS)/3_views.sdc
+	@cp $(LANE_RESULTS)/6_final.odb $(LANE_RESULTS)/6_views.odb
+	@cp $(LANE_RESULTS)/6_final.spef $(LANE_RESULTS)/6_views.spef
+	@grep -v '^set_driving_cell' $(LANE_RESULTS)/6_final.sdc > $(LANE_RESULTS)/6_views.sdc
 	@for corner in slow fast typical; do \
-		$(call flow_step,smr_lane,do-generate_abstract,ABSTRACT_SOURCE=3_views CORNERS=$$corner \
+		$(call flow_step,smr_lane,do-generate_abstract,ABSTRACT_SOURCE=6_views CORNERS=$$corner \
 			TYPICAL_LIB_FILES=$(KIT_LIB)/sky130_fd_sc_hd__tt_025C_1v80.lib) && \
 		mv $(LANE_RESULTS)/smr_lane_$$corner.lib $(LANE_VIEWS)/ || exit 1; \
 	done
-	@cp $(LANE_RESULTS)/smr_lane.lef $(LANE_LEF)
+	@awk -f flow/scripts/lef_antenna.awk $(LANE_RESULTS)/smr_lane.lef > $(LANE_LEF)
+	@$(PYTHON_EXE) flow/scripts/pin_shapes.py $(LANE_RESULTS)/6_final.gds $(LANE_GDS)
 
 # Per-level targets
 synth: $(BUILD)/$(LEVEL)/synth/synth.v
 floorplan: $(BUILD)/$(LEVEL)/results/2_floorplan.odb
 place: $(BUILD)/$(LEVEL)/results/3_place.odb
+cts: $(BUILD)/$(LEVEL)/results/4_cts.odb
+route: $(BUILD)/$(LEVEL)/results/5_route.odb
+final: $(BUILD)/$(LEVEL)/results/6_final.gds
 check-floorplan: $(BUILD)/$(LEVEL)/checked.stamp
 picture: $(RUNS)/$(LEVEL)_place.png
 
@@ -151,6 +187,13 @@ bench-mutants:
 include tools/equiv.mk
 include tools/xcheck.mk
 
+# Flat timing and clock skew across both levels, and the lookup latency
+include flow/timing.mk
+include tests/latency/latency.mk
+
+# Scan shift through every chain of the netlists
+include tests/scan/scan.mk
+
 # Model checks of the crossbar protocol, from the models' own make include
 -include model/murphi/murphi.mk
 ifeq ($(wildcard model/murphi/murphi.mk),)
@@ -159,8 +202,8 @@ model:
 	@exit 1
 endif
 
-# Continuous integration: benches, then the flow of both levels as far as
-# it goes, with the floorplan check, the slack gate and early sign-off
+# Continuous integration: benches, then the flow of both levels, with the
+# floorplan check, the slack gate and early sign-off
 ci:
 	$(MAKE) -j 2 ci-bench ci-flow
 
@@ -169,16 +212,15 @@ ci-bench:
 	$(MAKE) bench-mutants LEVEL=smr_lane
 	$(MAKE) bench-mutants LEVEL=smr_top
 
-# Both levels as far as the flow goes, then equivalence and the reset check
+# The lane to GDS and its views, the top placed on them, then equivalence,
+# the reset check, the scan shift and the lookup latency
 ci-flow:
-	$(MAKE) check-floorplan gate early LEVEL=smr_lane
+	$(MAKE) check-floorplan gate early final LEVEL=smr_lane
 	$(MAKE) check-floorplan gate early LEVEL=smr_top
 	$(MAKE) equiv
 	$(MAKE) xcheck
-
-route views:
-	@echo "$@: not part of the flow yet; the flow stops after placement" >&2
-	@exit 1
+	$(MAKE) scan-flush
+	$(MAKE) latency
 
 clean:
 	rm -rf $(BUILD)/smr_lane $(BUILD)/smr_top $(SRAM_DIR)

@@ -40,14 +40,28 @@ settings under ``build/LEVEL``.
      - the sign-off command's lock, design and bench checks
    * - ``make picture``
      - a small picture of the placed level in ``runs/``
+   * - ``make cts``
+     - clock tree, then setup and hold repair with the port budgets read
+       again behind the tree
+   * - ``make route``
+     - global routing with antenna repair, detailed routing and fill cells
+   * - ``make final``
+     - metal fill, the final report, ``6_final.def``, ``6_final.v`` and the
+       GDS
    * - ``make ci``
-     - both benches, then both levels through placement with the check,
-       the gate and early sign-off
-   * - ``make route``, ``make views``
-     - not built yet; they stop with an error
+     - both benches with mutants, the lane to GDS with its views, the top
+       through placement, the check, the gate, early sign-off,
+       equivalence, the reset check, the scan shift and the lookup latency
+   * - ``make scan-flush``, ``make latency``
+     - the scan shift through every chain and the lookup latency, on the
+       placed netlists (``SCAN_*_NETLIST``, ``LATENCY_STAGE=6_final`` for
+       the routed ones)
+   * - ``make flat-timing``, ``make clock-skew``
+     - both levels timed together from the routed netlists and parasitics
 
-Making the top builds the lane first when the lane's views are missing or
-out of date. Results, logs and reports of each level lie in
+Making the top builds the lane to GDS first when the lane's views are
+missing or out of date, since the top is placed on the routed lane's
+abstract and timing views. Results, logs and reports of each level lie in
 ``build/LEVEL/results``, ``logs`` and ``reports``; every stage saves its
 database there, and the floorplan and placement also as DEF.
 
@@ -77,23 +91,53 @@ Stages and settings
      - the specification's utilization targets, on the area expected after
        placement
    * - Floorplan
-     - ``MACRO_HALO`` 40 um, ``LANE_CHANNEL`` 20 um, ``KEEPOUT_SIZE`` 350 um
-     - halos carry routing only; channels stay under 25 um
+     - ``MACRO_HALO`` 40 um, ``SRAM_ROW_HALO`` 10 um, ``LANE_CHANNEL`` 20 um,
+       ``KEEPOUT_SIZE`` 350 um
+     - banks stand two halos apart with rows up to 10 um from them;
+       channels stay under 25 um
    * - Power grid
      - met1 rails, met4 straps (27.14 um pitch); top only: met5 pairs
        (27.2 um pitch)
      - the lane keeps to met1 to met4 and the top's met5 joins its met4
        pins
    * - Scan
-     - swap after the floorplan, stitch after the first global placement
-     - chains follow the placement
+     - swap after the floorplan, stitch after global placement
+     - chains follow the placement and do not pull on it
    * - Placement
      - slow and fast corners, timing- and routability-driven, hold margin
        0.1 ns, density 0.66 (lane) and 0.62 (top)
      - the stock flow repairs a single corner otherwise
+   * - Placement regions (top)
+     - during global placement only: the front end, AXI registers, control
+       and south port buffers in the band and the block below the camera
+       column; the hub's lookup, depth and phase logic in the lower part of
+       the avenue; a 30 um channel kept along the lanes' pin faces; no
+       buffers kept from timing-driven placement
+     - without them the front end spread over 2 mm and setup missed by
+       8.5 ns (``runs/r10_regions.rst``)
+   * - Clock tree
+     - the tree first, then the constraints read again with
+       ``clock_tree_built`` set, so port budgets follow the tree, then
+       setup and hold repair at both corners
+     - the budgets count from the mean clock arrival at the registers
+   * - Global routing
+     - layer adjustments 0.6, 0.45, 0.2, 0.15 (and 0.15 on met5) set only
+       for routing; antenna repair with a 30% ratio margin
+     - congestion shows before detailed routing; the margin covers the
+       changes of detailed routing
+   * - Detailed routing
+     - up to three rounds of antenna repair; a free site beside every tie
+       cell
+     - ``conb_1`` beside some cells breaks the n-well spacing rule
    * - Layers
      - lane met1 to met4, top met1 to met5
      - the specification's layer split
+   * - Lane views
+     - from the routed lane, one corner a session, from constraints
+       without the driving cells; input pins get a gate area of 0.06 um2;
+       pin shapes copied to the drawing datatype in the GDS
+     - with several corners loaded the fast view gets slow delays; the
+       abstract has no antenna data; the top's wires must reach drawn metal
 
 Constraints
 -----------
@@ -113,7 +157,12 @@ The lane's ports are registered on both sides of the hub avenue. Of the
 9.224 ns left after the setup uncertainty, about 1.0 ns is given to the
 avenue's wire and each side gets about 4.1 ns, so every lane port has an
 outside budget of 5.4 ns. ``lane_id`` is tied to constants at the top and
-gets 0.5 ns. One set of budgets serves all four instances.
+gets 0.5 ns. The broadcast handshake is the exception: the top joins the four
+lanes' ``bcast_ready`` and returns the result on every lane's ``bcast_valid``
+in the same cycle, with no register between. Each lane therefore gets 2.2 ns
+for its side of each of the two ports (an outside budget of 7.0 ns), and the
+top 4.8 ns for the join and the wires in both directions. One set of budgets
+serves all four instances.
 
 Outline of the lane
 -------------------
@@ -157,8 +206,11 @@ instance and master names:
   edge;
 * the keep-out, 350 x 350 um at the north-east corner of the die.
 
-Every SRAM has a 40 um halo in which rows are removed, so it carries routing
-only. The lanes have a 10 um halo at their sides and 5.44 um at their north
+Every SRAM has a 40 um halo, so that banks stand 80 um apart, but rows are
+removed only within 10 um of a bank. The strips between the banks then hold
+about 86 um of rows, where the bank controllers sit beside the pin faces of
+their banks; with rows cut over the whole halo the strips held 26 um, and
+the controllers were pushed up to 2.8 mm away (``runs/r10_regions.rst``). The lanes have a 10 um halo at their sides and 5.44 um at their north
 and south faces. The strip width follows from the lane row:
 
 .. math::
@@ -179,9 +231,14 @@ halos and the keep-out:
 
    w_{core}\,(f + h_{lane} + 10.88 + a + h_{shadow}) - A_{fixed} = \frac{(A_{cells} + A_{scan}) \cdot g}{0.55}
 
-with *f* = *a* and *g* = 1.31, the growth from taps and repair that the
+with *f* = 1.5 *a* and *g* = 1.31, the growth from taps and repair that the
 placed run with scan showed while setup was missed by 5.2 ns. ``flow/scripts/outline.tcl``
-does this sum on every synthesis and prints it.
+does this sum on every synthesis and prints it. The band gets the larger
+share because the front end, about two thirds of the top's cells, is held
+in it and in the block below the camera column during global placement
+(``flow/scripts/regions.tcl``). Left free, the placer spread the front end's
+adder trees up the strips beside the camera banks, about 2 mm from their own
+registers, and placed setup was missed by 8.5 ns.
 
 .. list-table:: Outline of the latest build
    :header-rows: 1

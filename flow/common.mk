@@ -17,9 +17,9 @@ export IO_CONSTRAINTS = flow/scripts/pins.tcl
 export PDN_TCL = flow/scripts/pdn.tcl
 
 # Scan: flops are swapped after the floorplan and stitched by place after
-# the first global placement
+# global placement
 export POST_FLOORPLAN_TCL = flow/scripts/scan_swap.tcl
-export POST_GLOBAL_PLACE_SKIP_IO_TCL = flow/scripts/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = flow/scripts/scan_stitch.tcl
 export FLOW_SHIFT_PATHS = 1
 export MACRO_HALO = 40
 export LANE_CHANNEL = 20
@@ -29,3 +29,16 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export HOLD_SLACK_MARGIN = 0.1
 export SETUP_SLACK_MARGIN = 0.0
+
+# Clock tree: the tree is built first, and repair follows in the hook once
+# the port budgets have been read again with the tree's latency
+export SKIP_CTS_REPAIR_TIMING = 1
+export LEVEL_SDC = $(SDC_FILE)
+export PRE_CTS_TCL = flow/scripts/pad_ties.tcl
+export POST_CTS_TCL = flow/scripts/post_cts.tcl
+export PRE_DETAIL_PLACE_TCL = flow/scripts/pad_ties.tcl
+
+# Routing
+export PRE_GLOBAL_ROUTE_TCL = flow/scripts/pre_global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = flow/scripts/post_global_route.tcl
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 3

@@ -153,8 +153,10 @@ foreach bterm [$block getBTerms] {
         if {$kind ne "inst"} { set end [list $kind $object]; break }
         set master [$object getMaster]
         if {[$master isBlock]} {
-            # A lane's chain: its input pin of the same index
-            set net [[$object findITerm "scan_in\[[expr {$index % 4}]\]"] getNet]
+            # A lane's chain: on from the lane's scan input of the same index
+            # as the scan output it came out of
+            if {![regexp {^scan_out\[([0-9]+)\]$} $pin -> inner]} { set end [list pin [$object getName]/$pin]; break }
+            set net [[$object findITerm "scan_in\[$inner\]"] getNet]
             incr length -1000000
             continue
         }

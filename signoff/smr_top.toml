@@ -7,7 +7,7 @@ patience = 20
 
 [files]
 synth = "build/smr_top/synth/synth.v"
-def = "build/smr_top/results/3_place.def"
+def = "build/smr_top/results/6_final.def"
 gds = "build/smr_top/results/6_final.gds"
 
 [[mode]]
@@ -30,7 +30,7 @@ model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.sv"]
 [[macro]]
 name = "smr_lane"
 lef = "build/smr_lane/views/smr_lane.lef"
-gds = "build/smr_lane/results/6_final.gds"
+gds = "build/smr_lane/views/smr_lane.gds"
 lib = { slow = "build/smr_lane/views/smr_lane_slow.lib", fast = "build/smr_lane/views/smr_lane_fast.lib", typical = "build/smr_lane/views/smr_lane_typical.lib" }
 
 # The kit gives the SRAM's address and mask pins a 0.04 ns transition limit
@@ -72,3 +72,34 @@ input_ns = [0.0, 4.3]
 name = ["scan_out*"]
 modes = ["func"]
 output_ns = [0.0, 4.3]
+
+# Coverage exclusions
+[[coverage.exclude]]
+module = "smr_recip"
+text = ["else if (estimate > 18'h10000)"]
+reason = "every 15-bit mantissa gives an estimate of 32769 to 65524 with the fixed coefficient table (exhaustive sweep of the reference model's formula), so the upper clamp of the reciprocal never acts"
+
+[[coverage.exclude]]
+module = "smr_lane_fragment"
+text = ["else if (base_u > 9'sd127)"]
+reason = "u saturates at 32767 before the footprint, so base_u = (u - 128) >> 8 is at most 127 and the clamp of x0 to column 127 never acts"
+
+[[coverage.exclude]]
+module = "smr_lane_setup"
+text = ["end else if (state == HALF && head_valid) begin"]
+reason = "the front end sends the second beat of a pass-2 triangle exactly when it sent the first, in the next broadcast slot, so a first beat is never followed by a beat of another kind"
+
+[[coverage.exclude]]
+module = "smr_lane_lookup"
+text = ["issue <= reissue ? next_ptr(head) : head;", "pending <= reissue ? 3'd1 : 3'd0;"]
+reason = "in the top lookup_open stays high until every lane's pass-2 marker has arrived, and a lane sends that marker only after its last lookup has retired, so a denial never meets closed lookups; the lane bench covers that case (gaps run)"
+
+[[coverage.exclude]]
+module = "smr_fe_transform"
+text = ["if (shifted < -15'sd8192)", "else if (shifted > 15'sd8191)"]
+reason = "with W_NEAR at least 0x100, as the register requires, the reciprocal's exponent is at least 8 and its estimate at most 65524, so (cx * q) >> 34 lies within -8191 to 8190 for every 18-bit camera row and the screen clamp never acts"
+
+[[coverage.exclude]]
+module = "smr_hub_phase"
+text = ["default: begin"]
+reason = "phase_q holds one of the five named phases from reset on, so the three spare codes of its 3-bit encoding never occur"

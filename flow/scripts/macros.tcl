@@ -67,6 +67,10 @@ proc place_with_halo {inst x y orient halo_x halo_y} {
 }
 
 set sram sky130_sram_2kbyte_1rw1r_32x512_8
+
+# Banks stand two halos apart, but rows are cut only close to them, so the
+# bank controllers can sit beside the pin faces
+set row_halo $::env(SRAM_ROW_HALO)
 set sram_master [[ord::get_db] findMaster $sram]
 set sram_short [expr {double([$sram_master getHeight]) / $dbu}]
 set sram_long [expr {double([$sram_master getWidth]) / $dbu}]
@@ -92,7 +96,7 @@ foreach bank $shadow number {0 1 2 3 4 5 6 7} {
     set x [expr {$core_lx + $strip + $halo + $column * $column_pitch}]
     set y [expr {$row_y + ($number / 4) * $row_pitch}]
     set orient [expr {$column % 2 ? "MXR90" : "R90"}]
-    place_with_halo $bank $x $y $orient $halo $halo
+    place_with_halo $bank $x $y $orient $row_halo $row_halo
 }
 
 # Camera banks in a column under the keep-out, mirrored in pairs so that
@@ -104,7 +108,7 @@ set top [expr {$die_uy - $keepout - $strip - $halo - $sram_short}]
 foreach bank $camera number {0 1 2 3} {
     set y [expr {$top - (3 - $number) * ($sram_short + 2 * $halo + $strip)}]
     set orient [expr {$number % 2 ? "R0" : "MX"}]
-    place_with_halo $bank $x $y $orient $halo $halo
+    place_with_halo $bank $x $y $orient $row_halo $row_halo
 }
 
 # Keep-out in the north-east corner: no rows, no placement and no routing

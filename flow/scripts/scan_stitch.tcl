@@ -97,6 +97,17 @@ proc net_of {iterm} {
     return $net
 }
 
+# A buffer between a scan port and its flop, as on every other port
+proc port_buffer {name from to near} {
+    set block [ord::get_db_block]
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__buf_2] $name]
+    [$inst findITerm A] connect $from
+    [$inst findITerm X] connect $to
+    lassign [$near getLocation] x y
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+}
+
 # Wire each chain from its input port through the flops to its output port
 foreach index $chains flops $groups {
     # Keep a synchronizer's first stage off the end of a chain
@@ -105,11 +116,13 @@ foreach index $chains flops $groups {
     }
 
     set in [$block findBTerm "scan_in\[$index\]"]
-    set net [$in getNet]
-    if {$net eq "NULL"} {
-        set net [odb::dbNet_create $block "scan_in\[$index\]"]
-        $in connect $net
+    set port_net [$in getNet]
+    if {$port_net eq "NULL"} {
+        set port_net [odb::dbNet_create $block "scan_in\[$index\]"]
+        $in connect $port_net
     }
+    set net [odb::dbNet_create $block "scan_in_buffered_$index"]
+    port_buffer "scan_in_buffer_$index" $port_net $net [lindex $flops 0]
     foreach inst $flops {
         [$inst findITerm SCD] connect $net
         set net [net_of [$inst findITerm Q]]
@@ -137,6 +150,13 @@ foreach index $chains flops $groups {
             odb::dbNet_destroy $old
         }
     }
-    $out connect $net
+    set name "scan_out\[$index\]"
+    if {[$block findNet $name] ne "NULL"} { set name "scan_out_port_$index" }
+    set port_net [odb::dbNet_create $block $name]
+    $out connect $port_net
+    port_buffer "scan_out_buffer_$index" $net $port_net [lindex $flops end]
     puts "scan_stitch: chain $index, [llength $flops] flops"
 }
+
+# Supply pins of the port buffers
+global_connect

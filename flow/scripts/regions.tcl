@@ -1,0 +1,116 @@
+# Placement regions
+
+# The front end holds most of the top's logic. Left to itself, the placer
+# spreads its adder trees up the strips beside the camera banks, 2 mm from
+# its own registers. During global placement the front end, the AXI
+# registers, the control and the clock and reset unit are held in the band
+# below the lanes and the block below the camera column, next to their pins
+# and the lanes' broadcast pins, and the hub's depth paths in the avenue
+# between the lanes' north pins and the shadow banks, which they otherwise
+# left for the corner above the camera column. The regions go
+# again after global placement, so repair and legalization are free.
+source $::env(OUTLINE_DIR)/outline.tcl
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set core [$block getCoreArea]
+dict with ::outline {}
+
+# Buffer the ports here, so the south port buffers can join a region
+buffer_ports
+
+# Cells of a region: the units' own cells, and the logic in their fan-in up
+# to the next register, macro or port, unless another region has it
+proc is_boundary {inst} {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] ne "CORE"} { return 1 }
+    return [expr {[$inst findITerm CLK] ne "NULL" || [$inst findITerm GATE] ne "NULL"}]
+}
+proc collect {include exclude} {
+    set members {}
+    set queue {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {[regexp $include $name] && ![regexp $exclude $name] && [$inst getRegion] eq "NULL"} {
+            dict set members $name $inst
+            lappend queue $inst
+        }
+    }
+    while {[llength $queue]} {
+        set queue [lassign $queue inst]
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] in {CLOCK POWER GROUND}} continue
+            foreach driver [$net getITerms] {
+                if {![$driver isOutputSignal]} continue
+                set source [$driver getInst]
+                if {[dict exists $members [$source getName]] || [is_boundary $source]} continue
+                if {[$source getRegion] ne "NULL"} continue
+                dict set members [$source getName] $source
+                lappend queue $source
+            }
+        }
+    }
+    return $members
+}
+proc um {value} { expr {double($value) / [[ord::get_db_tech] getDbUnitsPerMicron]} }
+
+# South logic, with the south port buffers
+set members [collect {^u_(front_end|axi_regs|control|clock_reset)\.} {^$}]
+set buffers 0
+foreach bterm [$block getBTerms] {
+    if {[string match tile_* [$bterm getName]]} continue
+    set net [$bterm getNet]
+    if {$net eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![regexp {^(input|output)[0-9]+$} [$inst getName]]} continue
+        dict set members [$inst getName] $inst
+        incr buffers
+    }
+}
+
+# Band below the lanes and block below the camera column
+set camera_y [$core yMax]
+set shadow_y [$core yMax]
+set lane_bottom [$core yMax]
+set lane_y [$core yMin]
+foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {[string match u_hub.u_camera*.u_sram.* [$inst getName]]} { set camera_y [expr {min($camera_y, [$box yMin])}] }
+    if {[string match u_hub.u_shadow*.u_sram.* [$inst getName]]} { set shadow_y [expr {min($shadow_y, [$box yMin])}] }
+    if {[[$inst getMaster] getName] eq "smr_lane"} {
+        set lane_bottom [expr {min($lane_bottom, [$box yMin])}]
+        set lane_y [expr {max($lane_y, [$box yMax])}]
+    }
+}
+
+# Leave a channel along the lanes' pin faces for the buffers that repair
+# puts on the broadcast and lookup buses. Without it the band was full when
+# repair came, and the legalizer moved those buffers into the avenue, 1.5 mm
+# from their wires.
+set pin_channel [expr {round(30 * $dbu)}]
+set band_top [expr {$lane_bottom - $pin_channel}]
+set block_left [expr {[$core xMin] + round(($lane_row + $channel) * $dbu)}]
+set block_top [expr {$camera_y - round($halo * $dbu)}]
+
+set region [odb::dbRegion_create $block south_logic]
+odb::dbBox_create $region [$core xMin] [$core yMin] [$core xMax] $band_top
+odb::dbBox_create $region $block_left $band_top [$core xMax] $block_top
+dict for {name inst} $members { $region addInst $inst }
+puts [format "regions: south logic, %d cells with %d port buffers, band to %.1f um, block from x %.1f to y %.1f um" \
+    [dict size $members] $buffers [um $band_top] [um $block_left] [um $block_top]]
+
+# Depth paths in the avenue, above the lanes' pin channel. The rest of the
+# hub stays free: held out of the avenue, the bank controllers were pushed
+# to the die's east edge, 2.8 mm from their banks.
+set members [collect {^u_hub\.(g_depth|g_depth_reset)} {^$}]
+set avenue_bottom [expr {$lane_y + $pin_channel}]
+set avenue_top [expr {$shadow_y - round($halo * $dbu)}]
+set avenue_right [expr {[$core xMin] + round($lane_row * $dbu)}]
+
+set region [odb::dbRegion_create $block avenue]
+odb::dbBox_create $region [$core xMin] $avenue_bottom $avenue_right $avenue_top
+dict for {name inst} $members { $region addInst $inst }
+puts [format "regions: avenue, %d cells, from y %.1f to %.1f um and x to %.1f um" \
+    [dict size $members] [um $avenue_bottom] [um $avenue_top] [um $avenue_right]]
