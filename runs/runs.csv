@@ -14,3 +14,5 @@ r07,smr_lane,place,-0.602,-36.90,-0.360,0.0993,not routed,432978,49455,60.7,clea
 r07,smr_top,place,-5.469,-3778.5,0.157,0.0989,not routed,1427420,181982,57.0,supply vias on the rotated banks; scan_en free in the flow with its own paths timed
 r08,smr_lane,place,-0.602,-36.90,-0.360,0.0993,not routed,432978,49455,60.7,clean CI build (854 s for everything); same lane netlist as r07
 r08,smr_top,place,-8.526,-1420.5,0.158,0.0982,not routed,1411640,180643,56.4,clean CI build; rotated banks' supply vias; scan_en paths out of the flow's timing; check 10 of 10; early sign-off PARTIAL
+r09,smr_lane,route,0.111,0,0.083,0,0,458604,50850,64.3,first routed lane: cfg inputs registered; 0 router DRC and 0 antenna violations after 171 diodes; flow figures
+r10,smr_top,place,-1.692,-555.6,0.062,,not routed,1286080,166766,38.2,placement regions during global placement; reset pipelines; rows to 10 um of the SRAMs; per-plane copies of r (runs/r10_regions.rst)

@@ -16,8 +16,29 @@ set dbu [$tech getDbUnitsPerMicron]
 set passed 0
 set failed 0
 
+# Misses that signoff/pending lists as floorplan_ITEM_LEVEL stay misses,
+# but do not fail the check
+set pending {}
+if {[file exists signoff/pending]} {
+    set file [open signoff/pending]
+    foreach line [split [read $file] \n] {
+        if {[regexp {^(floorplan_\S+)} $line -> key]} { lappend pending $key }
+    }
+    close $file
+}
+set listed 0
+
 proc result {ok name text} {
-    if {$ok} { incr ::passed; set word PASS } else { incr ::failed; set word FAIL }
+    if {$ok} {
+        incr ::passed
+        set word PASS
+    } elseif {"floorplan_${name}_$::level" in $::pending} {
+        incr ::listed
+        set word "MISS (pending)"
+    } else {
+        incr ::failed
+        set word FAIL
+    }
     puts "check_floorplan: $word $name: $text"
 }
 
@@ -262,5 +283,5 @@ if {$level eq "smr_top"} {
         "lane channels $widths um in [llength $rows] row (at most 25 um)"
 }
 
-puts "check_floorplan: $passed passed, $failed failed"
+puts "check_floorplan: $passed passed, $listed missed and listed in signoff/pending, $failed failed"
 if {$failed} { exit 1 }

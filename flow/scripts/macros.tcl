@@ -53,9 +53,35 @@ proc macros_of {master pattern} {
     lmap entry [lsort -integer -index 0 $found] { lindex $entry 1 }
 }
 
+# Distance from a pin's centre to the nearest met3 track. The SRAM's pins
+# are short met4 stubs at its edge. In a rotated bank they run across the
+# met4 tracks, so a via from a met3 track must pass through each stub's
+# centre. The pins' pitch and the met5 pitch of the banks are whole
+# multiples of the met3 pitch, so one offset serves every pin and bank.
+# Unrotated stubs are 1.06 um long across the met3 tracks and need none.
+proc track_offset {inst pin} {
+    set block [ord::get_db_block]
+    set box [[$inst findITerm $pin] getBBox]
+    set grid [$block findTrackGrid [[ord::get_db_tech] findLayer met3]]
+    lassign [$grid getGridPatternY 0] origin count step
+    set centre [expr {([$box yMin] + [$box yMax]) / 2}]
+    set offset [expr {($origin - $centre) % $step}]
+    if {$offset > $step / 2} { set offset [expr {$offset - $step}] }
+    return $offset
+}
+
 proc place_with_halo {inst x y orient halo_x halo_y} {
     set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
+
+    # Move a rotated SRAM by less than a track so its pins lie on the tracks
+    if {[$inst findITerm dout0\[0\]] ne "NULL" && $orient in {R90 MXR90}} {
+        set y [expr {$y + double([track_offset $inst dout0\[0\]]) / $dbu}]
+        $inst setPlacementStatus PLACED
+        place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
+        set offset [track_offset $inst dout0\[0\]]
+        if {$offset != 0} { error "macros: [$inst getName] pins stay [expr {double($offset) / $dbu}] um off the tracks" }
+    }
     $inst setPlacementStatus FIRM
     set box [$inst getBBox]
     set lx [expr {double([$box xMin]) / $dbu}]
