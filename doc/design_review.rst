@@ -31,10 +31,12 @@ exist yet, the row says so.
        leave the top's cells at 5 to 8% utilization; ``addr1[8:7]`` was put
        on the wrong face.
      - high
-     - Shadow banks rotated by 90 degrees in two rows of four, mirrored in
-       pairs, with register strips; camera banks in an east column; halos in
-       the area formula; pin faces corrected.
-     - first floorplan and placement run, with ``scripts/check_floorplan``
+     - Shadow banks in two columns of four rows, unrotated and mirrored in
+       pairs, with strips between facing pin faces; camera banks in an east
+       column; halos in the area formula; pin faces corrected. The first
+       floorplan rotated the banks by 90 degrees instead, and the router
+       could not enter their pins (``doc/flow.rst``, outline of the top).
+     - placement and routing runs, with ``scripts/check_floorplan``
    * - 3
      - Forwarding matched on address alone mixes banks: requests to bank 0
        and bank 1 at address 0 in successive cycles give the second one the

@@ -105,7 +105,7 @@ Stages and settings
      - chains follow the placement and do not pull on it
    * - Placement
      - slow and fast corners, timing- and routability-driven, hold margin
-       0.1 ns, density 0.66 (lane) and 0.62 (top)
+       0.1 ns, density 0.66 (lane) and 0.55 (top)
      - the stock flow repairs a single corner otherwise
    * - Placement regions (top)
      - during global placement only: the front end, AXI registers, control
@@ -121,8 +121,10 @@ Stages and settings
        setup and hold repair at both corners
      - the budgets count from the mean clock arrival at the registers
    * - Global routing
-     - layer adjustments 0.6, 0.45, 0.2, 0.15 (and 0.15 on met5) set only
-       for routing; antenna repair with a 30% ratio margin
+     - layer adjustments (``ROUTING_ADJUSTMENTS``) set only for routing:
+       0.6, 0.45, 0.2, 0.15 on met1 to met4 in the lane, 0.5, 0.4, 0.15,
+       0.1, 0.1 on met1 to met5 at the top; antenna repair with a 30% ratio
+       margin
      - congestion shows before detailed routing; the margin covers the
        changes of detailed routing
    * - Detailed routing
@@ -167,17 +169,18 @@ serves all four instances.
 Outline of the lane
 -------------------
 
-The lane's width follows the shadow rows above the lane row, so that the
-register strips of the shadow rows line up with the lanes. Four rotated
-banks with their halos and five strips of width *s* are as wide as four
-lanes and three channels of width *c*:
+The lane's width was set for the first floorplan, in which four rotated
+shadow banks with their halos and five strips of width *s* stood above the
+lane row, as wide as four lanes and three channels of width *c*:
 
 .. math::
 
    w_{lane} = \frac{4\,(416.54 + 2 \cdot 40) + 5 s - 3 c}{4}
 
 With *s* = 26 um and *c* = 20 um this gives 514.04 um, which rounds to a
-core of 1,097 sites (504.62 um) and a die of 513.82 um. The height comes
+core of 1,097 sites (504.62 um) and a die of 513.82 um. The width was kept
+when the shadow banks were turned back to their own orientation (see the
+top's outline), since the lane was signed off at it. The height comes
 from the cell area:
 
 .. math::
@@ -198,47 +201,38 @@ The top is built of these fixed blocks, all placed by query from their
 instance and master names:
 
 * four lanes in one row, 20 um apart, above the front-end band;
-* two rows of four shadow banks, rotated by 90 degrees (416.54 x 683.1 um),
-  with the banks of each row alternately in R90 and MXR90, so that facing
-  data faces share a vertical register strip;
-* four camera banks, unrotated and mirrored in pairs (MX, R0), in a column
-  on the east side under the keep-out, with a read-out strip at the east
-  edge;
+* eight shadow banks, unrotated (683.1 x 416.54 um), in two columns of four
+  rows above the hub avenue, mirrored in pairs (MX, R0), so that facing
+  port faces share a strip;
+* four camera banks, unrotated and mirrored in pairs, in a column on the
+  east side under the keep-out;
 * the keep-out, 350 x 350 um at the north-east corner of the die.
 
-Every SRAM has a 40 um halo, so that banks stand 80 um apart, but rows are
-removed only within 10 um of a bank. The strips between the banks then hold
-about 86 um of rows, where the bank controllers sit beside the pin faces of
-their banks; with rows cut over the whole halo the strips held 26 um, and
-the controllers were pushed up to 2.8 mm away (``runs/r10_regions.rst``). The lanes have a 10 um halo at their sides and 5.44 um at their north
-and south faces. The strip width follows from the lane row:
+The banks stand unrotated because the SRAM's signal pins are short met4
+stubs on its long edges. In a rotated bank they run across the met4 tracks,
+the met3 under them is obstruction, and the router found no way into any of
+them (``DRT-0073``, 806 pins, on the r12 attempt). Every SRAM has a 40 um
+halo, so that banks stand 80 um apart, but rows are removed only within
+10 um of a bank. The strips between facing banks then hold about 86 um of
+rows, where the bank controllers sit beside the pin faces of their banks.
+The strip width *s* = 25.82 um and the lane row of 2,115.28 um come from the
+first floorplan. The die width is the lane row, a 100 um channel east of
+the lanes for the wires between the south and the hub, and the camera column
+(683.1 + 80 + *s* um). The shadow columns leave a free column of about 585 um
+beside them, which the hub's logic uses.
 
-.. math::
-
-   s = \frac{4 w_{lane} + 3 c - 4\,(416.54 + 2 \cdot 40)}{5}
-
-which is 25.82 um. The second shadow row stands 761.6 um above the first, a
-whole number of met5 pitches, so that the met5 straps lie on the supply pins
-along the short edges of every rotated bank. The die width is the lane row
-plus the camera column (683.1 + 80 + *s* um).
-
-The height of the front-end band *f* below the lanes and of the hub avenue
-*a* above them is chosen so that the top's cells fill 55% of the free area,
-the core less the lane row with its halos and channels, the SRAMs with their
-halos and the keep-out:
-
-.. math::
-
-   w_{core}\,(f + h_{lane} + 10.88 + a + h_{shadow}) - A_{fixed} = \frac{(A_{cells} + A_{scan}) \cdot g}{0.55}
-
-with *f* = 1.5 *a* and *g* = 1.31, the growth from taps and repair that the
-placed run with scan showed while setup was missed by 5.2 ns. ``flow/scripts/outline.tcl``
-does this sum on every synthesis and prints it. The band gets the larger
-share because the front end, about two thirds of the top's cells, is held
-in it and in the block below the camera column during global placement
+The height is the front-end band *f*, the lane row with its halos, the hub
+avenue *a* and four shadow rows of 416.54 + 80 + *s* um. The avenue keeps
+its height of the r10 outline (*a* = 225.76 um). The band is 540 um, 200 um
+more than there, because the broadcast buses and the front end's own wires
+cross it under the lanes, which leave only met5 free above them; with 340 um
+global routing found 2,416 nets across the band under one lane with room for
+1,378 (``runs/r12_top_routing.rst``). The front end,
+about two thirds of the top's cells, is held in the band and in the block
+below the camera column during global placement
 (``flow/scripts/regions.tcl``). Left free, the placer spread the front end's
 adder trees up the strips beside the camera banks, about 2 mm from their own
-registers, and placed setup was missed by 8.5 ns.
+registers, and placed setup was missed by 8.5 ns (``runs/r10_regions.rst``).
 
 .. list-table:: Outline of the latest build
    :header-rows: 1
@@ -247,53 +241,50 @@ registers, and placed setup was missed by 8.5 ns.
      - Lane
      - Top
    * - Synthesized cells
-     - 37,058
+     - 36,645
      - 99,501
    * - Cell area
-     - 359,481 um2
-     - 948,684 um2
+     - 359,484 um2
+     - 959,560 um2
    * - Flops (scan twins add)
-     - 7,640 (47,796 um2)
-     - 15,665 (98,028 um2)
-   * - Strips, front-end band, avenue
+     - 7,718 (48,284 um2)
+     - 15,759 (98,616 um2)
+   * - Strips, front-end band, avenue, channel east of the lanes
      -
-     - 25.82, 280.16, 277.44 um
+     - 25.82, 540.00, 225.76, 100 um
    * - Die
      - 513.82 x 1,425.28 um
-     - 2,913.64 x 3,530.56 um
+     - 3,013.82 x 4,304.64 um
+   * - Free area and its use
+     - 
+     - 6.03 mm2, 22.1% used by the placed cells (r12)
 
-The die of the top is about 10.3 mm2, against the 7.0 to 7.5 mm2 of the
-plan, because the lane came out at 0.36 mm2 of cells against 0.2 mm2 and the
-top at 0.95 mm2 against 0.5 mm2, and because repair grows the top by 31%
-while setup is missed. The outline is not frozen yet.
+The die of the top is about 13.0 mm2, against the 7.0 to 7.5 mm2 of the
+plan, because the lane came out at 0.36 mm2 of cells against 0.2 mm2, the
+top at 0.96 mm2 against 0.5 mm2, the unrotated shadow banks need four rows,
+and the band and the channel were widened for routing. The utilization of the top's free area (55% targeted) is missed, and
+the outline is not frozen.
 
 Power grid
 ----------
 
 Both levels have met1 rails and met4 straps of 1.6 um every 27.14 um. The
 lane's supply pins are its met4 straps. The top adds met5 pairs of 1.6 um,
-ground first and power 1.8 um above it, every 27.2 um. Their offset is
-taken from a placed shadow bank, so that each pair lies inside the bank's
-ground pin (1.36 to 3.10 um above its lower edge) and power pin (4.76 to
-6.50 um above it). Both rows of banks stand a whole number of pitches apart,
-so one offset serves all eight. The grid builder drops the vias where a
-strap runs along a pin rather than across it, so ``flow/scripts/pdn_banks.tcl``
-adds a met4 to met5 via every 10 um along both pins of every rotated bank. The
-unrotated camera banks and the lanes are reached where the met5 pairs cross
-their met4 pins. The keep-out has no rows, so no met1 rail runs through it.
+ground first and power 1.8 um above it, every 27.2 um. The SRAMs and the
+lanes are reached where the met5 pairs cross their met4 supply pins. The keep-out has no rows, so no met1 rail runs through it.
 
 Scan
 ----
 
 After the floorplan, ``flow/scripts/scan_swap.tcl`` replaces every flop by
 its scan twin under the same name and ties its scan enable to ``scan_en``.
-After the first global placement, ``flow/scripts/scan_stitch.tcl`` orders the
-flops along serpentine bands and cuts them into the level's chains: four in
-a lane, and eight at the top, of which the AXI-clock flops behind the test
-clock multiplexer get their own. Each chain runs from ``scan_in[k]`` to
-``scan_out[k]``, and no chain ends on a synchronizer's first stage. The
-chains hold 1,910 flops in the lane and about 2,150 at the top (599 on the
-AXI chain), about twice the 1,000 that the chain count was set for.
+After global placement, ``flow/scripts/scan_stitch.tcl`` orders the flops
+along serpentine bands and cuts them into the level's chains: eight in a
+lane, and sixteen at the top, of which the AXI-clock flops behind the test
+clock multiplexer get their own. Each chain runs from ``scan_in[k]`` through
+a port buffer to the flops and through another to ``scan_out[k]``, and no
+chain ends on a synchronizer's first stage. The chains hold 964 or 965 flops
+in the lane and 1,010 or 1,011 at the top (599 on the AXI chain).
 
 Floorplan check
 ---------------

@@ -251,13 +251,15 @@ if {$level eq "smr_top"} {
     foreach entry [lsort -integer -index 0 $shadow] {
         lassign $entry number inst
         set orient [$inst getOrient]
-        if {$orient ni {R90 R270 MXR90 MYR90}} { lappend faults "[$inst getName] $orient" }
+        if {$orient ni {R0 MX MY R180}} { lappend faults "[$inst getName] $orient" }
         set orients($number) $orient
     }
-    foreach number {0 2 4 6} {
-        if {[info exists orients($number)] && [info exists orients([expr {$number + 1}])]
-            && $orients($number) eq $orients([expr {$number + 1}])} {
-            lappend faults "shadow $number and [expr {$number + 1}] not mirrored"
+    # Banks above one another face each other in pairs
+    foreach number {0 1 4 5} {
+        set above [expr {$number + 2}]
+        if {[info exists orients($number)] && [info exists orients($above)]
+            && $orients($number) eq $orients($above)} {
+            lappend faults "shadow $number and $above not mirrored"
         }
     }
     foreach entry $camera {

@@ -53,35 +53,10 @@ proc macros_of {master pattern} {
     lmap entry [lsort -integer -index 0 $found] { lindex $entry 1 }
 }
 
-# Distance from a pin's centre to the nearest met3 track. The SRAM's pins
-# are short met4 stubs at its edge. In a rotated bank they run across the
-# met4 tracks, so a via from a met3 track must pass through each stub's
-# centre. The pins' pitch and the met5 pitch of the banks are whole
-# multiples of the met3 pitch, so one offset serves every pin and bank.
-# Unrotated stubs are 1.06 um long across the met3 tracks and need none.
-proc track_offset {inst pin} {
-    set block [ord::get_db_block]
-    set box [[$inst findITerm $pin] getBBox]
-    set grid [$block findTrackGrid [[ord::get_db_tech] findLayer met3]]
-    lassign [$grid getGridPatternY 0] origin count step
-    set centre [expr {([$box yMin] + [$box yMax]) / 2}]
-    set offset [expr {($origin - $centre) % $step}]
-    if {$offset > $step / 2} { set offset [expr {$offset - $step}] }
-    return $offset
-}
-
 proc place_with_halo {inst x y orient halo_x halo_y} {
     set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
 
-    # Move a rotated SRAM by less than a track so its pins lie on the tracks
-    if {[$inst findITerm dout0\[0\]] ne "NULL" && $orient in {R90 MXR90}} {
-        set y [expr {$y + double([track_offset $inst dout0\[0\]]) / $dbu}]
-        $inst setPlacementStatus PLACED
-        place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
-        set offset [track_offset $inst dout0\[0\]]
-        if {$offset != 0} { error "macros: [$inst getName] pins stay [expr {double($offset) / $dbu}] um off the tracks" }
-    }
     $inst setPlacementStatus FIRM
     set box [$inst getBBox]
     set lx [expr {double([$box xMin]) / $dbu}]
@@ -111,17 +86,18 @@ foreach lane $lanes {
     incr index
 }
 
-# Shadow banks in two rows of four above the hub avenue. Rotated banks
-# alternate with their mirror images, so facing data faces share a strip.
+# Shadow banks in two columns of four rows above the hub avenue,
+# unrotated and mirrored in pairs, so facing port faces share a strip. A
+# rotated bank's pins are met4 stubs across the met4 tracks, which the
+# router cannot enter (DRT-0073 on every pin of the rotated banks).
 set shadow [macros_of $sram {u_shadow([0-9]+)\.}]
 if {[llength $shadow] != 8} { error "macros: found [llength $shadow] shadow banks" }
-set column_pitch [expr {$sram_short + 2 * $halo + $strip}]
-set row_y [expr {$core_uy - $row_pitch - $sram_long - $halo}]
 foreach bank $shadow number {0 1 2 3 4 5 6 7} {
-    set column [expr {$number % 4}]
-    set x [expr {$core_lx + $strip + $halo + $column * $column_pitch}]
-    set y [expr {$row_y + ($number / 4) * $row_pitch}]
-    set orient [expr {$column % 2 ? "MXR90" : "R90"}]
+    set column [expr {$number % 2}]
+    set row [expr {$number / 2}]
+    set x [expr {$core_lx + $halo + $column * ($sram_long + 2 * $halo)}]
+    set y [expr {$core_uy - $strip - $halo - $sram_short - (3 - $row) * $row_pitch}]
+    set orient [expr {$row % 2 ? "R0" : "MX"}]
     place_with_halo $bank $x $y $orient $row_halo $row_halo
 }
 
@@ -129,7 +105,7 @@ foreach bank $shadow number {0 1 2 3 4 5 6 7} {
 # facing port faces share a strip
 set camera [macros_of $sram {u_camera([0-9]+)\.}]
 if {[llength $camera] != 4} { error "macros: found [llength $camera] camera banks" }
-set x [expr {$core_lx + $lane_row + $halo}]
+set x [expr {$core_lx + $lane_row + $hub_channel + $halo}]
 set top [expr {$die_uy - $keepout - $strip - $halo - $sram_short}]
 foreach bank $camera number {0 1 2 3} {
     set y [expr {$top - (3 - $number) * ($sram_short + 2 * $halo + $strip)}]

@@ -80,36 +80,34 @@ if {$level eq "smr_lane"} {
     set halo [setting MACRO_HALO]
     set keepout [setting KEEPOUT_SIZE]
     set channel [setting LANE_CHANNEL]
-    set band_share [setting FRONT_END_SHARE]
-    set met5_pitch 27.2
+    set front_end [snap_up [setting FRONT_END_HEIGHT] $row_height]
+    set avenue [snap_up [setting AVENUE_HEIGHT] $row_height]
 
     # Shadow rows line up with the lane row, which sets the strip width
     set lane_row [expr {4 * $lane_width + 3 * $channel}]
     set strip [expr {($lane_row - 4 * ($sram_short + 2 * $halo)) / 5}]
     if {$strip < 10} { error "outline: lane row $lane_row um leaves strips of $strip um" }
 
-    # Stack the shadow rows on the power grid's pitch, so the straps land on
-    # the rotated banks' supply pins
-    set row_pitch [expr {floor(($sram_long + 2 * $halo) / $met5_pitch) * $met5_pitch}]
-    set shadow_height [expr {$row_pitch + $sram_long + 2 * $halo}]
+    # Shadow banks in two columns of four rows, unrotated and mirrored in
+    # pairs like the camera column, with a strip above each pair of facing
+    # port faces and under the core's top edge
+    set row_pitch [expr {$sram_short + 2 * $halo + $strip}]
+    set shadow_height [expr {4 * $row_pitch}]
 
     # Camera column: banks, halos, five strips and the read-out strip
     set camera_width [expr {$sram_long + 2 * $halo + $strip}]
-    set core_width [snap_up [expr {$lane_row + $camera_width}] $site_width]
+    set hub_channel [setting HUB_CHANNEL]
+    set core_width [snap_up [expr {$lane_row + $hub_channel + $camera_width}] $site_width]
 
     # Fixed areas inside the core: banks and lanes with their halos, the
     # channels between the lanes and the keep-out
     set lane_halo 5.44
     set bank_area [expr {($sram_short + 2 * $halo) * ($sram_long + 2 * $halo)}]
-    set overlap [expr {4 * ($sram_short + 2 * $halo) * max(0.0, $sram_long + 2 * $halo - $row_pitch)}]
     set lane_area [expr {($lane_row + $channel / 2) * ($lane_height + 2 * $lane_halo)}]
-    set fixed [expr {12 * $bank_area - $overlap + $lane_area + $keepout * $keepout}]
+    set fixed [expr {12 * $bank_area + $lane_area + $keepout * $keepout}]
 
-    # Size the front-end band and the hub avenue for the top's free area
-    set free [expr {$placed_area / $utilization}]
-    set bands [expr {($free + $fixed) / $core_width - $lane_height - 2 * $lane_halo - $shadow_height}]
-    set front_end [snap_up [expr {max(60.0, $band_share * $bands)}] $row_height]
-    set avenue [snap_up [expr {max(60.0, $bands - $front_end)}] $row_height]
+    # The front-end band and the hub avenue have set heights; the free area
+    # and its use follow from them
     set core_height [snap_up [expr {$front_end + $lane_height + 2 * $lane_halo + $avenue + $shadow_height}] $row_height]
     set die_width [expr {$core_width + 2 * $margin_x}]
     set die_height [expr {$core_height + 2 * $margin_y}]
@@ -119,7 +117,7 @@ if {$level eq "smr_lane"} {
     if {$camera_stack + $keepout > $core_height} { error "outline: the camera column does not fit under the keep-out" }
 
     set shape [dict create die_width $die_width die_height $die_height strip $strip \
-        front_end $front_end avenue $avenue row_pitch $row_pitch lane_row $lane_row \
+        front_end $front_end avenue $avenue row_pitch $row_pitch lane_row $lane_row hub_channel $hub_channel \
         lane_width $lane_width lane_height $lane_height lane_halo $lane_halo halo $halo keepout $keepout \
         channel $channel]
     set free_area [expr {$core_width * $core_height - $fixed}]

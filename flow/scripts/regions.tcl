@@ -91,7 +91,9 @@ foreach inst [$block getInsts] {
 # from their wires.
 set pin_channel [expr {round(30 * $dbu)}]
 set band_top [expr {$lane_bottom - $pin_channel}]
-set block_left [expr {[$core xMin] + round(($lane_row + $channel) * $dbu)}]
+# The block starts past the channel east of the lanes, which carries the
+# wires between the south and the hub
+set block_left [expr {[$core xMin] + round(($lane_row + $hub_channel) * $dbu)}]
 set block_top [expr {$camera_y - round($halo * $dbu)}]
 
 set region [odb::dbRegion_create $block south_logic]

@@ -22,3 +22,6 @@ export IO_PLACER_V = met2 met4
 
 # Placement
 export PLACE_DENSITY = 0.66
+
+# Global routing: derating of the lower layers
+export ROUTING_ADJUSTMENTS = met1 0.6 met2 0.45 met3 0.2 met4 0.15

@@ -14,17 +14,25 @@ export ADDITIONAL_GDS = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/sky1
 include flow/common.mk
 
 # Floorplan
-# The top's free area is 55% full once placed. Scan twins aside, taps and
-# repair added 31% to the synthesized area in the placed run with scan,
-# where setup was missed by 5.2 ns. The front-end band below the lanes and the hub avenue above
-# them share the height that this leaves.
+# The hub avenue above the lanes keeps its height of the r10 outline, where
+# the front end closed to -1.7 ns placed. The front-end band below them is
+# 200 um taller than there, since global routing found 2,416 nets crossing
+# the band under one lane with room for 1,378.
+# The unrotated shadow banks leave a free column beside them, so the top's
+# free area is no longer sized from the utilization target, which is
+# reported against the placed area.
 export TARGET_UTILIZATION = 0.55
 export CELL_GROWTH = 1.31
-export FRONT_END_SHARE = 0.6
+export FRONT_END_HEIGHT = 540
+export AVENUE_HEIGHT = 225.76
 export KEEPOUT_SIZE = 350
+# Channel east of the lanes for the wires between the south and the hub:
+# global routing found 4,605 nets crossing there with room for 4,101, and a
+# hot spot of 260% in the 45 um gap that the lane row and the camera column
+# left
+export HUB_CHANNEL = 100
 export SRAM_ROW_HALO = 10
 export MACRO_PLACEMENT_TCL = flow/scripts/macros.tcl
-export POST_PDN_TCL = flow/scripts/pdn_banks.tcl
 
 # Layers and pins: met1 to met5, power straps on met4 and met5
 export MIN_ROUTING_LAYER = met1
@@ -39,8 +47,14 @@ export IO_PLACER_V = met2 met4
 # again before the scan chains are stitched. Timing-driven placement keeps
 # no buffers of its own, since these would join no region and be pushed out
 # of it, far from their nets; repair buffers after the regions are gone.
-export PLACE_DENSITY = 0.62
+# Density 0.55 spreads the hub's logic in the free column beside the
+# shadow banks, where global routing was congested
+export PLACE_DENSITY = 0.55
 export DONT_BUFFER_PORTS = 1
 export GPL_KEEP_OVERFLOW = 0
 export PRE_GLOBAL_PLACE_TCL = flow/scripts/regions.tcl
 export POST_GLOBAL_PLACE_TCL = flow/scripts/regions_end.tcl
+
+# Global routing: lighter derating than in the lane, since the front-end
+# band under the lanes carries the broadcast buses in few tracks
+export ROUTING_ADJUSTMENTS = met1 0.5 met2 0.4 met3 0.15 met4 0.1 met5 0.1
