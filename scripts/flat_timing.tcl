@@ -74,7 +74,9 @@ proc link_mode {mode sdc} {
     foreach cell [get_cells -hierarchical -filter "is_hierarchical == false" *] {
         if {[get_property $cell liberty_cell] ne "NULL"} continue
         set master [get_property $cell ref_name]
-        if {[lsearch -glob $::flat_physical_cells $master] >= 0} {
+        set fill 0
+        foreach pattern $::flat_physical_cells { if {[string match $pattern $master]} { set fill 1 } }
+        if {$fill} {
             incr physical
         } else {
             lappend unlinked "[get_full_name $cell] ($master)"

@@ -58,3 +58,9 @@ export POST_GLOBAL_PLACE_TCL = flow/scripts/regions_end.tcl
 # Global routing: lighter derating than in the lane, since the front-end
 # band under the lanes carries the broadcast buses in few tracks
 export ROUTING_ADJUSTMENTS = met1 0.5 met2 0.4 met3 0.15 met4 0.1 met5 0.1
+
+# Detailed routing stops after 12 iterations and one round of antenna
+# repair, to keep the run within the time of one session. A run without
+# these limits reached one violation by about the 24th iteration (r12).
+export DETAILED_ROUTE_END_ITERATION = 12
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 1
