@@ -16,3 +16,5 @@ r08,smr_lane,place,-0.602,-36.90,-0.360,0.0993,not routed,432978,49455,60.7,clea
 r08,smr_top,place,-8.526,-1420.5,0.158,0.0982,not routed,1411640,180643,56.4,clean CI build; rotated banks' supply vias; scan_en paths out of the flow's timing; check 10 of 10; early sign-off PARTIAL
 r09,smr_lane,route,0.111,0,0.083,0,0,458604,50850,64.3,first routed lane: cfg inputs registered; 0 router DRC and 0 antenna violations after 171 diodes; flow figures
 r10,smr_top,place,-1.692,-555.6,0.062,,not routed,1286080,166766,38.2,placement regions during global placement; reset pipelines; rows to 10 um of the SRAMs; per-plane copies of r (runs/r10_regions.rst)
+r12,smr_top,place,-2.760,-1169.9,0.092,,not routed,,,22.1,unrotated shadow banks in two columns; band 540 um; channel east of the lanes; density 0.55 (runs/r12_top_routing.rst)
+r12,smr_top,route,-0.333,-7.13,0.044,0,0,1681780,250945,25.6,first routed top: 12 router iterations and one antenna round; 0 router violations; 45 antenna nets into the lanes and SRAMs left; flow figures
