@@ -73,6 +73,30 @@ name = ["scan_out*"]
 modes = ["func"]
 output_ns = [0.0, 4.3]
 
+# Ports that the function leaves unused
+[[allow]]
+what = "unread_input"
+names = ["vtx_data[0]", "vtx_data[1]", "vtx_data[2]", "vtx_data[3]", "vtx_data[4]", "vtx_data[5]", "vtx_data[6]", "vtx_data[7]",
+         "vtx_data[32]", "vtx_data[33]", "vtx_data[34]", "vtx_data[35]", "vtx_data[36]", "vtx_data[37]", "vtx_data[38]", "vtx_data[39]",
+         "vtx_data[64]", "vtx_data[65]", "vtx_data[66]", "vtx_data[67]", "vtx_data[68]", "vtx_data[69]", "vtx_data[70]", "vtx_data[71]",
+         "vtx_data[100]", "vtx_data[101]", "vtx_data[102]", "vtx_data[103]", "vtx_data[104]", "vtx_data[105]", "vtx_data[106]",
+         "vtx_data[107]", "vtx_data[108]", "vtx_data[109]", "vtx_data[110]", "vtx_data[111]", "vtx_data[112]", "vtx_data[113]",
+         "vtx_data[114]", "vtx_data[115]", "vtx_data[116]", "vtx_data[117]", "vtx_data[118]", "vtx_data[119]", "vtx_data[120]",
+         "vtx_data[121]", "vtx_data[122]", "vtx_data[123]", "vtx_data[124]", "vtx_data[125]", "vtx_data[126]", "vtx_data[127]"]
+reason = "each coordinate enters as sat18(x >> 8), so its low 8 bits are never read, and bits 127:100 of the vertex beat are reserved and ignored (doc/interface.rst, vertex stream)"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_wstrb[3]",
+         "s_axi_wdata[18]", "s_axi_wdata[19]", "s_axi_wdata[20]", "s_axi_wdata[21]", "s_axi_wdata[22]", "s_axi_wdata[23]", "s_axi_wdata[24]",
+         "s_axi_wdata[25]", "s_axi_wdata[26]", "s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]"]
+reason = "registers are word-aligned and at most 18 bits wide, so the byte offset, the top byte lane's strobe and write data above bit 17 are never read"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp", "s_axi_rresp"]
+reason = "every AXI4-Lite access completes with OKAY; the block has no slave error"
+
 # Coverage exclusions
 [[coverage.exclude]]
 module = "smr_recip"
