@@ -105,3 +105,24 @@ The antenna nets end at pins of the lanes and SRAMs, whose views carry a
 gate area of 0.06 um2; the repair needs rows near those pins, which the
 halos and the lane's pin channel keep free. Sign-off's own figures for this
 layout are in ``runs/r12/``.
+
+Sign-off
+--------
+
+``signoff run signoff/smr_top.toml`` was started on this layout and had not
+finished when the records were written; the checks that had reported are
+in ``runs/r12/smr_top_signoff.txt``. Lock, design, bench, coverage,
+equivalence, placement, crossings, gate-level simulation and mutants
+passed, and size stayed open on its listed cell count. Two checks failed:
+
+.. code-block:: text
+
+   fail unread_input: 71 unread inputs not listed under [[allow]] what = "unread_input": s_axi_araddr[0], ...
+   fail nets: 36 nets break an antenna rule: _055589_ on via4 at u_hub.u_shadow3.u_sram.u_macro/addr0[4] (ratio 10.67, at most 6.00), ...
+
+The unread inputs and the constant AXI responses are what the interface
+specifies, and ``signoff/smr_top.toml`` now lists them under ``[[allow]]``
+with the reasons. The antenna faults are the nets into SRAM and lane pins
+that the router's repair could not reach (45 in its own count, 36 in
+sign-off's). Timing, routing, power, IR drop, DRC and LVS of the top were
+not reached in this session.
