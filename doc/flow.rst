@@ -127,6 +127,11 @@ Stages and settings
        margin
      - congestion shows before detailed routing; the margin covers the
        changes of detailed routing
+   * - SRAM pin buffers (top)
+     - before global routing, a buffer in the first row outside the halo
+       for every SRAM input whose driver stands more than 40 um away
+     - a net that came over the macro on met5 broke the via4 antenna rule
+       at the pin, where no diode has room (36 nets in r12)
    * - Detailed routing
      - up to three rounds of antenna repair; a free site beside every tie
        cell
@@ -283,7 +288,11 @@ along serpentine bands and cuts them into the level's chains: eight in a
 lane, and sixteen at the top, of which the AXI-clock flops behind the test
 clock multiplexer get their own. Each chain runs from ``scan_in[k]`` through
 a port buffer to the flops and through another to ``scan_out[k]``, and no
-chain ends on a synchronizer's first stage. The chains hold 964 or 965 flops
+chain ends on a synchronizer's first stage. At the top, every ``scan_out``
+port, the lanes' chains included, is driven by an AND gate with
+``scan_mode`` beside the port (``flow/scripts/scan_out_gate.tcl``), so the
+ports stay low in functional mode and the chain ends, which toggle with the
+logic, have no path to a port there. The chains hold 964 or 965 flops
 in the lane and 1,010 or 1,011 at the top (599 on the AXI chain).
 
 Floorplan check
@@ -311,15 +320,20 @@ each target:
        east and every other pin south
    * - scan_chains
      - every flop is a scan flop on a chain traced from ``scan_out[k]`` back
-       to ``scan_in[k]``
+       to ``scan_in[k]``, through buffers and the gates that ``scan_mode``
+       opens
    * - keepout_cells, keepout_routing
      - no cell or row in the keep-out; a placement blockage and met1 to
        met3 routing blockages over it, and no supply shape on those layers
    * - macro_orientation
-     - shadow banks rotated and mirrored in pairs, camera banks unrotated,
-       all lanes in one orientation
+     - every bank unrotated, shadow banks mirrored in pairs, all lanes in
+       one orientation
    * - channels
      - the lanes in one row, at most 25 um apart
+
+``make check-floorplan-bad`` moves one scan output gate of the placed top
+from ``scan_mode`` to ``scan_en`` (``tests/floorplan/bad_inputs.py``) and
+passes only if the check then fails on ``scan_chains``. CI runs it.
 
 Figures that rest on the SRAM's typical-only timing, and every figure of the
 top that rests on the lane's views from placement, are estimates.

@@ -131,7 +131,19 @@ foreach bterm [$block getBTerms] {
 result [expr {![llength $wrong]}] pin_sides "[expr {$count - [llength $wrong]}] of $count pins on their sides [lrange $wrong 0 4]"
 
 # Scan chains: every flop a scan flop, each chain traced from its output
-# port back to its input port through buffers and inverters
+# port back to its input port through buffers, inverters and the output
+# gates that scan_mode opens
+proc mode_gate_input {inst} {
+    if {![regexp {__and2_[0-9]+$} [[$inst getMaster] getName]]} { return "" }
+    set inputs {}
+    set gated 0
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+        if {[source_of [$iterm getNet]] eq [list port scan_mode]} { incr gated } else { lappend inputs [$iterm getNet] }
+    }
+    if {$gated == 1 && [llength $inputs] == 1} { return [lindex $inputs 0] }
+    return ""
+}
 proc source_of {net} {
     while {1} {
         foreach bterm [$net getBTerms] {
@@ -144,6 +156,8 @@ proc source_of {net} {
         if {$driver eq ""} { return [list none ""] }
         set inst [$driver getInst]
         set master [[$inst getMaster] getName]
+        set gated [mode_gate_input $inst]
+        if {$gated ne ""} { set net $gated; continue }
         if {![regexp {__(buf|bufbuf|bufinv|clkbuf|inv|clkinv|clkdlybuf\w*|dlygate\w*|dlymetal\w*)_[0-9]+$} $master]} { return [list inst $inst [[$driver getMTerm] getName]] }
         set next ""
         foreach iterm [$inst getITerms] {

@@ -9,3 +9,4 @@ foreach name {south_logic avenue} {
 puts "regions_end: regions removed after global placement"
 
 source flow/scripts/scan_stitch.tcl
+source flow/scripts/scan_out_gate.tcl

@@ -17,6 +17,7 @@ set latch_pattern {^sky130_fd_sc_hd__dl[xr][tb][pn]\w*_\d+$}
 set scan_flop_pattern {^sky130_fd_sc_hd__s(e?df[rsbx]*[tb][pn])_\d+$}
 set gate_pattern {^sky130_fd_sc_hd__s?dlclkp_\d+$}
 set mux_pattern {^sky130_fd_sc_hd__mux2_\d+$}
+set and_pattern {^sky130_fd_sc_hd__and2_\d+$}
 set plain_flop_pattern {^sky130_fd_sc_hd__e?df[rsbx]*[tb][pn]_\d+$}
 
 proc fail {message} {
@@ -194,10 +195,24 @@ proc clock_of {module net} {
     return $label
 }
 
+# Input port behind a net, through buffers, or nothing
+proc port_behind {module net} {
+    global driver cells alias buffer_pattern
+    for {set step 0} {$step < 100} {incr step} {
+        if {[info exists alias($module,$net)]} { set net $alias($module,$net); continue }
+        if {[is_input $module $net]} { return $net }
+        if {![info exists driver($module,$net)]} { return "" }
+        lassign $driver($module,$net) instance pin
+        if {![regexp $buffer_pattern $cells($module,$instance)]} { return "" }
+        set net [pin_net $module $instance A]
+    }
+    return ""
+}
+
 # Trace one chain from its output port back to its input port. The result
 # holds the length, the inversions, the flops in shift order and the end.
 proc trace {module index} {
-    global driver cells alias scan_flop_pattern buffer_pattern inverter_pattern latch_pattern trace_cache port_names
+    global driver cells alias scan_flop_pattern buffer_pattern inverter_pattern latch_pattern and_pattern trace_cache port_names
     if {[info exists trace_cache($module,$index)]} { return $trace_cache($module,$index) }
     set net "scan_out\[$index\]"
     set length 0
@@ -238,6 +253,9 @@ proc trace {module index} {
             set net [pin_net $module $instance [expr {[regexp $latch_pattern $cell] ? "D" : "A"}]]
         } elseif {[regexp $inverter_pattern $cell]} {
             incr inversions
+            set net [pin_net $module $instance A]
+        } elseif {[regexp $and_pattern $cell] && [port_behind $module [pin_net $module $instance B]] eq "scan_mode"} {
+            # An output gate that scan_mode opens
             set net [pin_net $module $instance A]
         } else {
             set end "$instance.$pin ($cell)"

@@ -1,0 +1,59 @@
+# SRAM pin buffers and global routing resources
+
+source flow/scripts/pre_global_route.tcl
+
+# Drive each SRAM input from a buffer beside its pin, which repair keeps.
+# The SRAM's pins take only 0.06 um2 of gate area, and a net that reached a
+# pin over the macro on met5 broke the via4 antenna rule there (36 nets in
+# r12), where no diode can stand. The long wire now ends on a buffer in the
+# rows, which the antenna repair can protect. In r13 the pins whose driver
+# stood within 40 um kept no buffer, and repair later drove five of them
+# from the far side of the macro.
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set buffer_master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_4]
+set halo [expr {round($::env(SRAM_ROW_HALO) * $dbu)}]
+set row_height [[lindex [$block getRows] 0] getSite]
+set row_height [$row_height getHeight]
+
+set buffers {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "sky130_sram_2kbyte_1rw1r_32x512_8"} continue
+    set macro_box [$inst getBBox]
+    set middle_y [expr {([$macro_box yMin] + [$macro_box yMax]) / 2}]
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        if {[string match clk* [[$iterm getMTerm] getName]]} continue
+
+        set pin_box [$iterm getBBox]
+        set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+        set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+
+        # Insert the buffer in the first row outside the halo
+        set index [llength $buffers]
+        set pin_net [odb::dbNet_create $block "sram_pin_net_$index"]
+        $iterm disconnect
+        $iterm connect $pin_net
+        set buffer [odb::dbInst_create $block $buffer_master "sram_pin_buffer_$index"]
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $pin_net
+        if {$pin_y < $middle_y} {
+            set y [expr {[$macro_box yMin] - $halo - $row_height}]
+        } else {
+            set y [expr {[$macro_box yMax] + $halo}]
+        }
+        $buffer setLocation [expr {$pin_x - [$buffer_master getWidth] / 2}] $y
+        $buffer setPlacementStatus PLACED
+        $buffer setDoNotTouch 1
+        $pin_net setDoNotTouch 1
+        lappend buffers [$buffer getName]
+    }
+}
+puts "sram_pin_buffers: [llength $buffers] buffers"
+
+# Legalize the new buffers
+detailed_placement
+global_connect
+check_placement
