@@ -19,16 +19,18 @@ SLOW_LIB = $(KIT_LIB)/sky130_fd_sc_hd__ss_100C_1v60.lib
 SRAM_LIB = $(SRAM_DIR)/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
 SRAM_LEF = $(SRAM_DIR)/sky130_sram_2kbyte_1rw1r_32x512_8.lef
 FLOW_HOOKS = $(addprefix flow/scripts/,pins.tcl pdn.tcl scan_swap.tcl scan_stitch.tcl pad_ties.tcl)
-FLOW_HOOKS_smr_top = flow/scripts/macros.tcl flow/scripts/regions.tcl flow/scripts/regions_end.tcl
+FLOW_HOOKS_smr_top = flow/scripts/macros.tcl flow/scripts/regions.tcl flow/scripts/regions_end.tcl flow/scripts/scan_out_gate.tcl
 CTS_HOOKS = flow/scripts/pad_ties.tcl flow/scripts/post_cts.tcl
 ROUTE_HOOKS = flow/scripts/pre_global_route.tcl flow/scripts/post_global_route.tcl
+ROUTE_HOOKS_smr_top = flow/scripts/sram_pin_buffers.tcl flow/scripts/eco.tcl
+ECO_smr_top = flow/scripts/eco.tcl
 
 # Lane views for the top, from the lane's placed database
 LANE_VIEWS = $(BUILD)/smr_lane/views
 LANE_LEF = $(LANE_VIEWS)/smr_lane.lef
 LANE_LIB = $(LANE_VIEWS)/smr_lane_slow.lib
 
-.PHONY: all synth floorplan place cts route final check-floorplan picture gate early bench bench-mutants model ci ci-bench ci-flow clean FORCE
+.PHONY: all synth floorplan place cts route final check-floorplan check-floorplan-bad picture gate early bench bench-mutants model ci ci-bench ci-flow clean FORCE
 all: place
 
 # Content stamps: a stamp is rewritten only when the hashes of its inputs
@@ -115,13 +117,15 @@ $(BUILD)/$(1)/results/4_cts.odb: $(BUILD)/$(1)/results/3_place.odb $(BUILD)/$(1)
 	@grep -h "^worst slack\|Clock net\|Sinks" $(BUILD)/$(1)/logs/4_1_cts.log | tail -8
 
 $(BUILD)/$(1)/route.stamp: FORCE
-	$$(call stamp,$$($(1)_CONFIG) $(ROUTE_HOOKS),route)
+	$$(call stamp,$$($(1)_CONFIG) $(ROUTE_HOOKS) $(ROUTE_HOOKS_$(1)),route)
 
 $(BUILD)/$(1)/results/5_route.odb: $(BUILD)/$(1)/results/4_cts.odb $(BUILD)/$(1)/route.stamp
 	@echo "flow: $(1) routing"
 	@$$(call flow_step,$(1),do-route)
 	@grep -h "^worst slack\|Final overflow\|Total wire length =\|Number of violations\|antenna violations" \
 		$(BUILD)/$(1)/logs/5_1_grt.log $(BUILD)/$(1)/logs/5_2_route.log | tail -12
+	$$(if $$(ECO_$(1)),@echo "flow: $(1) post-route repair" && $$(call run_in,$(1),$$(ECO_$(1))) > /dev/null && \
+		grep -h "^eco:\|^worst slack" $(BUILD)/$(1)/logs/eco.log)
 
 $(BUILD)/$(1)/results/6_final.gds: $(BUILD)/$(1)/results/5_route.odb
 	@echo "flow: $(1) fill, final report and GDS"
@@ -166,6 +170,13 @@ cts: $(BUILD)/$(LEVEL)/results/4_cts.odb
 route: $(BUILD)/$(LEVEL)/results/5_route.odb
 final: $(BUILD)/$(LEVEL)/results/6_final.gds
 check-floorplan: $(BUILD)/$(LEVEL)/checked.stamp
+
+# The floorplan check on a top layout with a planted fault must fail
+check-floorplan-bad: $(BUILD)/smr_top/results/3_place.odb
+	@python3 tests/floorplan/bad_inputs.py scan-gate $(BUILD)/smr_top/results/3_place.def $(BUILD)/smr_top/bad_gate.def
+	@if $(call run_in,smr_top,scripts/check_floorplan.tcl) CHECK_LAYOUT=$(CURDIR)/$(BUILD)/smr_top/bad_gate.def \
+		> $(BUILD)/smr_top/logs/check_bad.out 2>&1; then echo "check_floorplan: the planted fault passed"; exit 1; fi
+	@grep "FAIL scan_chains" $(BUILD)/smr_top/logs/check_bad.out
 picture: $(RUNS)/$(LEVEL)_place.png
 
 # Placed slack, unless signoff/pending lists the miss
@@ -216,7 +227,7 @@ ci-bench:
 # the reset check, the scan shift and the lookup latency
 ci-flow:
 	$(MAKE) check-floorplan gate early final LEVEL=smr_lane
-	$(MAKE) check-floorplan gate early LEVEL=smr_top
+	$(MAKE) check-floorplan check-floorplan-bad gate early LEVEL=smr_top
 	$(MAKE) equiv
 	$(MAKE) xcheck
 	$(MAKE) scan-flush

@@ -22,5 +22,8 @@ for number in (68, 69, 70, 71, 72):
         copied += 1
 if copied == 0:
     sys.exit("pin_shapes: no pin shapes in " + source)
-layout.write(target)
+# Write no time stamps, so that an unchanged layout gives the same file
+options = db.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+layout.write(target, options)
 print(f"pin_shapes: {copied} pin shapes copied to drawing in {target}")

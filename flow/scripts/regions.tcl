@@ -18,6 +18,41 @@ dict with ::outline {}
 # Buffer the ports here, so the south port buffers can join a region
 buffer_ports
 
+# Give scan_mode its buffer by hand, since case analysis keeps buffer_ports
+# off it
+set mode_port [$block findBTerm scan_mode]
+set mode_net [$mode_port getNet]
+set mode_buffer [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__buf_4] input_scan_mode]
+set mode_inner [odb::dbNet_create $block scan_mode_buffered]
+foreach iterm [$mode_net getITerms] {
+    if {[$iterm isInputSignal]} {
+        $iterm disconnect
+        $iterm connect $mode_inner
+    }
+}
+[$mode_buffer findITerm A] connect $mode_net
+[$mode_buffer findITerm X] connect $mode_inner
+set pin_box [[lindex [$mode_port getBPins] 0] getBBox]
+$mode_buffer setLocation [$pin_box xMin] [expr {max([$pin_box yMin], [$core yMin])}]
+$mode_buffer setPlacementStatus PLACED
+global_connect
+
+# Keep repair off the port buffers and the nets to their ports. On the
+# routed top of r12 repair had hung logic straight on 27 input ports.
+set kept 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+        if {[regexp {^(input|output)[0-9]+$|^input_scan_mode$} [[$iterm getInst] getName]]} {
+            [$iterm getInst] setDoNotTouch 1
+            $net setDoNotTouch 1
+            incr kept
+        }
+    }
+}
+puts "regions: $kept port buffers kept from repair"
+
 # Cells of a region: the units' own cells, and the logic in their fan-in up
 # to the next register, macro or port, unless another region has it
 proc is_boundary {inst} {

@@ -55,12 +55,19 @@ export GPL_KEEP_OVERFLOW = 0
 export PRE_GLOBAL_PLACE_TCL = flow/scripts/regions.tcl
 export POST_GLOBAL_PLACE_TCL = flow/scripts/regions_end.tcl
 
+# Repair
+# Setup repair aims 0.3 ns past zero: on the routed top of r12 the flow's
+# own extraction read -0.27 ns on the path from pass_two into a depth path,
+# where sign-off read -0.57 ns. Slew and capacitance keep a margin for the
+# diodes and buffers that antenna repair adds after them.
+export SETUP_SLACK_MARGIN = 0.3
+export SLEW_MARGIN = 30
+export CAP_MARGIN = 20
+
 # Global routing: lighter derating than in the lane, since the front-end
 # band under the lanes carries the broadcast buses in few tracks
 export ROUTING_ADJUSTMENTS = met1 0.5 met2 0.4 met3 0.15 met4 0.1 met5 0.1
 
-# Detailed routing stops after 12 iterations and one round of antenna
-# repair, to keep the run within the time of one session. A run without
-# these limits reached one violation by about the 24th iteration (r12).
-export DETAILED_ROUTE_END_ITERATION = 12
-export MAX_REPAIR_ANTENNAS_ITER_DRT = 1
+# SRAM inputs get a buffer beside the pin before global routing, and the
+# routed top a post-route repair (flow/scripts/eco.tcl, from the Makefile)
+export PRE_GLOBAL_ROUTE_TCL = flow/scripts/sram_pin_buffers.tcl
