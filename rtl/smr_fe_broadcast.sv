@@ -10,12 +10,10 @@ module smr_fe_broadcast (
   input  logic [25:0]  final_box,
   input  logic [95:0]  final_edge_value,
   input  logic [89:0]  final_edge_step,
-  input  logic [30:0]  final_first_base,
-  input  logic [29:0]  final_second_base,
+  input  logic [31:0]  final_base_low,
+  input  logic [31:0]  final_base_high,
   input  logic [15:0]  final_slope,
   input  logic [23:0]  final_z_base,
-  input  logic [30:0]  final_u_base,
-  input  logic [30:0]  final_v_base,
   input  logic [159:0] final_corner_part,
   input  logic [159:0] final_step,
 
@@ -64,16 +62,12 @@ module smr_fe_broadcast (
 
   // Plane values at the corner pixel
 
-  logic [31:0] base_low;
-  logic [31:0] base_high;
   logic [31:0] value_low;
   logic [31:0] value_high;
   logic [31:0] value_z;
 
-  assign base_low   = second_part ? 32'($signed(final_u_base)) : {1'b0, final_first_base};
-  assign base_high  = second_part ? 32'($signed(final_v_base)) : {2'b00, final_second_base};
-  assign value_low  = base_low + part[0] + part[1];
-  assign value_high = base_high + part[2] + part[3];
+  assign value_low  = final_base_low + part[0] + part[1];
+  assign value_high = final_base_high + part[2] + part[3];
   assign value_z    = {8'd0, final_z_base} + held_z_part + part[4];
 
   // Assemble the beats

@@ -11,7 +11,7 @@ module smr_fe_intake (
   output logic          vtx_ready,
 
   input  logic [215:0]  cfg_sun,
-  input  logic [287:0]  cfg_cam,
+  input  logic [215:0]  cfg_cam,
   input  logic [17:0]   cfg_w_near,
   input  logic [17:0]   cfg_w_far,
   input  logic [15:0]   cfg_bias,
@@ -20,9 +20,10 @@ module smr_fe_intake (
   input  logic          tile_idle,
   output logic          start_taken,
   output logic          discard_pulse,
+  output logic          config_capture,
 
   output logic [215:0]  sun,
-  output logic [287:0]  cam,
+  output logic [215:0]  cam,
   output logic [17:0]   w_near,
   output logic [17:0]   w_far,
   output logic [15:0]   bias,
@@ -113,8 +114,11 @@ module smr_fe_intake (
   end
 
   // Capture the configuration at an accepted tile start
+  // The transform captures the last camera row itself, beside its multiplier.
 
   logic config_clk;
+
+  assign config_capture = capture;
 
   smr_clock_gate u_gate_config (
     .clk         (clk),

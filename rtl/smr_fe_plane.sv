@@ -19,13 +19,27 @@ module smr_fe_plane #(
   output logic [31:0]                  step
 );
 
-  // Operands
+  // Operands, the spans already in Booth digits
 
-  logic                         operand_clk;
+  logic                          operand_clk;
   logic signed [VALUE_WIDTH-1:0] first_value;
-  logic signed [14:0]            first_span;
   logic signed [VALUE_WIDTH-1:0] second_value;
-  logic signed [14:0]            second_span;
+  logic [16:0]                   first_multiplier;
+  logic [16:0]                   second_multiplier;
+  logic [2:0]                    first_digit_in [0:7];
+  logic [2:0]                    second_digit_in [0:7];
+  logic [2:0]                    first_digit [0:7];
+  logic [2:0]                    second_digit [0:7];
+
+  always_comb begin
+    first_multiplier  = {first_span_in[14], first_span_in, 1'b0};
+    second_multiplier = {second_span_in[14], second_span_in, 1'b0};
+    for (int position = 0; position < 8; position++) begin
+      first_digit_in[position]     = booth_digit(first_multiplier[2 * position +: 3]);
+      second_digit_in[position]    = booth_digit(second_multiplier[2 * position +: 3]);
+      second_digit_in[position][2] = (second_digit_in[position][0] || second_digit_in[position][1]) && !second_digit_in[position][2];
+    end
+  end
 
   smr_clock_gate u_gate_operand (
     .clk         (clk),
@@ -36,9 +50,9 @@ module smr_fe_plane #(
 
   always_ff @(posedge operand_clk) begin
     first_value  <= first_value_in;
-    first_span   <= first_span_in;
+    first_digit  <= first_digit_in;
     second_value <= second_value_in;
-    second_span  <= second_span_in;
+    second_digit <= second_digit_in;
   end
 
   // Rows left after levels of 3:2 compressors
@@ -88,25 +102,13 @@ module smr_fe_plane #(
 
   localparam int                        GRADIENT_WIDTH     = VALUE_WIDTH + 15;
   localparam int                        GRADIENT_ROWS      = 17;
-  localparam int                        GRADIENT_LEVELS    = levels_for(GRADIENT_ROWS);
   localparam logic [GRADIENT_WIDTH-1:0] GRADIENT_EXTENSION = GRADIENT_WIDTH'(booth_extension(VALUE_WIDTH, 8, 2));
 
   logic [GRADIENT_WIDTH-1:0] gradient_row [0:GRADIENT_ROWS-1];
-  logic [16:0]               first_multiplier;
-  logic [16:0]               second_multiplier;
-  logic [2:0]                first_digit [0:7];
-  logic [2:0]                second_digit [0:7];
   logic [VALUE_WIDTH:0]      first_selected;
   logic [VALUE_WIDTH:0]      second_selected;
 
   always_comb begin
-    first_multiplier  = {first_span[14], first_span, 1'b0};
-    second_multiplier = {second_span[14], second_span, 1'b0};
-    for (int position = 0; position < 8; position++) begin
-      first_digit[position]     = booth_digit(first_multiplier[2 * position +: 3]);
-      second_digit[position]    = booth_digit(second_multiplier[2 * position +: 3]);
-      second_digit[position][2] = (second_digit[position][0] || second_digit[position][1]) && !second_digit[position][2];
-    end
     for (int position = 0; position < 8; position++) begin
       first_selected  = first_digit[position][0] ? (VALUE_WIDTH+1)'(first_value)
                       : first_digit[position][1] ? {first_value, 1'b0} : '0;
@@ -126,9 +128,62 @@ module smr_fe_plane #(
     gradient_row[16] = GRADIENT_EXTENSION | ((GRADIENT_WIDTH'(first_digit[7][2]) + GRADIENT_WIDTH'(second_digit[7][2])) << 14);
   end
 
-  // Reduce to carry-save form
+  // Reduce to four rows with the products, then to two and add in the next stage
 
-  for (genvar level = 0; level <= GRADIENT_LEVELS; level++) begin : g_gradient_level
+  localparam int GRADIENT_FIRST   = 4;
+  localparam int GRADIENT_PARTIAL = rows_after(GRADIENT_ROWS, GRADIENT_FIRST);
+  localparam int GRADIENT_SECOND  = levels_for(GRADIENT_PARTIAL);
+
+  // Bits of a reduced gradient row that can be non-zero, for registers without constant bits
+  function automatic logic [GRADIENT_WIDTH-1:0] gradient_support(input int levels, input int row_index);
+    logic [GRADIENT_WIDTH-1:0] rows [0:GRADIENT_ROWS-1];
+    logic [GRADIENT_WIDTH-1:0] reduced [0:GRADIENT_ROWS-1];
+    int                        count;
+    for (int position = 0; position < 8; position++) begin
+      rows[position]     = (GRADIENT_WIDTH'({(VALUE_WIDTH + 1){1'b1}}) << (2 * position))
+                         | ((position > 0) ? (GRADIENT_WIDTH'(1) << (2 * position - 2)) : GRADIENT_WIDTH'(0));
+      rows[8 + position] = rows[position];
+    end
+    rows[GRADIENT_ROWS - 1] = GRADIENT_EXTENSION | (GRADIENT_WIDTH'(3) << 14);
+    count = GRADIENT_ROWS;
+    for (int level = 0; level < levels; level++) begin
+      for (int group = 0; group < count / 3; group++) begin
+        reduced[2 * group]     = rows[3 * group] | rows[3 * group + 1] | rows[3 * group + 2];
+        reduced[2 * group + 1] = ((rows[3 * group] & rows[3 * group + 1]) | (rows[3 * group] & rows[3 * group + 2])
+                                 | (rows[3 * group + 1] & rows[3 * group + 2])) << 1;
+      end
+      for (int rest = 0; rest < count % 3; rest++) begin
+        reduced[2 * (count / 3) + rest] = rows[3 * (count / 3) + rest];
+      end
+      count = 2 * (count / 3) + count % 3;
+      for (int slot = 0; slot < count; slot++) begin
+        rows[slot] = reduced[slot];
+      end
+    end
+    for (int slot = 0; slot < GRADIENT_ROWS; slot++) begin
+      if (slot == row_index)
+        return rows[slot];
+    end
+    return '0;
+  endfunction
+
+  function automatic int lowest_bit(input logic [GRADIENT_WIDTH-1:0] mask);
+    for (int position = 0; position < GRADIENT_WIDTH; position++) begin
+      if (mask[position])
+        return position;
+    end
+    return 0;
+  endfunction
+
+  function automatic int highest_bit(input logic [GRADIENT_WIDTH-1:0] mask);
+    for (int position = GRADIENT_WIDTH - 1; position >= 0; position--) begin
+      if (mask[position])
+        return position;
+    end
+    return 0;
+  endfunction
+
+  for (genvar level = 0; level <= GRADIENT_FIRST; level++) begin : g_gradient_level
     localparam int COUNT = rows_after(GRADIENT_ROWS, level);
 
     logic [GRADIENT_WIDTH-1:0] value [0:COUNT-1];
@@ -160,8 +215,7 @@ module smr_fe_plane #(
   end
 
   logic                      gradient_product_clk;
-  logic [GRADIENT_WIDTH-1:0] gradient_sum;
-  logic [GRADIENT_WIDTH-1:0] gradient_carry;
+  logic [GRADIENT_WIDTH-1:0] gradient_partial [0:GRADIENT_PARTIAL-1];
 
   smr_clock_gate u_gate_gradient_low (
     .clk         (clk),
@@ -170,12 +224,52 @@ module smr_fe_plane #(
     .gated_clk   (gradient_product_clk)
   );
 
-  always_ff @(posedge gradient_product_clk) begin
-    gradient_sum   <= g_gradient_level[GRADIENT_LEVELS].value[0];
-    gradient_carry <= g_gradient_level[GRADIENT_LEVELS].value[1];
+  for (genvar index = 0; index < GRADIENT_PARTIAL; index++) begin : g_gradient_partial
+    localparam logic [GRADIENT_WIDTH-1:0] SUPPORT = gradient_support(GRADIENT_FIRST, index);
+    localparam int                        LOW     = lowest_bit(SUPPORT);
+    localparam int                        HIGH    = highest_bit(SUPPORT);
+
+    logic [HIGH:LOW] bits;
+
+    always_ff @(posedge gradient_product_clk) begin
+      bits <= g_gradient_level[GRADIENT_FIRST].value[index][HIGH:LOW];
+    end
+
+    assign gradient_partial[index] = GRADIENT_WIDTH'(bits) << LOW;
   end
 
-  // Add sum and carry
+  for (genvar level = 0; level <= GRADIENT_SECOND; level++) begin : g_gradient_final
+    localparam int COUNT = rows_after(GRADIENT_PARTIAL, level);
+
+    logic [GRADIENT_WIDTH-1:0] value [0:COUNT-1];
+
+    if (level == 0) begin : g_load
+      for (genvar index = 0; index < COUNT; index++) begin : g_index
+        assign value[index] = gradient_partial[index];
+      end
+    end else begin : g_compress
+      localparam int PREVIOUS = rows_after(GRADIENT_PARTIAL, level - 1);
+
+      for (genvar group = 0; group < PREVIOUS / 3; group++) begin : g_group
+        logic [GRADIENT_WIDTH-1:0] a;
+        logic [GRADIENT_WIDTH-1:0] b;
+        logic [GRADIENT_WIDTH-1:0] c;
+        logic [GRADIENT_WIDTH-1:0] majority;
+
+        assign a        = g_gradient_final[level - 1].value[3 * group];
+        assign b        = g_gradient_final[level - 1].value[3 * group + 1];
+        assign c        = g_gradient_final[level - 1].value[3 * group + 2];
+        assign majority = (a & b) | (a & c) | (b & c);
+        assign value[2 * group]     = a ^ b ^ c;
+        assign value[2 * group + 1] = {majority[GRADIENT_WIDTH-2:0], 1'b0};
+      end
+      for (genvar rest = 0; rest < PREVIOUS % 3; rest++) begin : g_rest
+        assign value[2 * (PREVIOUS / 3) + rest] = g_gradient_final[level - 1].value[3 * (PREVIOUS / 3) + rest];
+      end
+    end
+  end
+
+  // Add the last two rows
 
   logic                             gradient_clk;
   logic signed [GRADIENT_WIDTH-1:0] gradient;
@@ -188,7 +282,7 @@ module smr_fe_plane #(
   );
 
   always_ff @(posedge gradient_clk) begin
-    gradient <= gradient_sum + gradient_carry;
+    gradient <= g_gradient_final[GRADIENT_SECOND].value[0] + g_gradient_final[GRADIENT_SECOND].value[1];
   end
 
   // Scale by r in Booth digits of r

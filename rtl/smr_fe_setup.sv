@@ -8,6 +8,8 @@ module smr_fe_setup (
   input  logic [3:0]   slope_shift,
 
   input  logic [4:0]   triangle_token,
+  input  logic         triangle_second,
+  input  logic         triangle_pass2,
   input  logic [105:0] triangle_vertex0,
   input  logic [105:0] triangle_vertex1,
   input  logic [105:0] triangle_vertex2,
@@ -16,12 +18,10 @@ module smr_fe_setup (
   output logic [25:0]  final_box,
   output logic [95:0]  final_edge_value,
   output logic [89:0]  final_edge_step,
-  output logic [30:0]  final_first_base,
-  output logic [29:0]  final_second_base,
+  output logic [31:0]  final_base_low,
+  output logic [31:0]  final_base_high,
   output logic [15:0]  final_slope,
   output logic [23:0]  final_z_base,
-  output logic [30:0]  final_u_base,
-  output logic [30:0]  final_v_base,
   output logic [159:0] final_corner_part,
   output logic [159:0] final_step
 );
@@ -73,7 +73,7 @@ module smr_fe_setup (
   localparam int S2_SLOPE = 363;
   localparam int S2_WIDTH = 379;
 
-  // Stages 3 and 4 share the first fields
+  // Stages 3 to 5 share the first fields
   localparam int S3_DX1   = 0;
   localparam int S3_DX2   = 15;
   localparam int S3_DY1   = 30;
@@ -96,18 +96,17 @@ module smr_fe_setup (
   localparam int S4_F2    = 292;
   localparam int S4_WIDTH = 323;
 
-  // Stages 5 to 8 share the first fields
-  localparam int S5_EDGE  = 0;
-  localparam int S5_STEP  = 96;
-  localparam int S5_BOX   = 186;
-  localparam int S5_DXC0  = 212;
-  localparam int S5_DYC0  = 227;
-  localparam int S5_P0    = 242;
-  localparam int S5_Q0    = 273;
-  localparam int S5_SLOPE = 303;
-  localparam int S5_WIDTH = 319;
-  localparam int S6_P     = 319;
-  localparam int S6_WIDTH = 324;
+  // Stages 6 to 8 share the first fields, and both slots keep their plane bases in BASE_LOW and BASE_HIGH
+  localparam int S6_EDGE      = 0;
+  localparam int S6_STEP      = 96;
+  localparam int S6_BOX       = 186;
+  localparam int S6_DXC0      = 212;
+  localparam int S6_DYC0      = 227;
+  localparam int S6_BASE_LOW  = 242;
+  localparam int S6_BASE_HIGH = 274;
+  localparam int S6_SLOPE     = 306;
+  localparam int S6_WIDTH     = 322;
+  localparam int S6_P         = 322;
 
   // Slot B layouts
   localparam int B1_Z0    = 0;
@@ -125,9 +124,10 @@ module smr_fe_setup (
   localparam int B4_VQ0   = 55;
   localparam int B4_WIDTH = 86;
 
-  // Token pipeline
+  // Token pipeline, indexed by stage; stage 0 is the triangle input and has
+  // no register of its own
 
-  logic [4:0] token [1:8];
+  logic [4:0] token [0:8];
   logic [4:0] token1_in;
   logic [4:0] token3_in;
 
@@ -156,6 +156,63 @@ module smr_fe_setup (
     is_second = value[TOKEN_VERTEX] && value[TOKEN_SECOND];
   endfunction
 
+  // Rows left after levels of 3:2 compressors
+
+  function automatic int rows_after(input int rows, input int levels);
+    int count;
+    count = rows;
+    for (int level = 0; level < levels; level++) begin
+      if (count > 2)
+        count = 2 * (count / 3) + count % 3;
+    end
+    return count;
+  endfunction
+
+  function automatic int levels_for(input int rows);
+    int count;
+    int levels;
+    count  = rows;
+    levels = 0;
+    while (count > 2) begin
+      count  = 2 * (count / 3) + count % 3;
+      levels = levels + 1;
+    end
+    return levels;
+  endfunction
+
+  // Booth digit {negative, double, single} of bits {2j+1, 2j, 2j-1}
+  function automatic logic [2:0] booth_digit(input logic [2:0] bits);
+    booth_digit[0] = bits[1] ^ bits[0];
+    booth_digit[1] = (bits[2] && !bits[1] && !bits[0]) || (!bits[2] && bits[1] && bits[0]);
+    booth_digit[2] = bits[2] && !(bits[1] && bits[0]);
+  endfunction
+
+  // Sign extension constant of the rows
+  function automatic logic [63:0] booth_extension(input int width, input int digits, input int copies);
+    logic [63:0] total;
+    total = '0;
+    for (int position = 0; position < digits; position++) begin
+      total = total + (64'(copies) << (width + 2 * position));
+    end
+    booth_extension = -total;
+  endfunction
+
+  function automatic int lowest_bit(input logic [29:0] mask);
+    for (int position = 0; position < 30; position++) begin
+      if (mask[position])
+        return position;
+    end
+    return 0;
+  endfunction
+
+  function automatic int highest_bit(input logic [29:0] mask);
+    for (int position = 29; position >= 0; position--) begin
+      if (mask[position])
+        return position;
+    end
+    return 0;
+  endfunction
+
   // Stage 1: differences, extents, slope bias
 
   logic               in_pass2;
@@ -167,8 +224,8 @@ module smr_fe_setup (
   logic [15:0]        depth_code [0:2];
   logic               near_any;
 
-  assign in_pass2  = triangle_token[TOKEN_PASS2];
-  assign in_second = triangle_token[TOKEN_SECOND];
+  assign in_pass2  = triangle_pass2;
+  assign in_second = triangle_second;
 
   always_comb begin
     x[0] = triangle_vertex0[13:0];
@@ -352,13 +409,22 @@ module smr_fe_setup (
   logic               swap2;
 
   // Slot B takes the magnitude held from slot A, so both slots see the same r and p
+  // The select has a register of its own, to keep the token's fanout off the reciprocal input.
   logic [28:0] magnitude2;
   logic [28:0] magnitude_held;
+  logic        recip_held;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      recip_held <= 1'b0;
+    else if (advance)
+      recip_held <= is_second(token[1]);
+  end
 
   assign area2          = stage2[S2_D +: 31];
   assign area_negative  = area2[30];
   assign magnitude2     = area_negative ? 29'(-area2) : 29'(area2);
-  assign area_magnitude = token[2][TOKEN_SECOND] ? magnitude_held : magnitude2;
+  assign area_magnitude = recip_held ? magnitude_held : magnitude2;
   assign swap2          = !token[2][TOKEN_PASS2] && area_negative;
 
   always_comb begin
@@ -451,30 +517,74 @@ module smr_fe_setup (
     magnitude_held <= magnitude2;
   end
 
-  // Stage 4: edge products at the corner pixel centre
+  // Stage 4: edge products at the corner pixel centre, reduced to four rows each
+  // F1 = dX1 dYc - dY1 dXc and F2 = dX2 dYc - dY2 dXc fit in 30 bits, in Booth digits of the corner offsets.
+  // Each row has its sign bit inverted, and one constant row holds every sign extension. The second product takes
+  // its digits negated. A negative digit adds its one in the free low bits of the next row, the last digits in the constant row.
 
-  logic signed [14:0] corner_dx3;
-  logic signed [14:0] corner_dy3;
-  logic signed [30:0] edge_f1;
-  logic signed [30:0] edge_f2;
+  localparam int          EDGE_ROWS      = 17;
+  localparam int          EDGE_LEVELS    = 4;
+  localparam int          EDGE_PARTIAL   = rows_after(EDGE_ROWS, EDGE_LEVELS);
+  localparam int          EDGE_FINAL     = levels_for(EDGE_PARTIAL);
+  localparam logic [29:0] EDGE_EXTENSION = 30'(booth_extension(15, 8, 2));
 
-  assign corner_dx3 = stage3[S3_DXC0 +: 15];
-  assign corner_dy3 = stage3[S3_DYC0 +: 15];
-  assign edge_f1    = 31'($signed(stage3[S3_DX1 +: 15]) * corner_dy3) - 31'($signed(stage3[S3_DY1 +: 15]) * corner_dx3);
-  assign edge_f2    = 31'($signed(stage3[S3_DX2 +: 15]) * corner_dy3) - 31'($signed(stage3[S3_DY2 +: 15]) * corner_dx3);
+  // Bits of a reduced edge row that can be non-zero, for registers without constant bits
+  function automatic logic [29:0] edge_support(input int levels, input int row_index);
+    logic [29:0] rows [0:EDGE_ROWS-1];
+    logic [29:0] reduced [0:EDGE_ROWS-1];
+    int          count;
+    for (int position = 0; position < 8; position++) begin
+      rows[position]     = (30'hffff << (2 * position)) | ((position > 0) ? (30'd1 << (2 * position - 2)) : 30'd0);
+      rows[8 + position] = rows[position];
+    end
+    rows[EDGE_ROWS - 1] = EDGE_EXTENSION | (30'd3 << 14);
+    count = EDGE_ROWS;
+    for (int level = 0; level < levels; level++) begin
+      for (int group = 0; group < count / 3; group++) begin
+        reduced[2 * group]     = rows[3 * group] | rows[3 * group + 1] | rows[3 * group + 2];
+        reduced[2 * group + 1] = ((rows[3 * group] & rows[3 * group + 1]) | (rows[3 * group] & rows[3 * group + 2])
+                                 | (rows[3 * group + 1] & rows[3 * group + 2])) << 1;
+      end
+      for (int rest = 0; rest < count % 3; rest++) begin
+        reduced[2 * (count / 3) + rest] = rows[3 * (count / 3) + rest];
+      end
+      count = 2 * (count / 3) + count % 3;
+      for (int slot = 0; slot < count; slot++) begin
+        rows[slot] = reduced[slot];
+      end
+    end
+    for (int slot = 0; slot < EDGE_ROWS; slot++) begin
+      if (slot == row_index)
+        return rows[slot];
+    end
+    return '0;
+  endfunction
 
-  logic [S4_WIDTH-1:0] stage4_in;
-  logic [S4_WIDTH-1:0] stage4;
+  logic [16:0] corner_y_multiplier;
+  logic [16:0] corner_x_multiplier;
+  logic [2:0]  corner_y_digit [0:7];
+  logic [2:0]  corner_x_digit [0:7];
+
+  // Encode the corner offsets once for both products
+  always_comb begin
+    corner_y_multiplier = {stage3[S3_DYC0 + 14], stage3[S3_DYC0 +: 15], 1'b0};
+    corner_x_multiplier = {stage3[S3_DXC0 + 14], stage3[S3_DXC0 +: 15], 1'b0};
+    for (int position = 0; position < 8; position++) begin
+      corner_y_digit[position]    = booth_digit(corner_y_multiplier[2 * position +: 3]);
+      corner_x_digit[position]    = booth_digit(corner_x_multiplier[2 * position +: 3]);
+      corner_x_digit[position][2] = (corner_x_digit[position][0] || corner_x_digit[position][1]) && !corner_x_digit[position][2];
+    end
+  end
+
+  logic [S3_WIDTH-1:0] stage4_in;
+  logic [S3_WIDTH-1:0] stage4;
 
   always_comb begin
     stage4_in = '0;
-    if (token[3][TOKEN_SECOND]) begin
+    if (token[3][TOKEN_SECOND])
       stage4_in[B4_WIDTH-1:0] = stage3[B4_WIDTH-1:0];
-    end else begin
-      stage4_in[S3_DX1 +: 261] = stage3[S3_DX1 +: 261];
-      stage4_in[S4_F1 +: 31]   = edge_f1;
-      stage4_in[S4_F2 +: 31]   = edge_f2;
-    end
+    else
+      stage4_in = stage3;
   end
 
   logic stage4_clk;
@@ -488,6 +598,85 @@ module smr_fe_setup (
 
   always_ff @(posedge stage4_clk) begin
     stage4 <= stage4_in;
+  end
+
+  logic [29:0] edge_partial [0:1][0:EDGE_PARTIAL-1];
+
+  for (genvar edge_index = 0; edge_index < 2; edge_index++) begin : g_edge
+    logic signed [14:0] first_value;
+    logic signed [14:0] second_value;
+    logic [15:0]        first_selected;
+    logic [15:0]        second_selected;
+    logic [29:0]        edge_row [0:EDGE_ROWS-1];
+
+    assign first_value  = (edge_index == 0) ? stage3[S3_DX1 +: 15] : stage3[S3_DX2 +: 15];
+    assign second_value = (edge_index == 0) ? stage3[S3_DY1 +: 15] : stage3[S3_DY2 +: 15];
+
+    always_comb begin
+      for (int position = 0; position < 8; position++) begin
+        first_selected  = corner_y_digit[position][0] ? 16'(first_value)
+                        : corner_y_digit[position][1] ? {first_value, 1'b0} : '0;
+        second_selected = corner_x_digit[position][0] ? 16'(second_value)
+                        : corner_x_digit[position][1] ? {second_value, 1'b0} : '0;
+        if (corner_y_digit[position][2])
+          first_selected = ~first_selected;
+        if (corner_x_digit[position][2])
+          second_selected = ~second_selected;
+        edge_row[position]     = 30'({~first_selected[15], first_selected[14:0]}) << (2 * position);
+        edge_row[8 + position] = 30'({~second_selected[15], second_selected[14:0]}) << (2 * position);
+        if (position > 0) begin
+          edge_row[position][2 * position - 2]     = corner_y_digit[position - 1][2];
+          edge_row[8 + position][2 * position - 2] = corner_x_digit[position - 1][2];
+        end
+      end
+      edge_row[16] = EDGE_EXTENSION | ((30'(corner_y_digit[7][2]) + 30'(corner_x_digit[7][2])) << 14);
+    end
+
+    for (genvar level = 0; level <= EDGE_LEVELS; level++) begin : g_level
+      localparam int COUNT = rows_after(EDGE_ROWS, level);
+
+      logic [29:0] value [0:COUNT-1];
+
+      if (level == 0) begin : g_load
+        for (genvar index = 0; index < COUNT; index++) begin : g_index
+          assign value[index] = edge_row[index];
+        end
+      end else begin : g_compress
+        localparam int PREVIOUS = rows_after(EDGE_ROWS, level - 1);
+
+        for (genvar group = 0; group < PREVIOUS / 3; group++) begin : g_group
+          logic [29:0] a;
+          logic [29:0] b;
+          logic [29:0] c;
+          logic [29:0] majority;
+
+          assign a        = g_level[level - 1].value[3 * group];
+          assign b        = g_level[level - 1].value[3 * group + 1];
+          assign c        = g_level[level - 1].value[3 * group + 2];
+          assign majority = (a & b) | (a & c) | (b & c);
+          assign value[2 * group]     = a ^ b ^ c;
+          assign value[2 * group + 1] = {majority[28:0], 1'b0};
+        end
+        for (genvar rest = 0; rest < PREVIOUS % 3; rest++) begin : g_rest
+          assign value[2 * (PREVIOUS / 3) + rest] = g_level[level - 1].value[3 * (PREVIOUS / 3) + rest];
+        end
+      end
+    end
+
+    // Register the rows with the stage, leaving out their constant bits
+    for (genvar index = 0; index < EDGE_PARTIAL; index++) begin : g_partial
+      localparam logic [29:0] SUPPORT = edge_support(EDGE_LEVELS, index);
+      localparam int          LOW     = lowest_bit(SUPPORT);
+      localparam int          HIGH    = highest_bit(SUPPORT);
+
+      logic [HIGH:LOW] bits;
+
+      always_ff @(posedge stage4_clk) begin
+        bits <= g_level[EDGE_LEVELS].value[index][HIGH:LOW];
+      end
+
+      assign edge_partial[edge_index][index] = 30'(bits) << LOW;
+    end
   end
 
   // Plane lanes: A and pass 1 take the first plane (lanes 0, 1), the second plane (2, 3)
@@ -562,22 +751,22 @@ module smr_fe_setup (
 
   // Lane operands at the later stages; B takes r, p and the corner offsets from A one stage ahead
 
-  logic [S6_WIDTH-1:0] stage6;
-  logic [S5_WIDTH-1:0] stage7;
-  logic [S5_WIDTH-1:0] stage8;
+  logic [S6_WIDTH+4:0] stage6;
+  logic [S6_WIDTH-1:0] stage7;
+  logic [S6_WIDTH-1:0] stage8;
   logic [4:0][16:0]    lane_r;
   logic [4:0]          lane_p;
   logic signed [14:0]  lane_corner_dx;
   logic signed [14:0]  lane_corner_dy;
-  logic [S5_WIDTH-1:0] stage6_base;
-  logic [S5_WIDTH-1:0] stage7_base;
+  logic [S6_WIDTH-1:0] stage6_base;
+  logic [S6_WIDTH-1:0] stage7_base;
 
-  assign stage6_base    = stage6[S5_WIDTH-1:0];
+  assign stage6_base    = stage6[S6_WIDTH-1:0];
   assign stage7_base    = stage7;
   assign lane_r         = area_r;
   assign lane_p         = stage6[S6_P +: 5];
-  assign lane_corner_dx = is_second(token[6]) ? stage7_base[S5_DXC0 +: 15] : stage6_base[S5_DXC0 +: 15];
-  assign lane_corner_dy = is_second(token[6]) ? stage7_base[S5_DYC0 +: 15] : stage6_base[S5_DYC0 +: 15];
+  assign lane_corner_dx = is_second(token[6]) ? stage7_base[S6_DXC0 +: 15] : stage6_base[S6_DXC0 +: 15];
+  assign lane_corner_dy = is_second(token[6]) ? stage7_base[S6_DYC0 +: 15] : stage6_base[S6_DYC0 +: 15];
 
   genvar lane_index;
   generate
@@ -622,66 +811,59 @@ module smr_fe_setup (
     end
   endgenerate
 
-  // Stage 5: edge values and steps, winding of pass 1 applied
-  // E0 = D + F2 - F1, E1 = -F2, E2 = F1 at the corner pixel centre before the top-left rule.
+  // Stage 5: add the edge rows
 
-  logic signed [31:0] edge_raw [0:2];
-  logic signed [14:0] step_dx [0:2];
-  logic signed [14:0] step_dy [0:2];
-  logic               swap4;
-  logic [2:0]         top_left4;
-  logic [2:0]         top_left_reversed4;
-  logic [31:0]        edge_value [0:2];
-  logic signed [14:0] edge_step_x [0:2];
-  logic signed [14:0] edge_step_y [0:2];
+  logic signed [30:0] edge_f [0:1];
 
-  always_comb begin
-    edge_raw[0] = 32'($signed(stage4[S3_D +: 31])) + 32'($signed(stage4[S4_F2 +: 31])) - 32'($signed(stage4[S4_F1 +: 31]));
-    edge_raw[1] = -32'($signed(stage4[S4_F2 +: 31]));
-    edge_raw[2] = 32'($signed(stage4[S4_F1 +: 31]));
-    step_dx[0]  = stage4[S3_DXE0 +: 15];
-    step_dy[0]  = stage4[S3_DYE0 +: 15];
-    step_dx[1]  = -$signed(stage4[S3_DX2 +: 15]);
-    step_dy[1]  = -$signed(stage4[S3_DY2 +: 15]);
-    step_dx[2]  = stage4[S3_DX1 +: 15];
-    step_dy[2]  = stage4[S3_DY1 +: 15];
-    swap4              = stage4[S3_SWAP];
-    top_left4          = stage4[S3_TL +: 3];
-    top_left_reversed4 = stage4[S3_TLR +: 3];
-  end
+  for (genvar edge_index = 0; edge_index < 2; edge_index++) begin : g_edge_total
+    for (genvar level = 0; level <= EDGE_FINAL; level++) begin : g_level
+      localparam int COUNT = rows_after(EDGE_PARTIAL, level);
 
-  // Swapped vertices 1 and 2 reverse every edge and exchange edges 1 and 2
-  always_comb begin
-    for (int index = 0; index < 3; index++) begin
-      if (swap4) begin
-        edge_value[index]  = top_left_reversed4[(3 - index) % 3] ? -edge_raw[(3 - index) % 3] : ~edge_raw[(3 - index) % 3];
-        edge_step_x[index] = step_dy[(3 - index) % 3];
-        edge_step_y[index] = -step_dx[(3 - index) % 3];
-      end else begin
-        edge_value[index]  = top_left4[index] ? edge_raw[index] : edge_raw[index] - 32'sd1;
-        edge_step_x[index] = -step_dy[index];
-        edge_step_y[index] = step_dx[index];
+      logic [29:0] value [0:COUNT-1];
+
+      if (level == 0) begin : g_load
+        for (genvar index = 0; index < COUNT; index++) begin : g_index
+          assign value[index] = edge_partial[edge_index][index];
+        end
+      end else begin : g_compress
+        localparam int PREVIOUS = rows_after(EDGE_PARTIAL, level - 1);
+
+        for (genvar group = 0; group < PREVIOUS / 3; group++) begin : g_group
+          logic [29:0] a;
+          logic [29:0] b;
+          logic [29:0] c;
+          logic [29:0] majority;
+
+          assign a        = g_level[level - 1].value[3 * group];
+          assign b        = g_level[level - 1].value[3 * group + 1];
+          assign c        = g_level[level - 1].value[3 * group + 2];
+          assign majority = (a & b) | (a & c) | (b & c);
+          assign value[2 * group]     = a ^ b ^ c;
+          assign value[2 * group + 1] = {majority[28:0], 1'b0};
+        end
+        for (genvar rest = 0; rest < PREVIOUS % 3; rest++) begin : g_rest
+          assign value[2 * (PREVIOUS / 3) + rest] = g_level[level - 1].value[3 * (PREVIOUS / 3) + rest];
+        end
       end
     end
+
+    logic [29:0] total;
+
+    assign total              = g_level[EDGE_FINAL].value[0] + g_level[EDGE_FINAL].value[1];
+    assign edge_f[edge_index] = 31'($signed(total));
   end
 
-  logic [S5_WIDTH-1:0] stage5_in;
-  logic [S5_WIDTH-1:0] stage5;
+  logic [S4_WIDTH-1:0] stage5_in;
+  logic [S4_WIDTH-1:0] stage5;
 
   always_comb begin
     stage5_in = '0;
     if (token[4][TOKEN_SECOND]) begin
       stage5_in[B4_WIDTH-1:0] = stage4[B4_WIDTH-1:0];
     end else begin
-      stage5_in[S5_EDGE +: 96]  = {edge_value[2], edge_value[1], edge_value[0]};
-      stage5_in[S5_STEP +: 90]  = {edge_step_y[2], edge_step_x[2], edge_step_y[1], edge_step_x[1],
-                                   edge_step_y[0], edge_step_x[0]};
-      stage5_in[S5_BOX +: 26]   = stage4[S3_BOX +: 26];
-      stage5_in[S5_DXC0 +: 15]  = stage4[S3_DXC0 +: 15];
-      stage5_in[S5_DYC0 +: 15]  = stage4[S3_DYC0 +: 15];
-      stage5_in[S5_P0 +: 31]    = stage4[S3_P0 +: 31];
-      stage5_in[S5_Q0 +: 30]    = stage4[S3_Q0 +: 30];
-      stage5_in[S5_SLOPE +: 16] = stage4[S3_SLOPE +: 16];
+      stage5_in[S3_DX1 +: 261] = stage4[S3_DX1 +: 261];
+      stage5_in[S4_F1 +: 31]   = edge_f[0];
+      stage5_in[S4_F2 +: 31]   = edge_f[1];
     end
   end
 
@@ -696,6 +878,71 @@ module smr_fe_setup (
 
   always_ff @(posedge stage5_clk) begin
     stage5 <= stage5_in;
+  end
+
+  // Stage 6: edge values and steps, winding of pass 1 applied
+  // E0 = D + F2 - F1, E1 = -F2, E2 = F1 at the corner pixel centre before the top-left rule.
+
+  logic signed [31:0] edge_raw [0:2];
+  logic signed [14:0] step_dx [0:2];
+  logic signed [14:0] step_dy [0:2];
+  logic               swap5;
+  logic [2:0]         top_left5;
+  logic [2:0]         top_left_reversed5;
+  logic [31:0]        edge_value [0:2];
+  logic signed [14:0] edge_step_x [0:2];
+  logic signed [14:0] edge_step_y [0:2];
+
+  always_comb begin
+    edge_raw[0] = 32'($signed(stage5[S3_D +: 31])) + 32'($signed(stage5[S4_F2 +: 31])) - 32'($signed(stage5[S4_F1 +: 31]));
+    edge_raw[1] = -32'($signed(stage5[S4_F2 +: 31]));
+    edge_raw[2] = 32'($signed(stage5[S4_F1 +: 31]));
+    step_dx[0]  = stage5[S3_DXE0 +: 15];
+    step_dy[0]  = stage5[S3_DYE0 +: 15];
+    step_dx[1]  = -$signed(stage5[S3_DX2 +: 15]);
+    step_dy[1]  = -$signed(stage5[S3_DY2 +: 15]);
+    step_dx[2]  = stage5[S3_DX1 +: 15];
+    step_dy[2]  = stage5[S3_DY1 +: 15];
+    swap5              = stage5[S3_SWAP];
+    top_left5          = stage5[S3_TL +: 3];
+    top_left_reversed5 = stage5[S3_TLR +: 3];
+  end
+
+  // Swapped vertices 1 and 2 reverse every edge and exchange edges 1 and 2
+  always_comb begin
+    for (int index = 0; index < 3; index++) begin
+      if (swap5) begin
+        edge_value[index]  = top_left_reversed5[(3 - index) % 3] ? -edge_raw[(3 - index) % 3] : ~edge_raw[(3 - index) % 3];
+        edge_step_x[index] = step_dy[(3 - index) % 3];
+        edge_step_y[index] = -step_dx[(3 - index) % 3];
+      end else begin
+        edge_value[index]  = top_left5[index] ? edge_raw[index] : edge_raw[index] - 32'sd1;
+        edge_step_x[index] = -step_dy[index];
+        edge_step_y[index] = step_dx[index];
+      end
+    end
+  end
+
+  // Place the plane bases of both slots in the same fields, so that the broadcast adds without a select
+  logic [S6_WIDTH-1:0] stage6_in;
+
+  always_comb begin
+    stage6_in = '0;
+    if (token[5][TOKEN_SECOND]) begin
+      stage6_in[B4_Z0 +: 24]        = stage5[B4_Z0 +: 24];
+      stage6_in[S6_BASE_LOW +: 32]  = 32'($signed(stage5[B4_UQ0 +: 31]));
+      stage6_in[S6_BASE_HIGH +: 32] = 32'($signed(stage5[B4_VQ0 +: 31]));
+    end else begin
+      stage6_in[S6_EDGE +: 96]      = {edge_value[2], edge_value[1], edge_value[0]};
+      stage6_in[S6_STEP +: 90]      = {edge_step_y[2], edge_step_x[2], edge_step_y[1], edge_step_x[1],
+                                       edge_step_y[0], edge_step_x[0]};
+      stage6_in[S6_BOX +: 26]       = stage5[S3_BOX +: 26];
+      stage6_in[S6_DXC0 +: 15]      = stage5[S3_DXC0 +: 15];
+      stage6_in[S6_DYC0 +: 15]      = stage5[S3_DYC0 +: 15];
+      stage6_in[S6_BASE_LOW +: 32]  = {1'b0, stage5[S3_P0 +: 31]};
+      stage6_in[S6_BASE_HIGH +: 32] = {2'b00, stage5[S3_Q0 +: 30]};
+      stage6_in[S6_SLOPE +: 16]     = stage5[S3_SLOPE +: 16];
+    end
   end
 
   // Stages 6 to 8 carry the triangle while the lanes finish; A also carries r and p for B
@@ -726,27 +973,25 @@ module smr_fe_setup (
   );
 
   always_ff @(posedge stage6_clk) begin
-    stage6 <= {area_p[4:0], stage5};
+    stage6 <= {area_p[4:0], stage6_in};
   end
 
   always_ff @(posedge stage7_clk) begin
-    stage7 <= stage6[S5_WIDTH-1:0];
+    stage7 <= stage6[S6_WIDTH-1:0];
   end
 
   always_ff @(posedge stage8_clk) begin
-    stage8 <= stage7[S5_WIDTH-1:0];
+    stage8 <= stage7;
   end
 
   // Fields of the last stage
 
-  assign final_box         = stage8[S5_BOX +: 26];
-  assign final_edge_value  = stage8[S5_EDGE +: 96];
-  assign final_edge_step   = stage8[S5_STEP +: 90];
-  assign final_first_base  = stage8[S5_P0 +: 31];
-  assign final_second_base = stage8[S5_Q0 +: 30];
-  assign final_slope       = stage8[S5_SLOPE +: 16];
-  assign final_z_base      = stage8[B4_Z0 +: 24];
-  assign final_u_base      = stage8[B4_UQ0 +: 31];
-  assign final_v_base      = stage8[B4_VQ0 +: 31];
+  assign final_box        = stage8[S6_BOX +: 26];
+  assign final_edge_value = stage8[S6_EDGE +: 96];
+  assign final_edge_step  = stage8[S6_STEP +: 90];
+  assign final_base_low   = stage8[S6_BASE_LOW +: 32];
+  assign final_base_high  = stage8[S6_BASE_HIGH +: 32];
+  assign final_slope      = stage8[S6_SLOPE +: 16];
+  assign final_z_base     = stage8[B4_Z0 +: 24];
 
 endmodule

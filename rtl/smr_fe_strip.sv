@@ -10,14 +10,19 @@ module smr_fe_strip (
   input  logic         vertex_strip_start,
   input  logic         vertex_pass_end,
   input  logic [105:0] vertex_data,
+  input  logic [4:0]   next_token,
+  input  logic         next_strip_start,
 
   output logic [4:0]   triangle_token,
+  output logic         triangle_second,
+  output logic         triangle_pass2,
   output logic [105:0] triangle_vertex0,
   output logic [105:0] triangle_vertex1,
   output logic [105:0] triangle_vertex2
 );
 
   localparam int TOKEN_VERTEX = 0;
+  localparam int TOKEN_PASS2  = 1;
   localparam int TOKEN_SECOND = 2;
   localparam int TOKEN_KEEP   = 4;
 
@@ -42,20 +47,51 @@ module smr_fe_strip (
   assign parity_now = vertex_strip_start ? 1'b0 : parity;
   assign formed     = (count_now == 2'd2);
 
+  logic [1:0] count_next;
+  logic       parity_next;
+  logic       swap_second_next;
+
+  always_comb begin
+    count_next       = count;
+    parity_next      = parity;
+    swap_second_next = swap_second;
+    if (first_part) begin
+      swap_second_next = parity_now;
+      if (vertex_pass_end) begin
+        count_next  = 2'd0;
+        parity_next = 1'b0;
+      end else begin
+        count_next  = formed ? 2'd2 : count_now + 2'd1;
+        parity_next = parity_now ^ formed;
+      end
+    end
+  end
+
+  // Order selects of the triangle, registered a stage ahead from the next token
+  // The selects fan out to every vertex bit of the setup, so they come from registers of their own.
+
+  logic select_second;
+  logic select_swap;
+  logic select_pass2;
+  logic select_second_next;
+
+  assign select_second_next = next_token[TOKEN_VERTEX] && next_token[TOKEN_SECOND];
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      count       <= 2'd0;
-      parity      <= 1'b0;
-      swap_second <= 1'b0;
-    end else if (advance && first_part) begin
-      swap_second <= parity_now;
-      if (vertex_pass_end) begin
-        count  <= 2'd0;
-        parity <= 1'b0;
-      end else begin
-        count  <= formed ? 2'd2 : count_now + 2'd1;
-        parity <= parity_now ^ formed;
-      end
+      count         <= 2'd0;
+      parity        <= 1'b0;
+      swap_second   <= 1'b0;
+      select_second <= 1'b0;
+      select_swap   <= 1'b0;
+      select_pass2  <= 1'b0;
+    end else if (advance) begin
+      count         <= count_next;
+      parity        <= parity_next;
+      swap_second   <= swap_second_next;
+      select_second <= select_second_next;
+      select_swap   <= select_second_next ? swap_second_next : (!next_strip_start && parity_next);
+      select_pass2  <= next_token[TOKEN_PASS2];
     end
   end
 
@@ -94,17 +130,17 @@ module smr_fe_strip (
 
   // Order the triangle: the first two vertices swap on odd triangles
 
-  logic         swap;
   logic [105:0] older;
   logic [105:0] newer;
 
-  assign swap  = second_part ? swap_second : parity_now;
-  assign older = second_part ? {20'd0, second_older} : first_older;
-  assign newer = second_part ? {20'd0, second_newer} : first_newer;
+  assign older = select_second ? {20'd0, second_older} : first_older;
+  assign newer = select_second ? {20'd0, second_newer} : first_newer;
 
-  assign triangle_vertex0 = swap ? newer : older;
-  assign triangle_vertex1 = swap ? older : newer;
-  assign triangle_vertex2 = second_part ? {20'd0, vertex_data[85:0]} : vertex_data;
+  assign triangle_vertex0 = select_swap ? newer : older;
+  assign triangle_vertex1 = select_swap ? older : newer;
+  assign triangle_vertex2 = select_second ? {20'd0, vertex_data[85:0]} : vertex_data;
+  assign triangle_second  = select_second;
+  assign triangle_pass2   = select_pass2;
 
   always_comb begin
     triangle_token = vertex_token;

@@ -35,7 +35,8 @@ module smr_front_end (
   // Intake and configuration
 
   logic [215:0] sun;
-  logic [287:0] cam;
+  logic [215:0] cam;
+  logic         config_capture;
   logic [17:0]  w_near;
   logic [17:0]  w_far;
   logic [3:0]   slope_shift;
@@ -53,7 +54,7 @@ module smr_front_end (
     .vtx_data          (vtx_data),
     .vtx_ready         (vtx_ready),
     .cfg_sun           (cfg_sun),
-    .cfg_cam           (cfg_cam),
+    .cfg_cam           (cfg_cam[215:0]),
     .cfg_w_near        (cfg_w_near),
     .cfg_w_far         (cfg_w_far),
     .cfg_bias          (cfg_bias),
@@ -62,6 +63,7 @@ module smr_front_end (
     .tile_idle         (tile_idle),
     .start_taken       (start_taken),
     .discard_pulse     (discard_pulse),
+    .config_capture    (config_capture),
     .sun               (sun),
     .cam               (cam),
     .w_near            (w_near),
@@ -80,6 +82,8 @@ module smr_front_end (
   logic         vertex_strip_start;
   logic         vertex_pass_end;
   logic [105:0] vertex_data;
+  logic [4:0]   next_token;
+  logic         next_strip_start;
 
   smr_fe_transform u_transform (
     .clk                (clk),
@@ -88,6 +92,8 @@ module smr_front_end (
     .advance            (advance),
     .sun                (sun),
     .cam                (cam),
+    .cfg_cam_w          (cfg_cam[287:216]),
+    .config_capture     (config_capture),
     .w_near             (w_near),
     .w_far              (w_far),
     .start_taken        (start_taken),
@@ -99,6 +105,8 @@ module smr_front_end (
     .vertex_strip_start (vertex_strip_start),
     .vertex_pass_end    (vertex_pass_end),
     .vertex_data        (vertex_data),
+    .next_token         (next_token),
+    .next_strip_start   (next_strip_start),
     .q_min              (lane_q_min),
     .q_max              (lane_q_max)
   );
@@ -106,6 +114,8 @@ module smr_front_end (
   // Strip assembly
 
   logic [4:0]   triangle_token;
+  logic         triangle_second;
+  logic         triangle_pass2;
   logic [105:0] triangle_vertex0;
   logic [105:0] triangle_vertex1;
   logic [105:0] triangle_vertex2;
@@ -119,7 +129,11 @@ module smr_front_end (
     .vertex_strip_start (vertex_strip_start),
     .vertex_pass_end    (vertex_pass_end),
     .vertex_data        (vertex_data),
+    .next_token         (next_token),
+    .next_strip_start   (next_strip_start),
     .triangle_token     (triangle_token),
+    .triangle_second    (triangle_second),
+    .triangle_pass2     (triangle_pass2),
     .triangle_vertex0   (triangle_vertex0),
     .triangle_vertex1   (triangle_vertex1),
     .triangle_vertex2   (triangle_vertex2)
@@ -131,12 +145,10 @@ module smr_front_end (
   logic [25:0]  final_box;
   logic [95:0]  final_edge_value;
   logic [89:0]  final_edge_step;
-  logic [30:0]  final_first_base;
-  logic [29:0]  final_second_base;
+  logic [31:0]  final_base_low;
+  logic [31:0]  final_base_high;
   logic [15:0]  final_slope;
   logic [23:0]  final_z_base;
-  logic [30:0]  final_u_base;
-  logic [30:0]  final_v_base;
   logic [159:0] final_corner_part;
   logic [159:0] final_step;
 
@@ -147,6 +159,8 @@ module smr_front_end (
     .advance           (advance),
     .slope_shift       (slope_shift),
     .triangle_token    (triangle_token),
+    .triangle_second   (triangle_second),
+    .triangle_pass2    (triangle_pass2),
     .triangle_vertex0  (triangle_vertex0),
     .triangle_vertex1  (triangle_vertex1),
     .triangle_vertex2  (triangle_vertex2),
@@ -154,12 +168,10 @@ module smr_front_end (
     .final_box         (final_box),
     .final_edge_value  (final_edge_value),
     .final_edge_step   (final_edge_step),
-    .final_first_base  (final_first_base),
-    .final_second_base (final_second_base),
+    .final_base_low    (final_base_low),
+    .final_base_high   (final_base_high),
     .final_slope       (final_slope),
     .final_z_base      (final_z_base),
-    .final_u_base      (final_u_base),
-    .final_v_base      (final_v_base),
     .final_corner_part (final_corner_part),
     .final_step        (final_step)
   );
@@ -175,12 +187,10 @@ module smr_front_end (
     .final_box         (final_box),
     .final_edge_value  (final_edge_value),
     .final_edge_step   (final_edge_step),
-    .final_first_base  (final_first_base),
-    .final_second_base (final_second_base),
+    .final_base_low    (final_base_low),
+    .final_base_high   (final_base_high),
     .final_slope       (final_slope),
     .final_z_base      (final_z_base),
-    .final_u_base      (final_u_base),
-    .final_v_base      (final_v_base),
     .final_corner_part (final_corner_part),
     .final_step        (final_step),
     .bcast_valid       (bcast_valid),

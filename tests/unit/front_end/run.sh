@@ -2,7 +2,7 @@
 # Front-end unit tests in Verilator and in the simulator
 set -u
 ROOT=$(cd "$(dirname "$0")/../../.." && pwd)
-BUILD=$ROOT/build/front_end
+BUILD=${FRONT_END_WORK:-$ROOT/build/front_end}
 HERE=$ROOT/tests/unit/front_end
 mkdir -p "$BUILD"
 cd "$ROOT" || exit 1
