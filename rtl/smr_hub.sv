@@ -42,7 +42,9 @@ module smr_hub (
 
   // Phase control
   logic        open;
-  logic        pass_two;
+  // Copies of pass_two: one for each depth path, one for the shadow banks
+  // and one for the camera banks, so that each copy stands by its loads
+  logic [5:0]  pass_two;
   logic        readout_start;
   logic        clear_shadow;
   logic        clear_camera;
@@ -200,7 +202,7 @@ module smr_hub (
       .clk            (clk),
       .rst_n          (depth_rst_n[l]),
       .scan_en        (scan_en),
-      .pass_two       (pass_two),
+      .pass_two       (pass_two[l]),
       .dp_valid       (dp_valid[l]),
       .dp_bank        (dp_bank[l]),
       .dp_addr        (dp_addr[9*l +: 9]),
@@ -271,13 +273,13 @@ module smr_hub (
     logic        enable1;
     logic        depth_write;
 
-    assign depth_write = ~pass_two & store_valid[b/2] & (store_bank[b/2] == 1'(b % 2));
+    assign depth_write = ~pass_two[4] & store_valid[b/2] & (store_bank[b/2] == 1'(b % 2));
     assign enable0 = clear_shadow | depth_write;
     assign write0 = 1'b1;
     assign mask0 = clear_shadow ? 4'hF : store_mask[4*(b/2) +: 4];
     assign address0 = clear_shadow ? clear_address : store_address[9*(b/2) +: 9];
     assign data0 = clear_shadow ? SHADOW_CLEAR : store_data[32*(b/2) +: 32];
-    assign enable1 = ~pass_two & read_valid[b/2] & (read_bank[b/2] == 1'(b % 2));
+    assign enable1 = ~pass_two[4] & read_valid[b/2] & (read_bank[b/2] == 1'(b % 2));
   end
 
   smr_bank #(
@@ -293,7 +295,7 @@ module smr_hub (
     .port0_data      (g_shadow[0].data0),
     .port1_enable    (g_shadow[0].enable1),
     .port1_address   (read_address[0 +: 9]),
-    .lookup_enable   (pass_two),
+    .lookup_enable   (pass_two[4]),
     .word_active     (word_active[0 +: 8]),
     .word_address    (word_address[0 +: 72]),
     .word_same       (word_same[0 +: 28]),
@@ -316,7 +318,7 @@ module smr_hub (
     .port0_data      (g_shadow[1].data0),
     .port1_enable    (g_shadow[1].enable1),
     .port1_address   (read_address[0 +: 9]),
-    .lookup_enable   (pass_two),
+    .lookup_enable   (pass_two[4]),
     .word_active     (word_active[8 +: 8]),
     .word_address    (word_address[72 +: 72]),
     .word_same       (word_same[28 +: 28]),
@@ -339,7 +341,7 @@ module smr_hub (
     .port0_data      (g_shadow[2].data0),
     .port1_enable    (g_shadow[2].enable1),
     .port1_address   (read_address[9 +: 9]),
-    .lookup_enable   (pass_two),
+    .lookup_enable   (pass_two[4]),
     .word_active     (word_active[16 +: 8]),
     .word_address    (word_address[144 +: 72]),
     .word_same       (word_same[56 +: 28]),
@@ -362,7 +364,7 @@ module smr_hub (
     .port0_data      (g_shadow[3].data0),
     .port1_enable    (g_shadow[3].enable1),
     .port1_address   (read_address[9 +: 9]),
-    .lookup_enable   (pass_two),
+    .lookup_enable   (pass_two[4]),
     .word_active     (word_active[24 +: 8]),
     .word_address    (word_address[216 +: 72]),
     .word_same       (word_same[84 +: 28]),
@@ -385,7 +387,7 @@ module smr_hub (
     .port0_data      (g_shadow[4].data0),
     .port1_enable    (g_shadow[4].enable1),
     .port1_address   (read_address[18 +: 9]),
-    .lookup_enable   (pass_two),
+    .lookup_enable   (pass_two[4]),
     .word_active     (word_active[32 +: 8]),
     .word_address    (word_address[288 +: 72]),
     .word_same       (word_same[112 +: 28]),
@@ -408,7 +410,7 @@ module smr_hub (
     .port0_data      (g_shadow[5].data0),
     .port1_enable    (g_shadow[5].enable1),
     .port1_address   (read_address[18 +: 9]),
-    .lookup_enable   (pass_two),
+    .lookup_enable   (pass_two[4]),
     .word_active     (word_active[40 +: 8]),
     .word_address    (word_address[360 +: 72]),
     .word_same       (word_same[140 +: 28]),
@@ -431,7 +433,7 @@ module smr_hub (
     .port0_data      (g_shadow[6].data0),
     .port1_enable    (g_shadow[6].enable1),
     .port1_address   (read_address[27 +: 9]),
-    .lookup_enable   (pass_two),
+    .lookup_enable   (pass_two[4]),
     .word_active     (word_active[48 +: 8]),
     .word_address    (word_address[432 +: 72]),
     .word_same       (word_same[168 +: 28]),
@@ -454,7 +456,7 @@ module smr_hub (
     .port0_data      (g_shadow[7].data0),
     .port1_enable    (g_shadow[7].enable1),
     .port1_address   (read_address[27 +: 9]),
-    .lookup_enable   (pass_two),
+    .lookup_enable   (pass_two[4]),
     .word_active     (word_active[56 +: 8]),
     .word_address    (word_address[504 +: 72]),
     .word_same       (word_same[196 +: 28]),
@@ -477,8 +479,8 @@ module smr_hub (
     logic        depth_write;
     logic        depth_read;
 
-    assign depth_write = pass_two & store_valid[c];
-    assign depth_read = pass_two & read_valid[c];
+    assign depth_write = pass_two[5] & store_valid[c];
+    assign depth_read = pass_two[5] & read_valid[c];
     assign enable0 = clear_camera | readout_enable0[c] | depth_write;
     assign write0 = clear_camera | readout_write0[c] | depth_write;
     assign mask0 = depth_write ? store_mask[4*c +: 4] : 4'hF;

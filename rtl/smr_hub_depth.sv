@@ -111,15 +111,16 @@ module smr_hub_depth (
   assign store_mask = {{2{write_mask_q[1]}}, {2{write_mask_q[0]}}};
   assign store_data = write_data_q;
 
-  // Window entries. Stage k holds the request issued k - 2 cycles before
-  // the one in stage 2, with the value that its own window and its own new
-  // value leave in each half. Stages 3 to 10 are kept, since a request picks
-  // its entry in cycle 1 and reads it one cycle later.
-  logic        entry_valid_q   [3:10];
-  logic        entry_bank_q    [3:10];
-  logic [8:0]  entry_address_q [3:10];
-  logic [1:0]  entry_has_q     [3:10];
-  logic [31:0] entry_value_q   [3:10];
+  // Window entries. Entry k is pipeline stage k + 3 and holds the request
+  // issued k + 1 cycles before the one in stage 2, with the value that its
+  // own window and its own new value leave in each half. Stages 3 to 10 are
+  // kept, since a request picks its entry in cycle 1 and reads it one cycle
+  // later.
+  logic        entry_valid_q   [8];
+  logic        entry_bank_q    [8];
+  logic [8:0]  entry_address_q [8];
+  logic [1:0]  entry_has_q     [8];
+  logic [31:0] entry_value_q   [8];
 
   // Stage 2 registers
   logic        valid2_q;
@@ -147,8 +148,8 @@ module smr_hub_depth (
       logic taken;
       match[h][0] = valid2_q & has2[h] & (bank2_q == bank1_q) & (address2_q == address1_q);
       for (int k = 1; k < 8; k++) begin
-        match[h][k] = entry_valid_q[k + 2] & entry_has_q[k + 2][h]
-                    & (entry_bank_q[k + 2] == bank1_q) & (entry_address_q[k + 2] == address1_q);
+        match[h][k] = entry_valid_q[k - 1] & entry_has_q[k - 1][h]
+                    & (entry_bank_q[k - 1] == bank1_q) & (entry_address_q[k - 1] == address1_q);
       end
       taken = 1'b0;
       for (int k = 0; k < 8; k++) begin
@@ -204,7 +205,7 @@ module smr_hub_depth (
       logic [15:0] replace_half;
       pending_half = 16'd0;
       for (int k = 0; k < 8; k++) begin
-        pending_half |= {16{pick2_q[h][k]}} & entry_value_q[k + 3][16*h +: 16];
+        pending_half |= {16{pick2_q[h][k]}} & entry_value_q[k][16*h +: 16];
       end
       new_half = new2_q[16*h +: 16];
       replace_half = replace_data2_q[16*h +: 16];
@@ -224,23 +225,23 @@ module smr_hub_depth (
   // Shift the window
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int k = 3; k <= 10; k++) begin
+      for (int k = 0; k < 8; k++) begin
         entry_valid_q[k] <= 1'b0;
       end
     end else begin
-      entry_valid_q[3] <= valid2_q;
-      for (int k = 4; k <= 10; k++) begin
+      entry_valid_q[0] <= valid2_q;
+      for (int k = 1; k < 8; k++) begin
         entry_valid_q[k] <= entry_valid_q[k - 1];
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    entry_bank_q[3] <= bank2_q;
-    entry_address_q[3] <= address2_q;
-    entry_has_q[3] <= has2;
-    entry_value_q[3] <= entry_value;
-    for (int k = 4; k <= 10; k++) begin
+    entry_bank_q[0] <= bank2_q;
+    entry_address_q[0] <= address2_q;
+    entry_has_q[0] <= has2;
+    entry_value_q[0] <= entry_value;
+    for (int k = 1; k < 8; k++) begin
       entry_bank_q[k] <= entry_bank_q[k - 1];
       entry_address_q[k] <= entry_address_q[k - 1];
       entry_has_q[k] <= entry_has_q[k - 1];

@@ -12,7 +12,7 @@ module smr_hub_phase (
   input  logic        readout_finished,
   input  logic        readout_idle,
   output logic        lookup_open,
-  output logic        pass_two,
+  output logic [5:0]  pass_two,
   output logic        readout_start,
   output logic        clear_shadow,
   output logic        clear_camera,
@@ -148,14 +148,14 @@ module smr_hub_phase (
     if (!rst_n) begin
       phase_q <= CLEAR;
       lookup_open <= 1'b0;
-      pass_two <= 1'b0;
+      pass_two <= '0;
       readout_start <= 1'b0;
       tile_idle <= 1'b0;
       clearing <= 1'b1;
     end else begin
       phase_q <= phase_next;
       lookup_open <= (phase_next == PASS_TWO);
-      pass_two <= (phase_next == PASS_TWO);
+      pass_two <= {6{phase_next == PASS_TWO}};
       readout_start <= sweep_start;
       tile_idle <= (phase_next == IDLE);
       clearing <= (phase_next == CLEAR);

@@ -109,27 +109,27 @@ module smr_readout (
 
   assign idle = ~active_q & sweep_q[0][9] & sweep_q[1][9] & sweep_q[2][9] & sweep_q[3][9];
 
-  // Follow each beat through the bank to its data register
-  logic       valid_q [2:4];
-  logic [1:0] bank_q  [2:4];
-  logic       last_q  [2:4];
+  // Follow each beat through the bank to its data register, in stages 2 to 4
+  logic       valid_q [3];
+  logic [1:0] bank_q  [3];
+  logic       last_q  [3];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int s = 2; s <= 4; s++) begin
+      for (int s = 0; s < 3; s++) begin
         valid_q[s] <= 1'b0;
       end
     end else begin
-      valid_q[2] <= issue;
-      valid_q[3] <= valid_q[2];
-      valid_q[4] <= valid_q[3];
+      valid_q[0] <= issue;
+      valid_q[1] <= valid_q[0];
+      valid_q[2] <= valid_q[1];
     end
   end
 
   always_ff @(posedge clk) begin
-    bank_q[2] <= issue_bank;
-    last_q[2] <= (beat_q[9:0] == 10'd1023);
-    for (int s = 3; s <= 4; s++) begin
+    bank_q[0] <= issue_bank;
+    last_q[0] <= (beat_q[9:0] == 10'd1023);
+    for (int s = 1; s < 3; s++) begin
       bank_q[s] <= bank_q[s - 1];
       last_q[s] <= last_q[s - 1];
     end
@@ -137,7 +137,7 @@ module smr_readout (
 
   logic [64:0] arriving;
 
-  assign arriving = {last_q[4], camera_data[64*bank_q[4] +: 64]};
+  assign arriving = {last_q[2], camera_data[64*bank_q[2] +: 64]};
 
   // Hold beats that arrive while the receiver stalls. Issue waits for a
   // credit, so the buffer never overflows and the read words can be cleared.
@@ -151,7 +151,7 @@ module smr_readout (
 
   assign take = ~tile_valid | tile_ready;
   assign from_buffer = (count_q != 3'd0);
-  assign push = valid_q[4] & (from_buffer | ~take);
+  assign push = valid_q[2] & (from_buffer | ~take);
 
   for (genvar e = 0; e < 4; e++) begin : g_buffer
     logic        entry_clk;
@@ -194,13 +194,13 @@ module smr_readout (
     if (!rst_n) begin
       tile_valid <= 1'b0;
     end else if (take) begin
-      tile_valid <= from_buffer | valid_q[4];
+      tile_valid <= from_buffer | valid_q[2];
     end
   end
 
   smr_clock_gate u_output_gate (
     .clk         (clk),
-    .enable      (take & (from_buffer | valid_q[4])),
+    .enable      (take & (from_buffer | valid_q[2])),
     .test_enable (scan_en),
     .gated_clk   (output_clk)
   );
@@ -217,7 +217,7 @@ module smr_readout (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       tile_last <= 1'b0;
-    end else if (take & (from_buffer | valid_q[4])) begin
+    end else if (take & (from_buffer | valid_q[2])) begin
       tile_last <= next_beat[64];
     end
   end
