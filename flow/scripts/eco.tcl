@@ -36,12 +36,15 @@ foreach net [$block getNets] {
     dict set before [$net getName] [net_signature $net]
 }
 
-# Repair on the extracted routes
+# Repair on the extracted routes, without the margins of the earlier
+# stages, so that only real violations move cells. With the margins, r13
+# took 3,958 buffers and 15,430 nets to route again, and detailed routing
+# did not converge.
 remove_fillers
 global_route -start_incremental
-repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+repair_design
+repair_timing -setup -repair_tns 100
+repair_timing -hold
 source flow/scripts/pad_ties.tcl
 detailed_placement
 check_placement

@@ -42,7 +42,7 @@ global_connect
 set kept 0
 foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
-    if {$net eq "NULL"} continue
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] eq "clk"} continue
     foreach iterm [$net getITerms] {
         if {[regexp {^(input|output)[0-9]+$|^input_scan_mode$} [[$iterm getInst] getName]]} {
             [$iterm getInst] setDoNotTouch 1
