@@ -37,8 +37,8 @@ $mode_buffer setLocation [$pin_box xMin] [expr {max([$pin_box yMin], [$core yMin
 $mode_buffer setPlacementStatus PLACED
 global_connect
 
-# Keep repair off the port buffers and the nets to their ports. On the
-# routed top of r12 repair had hung logic straight on 27 input ports.
+# Keep repair from removing the port buffers. On the routed top of r12
+# repair had hung logic straight on 27 input ports.
 set kept 0
 foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
@@ -46,7 +46,6 @@ foreach bterm [$block getBTerms] {
     foreach iterm [$net getITerms] {
         if {[regexp {^(input|output)[0-9]+$|^input_scan_mode$} [[$iterm getInst] getName]]} {
             [$iterm getInst] setDoNotTouch 1
-            $net setDoNotTouch 1
             incr kept
         }
     }

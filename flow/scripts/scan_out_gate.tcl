@@ -28,7 +28,6 @@ foreach bterm [$block getBTerms] {
     if {![regexp {^scan_out\[([0-9]+)\]$} [$bterm getName] -> index]} continue
     set chain_net [$bterm getNet]
     if {$chain_net eq "NULL"} { error "scan_out_gate: [$bterm getName] is not connected" }
-    $chain_net setDoNotTouch 0
     $bterm disconnect
     set port_net [odb::dbNet_create $block "scan_out_port_net_$index"]
     $bterm connect $port_net
@@ -42,7 +41,6 @@ foreach bterm [$block getBTerms] {
     [$buffer findITerm A] connect $gated_net
     [$buffer findITerm X] connect $port_net
     $buffer setDoNotTouch 1
-    $port_net setDoNotTouch 1
 
     set pins [$bterm getBPins]
     if {![llength $pins]} { error "scan_out_gate: [$bterm getName] has no pin" }
@@ -59,14 +57,11 @@ foreach bterm [$block getBTerms] {
 }
 if {!$gates} { error "scan_out_gate: no scan_out ports" }
 
-# Keep repair off the scan input buffers too
+# Keep repair from removing the scan input buffers too
 foreach bterm [$block getBTerms] {
     if {![string match scan_in* [$bterm getName]] || [$bterm getNet] eq "NULL"} continue
     foreach iterm [[$bterm getNet] getITerms] {
-        if {[string match scan_in_buffer_* [[$iterm getInst] getName]]} {
-            [$iterm getInst] setDoNotTouch 1
-            [$bterm getNet] setDoNotTouch 1
-        }
+        if {[string match scan_in_buffer_* [[$iterm getInst] getName]]} { [$iterm getInst] setDoNotTouch 1 }
     }
 }
 global_connect
