@@ -73,6 +73,16 @@ name = ["scan_out*"]
 modes = ["func"]
 output_ns = [0.0, 4.3]
 
+# Registers that synthesis joins with equal ones. Sign-off's RTL check found
+# their next states apart from the RTL on the r12 and r14 layouts, where the
+# project's equivalence check (make equiv) proves the netlist equal to the
+# RTL with these registers matched by their function.
+[[retimed]]
+registers = ["u_front_end.u_broadcast.*", "u_front_end.u_strip.*", "u_front_end.u_transform.strip_start*",
+             "u_front_end.u_transform.pass_end*", "u_front_end.u_setup.token*", "u_front_end.final_token*",
+             "u_hub.g_depth*.u_depth.*"]
+reason = "synthesis joins registers that are equal from reset on, such as the token copies of the front end's pipelines and the depth window's valid bits, and the RTL check pairs registers by name"
+
 # Ports that the function leaves unused
 [[allow]]
 what = "unread_input"

@@ -35,6 +35,10 @@ foreach net [$block getNets] {
     if {[$net getSigType] ne "SIGNAL"} continue
     dict set before [$net getName] [net_signature $net]
 }
+set masters [dict create]
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} { dict set masters [$inst getName] [[$inst getMaster] getName] }
+}
 
 # Repair on the extracted routes, without the margins of the earlier
 # stages, so that only real violations move cells. With the margins, r13
@@ -45,8 +49,22 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -repair_tns 100
 repair_timing -hold
+# Legalize only the new and resized cells, and the tie cells, which keep a
+# free site on each side. Moving every cell left 44,098 violations for
+# detailed routing on r13.
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {[string match sky130_fd_sc_hd__conb_* $master]} continue
+    if {[dict exists $masters $name] && [dict get $masters $name] eq $master} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
 source flow/scripts/pad_ties.tcl
 detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
 check_placement
 
 # Take the wires off every net whose pins changed or moved

@@ -26,11 +26,19 @@ set core [$block getCoreArea]
 set gates 0
 foreach bterm [$block getBTerms] {
     if {![regexp {^scan_out\[([0-9]+)\]$} [$bterm getName] -> index]} continue
-    set chain_net [$bterm getNet]
-    if {$chain_net eq "NULL"} { error "scan_out_gate: [$bterm getName] is not connected" }
-    $bterm disconnect
-    set port_net [odb::dbNet_create $block "scan_out_port_net_$index"]
-    $bterm connect $port_net
+    # Move the chain's end onto a net of its own, so that the port keeps its
+    # net and that net's name
+    set port_net [$bterm getNet]
+    if {$port_net eq "NULL"} { error "scan_out_gate: [$bterm getName] is not connected" }
+    set chain_net [odb::dbNet_create $block "scan_out_chain_$index"]
+    foreach iterm [$port_net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            [$iterm getInst] setDoNotTouch 0
+            $iterm disconnect
+            $iterm connect $chain_net
+        }
+    }
+    if {![llength [$chain_net getITerms]]} { error "scan_out_gate: [$bterm getName] has no driver" }
     set gated_net [odb::dbNet_create $block "scan_out_gated_$index"]
 
     set gate [odb::dbInst_create $block $and_master "scan_out_gate_$index"]
