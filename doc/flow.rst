@@ -129,13 +129,24 @@ Stages and settings
        changes of detailed routing
    * - SRAM pin buffers (top)
      - before global routing, a buffer in the first row outside the halo
-       for every SRAM input whose driver stands more than 40 um away
+       for every SRAM input, kept from repair with its net to the pin
      - a net that came over the macro on met5 broke the via4 antenna rule
        at the pin, where no diode has room (36 nets in r12)
    * - Detailed routing
      - up to three rounds of antenna repair; a free site beside every tie
        cell
      - ``conb_1`` beside some cells breaks the n-well spacing rule
+   * - Post-route repair (top)
+     - slew, capacitance, setup and hold repair on the extracted routes,
+       without margins; only new and resized cells move, and the changed
+       nets are routed again (``flow/scripts/eco.tcl``)
+     - antenna repair adds its buffers and diodes after the last timing
+       repair (1,208 slew misses at sign-off in r12)
+   * - Repair margins (top)
+     - setup 0.3 ns, slew 30%, capacitance 20%; port buffers kept from
+       repair
+     - the flow read 0.3 ns more setup slack than sign-off on r12, and
+       repair had removed 27 input ports' buffers
    * - Layers
      - lane met1 to met4, top met1 to met5
      - the specification's layer split
@@ -293,7 +304,7 @@ port, the lanes' chains included, is driven by an AND gate with
 ``scan_mode`` beside the port (``flow/scripts/scan_out_gate.tcl``), so the
 ports stay low in functional mode and the chain ends, which toggle with the
 logic, have no path to a port there. The chains hold 964 or 965 flops
-in the lane and 1,010 or 1,011 at the top (599 on the AXI chain).
+in the lane and 1,114 or 1,115 at the top (599 on the AXI chain, r14).
 
 Floorplan check
 ---------------

@@ -454,7 +454,9 @@ Every register is on a scan chain, and chains hold about 1,000 registers, so
 a load takes about 40 us at the 25 MHz shift clock. The first synthesis with
 scan counted 15,665 registers at the top and 7,640 in a lane, so the top has
 16 chains of its own (about 980 registers each) and each lane 8 (about 955),
-all brought to the top's ports (48 chains). Flops on the divided clock get
+all brought to the top's ports (48 chains). The retimed front end raised the
+top to 17,310 registers, in fifteen chains of 1,114 or 1,115 and the AXI
+chain of 599 (r14), which keeps a load under 45 us. Flops on the divided clock get
 chains of their own, so no shift path crosses between the two clock trees.
 Register groups with a load enable are clock-gated with
 ``sky130_fd_sc_hd__sdlclkp_1`` behind the ``smr_clock_gate`` wrapper, whose
@@ -506,6 +508,13 @@ pair with the end of one triangle's row packed with the start of the next,
 and the lane's triangle FIFO holds 16 beats. These change the lane's lookup
 protocol and are open.
 
+A trial of the three changes, kept on the branch ``rate`` and not taken into
+the layout, measured 5.044 fragments a cycle on the reference tile (2,498
+cycles) with a 24-beat FIFO and an 8-entry lookup queue in the hub, and
+passed both benches in both simulators. The lane then synthesizes to about
+53,400 cells (36,645 now), so its outline and the top's floorplan must be
+derived again before the trial can be adopted.
+
 Sizing
 ------
 
@@ -540,3 +549,52 @@ arithmetic needs gradient products of up to 47 x 17 bits for five planes
 every two cycles (about 56 multipliers of 18 x 18 bits in all, against the 36
 first estimated). Narrowing the gradients before the reciprocal product would
 cut that part by about a third and changes the model; it is open.
+
+The retimed front end of commit ``901a896`` brought the top to 96,770 cells
+(17,310 registers), against 99,501 before.
+
+RTL freeze and outline
+----------------------
+
+The RTL is frozen at commit ``29f0a7b``. A later change to ``rtl/`` needs a
+reason from a report, a review finding or a failing test, named in its commit
+message. The sustained rate (3.37 fragments a cycle against 5.0) and the
+top's cell count (96,770 against 90,000) are such failing figures, so the
+trial of the rate changes can still be taken in.
+
+The outline that the target utilizations give, from the cell areas measured
+at that commit, is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Lane
+     - Top
+   * - Synthesized cell area
+     - 359,019 um2
+     - 972,484 um2
+   * - Scan twins add
+     - 48,284 um2
+     - 108,319 um2
+   * - Expected placed area (growth for taps and repair)
+     - 427,668 um2 (5%)
+     - 1,415,852 um2 (31%)
+   * - Target utilization
+     - 60% of the core
+     - 55% of the free area
+   * - Area that the target gives
+     - 712,780 um2 of core
+     - 2,574,276 um2 of free area
+   * - Outline
+     - 513.82 x 1,425.28 um, 732,337 um2
+     - 3,013.46 x 4,305.76 um, 12,975,230 um2
+
+The lane's outline follows from its target. The top's die is set by its
+blocks: four lanes in one row, eight shadow banks in two columns of four rows
+and the camera column, with the halos, the front-end band and the channel
+east of the lanes (``doc/flow.rst``, Outline of the top). It leaves
+5,181,278 um2 of free area, twice what the target needs, so the top's cells
+use about 27% of it and the utilization target of 55% is missed. A die that
+meets it needs the shadow banks rearranged, and is open.
+

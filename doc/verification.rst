@@ -443,11 +443,16 @@ Not checked
   cycles before, and under reset in mid-pass.
 * The lane's intake rate in pass 1, and in pass 2 for triangles with more
   than one pixel pair in its rows.
-* Mutants that survive the top bench: an inverted bit of a lane's registered
-  ``cfg_q_min`` (no case clamps fragments at ``q_min`` with ``W_FAR`` above
-  64), and a reset pipeline stage that loses its reset (the stage releases
-  within a cycle, which no run sees); the others found were equivalent or
-  unreachable, or slowed the lane only.
+* Mutants that survive the top bench, in the sign-off run on the frozen RTL
+  (26 of 30 and 16 of 20 caught, both above the bars): an inverted bit of a
+  lane's registered ``cfg_q_min`` (no case clamps fragments at ``q_min``
+  with ``W_FAR`` above 64); bit 17 of a constant in the transform's pass-2
+  carry row; bit 1 of the strip counter's value after a pass end, new with
+  the retimed strip unit and not yet analysed; the reciprocal's upper clamp,
+  which never acts; and in control, a reset pipeline stage and
+  ``done_pulse`` that lose their reset, ``lookup_open`` stuck high in the
+  lane's reissue, and the lane setup's FULL state inverted in its free
+  signal. None of these has a better test yet.
 * The ``lk_prio`` saturation at 7 at the top level (the lane bench reaches
   it); no top-level run was found that denies one lookup more than three
   times.

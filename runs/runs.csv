@@ -18,3 +18,7 @@ r09,smr_lane,route,0.111,0,0.083,0,0,458604,50850,64.3,first routed lane: cfg in
 r10,smr_top,place,-1.692,-555.6,0.062,,not routed,1286080,166766,38.2,placement regions during global placement; reset pipelines; rows to 10 um of the SRAMs; per-plane copies of r (runs/r10_regions.rst)
 r12,smr_top,place,-2.760,-1169.9,0.092,,not routed,,,22.1,unrotated shadow banks in two columns; band 540 um; channel east of the lanes; density 0.55 (runs/r12_top_routing.rst)
 r12,smr_top,route,-0.333,-7.13,0.044,0,0,1681780,250945,25.6,first routed top: 12 router iterations and one antenna round; 0 router violations; 45 antenna nets into the lanes and SRAMs left; flow figures
+r13,smr_top,route,-0.290,-8.73,0.092,0,0,1705380,255815,26.0,scan outputs gated with scan_mode; 558 SRAM pin buffers; router to 25 iterations and three antenna rounds; 17 antenna nets left (runs/r13_top_antenna.rst); flow figures
+r14,smr_top,place,-1.787,-582.2,0.082,,not routed,1368400,203174,22.7,retimed front end; pass_two copies; every SRAM input buffered; port buffers kept; setup margin 0.3 ns (runs/r14_top.rst)
+r12,smr_top,signoff,-0.568,-22.92,0.027,0,2,1580500,,,whole sign-off FAIL: rtl antenna drc lvs slack clocks electrical levels record; 20 checks pass (runs/r12_top_signoff.rst)
+r15,smr_lane,signoff,0.176,0,0.070,0,0,446847,,64.3,whole sign-off PASS again on the GDS view written without time stamps (runs/r15_lane_signoff.rst)
