@@ -77,4 +77,5 @@ routing stood at 93,470 violations after five iterations when it was
 stopped. Without the margins it inserted 637 buffers and resized 434 cells
 for the 863 slew and 2 capacitance violations, and left 1,986 nets to route
 again. Its detailed routing started at 44,098 violations, all in the band
-below the lanes, and stood at 8,802 after 40 minutes on four threads.
+below the lanes, and stood at 5,052 after about 55 minutes on four threads,
+when it was stopped.
