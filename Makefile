@@ -22,8 +22,11 @@ FLOW_HOOKS = $(addprefix flow/scripts/,pins.tcl pdn.tcl scan_swap.tcl scan_stitc
 FLOW_HOOKS_smr_top = flow/scripts/macros.tcl flow/scripts/regions.tcl flow/scripts/regions_end.tcl flow/scripts/scan_out_gate.tcl
 CTS_HOOKS = flow/scripts/pad_ties.tcl flow/scripts/post_cts.tcl
 ROUTE_HOOKS = flow/scripts/pre_global_route.tcl flow/scripts/post_global_route.tcl
-ROUTE_HOOKS_smr_top = flow/scripts/sram_pin_buffers.tcl flow/scripts/eco.tcl
-ECO_smr_top = flow/scripts/eco.tcl
+# The post-route repair runs only when ECO_smr_top names it
+# (ECO_smr_top=flow/scripts/eco.tcl): on r14 its detailed routing left 5,271
+# violations and the extraction stopped (runs/r14_top.rst)
+ECO_smr_top ?=
+ROUTE_HOOKS_smr_top = flow/scripts/sram_pin_buffers.tcl $(ECO_smr_top)
 
 # Lane views for the top, from the lane's placed database
 LANE_VIEWS = $(BUILD)/smr_lane/views

@@ -139,7 +139,8 @@ Stages and settings
    * - Post-route repair (top)
      - slew, capacitance, setup and hold repair on the extracted routes,
        without margins; only new and resized cells move, and the changed
-       nets are routed again (``flow/scripts/eco.tcl``)
+       nets are routed again (``flow/scripts/eco.tcl``); run only when
+       ``ECO_smr_top`` names it, since on r14 it did not converge
      - antenna repair adds its buffers and diodes after the last timing
        repair (1,208 slew misses at sign-off in r12)
    * - Repair margins (top)

@@ -60,7 +60,7 @@ were run again from a clean checkout of the r12 RTL, with the same result
      - the lane's view was written again after its sign-off, with new time
        stamps in the file
      - the view is written without time stamps, and the lane signed off
-       again on it (r15)
+       again on it (r15); ``--only lvs,levels`` on r12 then passed both
    * - record
      - ``runs/signoff.csv`` has no row for the top
      - the top has not had a passing run to record

@@ -53,5 +53,22 @@ them at the port since commit ``bb307aa``.
 Routing
 -------
 
-Detailed routing reached 7 violations after 25 iterations, in the band
-below the lanes' south pins, where r13 also converged last.
+Detailed routing reached 0 violations in 52 minutes, after converging last
+in the band below the lanes' south pins, as r13 did. Eight nets keep
+antenna faults, all into lane pins; no SRAM pin has one, against 35 in r12
+and 5 in r13. On the extracted routes the flow reads setup -0.43 ns and
+hold +0.06 ns, with 861 slew and 103 capacitance violations behind the
+antenna repair's cells.
+
+The post-route repair (``flow/scripts/eco.tcl``) then found those
+violations, changed 1,642 nets and routed them again, but its detailed
+routing ended with 5,271 violations, again in the band below the lanes, and
+the final extraction stopped on the faults:
+
+.. code-block:: text
+
+   [ERROR RCX-0577] 2945 faults of the layout; no parasitics are kept.
+
+The repair is therefore run only when ``ECO_smr_top`` names it, and r14 did
+not reach GDS or sign-off. The band below the lanes, where the broadcast
+buses meet the lanes' pins, is the cause to work on next.

@@ -22,3 +22,4 @@ r13,smr_top,route,-0.290,-8.73,0.092,0,0,1705380,255815,26.0,scan outputs gated 
 r14,smr_top,place,-1.787,-582.2,0.082,,not routed,1368400,203174,22.7,retimed front end; pass_two copies; every SRAM input buffered; port buffers kept; setup margin 0.3 ns (runs/r14_top.rst)
 r12,smr_top,signoff,-0.568,-22.92,0.027,0,2,1580500,,,whole sign-off FAIL: rtl antenna drc lvs slack clocks electrical levels record; 20 checks pass (runs/r12_top_signoff.rst)
 r15,smr_lane,signoff,0.176,0,0.070,0,0,446847,,64.3,whole sign-off PASS again on the GDS view written without time stamps (runs/r15_lane_signoff.rst)
+r14,smr_top,route,-0.43,,0.06,0,0,,,,0 router violations in 52 min; 8 antenna nets into lane pins; 861 slew and 103 capacitance misses on the extracted routes; post-route repair left 5271 violations and stopped (runs/r14_top.rst)

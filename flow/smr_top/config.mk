@@ -68,6 +68,6 @@ export CAP_MARGIN = 20
 # band under the lanes carries the broadcast buses in few tracks
 export ROUTING_ADJUSTMENTS = met1 0.5 met2 0.4 met3 0.15 met4 0.1 met5 0.1
 
-# SRAM inputs get a buffer beside the pin before global routing, and the
-# routed top a post-route repair (flow/scripts/eco.tcl, from the Makefile)
+# SRAM inputs get a buffer beside the pin before global routing; the
+# post-route repair (flow/scripts/eco.tcl) is run from the Makefile on request
 export PRE_GLOBAL_ROUTE_TCL = flow/scripts/sram_pin_buffers.tcl

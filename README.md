@@ -22,7 +22,7 @@ Lane figures come from sign-off run r15 on commit `bb307aa`, which repeats
 r11 on the same layout with the GDS view written again. Top figures come
 from the runs named: r12 (layout of commit `f328686`, signed off whole), r13
 (commit `a4c474e`, flow figures) and r14 (commit `4a2a3aa`, the frozen RTL,
-flow figures). `runs/runs.csv` has every run. SRAM timing rests on its
+flow figures, routed but not streamed). `runs/runs.csv` has every run. SRAM timing rests on its
 typical-only model, so every figure that includes an SRAM path is an
 estimate.
 
@@ -32,8 +32,8 @@ estimate.
 | Lane placed setup | WNS no worse than -0.48 ns | -0.36 ns placed; +0.18 ns at sign-off | r11 build | met |
 | Top placed setup | WNS no worse than -0.48 ns | -1.79 ns, TNS -582 ns (ideal clocks); -2.76 ns in r12 | r14 | open |
 | Top after the clock tree and repair | 0 ns | -0.26 ns setup, +0.10 ns hold (flow); -0.59 ns after global routing | r14 | open |
-| Top routing | no overflow, no DRC | 0 router violations; 17 antenna nets (12 into lanes, 5 into SRAMs); setup -0.290 ns, hold +0.092 ns (flow) | r13 | open |
-| Top sign-off | SIGNOFF PASS | FAIL: setup -0.568 ns (hold +0.027 ns), 36 antenna nets, 1,208 slew misses, two met4 holes, RTL register pairing, clock port skew and slew; 20 checks pass, power 290.1 mW, IR drop 0.07% | r12 | open |
+| Top routing | no overflow, no DRC | 0 router violations; 8 antenna nets, all into lanes (17 in r13); setup -0.43 ns, hold +0.06 ns, 861 slew misses on the extracted routes | r14 | open |
+| Top sign-off | SIGNOFF PASS | FAIL: setup -0.568 ns (hold +0.027 ns), 36 antenna nets, 1,208 slew misses, two met4 holes, RTL register pairing, clock port skew and slew; 20 checks pass, power 290.1 mW, IR drop 0.07%; lvs and levels pass once the lane is signed off again (r15) | r12 | open |
 | Flat timing, both levels linked | 0 ns | func setup -0.290 ns (104 endpoints inside the front end), hold +0.006 ns (fast corner); -0.806 and -0.054 ns in r12 before the scan outputs were gated | r13 | open |
 | Clock skew across both levels | | top registers 5.58 to 6.78 ns, lanes' registers 0.16 to 0.37 ns earlier on average, SRAM read ports within -0.19 to +0.67 ns of their capture registers | r12 | reported |
 | Sustained rate on the reference tile | at least 5.0 fragments a cycle | 3.374 (12,601 fragments in 3,735 cycles); 5.044 in the trial on the branch `rate` | bench `workload` | open |
@@ -73,9 +73,9 @@ so that the lane and the top's floorplan must be planned again before it is
 taken in; the top's cell count; the utilization of the top's free area;
 `PIPES_PER_LANE`, which stays at 2 although the first cell count points to 1
 (`doc/plan.rst`, Sizing). The post-route repair stage
-(`flow/scripts/eco.tcl`) has not yet finished on a layout: on r13 its
-detailed routing converged slowly in the congested band below the lanes
-(`runs/r13_top_antenna.rst`).
+(`flow/scripts/eco.tcl`) is run only on request (`ECO_smr_top`): on r14 its
+detailed routing left 5,271 violations in the congested band below the
+lanes, so r14 reached no GDS (`runs/r14_top.rst`).
 
 ## Running it
 
