@@ -59,9 +59,10 @@ export POST_GLOBAL_PLACE_TCL = flow/scripts/regions_end.tcl
 # Setup repair aims 0.3 ns past zero: on the routed top of r12 the flow's
 # own extraction read -0.27 ns on the path from pass_two into a depth path,
 # where sign-off read -0.57 ns. Slew and capacitance keep a margin for the
-# diodes and buffers that antenna repair adds after them.
+# diodes and buffers that antenna repair adds after them: with 30% the whole
+# sign-off run of r12 found 1,208 pins over the slew limit behind them.
 export SETUP_SLACK_MARGIN = 0.3
-export SLEW_MARGIN = 30
+export SLEW_MARGIN = 50
 export CAP_MARGIN = 20
 
 # Global routing: lighter derating than in the lane, since the front-end
