@@ -89,8 +89,10 @@ exist yet, the row says so.
        to 4.4.
      - high
      - Per-pass cycle budget, transform and setup at one a cycle in pass 1,
-       lanes that skip empty pixel pairs, and a cycle-level throughput model
-       before the RTL.
+       and a cycle-level throughput model before the RTL. The first RTL gave
+       3.37; the lanes now walk each row's run from a row record, pack pass-1
+       pairs across triangles and keep 24 beats, and the hub retries a denied
+       lookup itself, which gives 5.04 (``doc/plan.rst``, throughput budget).
      - ``model/throughput.py``; bench run ``workload`` prints
        ``FIGURE fragments_per_cycle``
    * - 10
@@ -109,11 +111,13 @@ exist yet, the row says so.
        without the 0.04 ns limit.
      - sign-off timing on the first routed top (not run yet)
    * - 12
-     - A replayed footprint could meet the same rank each time under a
+     - A denied footprint could meet the same rank each time under a
        rotating priority (not shown as a failing trace).
      - not shown
      - A denied request's priority rises with each denial until it is
-       granted.
+       granted. Since the hub retries it every second cycle, the tie pointer
+       moves only after a cycle with a denial; one that moves every cycle
+       starves it when the priority does not rise.
      - crossbar message model (``doc/models.rst``)
    * - 13
      - A write lands at the SRAM edge where a later request to the same word

@@ -331,9 +331,10 @@ Requests that meet
        before the forwarding minimum, so the result is as above.
    * - Two lanes' footprints on one shadow word, or more words on a bank than
        it has ports
-     - The order of grants is free. Every lookup reads the same data, since
-       the shadow map does not change in pass 2. A denied footprint is
-       replayed and its priority rises until it is granted.
+     - The order of grants between lanes is free, and each lane's requests
+       are granted in the order presented. Every lookup reads the same data,
+       since the shadow map does not change in pass 2. The hub keeps a denied
+       request, and its priority rises with each denial until it is granted.
    * - AXI write and read of one register accepted in the same cycle
      - The read returns the value from before the write.
    * - A register written while a render runs
@@ -399,14 +400,15 @@ which the lane's own request register holds a request.
      - in
      - 1
      - pass-2 lookups may be issued
-   * - ``lk_valid``, ``lk_mask``, ``lk_prio``, ``lk_footprint``
+   * - ``lk_valid``, ``lk_mask``, ``lk_footprint``
      - out
-     - 1, 2, 3, 52
+     - 1, 2, 52
      - lookup request of a pixel pair, in cycle 0
    * - ``lk_grant``
      - in
      - 1
-     - in cycle 2: the request of cycle 0 was granted
+     - the lane's oldest request not yet granted was granted; cycle 2 of
+       that request
    * - ``lk_texels``
      - in
      - 128
@@ -478,13 +480,23 @@ and ``y1`` is ``y0`` or ``y0 + 1``. ``lk_footprint`` holds, for pipe p (pixel x 
 x0[6:0]}`` (x0 in the low bits). ``lk_mask`` marks the pipes with a fragment.
 The hub grants the whole request or denies it. ``lk_texels`` holds pipe p's
 texels at ``64p + 63 : 64p`` in the order (x0, y0), (x1, y0), (x0, y1),
-(x1, y1), lowest first. For a denied request, ``lk_texels`` has no meaning.
-``lk_prio`` is the number of times the request has been denied, saturating at
-7; the hub serves higher values first.
+(x1, y1), lowest first, three cycles after each ``lk_grant``, and has no
+meaning in other cycles.
 
-A lane presents a lookup only while ``lookup_open`` is high. After a denial it
-presents the denied request again, with its later requests behind it, so its
-fragments reach the depth stage in issue order.
+A lane presents a lookup only while ``lookup_open`` is high, and only with a
+credit. It has ``LK_CREDITS`` (4) credits after reset, spends one on each
+request and gets one back in the cycle after each ``lk_grant``, so in any
+cycle it has presented at most four requests more than it has seen granted
+two cycles before. The hub keeps each lane's requests in the order presented
+and grants them in that order, so every ``lk_grant`` answers the lane's
+oldest request that has not been granted, and the lane never presents a
+request twice.
+
+A request that is denied arbitrates again two cycles later, and its priority
+is the number of its own denials, saturating at 7; the hub serves higher
+values first. The lookup schedule of ``doc/plan.rst`` then runs from that
+arbitration, so a request's cycle 0 is two cycles before its ``lk_grant``. A
+request granted at its first arbitration sees ``lk_grant`` in its cycle 2.
 
 Depth
 ~~~~~
@@ -499,3 +511,12 @@ and as 12-bit camera depths in pass 2, the earliest value on a tie. The lane wri
 the halves whose depth test passed (new depth strictly less than old) through
 ``wr_*`` in cycle 8. ``lane_eop`` pulses once per pass, after the end-of-pass
 marker and after the lane's last depth request of that pass.
+
+The lane issues its depth requests in the order of the reference model's
+pixel pairs, one request a pair, with one exception in pass 1. When a
+triangle's run in a row ends with a pair that covers one pixel, and the next
+triangle's run in the lane starts in the same row with the same pair and
+covers the other pixel, the lane may send both as one request. Its mask is
+11 and each half holds the depth of its own triangle. Whether it does so
+depends on timing, so a bench must accept both forms. The two fragments lie
+on different pixels, so the outcome is the same either way.

@@ -1,10 +1,11 @@
 Verden-SMR protocol models
 ==========================
 
-The ordering and replay rules of the crossbar are checked in two small Murphi
+The ordering and retry rules of the crossbar are checked in two small Murphi
 models before the hub's RTL depends on them. The message model
 (``model/murphi/crossbar.m``) follows the lookup requests, grants, denials,
-replays and data returns of two lanes through the pass barriers. The pipeline
+the hub's retries and the data returns of two lanes through the pass
+barriers. The pipeline
 model (``model/murphi/depth_pipeline.m``) follows one lane's depth
 read-modify-write pipeline cycle by cycle, with its forwarding window, the
 same-edge substitution and the barrier. Both run on the schedule of
@@ -19,7 +20,8 @@ You run every check with ``make model``, which calls
 ``model/murphi/run.sh``. It is not part of CI. It needs Rumur (Debian
 package ``rumur``, version 2025.02.02 in the runs below) and gcc. For each
 check the script writes the model, with any constants of a variant set, into
-``build/murphi/``, generates the verifier with four threads, compiles it with
+``build/murphi/``, generates the verifier with four threads
+(``MURPHI_THREADS`` sets another count), compiles it with
 ``-O2 -mcx16`` and runs it for at most five minutes. A missing tool, a
 verifier that does not build, a run past five minutes, an error in the
 specified design, or a variant that does not report its expected error makes
@@ -42,9 +44,13 @@ and one shadow bank with two read ports and three words. A request stands for
 the merged footprints of a lane's two pipes and takes either words 0 and 1 or
 word 2, so requests of the two lanes with different footprints need three
 ports and one of them is denied. This is the smallest size at which two lanes
-collide. The hub serves the higher ``lk_prio`` first and breaks ties with a
-pointer. A lane keeps its unresolved requests in a replay queue of four, which
-is the number it can present before it sees the first grant.
+collide. A lane presents a request only while it holds one of its four
+credits, and gets a credit back when it registers a grant. The hub holds
+each lane's requests as the RTL does, in a head register that arbitrates, a
+prior register and a skid of two, and it serves the higher denial count
+first and breaks ties with a pointer. Each request carries its place among
+its lane's requests not yet retired, so the lane can see that a grant answers
+its oldest one.
 
 A tile runs through these phases, and the hub opens each only behind the
 barrier:
@@ -53,7 +59,7 @@ barrier:
    end-of-pass marker. Every request writes, which is the worst case for the
    barrier.
 #. Pass 2. Lookups are presented while ``lookup_open`` is high. A lane
-   retires each granted fragment in issue order, and issues the camera depth
+   retires its oldest fragment on each grant, and issues the camera depth
    request of its last fragment five cycles after that fragment's grant is
    seen.
    The marker follows in a later cycle.
@@ -70,20 +76,20 @@ receiver's state does not expect stops the run with an error.
      - Cycle
      - Error when
    * - lookup request (``lk_valid``)
-     - 0, registered by the hub in 1
-     - ``lookup_open`` is low
+     - 0, taken into the hub's queue at its end
+     - ``lookup_open`` is low; the hub's skid is full
    * - grant or denial (``lk_grant``)
-     - 2, registered by the lane in 3
-     - the lane has no request of cycle 0 outstanding
-   * - replay of a denied request
-     - 4
+     - 2 of the last arbitration, registered by the lane in 3
+     - the lane has no request outstanding
+   * - retry of a denied request
+     - 2 cycles after the denial
      - (checked through the grant and the retirement order)
    * - data return (``lk_texels``)
      - 5
-     - it does not match a granted presentation, or a granted one gets none
+     - it does not match a grant, or a grant gets none
    * - retirement to the depth stage
      - 3 (compare input 7)
-     - the fragment is not the oldest one of its lane
+     - the granted request is not the oldest one of its lane
    * - depth request after the marker
      - 0
      - the lane's marker has already arrived
@@ -100,8 +106,9 @@ receiver's state does not expect stops the run with an error.
 The model checks:
 
 * No footprint is denied more than ``DENIAL_LIMIT`` times (1), which rules out
-  starvation of a replayed footprint.
+  starvation of a retried footprint.
 * Every fragment retires in issue order.
+* The hub never holds more requests of a lane than its registers take.
 * No lookup reads the shadow bank at an SRAM edge while a pass-1 write is in
   flight, and no lookup or camera write is in flight when the read-out and
   shadow clear begin.
@@ -154,42 +161,48 @@ Results
      - Time (s)
      - Result
    * - ``crossbar``, with liveness
-     - 2,383,097
-     - 120
+     - 809,353
+     - 38
      - no error
    * - ``depth-two-banks``
      - 7,818,133
-     - 45
+     - 96
      - no error
    * - ``depth-two-addresses``
      - 7,818,133
-     - 41
+     - 88
      - no error
    * - ``crossbar-quiet-8`` (barrier count 8)
-     - 2,362,142
-     - 11
+     - 795,310
+     - 7
      - no error
    * - ``crossbar-tie-every-cycle`` (pointer moves every cycle)
-     - 2,394,889
-     - 14
+     - 809,353
+     - 6
+     - no error
+   * - ``crossbar-fixed-priority`` (denial count ignored)
+     - 719,497
+     - 6
      - no error
    * - ``depth-quiet-8`` (barrier count 8)
      - 7,812,535
-     - 51
+     - 104
      - no error
    * - ``depth-window-7`` (seven-cycle window)
      - 6,331,624
-     - 42
+     - 92
      - no error
    * - ``depth-whole-word-both-halves``
      - 7,818,133
-     - 48
+     - 110
      - no error
 
 No check failed on the specified design. Every variant in the next table
-reported its expected error, the slowest in 184 s (the liveness run, which
-needs the whole state space). The whole ``make model`` took 15 minutes 15
-seconds on four threads.
+reported its expected error, the slowest in 51 s (the liveness run, which
+needs the whole state space). The whole ``make model`` took 14 minutes 32
+seconds on two threads. The message model was written for the hub's retry
+and run again. The pipeline model did not change and gave the same counts as
+before.
 
 .. list-table:: Variants that must fail
    :header-rows: 1
@@ -200,15 +213,18 @@ seconds on four threads.
    * - ``crossbar-collision``
      - no denial allowed
      - footprint starves (shows that the size collides)
-   * - ``crossbar-fixed-priority``
-     - ``lk_prio`` ignored
-     - footprint starves
    * - ``crossbar-fixed-priority-rotating``
-     - ``lk_prio`` ignored, pointer moves every cycle
+     - denial count ignored, pointer moves every cycle
      - footprint starves
-   * - ``crossbar-selective-replay``
-     - only the denied request is presented again
+   * - ``crossbar-no-mask``
+     - the new head arbitrates in the cycle after a denial
      - fragment retired out of issue order
+   * - ``crossbar-credits-5``
+     - five credits a lane
+     - hub queue overflows
+   * - ``crossbar-skid-1``
+     - a skid of one entry
+     - hub queue overflows
    * - ``crossbar-no-markers``
      - barrier without the markers
      - ``lookup_open`` reaches a lane still in pass 1
@@ -255,21 +271,27 @@ Rules for the specification
 Writing the models required these decisions. The models pass with them, and
 the specification and the RTL must follow them.
 
-#. A lane registers its grant in cycle 3 and presents a denied request again
-   in cycle 4, followed by every request that it presented in cycles 1 to 3,
-   whatever their grants. It drops the grants and texels of those earlier
-   presentations. Its replay queue holds four requests.
-#. A presentation that the lane is about to drop has already been registered
-   by the hub, so it still takes ports and can win a tie.
-#. ``lk_prio`` is the number of times the request itself has been denied,
-   saturating at 7. A request presented again only because an earlier one was
-   denied keeps its count.
-#. On equal ``lk_prio`` the tie pointer decides, and it moves past the winner
-   of the tie. A pointer that moves every cycle also passes in the two-lane
-   model, but the rising priority is what prevents starvation. With two lanes
-   no footprint is denied more than once.
-#. A lane presents a lookup, new or replayed, only while ``lookup_open`` is
-   high. The hub holds ``lookup_open`` high from the pass-1 barrier until
+#. The hub keeps a lane's requests in order and grants them in that order.
+   Its head register moves on after every arbitration, and a denial seen in
+   the grant register masks the new head for one cycle and brings the denied
+   request back from the prior register. The denied request arbitrates again
+   two cycles after its denial, and the request behind it returns to the
+   head the cycle after. Without the mask the request behind is granted
+   first and retires out of order.
+#. A lane presents a request only with one of its four credits, spends one
+   on each request and gets one back when it registers a grant in cycle 3.
+   The hub's head, prior and skid registers hold four requests of a lane,
+   which is what four credits can put there. Five credits, or a skid of one,
+   overflow the hub.
+#. The priority of a request is the number of times it has been denied,
+   saturating at 7. A request keeps its count while it waits in the hub.
+#. On equal priorities the tie pointer decides, and it moves past the winner
+   of the tie. With two lanes the pointer alone already keeps every
+   footprint to one denial, even with the priority ignored. A pointer that
+   moves every cycle also passes while the priority rises, but without the
+   priority its period of two matches the two-cycle retry, so the retried
+   request meets the same order each time and starves.
+#. A lane presents a lookup only while ``lookup_open`` is high. The hub holds ``lookup_open`` high from the pass-1 barrier until
    every lane's pass-2 marker has arrived.
 #. A lane sends its pass-2 marker only after its last fragment has retired and
    that fragment's depth request has left, in a later cycle.
@@ -303,24 +325,28 @@ Each counterexample below comes from a variant, and each calls for a bench
 case that the testbench must carry. In the pipeline model's traces the
 cleared depth is 2 and the unmasked half of ``dp_new`` is driven as 0.
 
-**Replays that lock together** (``crossbar-fixed-priority``, and a trace of
-the same shape from ``crossbar-fixed-priority-rotating``). In cycles 3 to 6 lane 0
-issues four lookups on words 0 and 1, and lane 1 two on word 2 and two on
-words 0 and 1. From cycle 7 on both lanes replay with the same four-cycle
-period. Lane 1's oldest request is denied in cycles 10, 14, 18 and so on, and
-lane 0's in cycles 11, 15, 19, each time by a request that the other lane has
-already dropped. Only dropped requests are granted. With the pointer moving
-every cycle, its period of two divides the replay period, so the oldest
-request meets the same rank each time. The bench needs two lanes replaying
-together, in which each lane's denied request meets a request that the other
-lane has already dropped, on footprints that together need three ports of one
-bank.
+**A retry that meets the same order** (``crossbar-fixed-priority-rotating``).
+Lane 0 presents word 2 and lane 1 words 0 and 1 in the first pass-2 cycle,
+and lane 0 keeps presenting word 2 every few cycles. With the priority
+ignored and the pointer moving every cycle, lane 0's retried request
+arbitrates every second cycle against the same pointer position and is
+denied until the limit of eight. The bench needs two lanes whose requests
+keep needing three ports of one bank while one of them is retried.
 
-**A later lookup granted first** (``crossbar-selective-replay``). Lane 1's
-first lookup collides with lane 0's and is denied (seen in cycle 6), while its
-second is granted (seen in cycle 7) and retires first. The bench needs a lane
-whose lookup is granted while the one before it is denied, and must see the
-depth requests in issue order.
+**A younger request granted first** (``crossbar-no-mask``). Lane 1's first
+lookup (word 2) meets lane 0's (words 0 and 1) and is denied, while lane 1
+has already presented its second lookup (words 0 and 1). Without the mask
+that second lookup arbitrates in the next cycle, is granted and retires
+first. The bench needs a lane whose second lookup follows a denied one at
+once and could be granted on its own.
+
+**A full skid** (``crossbar-skid-1`` and ``crossbar-credits-5``). Lane 1's
+first lookup is denied and retried while the lane keeps presenting one
+lookup a cycle. Head and prior hold the denied request and the one behind
+it, so the third and fourth requests wait in the skid, which overflows if it
+has one entry or if a fifth credit lets the lane present one more. The bench
+needs a lane that presents at full rate while its oldest request is denied
+several times, and must check the credits.
 
 **A barrier without markers** (``crossbar-no-markers``). Lane 1 sends its
 pass-1 marker in cycle 0 while lane 0, still in pass 1, has issued no depth
@@ -416,7 +442,6 @@ are small by design and leave out the following.
   pass, depths of 0 to 2, and either two banks of one address or one bank of
   two addresses. It checks pass-1 shadow traffic. The camera bank's pass-2
   traffic runs through the same pipeline and is not modelled separately.
-* Resets, scan, backpressure from the broadcast or the tile stream, and the
-  hub retrying a denied request itself, which the throughput model proposes,
-  are not modelled. That change alters the replay protocol, and the message
-  model must be rerun for it.
+* Resets, scan and backpressure from the broadcast or the tile stream are
+  not modelled, and neither is a lane's lookup buffer filling up, which only
+  makes the lane present fewer requests.

@@ -175,7 +175,10 @@ Fragments
 Lane l owns the rows y with ``y mod 4 = l``. It walks its rows of the box
 upwards, and in each row the pixel pairs (x, x + 1), x even, from
 ``xmin & ~1`` to ``xmax``. A pixel is a fragment when it lies inside the box
-and is covered. A pair with no fragment is skipped. Edge and plane values at
+and is covered. A pair with no fragment is skipped. In pass 1 the pair that
+ends a triangle's run in a row may also carry the first fragment of the next
+triangle's run, when that fragment is the pair's other pixel, so a pair can
+hold fragments of two consecutive triangles. Edge and plane values at
 pixel (x, y) are ``value + step_x (x - xmin) + step_y (y - ymin)``, wrapped to
 32 bits.
 
@@ -278,12 +281,14 @@ Microarchitecture
        setup, broadcast
    * - ``u_lane0`` to ``u_lane3``
      - ``smr_lane``
-     - edge stepping, interpolation, reciprocal, perspective multiplies,
-       footprint, lookup with replay, filtered compare, depth test
+     - triangle FIFO, row scout and walker, interpolation, reciprocal,
+       perspective multiplies, footprint, lookup issue, filtered compare,
+       depth test
    * - ``u_hub``
      - ``smr_hub``
-     - lookup arbitration, depth paths, forwarding windows, phase control
-       and barrier, clears, read-out, twelve bank controllers with their SRAMs
+     - lookup queues and arbitration, depth paths, forwarding windows, phase
+       control and barrier, clears, read-out, twelve bank controllers with
+       their SRAMs
 
 The front end transforms one vertex a cycle in pass 1 and one every two
 cycles in pass 2, on one set of time-shared multipliers, and sets up one
@@ -292,6 +297,36 @@ each triangle to all four lanes on a 384-bit bus, in one beat in pass 1 and
 two in pass 2. The bus is wider than the 256 bits first estimated, because
 one pass-1 triangle (three edges, the box and one plane) needs 362 bits and
 pass 1 needs a triangle a beat.
+
+Lane raster
+~~~~~~~~~~~
+
+Each lane keeps the broadcast beats in a FIFO of 24 beats, so the front end
+can run ahead of a lane that is busy and the lanes can drift apart by several
+triangles. A setup register behind the FIFO turns the next triangle into the
+lane's start values (one cycle a beat) and drops a triangle with no row in
+the lane.
+
+The raster has two parts. The scout steps over the rows of the box, one
+window of four pixel pairs a cycle, and writes a record of each row's run:
+its first pair, that pair's mask and plane values, and its last pair and
+mask. A triangle covers one run of pixels in a row, so the scout leaves a row
+at the first uncovered pair after the run. It also leaves it at a window
+whose last pixel is outside an edge that does not rise to the right, since
+no pixel further right can be covered. A row without a fragment costs the
+scout its windows and the walker nothing. The walker is the emit register:
+it issues one pair a cycle, stepping along the run, and takes the next record
+as soon as a run ends. Two record slots let the scout work up to two rows
+ahead, across triangles, since each record carries its own plane values and
+steps. The scout stalls while both slots hold records.
+
+In pass 1 the walker packs the pair that ends one record's run with the
+first pair of the next record when they are the same pair of the same row
+and cover different pixels. Pipe 0 then interpolates plane A of one triangle
+and pipe 1 that of the other, so the raster hands plane A to the pipes per
+pixel. Pass 2 does not pack, because its five planes and slope bias would
+have to travel per pipe for about 35 pairs a lane. With one pipe a lane
+packs nothing.
 
 Lookup schedule
 ~~~~~~~~~~~~~~~
@@ -336,24 +371,41 @@ depends on which bank answered.
        write edge
      - lane to SRAM
 
-A bank read therefore has only the half cycle after the falling edge of
-cycle 3 (4.76 ns less the SRAM's access time) to reach the bank data
-register. This rests on the SRAM's typical-only timing view, so every figure
-for that path is an estimate.
+A request that the hub retries (below) runs the same schedule from its last
+arbitration, so its cycle 0 is two cycles before its grant. A bank read has
+only the half cycle after the falling edge of cycle 3 (4.76 ns less the
+SRAM's access time) to reach the bank data register. This rests on the
+SRAM's typical-only timing view, so every figure for that path is an
+estimate.
 
 Pass-2 arbitration
 ~~~~~~~~~~~~~~~~~~
 
-In pass 2 each lane presents one request a cycle: the footprints of its two
-pipes, up to eight words. The eight shadow banks have sixteen read ports.
-Requests for one word are merged onto one port. A lane's request is granted
-only when every one of its words gets a port. Lanes are served in order of
-``lk_prio`` (the number of denials so far), ties broken by a rotating
-pointer, so a denied request is granted within a bounded number of cycles. A
-lane sees its grant in cycle 3; after a denial it presents the denied request
-again in the next cycle and drops the results of the requests that it issued
-behind it, which it presents again in order. Fragments therefore reach the
-depth stage in issue order and replay costs four cycles.
+In pass 2 each lane presents at most one request a cycle: the footprints of
+its two pipes, up to eight words. The eight shadow banks have sixteen read
+ports. Requests for one word are merged onto one port. A request is granted
+only when every one of its words gets a port.
+
+The hub keeps each lane's requests in order until they are granted. The
+oldest arbitrates in every cycle, with its number of denials as its priority
+and ties broken by a rotating pointer that moves after each cycle with a
+denial. The grant is known too late in the cycle to steer the request
+registers, so the head register moves on after every arbitration as if
+granted and a prior register keeps the request that arbitrated. When the
+grant register shows a denial, the hub masks the new head for that cycle and
+swaps it with the prior register, so the denied request arbitrates again two
+cycles after its denial, with its priority raised, and nothing younger of
+its lane is granted first. A skid of two entries takes the requests that
+arrive meanwhile.
+
+A lane presents a request only while it holds a credit. It has four, spends
+one on each request and gets it back with the registered grant in cycle 3,
+which is the round trip of a request presented every cycle. Four requests
+fit in the hub's head, prior and skid registers at any time. Every grant
+answers the lane's oldest request, so the lane retires its fragments in
+issue order without replaying anything. A denial costs its lane two cycles
+of arbitration and no other lane loses a port to requests that will be
+dropped.
 
 Forwarding
 ~~~~~~~~~~
@@ -375,15 +427,22 @@ Protocol rules
 ~~~~~~~~~~~~~~
 
 The crossbar's messages and the depth pipeline were model-checked before the
-hub was written (``doc/models.rst``). These rules came out of that work and
-bind the lane and the hub:
+hub was written, and the message model was checked again for the hub's retry
+(``doc/models.rst``). These rules came out of that work and bind the lane and
+the hub:
 
-* After a denial the lane presents the denied request again in cycle 4,
-  followed by every request that it presented in cycles 1 to 3, whatever
-  their grants. Replaying only the denied request retires fragments out of
-  order.
-* ``lk_prio`` counts the denials of that request alone. A request presented
-  again only because an earlier one was denied keeps its count.
+* The hub grants a lane's requests in the order presented. In the cycle
+  after a denial it masks the lane's new head and brings the denied request
+  back, and the request behind it returns the cycle after. Without the mask
+  a younger request is granted first and retires out of order.
+* A lane presents a request only with one of its four credits, and a credit
+  comes back with the registered grant. The hub holds four requests of a lane
+  in its head, prior and skid registers. A fifth credit, or a skid of one,
+  overflows the hub.
+* The priority of a request is the number of its own denials, saturating at
+  7, and the tie pointer moves only after a cycle with a denial. A pointer
+  that moves every cycle lines up with the two-cycle retry, and without the
+  rising priority it starves a footprint.
 * ``lookup_open`` rises at the pass-1 barrier and stays high until every
   lane's pass-2 marker has arrived. Letting it fall at the first marker
   deadlocks a lane that still has lookups.
@@ -468,43 +527,100 @@ fragments, 12,601 in all, so the 5.0 fragments a cycle of the requirements
 allow at most 2,520 cycles from the first accepted vertex to the last depth
 write of pass 2. The passes run in series and their budgets add.
 
-.. list-table:: Budget and throughput model (``model/throughput.py``)
+.. list-table:: Budget, throughput model (``model/throughput.py``) and RTL
    :header-rows: 1
 
    * - Phase
      - Bound
      - Budget (cycles)
      - Model (cycles)
+     - RTL (cycles)
    * - Pass 1
-     - lane rows, one pixel pair a cycle
+     - lane rows, one pixel pair a cycle, packed pairs
      - 1,280
-     - 1,814
+     - 1,205
+     - 1,215
    * - Barrier
      - last write lands, port use changes
      - 25
      - included above
+     - included above
    * - Pass 2
-     - transform at one vertex every two cycles, lookups and replays
+     - transform at one vertex every two cycles, lookups and retries
      - 1,090
-     - 1,609
+     - 1,287
+     - 1,283
    * - Fill and drain
      - transform, setup, lookup and depth latency
      - 60
      - included above
+     - included above
    * - Render
      -
      - 2,455 (5.1 a cycle)
-     - 3,423 (3.68 a cycle)
+     - 2,492 (5.06 a cycle)
+     - 2,498 (5.04 a cycle)
 
-The model shows the planned microarchitecture short of the target. Pass 1
-loses cycles to empty pairs at row starts and to imbalance between lanes, and
-pass 2 to lookup denials (about 140 a lane, four cycles each) and to a front
-end that cannot work ahead while pass 1 drains. The model reaches 5.03 with
-three changes together: the hub keeps a denied request and retries it itself
-instead of the lane replaying it, each row's walk starts at its first covered
-pair with the end of one triangle's row packed with the start of the next,
-and the lane's triangle FIFO holds 16 beats. These change the lane's lookup
-protocol and are open.
+The RTL figure is the top bench's ``FIGURE fragments_per_cycle`` of the
+``workload`` run. Pass 1 is counted to the barrier and pass 2 to the last
+depth write, both by a bench-side probe (``tests/rate``). Pass 1 is now bound
+by the busiest lane, which issues about 1,100 pairs after packing, and loses
+about 110 cycles to rows that the scout needs several windows for, to the
+first triangles and to the barrier. Pass 2 is bound by the front end, which
+takes about 1,030 cycles for the 515 vertices it has left at the barrier.
+The rest is a lane that falls behind for a while, mostly on lookups that the
+hub retries (about 105 a lane), and whose full FIFO then stops the front end.
+
+.. list-table:: Steps from the planned lane and hub, measured on the RTL
+   :header-rows: 1
+
+   * - Step
+     - Pass 1
+     - Pass 2
+     - Render
+     - Fragments a cycle
+   * - Planned lane and hub (FIFO of 2 beats and the setup register)
+     - 1,923
+     - 1,812
+     - 3,735
+     - 3.37
+   * - FIFO of 16 beats
+     - 1,806
+     - 1,768
+     - 3,574
+     - 3.53
+   * - Scout and walker, one record slot
+     - 1,531
+     - 1,712
+     - 3,243
+     - 3.89
+   * - Hub keeps and retries a denied request
+     - 1,531
+     - 1,261
+     - 2,792
+     - 4.51
+   * - Two record slots, pairs packed in pass 1
+     - 1,308
+     - 1,282
+     - 2,590
+     - 4.87
+   * - Rows closed by an edge
+     - 1,256
+     - 1,270
+     - 2,526
+     - 4.99
+   * - FIFO of 24 beats, lookup buffer of 8 (as built)
+     - 1,215
+     - 1,283
+     - 2,498
+     - 5.04
+
+The figure moves by about 1% between FIFO depths and lookup buffer sizes
+that differ little, because they change which lanes meet at the shadow
+ports. A FIFO of 32 beats and a lookup buffer of 10 give 5.14 on the RTL,
+for 3,374 more registers a lane (Sizing). The model puts a one-cycle retry,
+which the arbiter's timing does not allow, at 5.25, and packing in pass 2 at
+5.12.
 
 Sizing
 ------
@@ -525,11 +641,37 @@ Sizing
      - about 3,000
      - 5,000
 
-The lane synthesizes to 37,058 cells at two pipes (run r08) and to about
+The lane synthesized to 37,058 cells at two pipes (run r08) and to about
 26,900 at one pipe (a trial synthesis of the lane alone), and the whole top,
-front end, hub and registers, to 99,501. Four lanes and the top therefore
-come to about 248,000 cells at two pipes and about 207,000 at one, both far
-from the 110,000 of the requirements' estimate. One pipe comes nearer, but
+front end, hub and registers, to 99,501. The changes for the sustained rate
+(throughput budget) grow the lane, and a trial synthesis of the lane alone
+at the slow corner gives these figures:
+
+.. list-table:: Trial synthesis of the lane, two pipes
+   :header-rows: 1
+
+   * - Lane
+     - Cells
+     - Registers
+     - Cell area (um2)
+   * - FIFO of 2 beats, walk to the box edge, lane replay
+     - 36,645
+     - 7,718
+     - 359,019
+   * - FIFO of 24 beats, row records, credits (as built)
+     - 53,385
+     - 17,272
+     - 606,079
+   * - the same with a FIFO of 32 and a lookup buffer of 10
+     - 58,943
+     - 20,646
+     - 693,748
+
+The FIFO takes about 8,500 of the 9,550 added registers. The hub's request
+queues add 1,342 cells and 684 registers to its lookup unit. Four lanes and
+the top now come to about 315,000 cells at two pipes, far from the 110,000
+of the requirements' estimate, and the lane's outline, which follows its
+cell area, grows by about two thirds. One pipe comes nearer, but
 ``PIPES_PER_LANE`` stays at 2 for now: one pipe was not run through the hub
 and the top bench, and it halves the peak rate to four fragments a cycle,
 below the sign-off goal of 5.0. The choice is open until the arithmetic is

@@ -243,13 +243,15 @@ which a request is on the lane's port (cycle 0):
    * - Cycle
      - Bench
    * - 2
-     - ``lk_grant`` for the lookup of cycle 0 (0 in every other cycle)
+     - ``lk_grant`` for the oldest waiting lookup, granted in cycle 1 (0 in
+       every other cycle)
    * - 3
      - SRAM read of the depth request, after the writes that land at or before
        this edge
    * - 5
-     - ``lk_texels`` from ``shadow.hex`` for a granted lookup and ``dp_old``,
-       both random in every other cycle and for pipes outside the mask
+     - ``lk_texels`` from ``shadow.hex``, three cycles after ``lk_grant``,
+       and ``dp_old``, both random in every other cycle and for pipes
+       outside the mask
    * - 8
      - write of the depth request, checked against the depth test
    * - 11
@@ -264,18 +266,20 @@ The bench raises ``lookup_open`` 10 to 60 cycles after reset in a pass-2
 case. The lane samples it at the edge that loads its request register, so a
 lookup may still be presented in the cycle after it falls, but never in a
 cycle that follows one with ``lookup_open`` low. In the ``gaps`` run it falls
-for 1 to 8 cycles at random once open, so that some denials reach the lane
-while it may not present the replay.
+for 1 to 8 cycles at random once open, so that some denials fall in cycles
+with lookups closed.
 
-The bench denies only the oldest lookup that has not been granted. It then
-expects the lane to present that lookup again with ``lk_prio`` equal to its
-number of denials (saturating at 7), and the lookups issued behind it again
-in order. Lookups that the lane presents with ``lk_prio`` 0 before the replay
-are taken as issued behind the denied one; they are granted and must be
-presented again.
+The bench keeps the lane's lookups in a queue, as the hub does. The oldest
+arbitrates in each cycle after the one in which it was presented, and two
+cycles after each of its denials; the bench grants or denies it at random.
+It checks that every lookup is presented once and in order, and only with a
+credit: at most four presented beyond the grants that reached the lane two
+cycles before.
 
-These checks run in every lane test: each depth request and each distinct
-lookup against ``expected_dp.hex`` and ``expected_lk.hex`` in order; no lookup
+These checks run in every lane test: each depth request and each lookup
+against ``expected_dp.hex`` and ``expected_lk.hex`` in order, where in pass 1
+one request may also stand for the next two expected ones, packed on one
+pair with a pixel of each (``doc/interface.rst``, Depth); no lookup
 after a cycle with ``lookup_open`` low; footprints of adjacent texels inside
 the map; ``dp_bank`` 0 in pass 2; each write in cycle 8 with exactly the halves that
 pass the depth test against the returned ``dp_old`` and the new data; no write
@@ -341,15 +345,15 @@ Run it from the repository root after a change to the model.
        oldest lookups denied.
    * - ``alternate``
      - ``lane_pass2``
-     - The first lookup denied nine times (``lk_prio`` saturates), then every
-       other decision a denial.
+     - The first lookup denied nine times, then every other decision a
+       denial.
    * - ``stalls``
      - ``lane_pass2``
      - 70% broadcast gaps and half of the decisions denials.
    * - ``gaps``
      - ``lane_pass2``
      - 40% of the decisions denials and ``lookup_open`` low for 1 to 8 cycles
-       at random. At least five denials must reach the lane while lookups are
+       at random. At least five denials must fall in cycles with lookups
        closed.
    * - ``corners1``
      - ``lane_corners1``
@@ -404,6 +408,14 @@ built, the runs are short:
 Every top-level run also passed from five random register starts in
 Verilator and in the simulator.
 
+``tests/rate/run.sh`` runs the ``workload`` run in the simulator with a probe
+bound into the bench (``tests/rate/smr_rate_probe.sv``). The probe reads lane
+and hub registers by name, so it stays out of the bench, which also runs on
+netlists. For each pass it prints the cycles and fragments, the front end's
+stalls, and for each lane the cycles that issue a pair, that the scout spends
+without one, that the pipe holds a pair, that wait for the setup register or
+an empty FIFO, and the lookup requests, grants and denials.
+
 .. list-table:: Plusargs
    :header-rows: 1
 
@@ -439,8 +451,8 @@ Not checked
   ``smr_top``, which the top-level bench sees only through the tile.
 * ``DISCARDS`` saturation, ``W_NEAR`` or ``W_FAR`` outside the range that
   software must keep, and unused vertex encodings other than the case files'.
-* The lane with ``lk_grant`` high in cycles where it has no request two
-  cycles before, and under reset in mid-pass.
+* The lane with ``lk_grant`` high while it has no request waiting, and under
+  reset in mid-pass.
 * The lane's intake rate in pass 1, and in pass 2 for triangles with more
   than one pixel pair in its rows.
 * Mutants that survive the top bench: an inverted bit of a lane's registered
@@ -448,6 +460,6 @@ Not checked
   64), and a reset pipeline stage that loses its reset (the stage releases
   within a cycle, which no run sees); the others found were equivalent or
   unreachable, or slowed the lane only.
-* The ``lk_prio`` saturation at 7 at the top level (the lane bench reaches
-  it); no top-level run was found that denies one lookup more than three
-  times.
+* The hub's priority saturation at 7, which now lies inside the hub: no
+  run of either bench or of the hub unit test was checked to deny one lookup
+  more than seven times.

@@ -14,23 +14,28 @@ import gen_cases
 
 @dataclass
 class Timing:
-    fifo_beats: int = 8            # per-lane triangle FIFO
+    """Defaults are the lane and hub as built: FIFO of 24 beats, row records, hub retry."""
+    fifo_beats: int = 24           # per-lane triangle FIFO
     front_capacity: int = 16       # vertices in transform and setup before intake stalls
     transform_latency: tuple = (4, 8)
     setup_latency: tuple = (6, 8)
     raster_to_depth: int = 3       # pass 1: pair issue to depth request
     raster_to_lookup: int = 8      # pass 2: pair issue to lookup request
+    lookup_slack: int = 4          # pass 2: pairs the lookup buffer holds beyond the pipeline
     lookup_to_depth: int = 10      # pass 2: lookup request to depth request
     write_delay: int = 11          # depth request to the SRAM write edge
     wr_valid_delay: int = 8        # depth request to wr_valid
     barrier_quiet: int = 11        # cycles with no dp_valid or wr_valid
-    replay_cost: int = 4           # a denied lookup is presented again 4 cycles later
+    replay_cost: int = 2           # a denied lookup arbitrates again this many cycles later
     skip_pairs: int = 4            # empty pairs skipped in one cycle
     shadow_ports: int = 2          # ports per shadow bank in pass 2
     pack_rows: bool = False        # share a pair between consecutive triangles in one row
-    walker: str = "window"         # how empty pairs are skipped, see lane_actions
+    walker: str = "records"        # how a row is walked, see lane_actions and row_records
     pass2_interval: int = 2        # cycles per vertex and per triangle in pass 2
-    squash_takes_ports: bool = True
+    squash_takes_ports: bool = False  # requests behind a denied one still take ports (lane replay)
+    record_slots: int = 2          # records walker: complete row records held for the walker
+    closed_rows: bool = True       # records walker: a row ends where an edge closes it
+    pack_passes: tuple = (1,)      # records walker: passes whose row ends are packed
 
 
 # lane work per triangle
@@ -43,7 +48,8 @@ def lane_actions(pairs, skip_pairs, walker="window"):
     one with a fragment; a row ends at its first empty pair after a covered one, since a
     triangle covers one run of pixels a row.
     strict: a cycle either issues one pair or skips up to skip_pairs empty pairs.
-    span: each row starts at its first covered pair and rows without one cost nothing."""
+    span: each row starts at its first covered pair and rows without one cost nothing.
+    box: as window, but a row ends only at its last window, as in the first lane RTL."""
     rows = {}
     order = []
     for index, (x, y, mask) in enumerate(pairs):
@@ -64,6 +70,24 @@ def lane_actions(pairs, skip_pairs, walker="window"):
                 else:
                     run += 1
             actions.extend([None] * -(-run // skip_pairs))
+            continue
+        if walker == "box":
+            start = 0
+            while True:
+                window = [i for i in range(start, min(start + skip_pairs, len(row)))]
+                useful = [i for i in window if row[i][1]]
+                last_window = start + skip_pairs >= len(row)
+                if useful:
+                    actions.append(row[useful[0]][0])
+                    tail = [i for i in useful if i > useful[0]]
+                    if not tail and last_window:
+                        break
+                    start = useful[0] + 1 if tail else start + skip_pairs
+                else:
+                    actions.append(None)
+                    if last_window:
+                        break
+                    start += skip_pairs
             continue
         covered = [i for i, (_, mask) in enumerate(row) if mask]
         if walker == "span":
@@ -98,6 +122,57 @@ def packed_actions(triangle_pairs, lane, skip_pairs, walker):
                    for i, (x, y, mask) in enumerate(pairs[lane])]
         per_triangle.append(lane_actions(trimmed, skip_pairs, walker))
     return per_triangle
+
+
+def row_records(tri, pairs, window=4, closed_rows=True):
+    """Scout work of one lane on one triangle, as the lane's raster does it: per row, the
+    window in which the run's first pair is seen and the window in which its end is known,
+    with the run itself, or the windows of a row without a fragment. A row ends at its last
+    window, at the first uncovered pair after the run, or (closed_rows) where an edge that
+    does not rise to the right is negative at the window's last pixel."""
+    rows = {}
+    order = []
+    for index, (x, y, mask) in enumerate(pairs):
+        if y not in rows:
+            rows[y] = []
+            order.append(y)
+        rows[y].append((index, x, mask))
+    items = []
+    for y in order:
+        row = rows[y]
+        count = len(row)
+        first = None
+        windows = 0
+        start = 0
+        while True:
+            base = windows * window
+            windows += 1
+            useful = [row[base + j][2] != 0 if base + j < count else False for j in range(window)]
+            last_window = base + window >= count
+            if closed_rows and not last_window:
+                px = row[base][1] + 2 * window - 1
+                for value, step_x, step_y in tri.edges:
+                    edge = model.plane_at((value, step_x, step_y), px - tri.xmin, y - tri.ymin)
+                    if edge < 0 and step_x <= 0:
+                        last_window = True
+            tail_open = useful[-1] and not last_window
+            if first is None:
+                if any(useful):
+                    first = base + useful.index(True)
+                    start = windows - 1
+                    if not tail_open:
+                        break
+                elif last_window:
+                    break
+            elif not useful[0] or not tail_open:
+                break
+        if first is None:
+            items.append((windows, None))
+            continue
+        covered = [i for i, (_, _, mask) in enumerate(row) if mask]
+        run = [(row[i][0], row[i][1], y, row[i][2]) for i in range(first, covered[-1] + 1)]
+        items.append((windows, (start, run)))
+    return items
 
 
 def footprint_words(prints, mask):
@@ -161,6 +236,18 @@ class Lane:
         self.replay_cycles = 0
         self.idle = 0
         self.held = 0
+        # records walker
+        self.prep = None              # (pass, number) in the setup register, with its ready cycle
+        self.prep_ready = 0
+        self.scout = None             # row items of the triangle being scanned
+        self.scout_pass = None
+        self.scout_window = 0
+        self.records = deque()        # complete records: (avail, pass, run)
+        self.walk = deque()           # pairs of the record being walked
+        self.walk_pass = None
+        self.emit = None              # pair in the emit register: (pass, lookups)
+        self.marker = None
+        self.search = 0
 
 
 def simulate(beats, config_writes, tile, timing):
@@ -177,6 +264,13 @@ def simulate(beats, config_writes, tile, timing):
             else:
                 actions[(pass_number, lane)] = [lane_actions(t[lane], timing.skip_pairs, timing.walker)
                                                 for t in triangles]
+
+    records = {}
+    if timing.walker == "records":
+        for pass_number, triangles, pairs in ((1, tile.triangles1, tile.pairs1), (2, tile.triangles2, tile.pairs2)):
+            for lane in range(model.LANES):
+                records[(pass_number, lane)] = [row_records(t, p[lane], closed_rows=timing.closed_rows)
+                                                for t, p in zip(triangles, pairs)]
 
     # shadow words of every pass-2 pair, in lane issue order
     lookup_words = [deque(footprint_words(prints, mask) for mask, prints in tile.lanes2[lane].lookups)
@@ -246,7 +340,10 @@ def simulate(beats, config_writes, tile, timing):
                 bus_stalls += 1
 
         for lane in lanes:
-            lane_step(lane, cycle, timing, actions, lookup_words)
+            if timing.walker == "records":
+                lane_step_records(lane, cycle, timing, records, lookup_words)
+            else:
+                lane_step(lane, cycle, timing, actions, lookup_words)
 
         if barrier_open is not None and cycle >= barrier_open:
             arbitrate(lanes, cycle, timing)
@@ -258,7 +355,7 @@ def simulate(beats, config_writes, tile, timing):
                                max(lane.eop[1] for lane in lanes) + 1)
             pass1_last_request = last_request
 
-        if all(lane.eop[2] is not None and not lane.pre_lookup for lane in lanes):
+        if all(lane.eop[2] is not None and not lane.pre_lookup and lane.emit is None for lane in lanes):
             end = max(lane.last_write or 0 for lane in lanes)
             if cycle >= end:
                 break
@@ -299,7 +396,7 @@ def lane_step(lane, cycle, timing, actions, lookup_words):
 
     # hold the raster while the pass-2 pipeline ahead of the lookup is full
     pass_number = lane.current
-    if pass_number == 2 and len(lane.pre_lookup) >= timing.raster_to_lookup + 2:
+    if pass_number == 2 and len(lane.pre_lookup) >= timing.raster_to_lookup + timing.lookup_slack:
         lane.held += 1
         return
     action = lane.actions.popleft()
@@ -312,6 +409,117 @@ def lane_step(lane, cycle, timing, actions, lookup_words):
                                     lookup_words[lane.number].popleft()))
     if not lane.actions:
         lane.current = None
+
+
+def lane_step_records(lane, cycle, timing, records, lookup_words):
+    """One cycle of a lane whose raster scouts each row for its run and keeps row records for
+    a walker that issues one pair a cycle, as smr_lane_raster does."""
+    # load the setup register from the FIFO, a beat a cycle, whatever the raster does
+    loaded = load_prep(lane, cycle, records)
+
+    # the pass-2 pipeline ahead of the lookup holds the raster when full
+    if len(lane.pre_lookup) >= timing.raster_to_lookup + timing.lookup_slack:
+        lane.held += 1
+        return
+
+    # issue the pair in the emit register
+    if lane.emit is not None:
+        pass_number, lookups = lane.emit
+        lane.busy[pass_number] += 1
+        if pass_number == 1:
+            lane.last_depth[1] = cycle + timing.raster_to_depth
+        else:
+            words = frozenset()
+            for _ in range(lookups):
+                words |= lookup_words[lane.number].popleft()
+            lane.pre_lookup.append((cycle + timing.raster_to_lookup, words))
+    elif lane.scout is not None:
+        lane.search += 1
+    else:
+        lane.idle += 1
+
+    # walker: the next pair of the run, else the oldest complete record
+    if lane.walk:
+        lane.emit = (lane.walk_pass, 1)
+        pair = lane.walk.popleft()
+        if not lane.walk:
+            pack_record(lane, cycle, timing, pair)
+    elif lane.records and lane.records[0][0] <= cycle:
+        _, lane.walk_pass, run = lane.records.popleft()
+        lane.walk = deque(run)
+        pair = lane.walk.popleft()
+        lane.emit = (lane.walk_pass, 1)
+        if not lane.walk:
+            pack_record(lane, cycle, timing, pair)
+    else:
+        lane.emit = None
+
+    # scout: one window a cycle, and none while every slot holds a complete record
+    if lane.scout:
+        if len(lane.records) >= timing.record_slots:
+            return
+        window_count, record = lane.scout[0]
+        if lane.scout_window + 1 < window_count:
+            lane.scout_window += 1
+            return
+        if record is not None:
+            lane.records.append((cycle + 1, lane.scout_pass, record[1]))
+        lane.scout.popleft()
+        lane.scout_window = 0
+        if lane.scout:
+            return
+        lane.scout = None
+
+    # take the next triangle from the setup register, in the cycle the last row ends, and
+    # let the setup register load again in the same cycle
+    if lane.scout is None and lane.prep is not None and lane.prep_ready <= cycle:
+        kind, pass_number, number = lane.prep
+        lane.prep = None
+        if kind == "marker":
+            lane.marker = pass_number
+        else:
+            lane.scout = deque(records[(pass_number, lane.number)][number])
+            lane.scout_pass = pass_number
+            lane.scout_window = 0
+        if not loaded:
+            load_prep(lane, cycle, records)
+
+    # end of pass once the raster has drained
+    if lane.marker is not None and lane.scout is None and not lane.records and not lane.walk \
+            and lane.emit is None:
+        lane.eop[lane.marker] = cycle
+        lane.marker = None
+
+
+def load_prep(lane, cycle, records):
+    """Load the setup register from the FIFO: a beat a cycle. A triangle with no row in the
+    lane is dropped there and takes its cycle."""
+    if lane.prep is not None or not lane.fifo:
+        return False
+    kind, pass_number, number = lane.fifo.popleft()
+    beats = 2 if kind != "marker" and pass_number == 2 else 1
+    lane.fifo_used -= beats
+    if kind == "marker" or records[(pass_number, lane.number)][number]:
+        lane.prep = (kind, pass_number, number)
+        lane.prep_ready = cycle + beats
+    return True
+
+
+def pack_record(lane, cycle, timing, pair):
+    """Merge the next record's first pair into the last pair of a run when it lies on the same
+    pair of the same row and covers the other pixel."""
+    if lane.walk_pass not in timing.pack_passes or not lane.records:
+        return
+    avail, pass_number, run = lane.records[0]
+    if avail > cycle or pass_number != lane.walk_pass:
+        return
+    _, x, y, mask = pair
+    _, next_x, next_y, next_mask = run[0]
+    if (next_x, next_y) != (x, y) or mask & next_mask:
+        return
+    lane.records.popleft()
+    lane.emit = (lane.walk_pass, 2)
+    lane.walk = deque(run[1:])
 
 
 def arbitrate(lanes, cycle, timing):
@@ -367,23 +575,32 @@ def report(name, result):
         name, total / result["cycles"], total, result["cycles"]))
 
 
+# The lane and hub as first planned, and the first RTL's walk over the whole box row. The
+# walker of these has no setup register, so a FIFO of 3 stands for the first RTL's 2 and
+# its setup register.
+PLANNED = dict(fifo_beats=8, walker="window", replay_cost=4, squash_takes_ports=True, lookup_slack=2)
+FIRST_RTL = dict(PLANNED, fifo_beats=3, walker="box")
+LANE_RETRY = dict(replay_cost=4, squash_takes_ports=True, lookup_slack=2)
+ONE_SLOT = dict(record_slots=1, pack_passes=(), closed_rows=False)
+
+
 def main():
     parser = argparse.ArgumentParser(description="cycle-level throughput of the reference tile")
-    parser.add_argument("--fifo", type=int, default=8, help="per-lane triangle FIFO depth in beats")
-    parser.add_argument("--pack", action="store_true", help="share pairs between consecutive triangles")
+    parser.add_argument("--fifo", type=int, default=24, help="per-lane triangle FIFO depth in beats")
+    parser.add_argument("--planned", action="store_true", help="model the lane and hub as first planned")
     parser.add_argument("--variants", action="store_true", help="also run the variants")
     args = parser.parse_args()
 
     print("throughput: rendering the reference tile", flush=True)
     case = gen_cases.case_reference()
     tile = case.result.tiles[0]
-    timing = Timing(fifo_beats=args.fifo, pack_rows=args.pack)
+    timing = Timing(**PLANNED) if args.planned else Timing(fifo_beats=args.fifo)
     result = simulate(case.beats, case.config, tile, timing)
     report("reference", result)
     for lane in result["lanes"]:
-        print("  lane %d: busy %d + %d, held %d, denials %d, replay %d, idle %d cycles" % (
+        print("  lane %d: busy %d + %d, held %d, denials %d, replay %d, search %d, idle %d cycles" % (
             lane.number, lane.busy[1], lane.busy[2], lane.held, lane.denials, lane.replay_cycles,
-            lane.idle))
+            lane.search, lane.idle))
     print("  last vertex at cycle %d, last pass-1 request at %d, barrier opens at %d" % (
         result["last_vertex"], result["pass1_last_request"], result["barrier_open"]))
     print("  bus stalls %d, intake stalls %d" % (result["bus_stalls"], result["intake_stalls"]))
@@ -391,28 +608,26 @@ def main():
     print("fragments_per_cycle %.3f" % (total / result["cycles"]))
 
     if args.variants:
-        retry = dict(squash_takes_ports=False, replay_cost=1)
         variants = (
-            ("strict skipping", Timing(walker="strict")),
-            ("fifo 4", Timing(fifo_beats=4)),
-            ("fifo 16", Timing(fifo_beats=16)),
-            ("fifo 64", Timing(fifo_beats=64)),
-            ("packed rows", Timing(pack_rows=True)),
-            ("span walker", Timing(walker="span")),
-            ("hub drops requests behind a denial", Timing(squash_takes_ports=False)),
-            ("hub retries a denied footprint", Timing(**retry)),
-            ("span walker, hub retry", Timing(walker="span", **retry)),
-            ("span walker, hub retry, packed rows, fifo 16",
-             Timing(walker="span", pack_rows=True, fifo_beats=16, **retry)),
-            ("span walker, hub retry, pass 2 at one vertex a cycle",
-             Timing(walker="span", pass2_interval=1, **retry)),
-            ("span walker, hub retry, pass 2 at one vertex a cycle, packed rows",
-             Timing(walker="span", pass2_interval=1, pack_rows=True, **retry)),
-            ("span walker, unlimited shadow ports", Timing(walker="span", shadow_ports=64)))
+            ("planned: window walker, lane replay, fifo 8", Timing(**PLANNED)),
+            ("first RTL walker: walk to the box edge, fifo 3", Timing(**FIRST_RTL)),
+            ("first RTL walker, fifo 16", Timing(**dict(FIRST_RTL, fifo_beats=16))),
+            ("row records, one slot, lane replay, fifo 16", Timing(fifo_beats=16, **ONE_SLOT, **LANE_RETRY)),
+            ("row records, one slot, hub retry, fifo 16", Timing(fifo_beats=16, lookup_slack=2, **ONE_SLOT)),
+            ("two slots, pass-1 packing, fifo 16", Timing(fifo_beats=16, lookup_slack=2, closed_rows=False)),
+            ("closed rows, fifo 16", Timing(fifo_beats=16, lookup_slack=2)),
+            ("as built: fifo 24, lookup buffer 8", Timing()),
+            ("fifo 32, lookup buffer 10", Timing(fifo_beats=32, lookup_slack=6)),
+            ("packing in pass 2 too", Timing(pack_passes=(1, 2))),
+            ("hub retry one cycle after a denial", Timing(replay_cost=1)),
+            ("pass 2 at one vertex a cycle", Timing(pass2_interval=1)),
+            ("unlimited shadow ports", Timing(shadow_ports=64)),
+            ("span walker, hub retry, packed rows, fifo 16 (plan)",
+             Timing(walker="span", pack_rows=True, fifo_beats=16, replay_cost=1, lookup_slack=2)))
         for label, variant in variants:
             figures = simulate(case.beats, case.config, tile, variant)
             denials = sum(lane.denials for lane in figures["lanes"])
-            print("%-66s %5d %5d %5d  %.2f  (%d denials)" % (
+            print("%-62s %5d %5d %5d  %.2f  (%d denials)" % (
                 label, figures["pass1_cycles"], figures["pass2_cycles"], figures["cycles"],
                 total / figures["cycles"], denials), flush=True)
 

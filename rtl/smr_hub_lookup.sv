@@ -7,7 +7,6 @@ module smr_hub_lookup (
   input  logic         open,
   input  logic [3:0]   lk_valid,
   input  logic [7:0]   lk_mask,
-  input  logic [11:0]  lk_prio,
   input  logic [207:0] lk_footprint,
   output logic [3:0]   lk_grant,
   output logic [511:0] lk_texels,
@@ -19,42 +18,138 @@ module smr_hub_lookup (
   input  logic [63:0]  bank_word_port
 );
 
-  // Request registers
+  // Request queues. Each lane's requests wait here in order until they are
+  // granted: the head arbitrates, the prior register holds the request that
+  // arbitrated in the cycle before, and a skid of two takes what arrives
+  // behind them. The head moves on after every arbitration as if it had
+  // been granted, because the grant is known too late in the cycle to steer
+  // 54 bits. A denial seen in the grant register then masks the new head
+  // for one cycle and swaps it with the prior register, so the denied
+  // request arbitrates again two cycles after its denial and no later
+  // request of its lane is granted before it. While a denied request
+  // cycles this way, head and prior hold it and the request behind it, and
+  // the lane's four credits leave at most two for the skid.
   logic [3:0]   valid_q;
   logic [7:0]   mask_q;
   logic [11:0]  priority_q;
   logic [207:0] footprint_q;
+  logic [3:0]   valid2_q;
+  logic [3:0]   deny;
+  logic [3:0]   arbitrate;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      valid_q <= 4'd0;
-    end else begin
-      valid_q <= lk_valid & {4{open}};
-    end
-  end
+  assign deny      = valid2_q & ~lk_grant;
+  assign arbitrate = valid_q & ~deny;
 
-  for (genvar l = 0; l < 4; l++) begin : g_request
-    logic        request_clk;
-    logic [1:0]  mask;
+  for (genvar l = 0; l < 4; l++) begin : g_queue
+    logic        incoming;
+    logic [53:0] incoming_data;
+    logic        head_valid;
+    logic        swap_q;
+    logic        use_prior;
+    logic [1:0]  skid_count;
+    logic        skid_read;
+    logic        skid_write;
+    logic        take_skid;
+    logic        to_skid;
+    logic [53:0] skid_data [2];
+    logic [53:0] head_data;
     logic [2:0]  level;
-    logic [51:0] footprint;
+    logic        prior_valid;
+    logic [53:0] prior_data;
+    logic [2:0]  prior_level;
+    logic [2:0]  raised;
 
-    smr_clock_gate u_gate (
+    assign incoming      = lk_valid[l] & open;
+    assign incoming_data = {lk_mask[2*l +: 2], lk_footprint[52*l +: 52]};
+    assign use_prior     = deny[l] | (swap_q & prior_valid);
+    assign take_skid     = !use_prior && skid_count != 2'd0;
+    assign to_skid       = incoming && (use_prior || skid_count != 2'd0);
+    assign raised        = (prior_level == 3'd7) ? 3'd7 : prior_level + 3'd1;
+
+    // Skid entries
+    for (genvar i = 0; i < 2; i++) begin : g_skid
+      logic        skid_clk;
+      logic [53:0] data;
+
+      smr_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (incoming && skid_write == 1'(i)),
+        .test_enable (scan_en),
+        .gated_clk   (skid_clk)
+      );
+
+      always_ff @(posedge skid_clk) begin
+        data <= incoming_data;
+      end
+
+      assign skid_data[i] = data;
+    end
+
+    // Head and prior registers
+    logic head_clk;
+    logic prior_clk;
+
+    smr_clock_gate u_head_gate (
       .clk         (clk),
-      .enable      (lk_valid[l] & open),
+      .enable      (use_prior || skid_count != 2'd0 || incoming),
       .test_enable (scan_en),
-      .gated_clk   (request_clk)
+      .gated_clk   (head_clk)
     );
 
-    always_ff @(posedge request_clk) begin
-      mask <= lk_mask[2*l +: 2];
-      level <= lk_prio[3*l +: 3];
-      footprint <= lk_footprint[52*l +: 52];
+    smr_clock_gate u_prior_gate (
+      .clk         (clk),
+      .enable      (head_valid || prior_valid),
+      .test_enable (scan_en),
+      .gated_clk   (prior_clk)
+    );
+
+    always_ff @(posedge head_clk) begin
+      if (use_prior)
+        head_data <= prior_data;
+      else if (take_skid)
+        head_data <= skid_data[skid_read];
+      else
+        head_data <= incoming_data;
     end
 
-    assign mask_q[2*l +: 2] = mask;
-    assign priority_q[3*l +: 3] = level;
-    assign footprint_q[52*l +: 52] = footprint;
+    always_ff @(posedge prior_clk) begin
+      prior_data <= head_data;
+    end
+
+    // Queue state
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        head_valid  <= 1'b0;
+        level       <= 3'd0;
+        prior_valid <= 1'b0;
+        prior_level <= 3'd0;
+        swap_q      <= 1'b0;
+        skid_count  <= 2'd0;
+        skid_read   <= 1'b0;
+        skid_write  <= 1'b0;
+      end else begin
+        head_valid  <= use_prior || take_skid || incoming;
+        if (deny[l])
+          level <= raised;
+        else if (use_prior)
+          level <= prior_level;
+        else
+          level <= 3'd0;
+        prior_valid <= head_valid;
+        prior_level <= level;
+        swap_q      <= deny[l];
+        skid_count  <= skid_count + 2'(to_skid) - 2'(take_skid);
+        if (take_skid)
+          skid_read <= !skid_read;
+        if (to_skid)
+          skid_write <= !skid_write;
+      end
+    end
+
+    assign valid_q[l]              = head_valid;
+    assign mask_q[2*l +: 2]        = head_data[53:52];
+    assign priority_q[3*l +: 3]    = level;
+    assign footprint_q[52*l +: 52] = head_data[51:0];
   end
 
   // Arbitration
@@ -62,7 +157,7 @@ module smr_hub_lookup (
   logic [3:0] grant;
 
   smr_hub_arbiter u_arbiter (
-    .request_valid     (valid_q),
+    .request_valid     (arbitrate),
     .request_mask      (mask_q),
     .request_priority  (priority_q),
     .request_footprint (footprint_q),
@@ -75,15 +170,13 @@ module smr_hub_lookup (
   );
 
   // Grant register
-  logic [3:0] valid2_q;
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       lk_grant <= 4'd0;
       valid2_q <= 4'd0;
     end else begin
       lk_grant <= grant;
-      valid2_q <= valid_q;
+      valid2_q <= arbitrate;
     end
   end
 
@@ -93,7 +186,7 @@ module smr_hub_lookup (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       rotation_q <= 2'd0;
-    end else if (|(valid2_q & ~lk_grant)) begin
+    end else if (|deny) begin
       rotation_q <= rotation_q + 2'd1;
     end
   end

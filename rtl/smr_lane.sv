@@ -21,7 +21,6 @@ module smr_lane
   input  logic                        lookup_open,
   output logic                        lk_valid,
   output logic [LK_MASK_WIDTH-1:0]    lk_mask,
-  output logic [LK_PRIO_WIDTH-1:0]    lk_prio,
   output logic [LK_FOOT_WIDTH-1:0]    lk_footprint,
   input  logic                        lk_grant,
   input  logic [LK_TEXELS_WIDTH-1:0]  lk_texels,
@@ -43,8 +42,8 @@ module smr_lane
 );
 
   localparam int PIPES         = PIPES_PER_LANE;
-  localparam int QUEUE_DEPTH   = 2;
-  localparam int LOOKUP_DEPTH  = 6;
+  localparam int QUEUE_DEPTH   = 24;
+  localparam int LOOKUP_DEPTH  = 8;
   localparam int PIPE_COMPARE  = 38;
   localparam int ISSUE_WIDTH   = LK_MASK_WIDTH + LK_FOOT_WIDTH;
   localparam int COMPARE_WIDTH = 11 + PIPE_COMPARE * PIPES;
@@ -67,6 +66,7 @@ module smr_lane
   // Broadcast beat queue
   logic         queue_valid;
   logic [1:0]   queue_kind;
+  logic [1:0]   queue_kind_copy;
   logic [383:0] queue_data;
   logic         queue_pop;
 
@@ -82,7 +82,8 @@ module smr_lane
     .ready      (bcast_ready),
     .pop        (queue_pop),
     .head_valid (queue_valid),
-    .head_data  ({queue_kind, queue_data})
+    .head_data  ({queue_kind, queue_data}),
+    .head_copy  (queue_kind_copy)
   );
 
   // Triangle start values
@@ -115,6 +116,7 @@ module smr_lane
     .cfg_bias         (bias_q),
     .head_valid       (queue_valid),
     .head_kind        (queue_kind),
+    .head_kind_copy   (queue_kind_copy),
     .head_data        (queue_data),
     .pop              (queue_pop),
     .take             (take),
@@ -160,8 +162,12 @@ module smr_lane
   logic [16:0]      emit_bias;
   logic [4:0][31:0] emit_value;
   logic [4:0][31:0] emit_step;
+  logic [31:0]      emit_a_pixel1;
 
-  smr_lane_raster u_raster (
+  // A packed pair gains nothing with one pipe, which takes its pixels in turn
+  smr_lane_raster #(
+    .PACK (PIPES == 2)
+  ) u_raster (
     .clk              (clk),
     .rst_n            (rst_n),
     .scan_en          (scan_en),
@@ -195,7 +201,8 @@ module smr_lane
     .emit_mask        (emit_mask),
     .emit_bias        (emit_bias),
     .emit_value       (emit_value),
-    .emit_step        (emit_step)
+    .emit_step        (emit_step),
+    .emit_a_pixel1    (emit_a_pixel1)
   );
 
   // Pixels of a pair: both at once with two pipes, one after the other with one
@@ -358,14 +365,22 @@ module smr_lane
   logic [PIPES-1:0][11:0] depth_camera;
 
   for (genvar p = 0; p < PIPES; p++) begin : g_pipe
+    // Plane A comes per pixel from the raster, since a packed pair can mix
+    // two triangles
+    logic [4:0][31:0] pipe_value;
+    logic [4:0][31:0] pipe_step;
+
+    assign pipe_value = {emit_value[4:1], pipe_offset[p] ? emit_a_pixel1 : emit_value[0]};
+    assign pipe_step  = {emit_step[4:1], 32'd0};
+
     smr_lane_fragment u_fragment (
       .clk          (clk),
       .scan_en      (scan_en),
       .load_value   (load_value),
       .pass2        (emit_pass2),
       .offset       (pipe_offset[p]),
-      .plane_value  (emit_value),
-      .plane_step   (emit_step),
+      .plane_value  (pipe_value),
+      .plane_step   (pipe_step),
       .q_min        (q_min_q),
       .q_max        (q_max_q),
       .depth_value  (depth_value[p]),
@@ -412,7 +427,8 @@ module smr_lane
     .ISSUE_WIDTH   (ISSUE_WIDTH),
     .COMPARE_WIDTH (COMPARE_WIDTH),
     .TEXEL_WIDTH   (LK_TEXELS_WIDTH),
-    .DEPTH         (LOOKUP_DEPTH)
+    .DEPTH         (LOOKUP_DEPTH),
+    .CREDITS       (LK_CREDITS)
   ) u_lookup (
     .clk            (clk),
     .rst_n          (rst_n),
@@ -424,7 +440,6 @@ module smr_lane
     .idle           (lookup_idle),
     .lookup_open    (lookup_open),
     .lk_valid       (lk_valid),
-    .lk_prio        (lk_prio),
     .lk_request     ({lk_mask, lk_footprint}),
     .lk_grant       (lk_grant),
     .lk_texels      (lk_texels),

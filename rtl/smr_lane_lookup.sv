@@ -1,10 +1,11 @@
-// Lookup issue, replay and retire
+// Lookup issue and retire
 
 module smr_lane_lookup #(
   parameter int ISSUE_WIDTH   = 54,
   parameter int COMPARE_WIDTH = 87,
   parameter int TEXEL_WIDTH   = 128,
-  parameter int DEPTH         = 6
+  parameter int DEPTH         = 6,
+  parameter int CREDITS       = 4
 ) (
   input  logic                     clk,
   input  logic                     rst_n,
@@ -18,7 +19,6 @@ module smr_lane_lookup #(
 
   input  logic                     lookup_open,
   output logic                     lk_valid,
-  output logic [2:0]               lk_prio,
   output logic [ISSUE_WIDTH-1:0]   lk_request,
   input  logic                     lk_grant,
   input  logic [TEXEL_WIDTH-1:0]   lk_texels,
@@ -28,25 +28,22 @@ module smr_lane_lookup #(
   output logic [TEXEL_WIDTH-1:0]   compare_texels
 );
 
-  localparam int PTR_WIDTH   = $clog2(DEPTH);
-  localparam int COUNT_WIDTH = $clog2(DEPTH + 1);
+  localparam int PTR_WIDTH    = $clog2(DEPTH);
+  localparam int COUNT_WIDTH  = $clog2(DEPTH + 1);
+  localparam int CREDIT_WIDTH = $clog2(CREDITS + 1);
 
-  logic [PTR_WIDTH-1:0]   tail;
-  logic [PTR_WIDTH-1:0]   head;
-  logic [PTR_WIDTH-1:0]   issue;
-  logic [COUNT_WIDTH-1:0] count;
-  logic [2:0]             pending;
-  logic [2:0]             prio_count;
-  logic                   flight1;
-  logic                   flight2;
-  logic                   flight3;
-  logic                   grant_q;
+  logic [PTR_WIDTH-1:0]    tail;
+  logic [PTR_WIDTH-1:0]    head;
+  logic [PTR_WIDTH-1:0]    issue;
+  logic [COUNT_WIDTH-1:0]  count;
+  logic [CREDIT_WIDTH-1:0] pending;
+  logic                    grant_q;
 
   function automatic logic [PTR_WIDTH-1:0] next_ptr(input logic [PTR_WIDTH-1:0] ptr);
     return (ptr == PTR_WIDTH'(DEPTH - 1)) ? '0 : ptr + 1'b1;
   endfunction
 
-  // Entries live from the write to the confirmation of their grant
+  // Entries live from the write to their grant
   logic [ISSUE_WIDTH-1:0]   issue_column   [DEPTH];
   logic [COMPARE_WIDTH-1:0] compare_column [DEPTH];
 
@@ -71,77 +68,53 @@ module smr_lane_lookup #(
     assign compare_column[i] = compare_part;
   end
 
-  // The grant registered in cycle 3 always answers the oldest entry
-  logic       confirm;
-  logic       deny;
-  logic       available;
-  logic       fresh;
-  logic       reissue;
-  logic       load_request;
-  logic [2:0] prio_raised;
+  // The hub keeps a lane's requests in order until each is granted, so the
+  // grant registered in cycle 3 answers the oldest request presented. A
+  // request is presented only with a credit, and a credit comes back with
+  // the registered grant.
+  logic confirm;
+  logic available;
+  logic credit;
+  logic fresh;
 
-  assign confirm      = flight3 && grant_q;
-  assign deny         = flight3 && !grant_q;
-  assign available    = (count > COUNT_WIDTH'(pending));
-  assign fresh        = !deny && lookup_open && available;
-  assign reissue      = deny && lookup_open;
-  assign load_request = fresh || reissue;
-  assign prio_raised  = (prio_count == 3'd7) ? 3'd7 : prio_count + 3'd1;
-  assign full         = (count == COUNT_WIDTH'(DEPTH));
+  assign confirm   = grant_q;
+  assign available = (count > COUNT_WIDTH'(pending));
+  assign credit    = (pending < CREDIT_WIDTH'(CREDITS)) || confirm;
+  assign fresh     = lookup_open && available && credit;
+  assign full      = (count == COUNT_WIDTH'(DEPTH));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      tail       <= '0;
-      head       <= '0;
-      issue      <= '0;
-      count      <= '0;
-      pending    <= '0;
-      prio_count <= '0;
-      lk_valid   <= 1'b0;
-      flight1    <= 1'b0;
-      flight2    <= 1'b0;
-      flight3    <= 1'b0;
-      grant_q    <= 1'b0;
+      tail     <= '0;
+      head     <= '0;
+      issue    <= '0;
+      count    <= '0;
+      pending  <= '0;
+      lk_valid <= 1'b0;
+      grant_q  <= 1'b0;
     end else begin
       if (write)
         tail <= next_ptr(tail);
       if (confirm)
         head <= next_ptr(head);
-      count   <= count + COUNT_WIDTH'(write) - COUNT_WIDTH'(confirm);
-      grant_q <= lk_grant;
-
-      // Replay: present the denied entry again and drop everything issued behind it
-      if (deny) begin
-        issue      <= reissue ? next_ptr(head) : head;
-        pending    <= reissue ? 3'd1 : 3'd0;
-        prio_count <= prio_raised;
-      end else begin
-        if (fresh)
-          issue <= next_ptr(issue);
-        pending <= pending + 3'(fresh) - 3'(confirm);
-        if (confirm)
-          prio_count <= 3'd0;
-      end
-
-      lk_valid <= load_request;
-      flight1  <= lk_valid && !deny;
-      flight2  <= flight1 && !deny;
-      flight3  <= flight2 && !deny;
+      if (fresh)
+        issue <= next_ptr(issue);
+      count    <= count + COUNT_WIDTH'(write) - COUNT_WIDTH'(confirm);
+      pending  <= pending + CREDIT_WIDTH'(fresh) - CREDIT_WIDTH'(confirm);
+      lk_valid <= fresh;
+      grant_q  <= lk_grant;
     end
   end
 
   // Entry selects for the request and for retirement
-  logic [PTR_WIDTH-1:0]     request_index;
   logic [ISSUE_WIDTH-1:0]   request_entry;
   logic [COMPARE_WIDTH-1:0] retire_entry;
-
-  assign request_index = deny ? head : issue;
 
   always_comb begin
     request_entry = '0;
     retire_entry  = '0;
     for (int i = 0; i < DEPTH; i++) begin
-      if (request_index == PTR_WIDTH'(i))
+      if (issue == PTR_WIDTH'(i))
         request_entry = issue_column[i];
       if (head == PTR_WIDTH'(i))
         retire_entry = compare_column[i];
@@ -153,17 +126,13 @@ module smr_lane_lookup #(
 
   smr_clock_gate u_request_gate (
     .clk         (clk),
-    .enable      (load_request),
+    .enable      (fresh),
     .test_enable (scan_en),
     .gated_clk   (request_clk)
   );
 
   always_ff @(posedge request_clk) begin
     lk_request <= request_entry;
-    if (deny)
-      lk_prio <= prio_raised;
-    else
-      lk_prio <= (pending == 3'd0) ? prio_count : 3'd0;
   end
 
   // Carry the compare fields of granted entries to cycle 6

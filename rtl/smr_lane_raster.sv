@@ -1,6 +1,8 @@
 // Edge stepping and plane stepping over the lane's rows
 
-module smr_lane_raster (
+module smr_lane_raster #(
+  parameter bit PACK = 1'b1
+) (
   input  logic             clk,
   input  logic             rst_n,
   input  logic             scan_en,
@@ -37,7 +39,8 @@ module smr_lane_raster (
   output logic [1:0]       emit_mask,
   output logic [16:0]      emit_bias,
   output logic [4:0][31:0] emit_value,
-  output logic [4:0][31:0] emit_step
+  output logic [4:0][31:0] emit_step,
+  output logic [31:0]      emit_a_pixel1
 );
 
   localparam logic [1:0] IDLE   = 2'd0;
@@ -122,15 +125,12 @@ module smr_lane_raster (
     assign useful[j] = |covered[j];
   end
 
-  // Pick the first useful pair and the next window start
+  // First and last useful pair of the window
   logic [1:0] first;
+  logic [1:0] last;
   logic       found;
-  logic       tail_empty;
   logic       last_window;
-  logic       row_done;
-  logic       more_rows;
-  logic       triangle_done;
-  logic [1:0] stride;
+  logic       tail_open;
 
   always_comb begin
     if (useful[0])
@@ -144,41 +144,75 @@ module smr_lane_raster (
   end
 
   always_comb begin
-    case (first)
-      2'd0:    tail_empty = ~|useful[3:1];
-      2'd1:    tail_empty = ~|useful[3:2];
-      2'd2:    tail_empty = ~useful[3];
-      default: tail_empty = 1'b1;
-    endcase
+    if (useful[3])
+      last = 2'd3;
+    else if (useful[2])
+      last = 2'd2;
+    else if (useful[1])
+      last = 2'd1;
+    else
+      last = 2'd0;
   end
 
-  assign found         = |useful;
-  assign last_window   = ({1'b0, pair_index} + 7'd3 >= {1'b0, span[6:1]});
-  assign row_done      = (!found || tail_empty) && last_window;
+  assign found = |useful;
+
+  // End the row also where an edge that does not rise to the right is
+  // already negative at the window's last pixel
+  logic [2:0] edge_closed;
+  logic       row_closed;
+
+  for (genvar i = 0; i < 3; i++) begin : g_closed
+    assign edge_closed[i] = edge_at[i][7][31] && (edge_sx[i][23] || edge_sx[i] == 24'd0);
+  end
+
+  assign row_closed  = |edge_closed;
+  assign last_window = ({1'b0, pair_index} + 7'd3 >= {1'b0, span[6:1]}) || row_closed;
+  assign tail_open   = useful[3] && !last_window;
+
+  // Row records. A triangle covers one run of pixels in a row, so the walk
+  // finds the run's first pair, follows it to its end and leaves the rest of
+  // the row unread. A run that reaches the end of the window stays open into
+  // the next window.
+  logic       run_open;
+  logic       start_record;
+  logic       finish_record;
+  logic       empty_row;
+  logic       slot_free;
+  logic       records_held;
+  logic       blocked;
+  logic       row_done;
+  logic       more_rows;
+  logic       triangle_done;
+
+  assign start_record  = !run_open && found;
+  assign finish_record = run_open ? !tail_open || !useful[0] : found && !tail_open;
+  assign empty_row     = !run_open && !found && last_window;
+  assign blocked       = !slot_free;
+  assign row_done      = finish_record || empty_row;
   assign more_rows     = ({1'b0, row} + 7'd4 <= {1'b0, ymax});
   assign triangle_done = row_done && !more_rows;
-
-  // Stride in pairs minus one: past the chosen pair, or the whole window
-  assign stride = (found && !tail_empty) ? first : 2'd3;
 
   // Control
   logic active;
   logic load;
   logic move;
   logic next_row;
+  logic next_window;
 
-  assign active   = (state == ACTIVE);
-  assign take     = step && prep_valid && (state == IDLE || (active && triangle_done));
-  assign load     = take && !prep_marker;
-  assign move     = step && active;
-  assign next_row = move && row_done && more_rows;
-  assign eop_wait = (state == WAIT);
+  assign active      = (state == ACTIVE);
+  assign take        = step && prep_valid && (state == IDLE || (move && triangle_done));
+  assign load        = take && !prep_marker;
+  assign move        = step && active && !blocked;
+  assign next_row    = move && row_done && more_rows;
+  assign next_window = move && !row_done;
+  assign eop_wait    = (state == WAIT) && !records_held;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state      <= IDLE;
       pair_index <= '0;
       row        <= '0;
+      run_open   <= 1'b0;
     end else begin
       case (state)
         IDLE: begin
@@ -186,7 +220,7 @@ module smr_lane_raster (
             state <= prep_marker ? WAIT : ACTIVE;
         end
         ACTIVE: begin
-          if (step && triangle_done) begin
+          if (move && triangle_done) begin
             if (take)
               state <= prep_marker ? WAIT : ACTIVE;
             else
@@ -205,9 +239,14 @@ module smr_lane_raster (
       end else if (next_row) begin
         pair_index <= '0;
         row        <= row + 6'd4;
-      end else if (move && !row_done) begin
-        pair_index <= pair_index + {4'd0, stride} + 6'd1;
+      end else if (next_window) begin
+        pair_index <= pair_index + 6'd4;
       end
+
+      if (load || (move && row_done))
+        run_open <= 1'b0;
+      else if (next_window && found)
+        run_open <= 1'b1;
     end
   end
 
@@ -287,7 +326,7 @@ module smr_lane_raster (
       else if (row_done)
         edge_value[i] <= edge_next_row[i];
       else
-        edge_value[i] <= edge_at[i][2 * stride + 2];
+        edge_value[i] <= edge_at[i][8];
     end
   end
 
@@ -332,7 +371,7 @@ module smr_lane_raster (
     else if (row_done)
       plane_a_value <= plane_next_row[0];
     else
-      plane_a_value <= plane_at[0][stride + 1];
+      plane_a_value <= plane_at[0][4];
   end
 
   always_ff @(posedge row_clk) begin
@@ -346,7 +385,7 @@ module smr_lane_raster (
       else if (row_done)
         plane_b_value[k - 1] <= plane_next_row[k];
       else
-        plane_b_value[k - 1] <= plane_at[k][stride + 1];
+        plane_b_value[k - 1] <= plane_at[k][4];
     end
   end
 
@@ -358,55 +397,321 @@ module smr_lane_raster (
   assign plane_value = {plane_b_value, plane_a_value};
   assign plane_row   = {plane_b_row, plane_a_row};
 
-  // Emit register
-  logic             emit;
-  logic             emit_clk;
-  logic             emit_pass2_clk;
+  // Record slots: the run's first pair, its values and its end. The scout
+  // fills the slot at the write pointer and the walker reads from the read
+  // pointer, so the scout can work up to two rows ahead.
+  logic       write_slot;
+  logic       read_slot;
+  logic [1:0] complete;
+  logic [1:0] consumed;
+  logic [1:0] open_mask;
+  logic       write_start;
+  logic       write_end;
+
+  assign write_start  = move && start_record;
+  assign write_end    = move && finish_record;
+  assign records_held = |complete;
+
+  logic             slot_pass2     [2];
+  logic [5:0]       slot_first     [2];
+  logic [5:0]       slot_y         [2];
+  logic [1:0]       slot_mask      [2];
+  logic [16:0]      slot_bias      [2];
+  logic [31:0]      slot_a_value   [2];
+  logic [31:0]      slot_a_step    [2];
+  logic [3:0][31:0] slot_b_value   [2];
+  logic [3:0][31:0] slot_b_step    [2];
+  logic [5:0]       slot_last      [2];
+  logic [1:0]       slot_last_mask [2];
+
+  for (genvar i = 0; i < 2; i++) begin : g_slot
+    logic             start_clk;
+    logic             start_pass2_clk;
+    logic             end_clk;
+    logic             pass2_q;
+    logic [5:0]       first_q;
+    logic [5:0]       y_q;
+    logic [1:0]       mask_q;
+    logic [16:0]      bias_q;
+    logic [31:0]      a_value_q;
+    logic [31:0]      a_step_q;
+    logic [3:0][31:0] b_value_q;
+    logic [3:0][31:0] b_step_q;
+    logic [5:0]       last_q;
+    logic [1:0]       last_mask_q;
+
+    smr_clock_gate u_start_gate (
+      .clk         (clk),
+      .enable      (write_start && write_slot == 1'(i)),
+      .test_enable (scan_en),
+      .gated_clk   (start_clk)
+    );
+
+    smr_clock_gate u_start_pass2_gate (
+      .clk         (clk),
+      .enable      (write_start && pass2 && write_slot == 1'(i)),
+      .test_enable (scan_en),
+      .gated_clk   (start_pass2_clk)
+    );
+
+    smr_clock_gate u_end_gate (
+      .clk         (clk),
+      .enable      (write_end && write_slot == 1'(i)),
+      .test_enable (scan_en),
+      .gated_clk   (end_clk)
+    );
+
+    always_ff @(posedge start_clk) begin
+      pass2_q   <= pass2;
+      first_q   <= xstart + pair_index + {4'd0, first};
+      y_q       <= row;
+      mask_q    <= covered[first];
+      bias_q    <= bias;
+      a_value_q <= plane_at[0][first];
+      a_step_q  <= plane_sx[0];
+    end
+
+    always_ff @(posedge start_pass2_clk) begin
+      for (int k = 1; k < 5; k++) begin
+        b_value_q[k - 1] <= plane_at[k][first];
+        b_step_q[k - 1]  <= plane_sx[k];
+      end
+    end
+
+    // An open run whose window starts uncovered ended with the window before
+    always_ff @(posedge end_clk) begin
+      if (run_open && !useful[0]) begin
+        last_q      <= xstart + pair_index - 6'd1;
+        last_mask_q <= open_mask;
+      end else begin
+        last_q      <= xstart + pair_index + {4'd0, last};
+        last_mask_q <= covered[last];
+      end
+    end
+
+    assign slot_pass2[i]     = pass2_q;
+    assign slot_first[i]     = first_q;
+    assign slot_y[i]         = y_q;
+    assign slot_mask[i]      = mask_q;
+    assign slot_bias[i]      = bias_q;
+    assign slot_a_value[i]   = a_value_q;
+    assign slot_a_step[i]    = a_step_q;
+    assign slot_b_value[i]   = b_value_q;
+    assign slot_b_step[i]    = b_step_q;
+    assign slot_last[i]      = last_q;
+    assign slot_last_mask[i] = last_mask_q;
+  end
+
+  assign slot_free = !complete[write_slot] || consumed[write_slot];
+
+  always_ff @(posedge clk) begin
+    if (next_window)
+      open_mask <= covered[3];
+  end
+
+  // The walker's slot and the slot behind it
+  logic        head;
+  logic        behind;
+  logic        head_pass2;
+  logic [5:0]  head_first;
+  logic [5:0]  head_y;
+  logic [1:0]  head_mask;
+  logic [31:0] head_a_value;
+  logic [31:0] head_a_step;
+  logic [5:0]  head_last;
+  logic [1:0]  head_last_mask;
+  logic [31:0] head_a_pixel1;
+  logic [31:0] behind_a_value;
+  logic [31:0] behind_a_step;
+  logic [5:0]  behind_last;
+  logic [1:0]  behind_last_mask;
+  logic [31:0] behind_a_pixel1;
+
+  assign head             = complete[read_slot];
+  assign behind           = complete[!read_slot];
+  assign head_pass2       = slot_pass2[read_slot];
+  assign head_first       = slot_first[read_slot];
+  assign head_y           = slot_y[read_slot];
+  assign head_mask        = slot_mask[read_slot];
+  assign head_a_value     = slot_a_value[read_slot];
+  assign head_a_step      = slot_a_step[read_slot];
+  assign head_last        = slot_last[read_slot];
+  assign head_last_mask   = slot_last_mask[read_slot];
+  assign head_a_pixel1    = head_a_value + head_a_step;
+  assign behind_a_value   = slot_a_value[!read_slot];
+  assign behind_a_step    = slot_a_step[!read_slot];
+  assign behind_last      = slot_last[!read_slot];
+  assign behind_last_mask = slot_last_mask[!read_slot];
+  assign behind_a_pixel1  = behind_a_value + behind_a_step;
+
+  // Walker: the emit register steps along the run, one pair a cycle. In
+  // pass 1 the pair that ends a run also takes the next record's first
+  // pixel when that record starts on the same pair of the same row. Pipe 1
+  // then interpolates plane A of the other triangle, so plane A is kept per
+  // pipe.
+  logic             walking;
+  logic             at_last;
+  logic             pack_walk;
+  logic             take_head;
+  logic             single;
+  logic             pack_take;
+  logic             pack_left;
+  logic             walk_clk;
+  logic             walk_pass2_clk;
+  logic [5:0]       emit_pair;
+  logic [5:0]       emit_last;
+  logic [1:0]       emit_last_mask;
   logic [31:0]      emit_a_value;
   logic [31:0]      emit_a_step;
   logic [3:0][31:0] emit_b_value;
   logic [3:0][31:0] emit_b_step;
+  logic [5:0]       pair_after;
 
-  assign emit = move && found;
+  assign walking    = emit_valid && (emit_pair != emit_last);
+  assign pair_after = emit_pair + 6'd1;
+  assign at_last    = walking && (pair_after == emit_last);
+  assign pack_walk  = PACK && at_last && head && !emit_pass2 && !head_pass2 && head_y == emit_y
+                   && head_first == emit_last && !(|(head_mask & emit_last_mask));
+  assign take_head  = !walking && head;
+  assign single     = (head_first == head_last);
+  assign pack_take  = PACK && take_head && single && behind && !head_pass2 && !slot_pass2[!read_slot]
+                   && slot_y[!read_slot] == head_y && slot_first[!read_slot] == head_first
+                   && !(|(slot_mask[!read_slot] & head_mask));
+  assign pack_left  = head_mask[0];
 
-  smr_clock_gate u_emit_gate (
-    .clk         (clk),
-    .enable      (emit),
-    .test_enable (scan_en),
-    .gated_clk   (emit_clk)
-  );
-
-  smr_clock_gate u_emit_pass2_gate (
-    .clk         (clk),
-    .enable      (emit && pass2),
-    .test_enable (scan_en),
-    .gated_clk   (emit_pass2_clk)
-  );
+  // Slots leave as the walker takes them
+  always_comb begin
+    consumed = 2'b00;
+    if (step && (pack_walk || take_head))
+      consumed[read_slot] = 1'b1;
+    if (step && pack_take)
+      consumed[!read_slot] = 1'b1;
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
+    if (!rst_n) begin
       emit_valid <= 1'b0;
-    else if (step)
-      emit_valid <= active && found;
-  end
-
-  always_ff @(posedge emit_clk) begin
-    emit_pass2    <= pass2;
-    emit_x        <= {xstart + pair_index + {4'd0, first}, 1'b0};
-    emit_y        <= row;
-    emit_mask     <= covered[first];
-    emit_bias     <= bias;
-    emit_a_value  <= plane_at[0][first];
-    emit_a_step   <= plane_sx[0];
-  end
-
-  always_ff @(posedge emit_pass2_clk) begin
-    for (int k = 1; k < 5; k++) begin
-      emit_b_value[k - 1] <= plane_at[k][first];
-      emit_b_step[k - 1]  <= plane_sx[k];
+      complete   <= 2'b00;
+      write_slot <= 1'b0;
+      read_slot  <= 1'b0;
+    end else begin
+      if (step)
+        emit_valid <= walking || head;
+      for (int i = 0; i < 2; i++) begin
+        if (write_end && write_slot == 1'(i))
+          complete[i] <= 1'b1;
+        else if (consumed[i])
+          complete[i] <= 1'b0;
+      end
+      if (write_end)
+        write_slot <= !write_slot;
+      if (^consumed)
+        read_slot <= !read_slot;
     end
   end
 
+  // Step the values every cycle of a run and load the run's own fields only
+  // with a record, so that neither group needs a hold
+  logic load_run;
+  logic run_clk;
+  logic run_pass2_clk;
+
+  assign load_run = step && (pack_walk || take_head);
+
+  smr_clock_gate u_walk_gate (
+    .clk         (clk),
+    .enable      (step && (walking || head)),
+    .test_enable (scan_en),
+    .gated_clk   (walk_clk)
+  );
+
+  smr_clock_gate u_walk_pass2_gate (
+    .clk         (clk),
+    .enable      (step && (walking ? emit_pass2 : head && head_pass2)),
+    .test_enable (scan_en),
+    .gated_clk   (walk_pass2_clk)
+  );
+
+  smr_clock_gate u_run_gate (
+    .clk         (clk),
+    .enable      (load_run),
+    .test_enable (scan_en),
+    .gated_clk   (run_clk)
+  );
+
+  smr_clock_gate u_run_pass2_gate (
+    .clk         (clk),
+    .enable      (step && take_head && head_pass2),
+    .test_enable (scan_en),
+    .gated_clk   (run_pass2_clk)
+  );
+
+  always_ff @(posedge walk_clk) begin
+    if (pack_walk) begin
+      emit_pair     <= pair_after;
+      emit_mask     <= 2'b11;
+      emit_a_value  <= emit_a_pixel1 + emit_a_step;
+      emit_a_pixel1 <= head_a_pixel1;
+    end else if (walking) begin
+      emit_pair     <= pair_after;
+      emit_mask     <= (pair_after == emit_last) ? emit_last_mask : 2'b11;
+      emit_a_value  <= emit_a_pixel1 + emit_a_step;
+      emit_a_pixel1 <= emit_a_pixel1 + {emit_a_step[30:0], 1'b0};
+    end else begin
+      emit_pair <= head_first;
+      if (pack_take && pack_left) begin
+        // This record has the left pixel and the one behind runs on
+        emit_mask     <= 2'b11;
+        emit_a_value  <= head_a_value;
+        emit_a_pixel1 <= behind_a_pixel1;
+      end else if (pack_take) begin
+        // The record behind has the left pixel alone
+        emit_mask     <= 2'b11;
+        emit_a_value  <= behind_a_value;
+        emit_a_pixel1 <= head_a_pixel1;
+      end else begin
+        emit_mask     <= head_mask;
+        emit_a_value  <= head_a_value;
+        emit_a_pixel1 <= head_a_pixel1;
+      end
+    end
+  end
+
+  always_ff @(posedge run_clk) begin
+    if (pack_walk) begin
+      emit_last      <= head_last;
+      emit_last_mask <= head_last_mask;
+      emit_a_step    <= head_a_step;
+    end else begin
+      emit_pass2 <= head_pass2;
+      emit_y     <= head_y;
+      emit_bias  <= slot_bias[read_slot];
+      if (pack_take && pack_left) begin
+        emit_last      <= behind_last;
+        emit_last_mask <= behind_last_mask;
+        emit_a_step    <= behind_a_step;
+      end else begin
+        emit_last      <= head_last;
+        emit_last_mask <= head_last_mask;
+        emit_a_step    <= head_a_step;
+      end
+    end
+  end
+
+  always_ff @(posedge walk_pass2_clk) begin
+    for (int k = 0; k < 4; k++) begin
+      if (walking)
+        emit_b_value[k] <= emit_b_value[k] + {emit_b_step[k][30:0], 1'b0};
+      else
+        emit_b_value[k] <= slot_b_value[read_slot][k];
+    end
+  end
+
+  always_ff @(posedge run_pass2_clk) begin
+    emit_b_step <= slot_b_step[read_slot];
+  end
+
+  assign emit_x     = {emit_pair, 1'b0};
   assign emit_value = {emit_b_value, emit_a_value};
   assign emit_step  = {emit_b_step, emit_a_step};
 

@@ -9,6 +9,7 @@ module smr_lane_setup (
 
   input  logic                head_valid,
   input  logic [1:0]          head_kind,
+  input  logic [1:0]          head_kind_copy,
   input  logic [383:0]        head_data,
   output logic                pop,
 
@@ -113,7 +114,7 @@ module smr_lane_setup (
   logic             odd;
   logic             second;
 
-  assign second     = (head_kind == KIND_SECOND);
+  assign second     = (head_kind_copy == KIND_SECOND);
   assign row_offset = second ? prep_row_offset : head_row_offset;
   assign odd        = second ? prep_odd : xmin[0];
 

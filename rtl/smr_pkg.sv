@@ -33,7 +33,7 @@ package smr_pkg;
   parameter int FOOTPRINT_WIDTH  = 26;
   parameter int TEXELS_WIDTH     = 64;
   parameter int LK_MASK_WIDTH    = PIPES_PER_LANE;
-  parameter int LK_PRIO_WIDTH    = 3;
+  parameter int LK_CREDITS       = 4;
   parameter int LK_FOOT_WIDTH    = FOOTPRINT_WIDTH * PIPES_PER_LANE;
   parameter int LK_TEXELS_WIDTH  = TEXELS_WIDTH * PIPES_PER_LANE;
   parameter int DP_MASK_WIDTH    = 2;

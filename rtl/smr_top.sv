@@ -216,7 +216,6 @@ module smr_top
   logic [LANES-1:0]                   lookup_open;
   logic [LANES-1:0]                   lk_valid;
   logic [LANES*LK_MASK_WIDTH-1:0]     lk_mask;
-  logic [LANES*LK_PRIO_WIDTH-1:0]     lk_prio;
   logic [LANES*LK_FOOT_WIDTH-1:0]     lk_footprint;
   logic [LANES-1:0]                   lk_grant;
   logic [LANES*LK_TEXELS_WIDTH-1:0]   lk_texels;
@@ -258,7 +257,6 @@ module smr_top
     .lookup_open  (lookup_open[0]),
     .lk_valid     (lk_valid[0]),
     .lk_mask      (lk_mask[0*LK_MASK_WIDTH +: LK_MASK_WIDTH]),
-    .lk_prio      (lk_prio[0*LK_PRIO_WIDTH +: LK_PRIO_WIDTH]),
     .lk_footprint (lk_footprint[0*LK_FOOT_WIDTH +: LK_FOOT_WIDTH]),
     .lk_grant     (lk_grant[0]),
     .lk_texels    (lk_texels[0*LK_TEXELS_WIDTH +: LK_TEXELS_WIDTH]),
@@ -293,7 +291,6 @@ module smr_top
     .lookup_open  (lookup_open[1]),
     .lk_valid     (lk_valid[1]),
     .lk_mask      (lk_mask[1*LK_MASK_WIDTH +: LK_MASK_WIDTH]),
-    .lk_prio      (lk_prio[1*LK_PRIO_WIDTH +: LK_PRIO_WIDTH]),
     .lk_footprint (lk_footprint[1*LK_FOOT_WIDTH +: LK_FOOT_WIDTH]),
     .lk_grant     (lk_grant[1]),
     .lk_texels    (lk_texels[1*LK_TEXELS_WIDTH +: LK_TEXELS_WIDTH]),
@@ -328,7 +325,6 @@ module smr_top
     .lookup_open  (lookup_open[2]),
     .lk_valid     (lk_valid[2]),
     .lk_mask      (lk_mask[2*LK_MASK_WIDTH +: LK_MASK_WIDTH]),
-    .lk_prio      (lk_prio[2*LK_PRIO_WIDTH +: LK_PRIO_WIDTH]),
     .lk_footprint (lk_footprint[2*LK_FOOT_WIDTH +: LK_FOOT_WIDTH]),
     .lk_grant     (lk_grant[2]),
     .lk_texels    (lk_texels[2*LK_TEXELS_WIDTH +: LK_TEXELS_WIDTH]),
@@ -363,7 +359,6 @@ module smr_top
     .lookup_open  (lookup_open[3]),
     .lk_valid     (lk_valid[3]),
     .lk_mask      (lk_mask[3*LK_MASK_WIDTH +: LK_MASK_WIDTH]),
-    .lk_prio      (lk_prio[3*LK_PRIO_WIDTH +: LK_PRIO_WIDTH]),
     .lk_footprint (lk_footprint[3*LK_FOOT_WIDTH +: LK_FOOT_WIDTH]),
     .lk_grant     (lk_grant[3]),
     .lk_texels    (lk_texels[3*LK_TEXELS_WIDTH +: LK_TEXELS_WIDTH]),
@@ -398,7 +393,6 @@ module smr_top
     .lookup_open  (lookup_open),
     .lk_valid     (lk_valid),
     .lk_mask      (lk_mask),
-    .lk_prio      (lk_prio),
     .lk_footprint (lk_footprint),
     .lk_grant     (lk_grant),
     .lk_texels    (lk_texels),

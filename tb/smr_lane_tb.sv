@@ -42,7 +42,6 @@ module smr_lane_tb;
   logic         lookup_open = 1'b0;
   logic         lk_valid;
   logic [1:0]   lk_mask;
-  logic [2:0]   lk_prio;
   logic [51:0]  lk_footprint;
   logic         lk_grant = 1'b0;
   logic [127:0] lk_texels = '0;
@@ -76,7 +75,6 @@ module smr_lane_tb;
     .lookup_open  (lookup_open),
     .lk_valid     (lk_valid),
     .lk_mask      (lk_mask),
-    .lk_prio      (lk_prio),
     .lk_footprint (lk_footprint),
     .lk_grant     (lk_grant),
     .lk_texels    (lk_texels),
@@ -271,16 +269,19 @@ module smr_lane_tb;
   logic [127:0] texel_slot [SLOTS];
   logic         old_set [SLOTS];
   logic [31:0]  old_slot [SLOTS];
-  logic         denial_slot [SLOTS];
 
+  // The hub keeps the lane's requests in order. The oldest arbitrates in
+  // each cycle after the one in which it was presented; after a denial the
+  // next arbitration comes two cycles later.
   int lookup_next = 0;
-  int lookup_denials [MAX_REQUESTS];
-  bit rewinding = 1'b0;
-  int spec_next = 0;
-  int spec_count = 0;
+  int presentations = 0;
+  int grant_cycle [MAX_REQUESTS];
+  int ready_cycle [MAX_REQUESTS];
+  int confirmed = 0;
+  int retry_cycle = 0;
   int decisions = 0;
   int denials = 0;
-  int presentations = 0;
+  int most_waiting = 0;
   int open_cycle = -1;
   int closed_until = 0;
   int closed_denials = 0;
@@ -319,9 +320,6 @@ module smr_lane_tb;
       end
   endtask
 
-  // The hub denies only the oldest request not yet granted. A request
-  // presented with priority 0 while a denial is pending is one that the
-  // lane issued behind the denied one; it is granted and must come back.
   function automatic bit decide_grant();
     bit grant;
     if (deny_alternate)
@@ -332,50 +330,51 @@ module smr_lane_tb;
     return grant;
   endfunction
 
-  task automatic lookup_presented(input logic [1:0] mask, input logic [2:0] prio, input logic [51:0] footprint,
-                                  output bit grant);
-    int expect_prio;
-    presentations++;
-    grant = 1'b1;
+  // Arbitrate the oldest waiting request in the cycle that ends at this edge
+  task automatic arbitrate();
+    bit grant;
+    if (lookup_next >= presentations || ready_cycle[lookup_next] > cycle || cycle < retry_cycle)
+      return;
+    grant = decide_grant();
+    if (grant) begin
+      grant_cycle[lookup_next] = cycle + 1;
+      grant_slot[(cycle + 1) % SLOTS] = 1'b1;
+      texel_set[(cycle + 4) % SLOTS] = 1'b1;
+      footprint_texels(lookup_mem[lookup_next][51:0], lookup_mem[lookup_next][53:52],
+                       texel_slot[(cycle + 4) % SLOTS]);
+      lookup_next++;
+    end else begin
+      denials++;
+      if (!lookup_open)
+        closed_denials++;
+      retry_cycle = cycle + 2;
+    end
+  endtask
+
+  // A request is presented in order, with lookups open, and only while the
+  // lane holds a credit: at most four presented through this cycle beyond
+  // the grants that reached the lane two cycles before.
+  task automatic lookup_presented(input logic [1:0] mask, input logic [51:0] footprint);
     if (!open_before)
       fail("lookup presented after a cycle with lookup_open low");
     if (mask == 2'b00)
       fail("lookup presented with an empty mask");
-    if (rewinding && prio == 3'd0) begin
-      if ({mask, footprint} === lookup_mem[lookup_next]
-          && (spec_next >= lookup_total || {mask, footprint} !== lookup_mem[spec_next]))
-        fail($sformatf("lookup %0d presented again with lk_prio 0 after %0d denials", lookup_next,
-                       lookup_denials[lookup_next]));
-      else if (spec_next >= lookup_total || {mask, footprint} !== lookup_mem[spec_next])
-        fail($sformatf("lookup behind a denied request is not the next one in order (%0d): %x", spec_next,
-                       {mask, footprint}));
-      spec_next++;
-      spec_count++;
-      if (spec_count > 16)
-        fail("the denied lookup was not presented again within 16 requests");
-      return;
-    end
-    if (lookup_next >= lookup_total) begin
+    if (presentations >= lookup_total) begin
       fail($sformatf("more lookups than the %0d expected", lookup_total));
       return;
     end
-    if ({mask, footprint} !== lookup_mem[lookup_next])
-      fail($sformatf("lookup %0d: mask %b footprint %013x, expected mask %b footprint %013x", lookup_next, mask,
-                     footprint, lookup_mem[lookup_next][53:52], lookup_mem[lookup_next][51:0]));
-    expect_prio = lookup_denials[lookup_next] > 7 ? 7 : lookup_denials[lookup_next];
-    if (int'(prio) != expect_prio)
-      fail($sformatf("lookup %0d: lk_prio %0d after %0d denials", lookup_next, prio, lookup_denials[lookup_next]));
-    grant = decide_grant();
-    if (grant) begin
-      lookup_next++;
-      rewinding = 1'b0;
-    end else begin
-      lookup_denials[lookup_next]++;
-      denials++;
-      rewinding = 1'b1;
-      spec_next = lookup_next + 1;
-      spec_count = 0;
-    end
+    if ({mask, footprint} !== lookup_mem[presentations])
+      fail($sformatf("lookup %0d: mask %b footprint %013x, expected mask %b footprint %013x", presentations, mask,
+                     footprint, lookup_mem[presentations][53:52], lookup_mem[presentations][51:0]));
+    while (confirmed < lookup_next && grant_cycle[confirmed] <= cycle - 2)
+      confirmed++;
+    if (presentations + 1 - confirmed > 4)
+      fail($sformatf("lookup %0d presented with %0d requests not yet granted to the lane", presentations,
+                     presentations - confirmed));
+    if (presentations + 1 - lookup_next > most_waiting)
+      most_waiting = presentations + 1 - lookup_next;
+    ready_cycle[presentations] = cycle + 1;
+    presentations++;
   endtask
 
   // ---------------------------------------------------------------------
@@ -391,7 +390,10 @@ module smr_lane_tb;
   logic [31:0] request_new [MAX_REQUESTS];
   logic [31:0] request_old [MAX_REQUESTS];
   int          request_pass [MAX_REQUESTS];
+  int          request_total = 0;
   int          depth_index = 0;
+  int          expected_pass [MAX_REQUESTS];
+  int          packed_requests = 0;
   int          read_index = 0;
   int          check_index = 0;
   int          last_depth_cycle = -1;
@@ -456,6 +458,32 @@ module smr_lane_tb;
     return word;
   endfunction
 
+  // A request matches the next expected one, or in pass 1 the next two
+  // merged: the end of one triangle's run and the start of the next on the
+  // same pair, each with its own pixel.
+  function automatic bit request_is(input int index);
+    return {dp_bank, dp_addr, dp_mask} === depth_mem[index][43:32]
+        && (!dp_mask[0] || dp_new[15:0] === depth_mem[index][15:0])
+        && (!dp_mask[1] || dp_new[31:16] === depth_mem[index][31:16]);
+  endfunction
+
+  function automatic bit request_is_packed(input int index);
+    logic [1:0] first_mask;
+    logic [1:0] second_mask;
+    if (index + 1 >= depth_total)
+      return 1'b0;
+    first_mask = depth_mem[index][33:32];
+    second_mask = depth_mem[index + 1][33:32];
+    if (depth_mem[index][43:34] !== depth_mem[index + 1][43:34] || (first_mask & second_mask) != 2'b00)
+      return 1'b0;
+    if ({dp_bank, dp_addr} !== depth_mem[index][43:34] || dp_mask !== (first_mask | second_mask))
+      return 1'b0;
+    for (int h = 0; h < 2; h++)
+      if (dp_new[16 * h +: 16] !== (first_mask[h] ? depth_mem[index][16 * h +: 16] : depth_mem[index + 1][16 * h +: 16]))
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
   task automatic depth_presented();
     int pass;
     pass = current_pass();
@@ -467,19 +495,27 @@ module smr_lane_tb;
       fail("pass-2 depth request with dp_bank 1");
     if (dp_mask == 2'b00)
       fail("depth request with an empty mask");
-    if ({dp_bank, dp_addr, dp_mask} !== depth_mem[depth_index][43:32]
-        || (dp_mask[0] && dp_new[15:0] !== depth_mem[depth_index][15:0])
-        || (dp_mask[1] && dp_new[31:16] !== depth_mem[depth_index][31:16]))
+    if (request_is(depth_index)) begin
+      expected_pass[depth_index] = pass;
+      depth_index++;
+    end else if (pass == 0 && request_is_packed(depth_index)) begin
+      expected_pass[depth_index] = pass;
+      expected_pass[depth_index + 1] = pass;
+      depth_index += 2;
+      packed_requests++;
+    end else begin
       fail($sformatf("depth request %0d: bank %0d address %0d mask %b new %08x, expected bank %0d address %0d mask %b new %08x",
                      depth_index, dp_bank, dp_addr, dp_mask, dp_new, depth_mem[depth_index][43],
                      depth_mem[depth_index][42:34], depth_mem[depth_index][33:32], depth_mem[depth_index][31:0]));
-    request_cycle[depth_index] = cycle;
-    request_bank[depth_index] = dp_bank;
-    request_addr[depth_index] = dp_addr;
-    request_mask[depth_index] = dp_mask;
-    request_new[depth_index] = dp_new;
-    request_pass[depth_index] = pass;
-    depth_index++;
+      depth_index++;
+    end
+    request_cycle[request_total] = cycle;
+    request_bank[request_total] = dp_bank;
+    request_addr[request_total] = dp_addr;
+    request_mask[request_total] = dp_mask;
+    request_new[request_total] = dp_new;
+    request_pass[request_total] = pass;
+    request_total++;
     last_depth_cycle = cycle;
   endtask
 
@@ -512,28 +548,18 @@ module smr_lane_tb;
   endtask
 
   always @(posedge clk) begin
-    bit grant;
     int slot;
 
     if (rst_n) begin
-      // requests of this cycle
-      if (lk_valid === 1'b1) begin
-        lookup_presented(lk_mask, lk_prio, lk_footprint, grant);
-        grant_slot[(cycle + 2) % SLOTS] = grant;
-        denial_slot[(cycle + 3) % SLOTS] = !grant;
-        texel_set[(cycle + 5) % SLOTS] = grant;
-        footprint_texels(lk_footprint, lk_mask, texel_slot[(cycle + 5) % SLOTS]);
-      end
+      // the hub's arbitration, then the requests of this cycle
+      arbitrate();
+      if (lk_valid === 1'b1)
+        lookup_presented(lk_mask, lk_footprint);
       if (dp_valid === 1'b1)
         depth_presented();
 
-      // denials that reach the lane in its cycle 3 while lookups are closed
-      if (denial_slot[cycle % SLOTS] && !lookup_open)
-        closed_denials++;
-      denial_slot[cycle % SLOTS] = 1'b0;
-
       // the read of a request samples the SRAM in its cycle 3
-      while (read_index < depth_index && request_cycle[read_index] + 3 <= cycle) begin
+      while (read_index < request_total && request_cycle[read_index] + 3 <= cycle) begin
         land_writes(request_cycle[read_index] + 3);
         request_old[read_index] = forwarded_old(read_index);
         old_set[(request_cycle[read_index] + 5) % SLOTS] = 1'b1;
@@ -542,7 +568,7 @@ module smr_lane_tb;
       end
 
       // writes in cycle 8 of their request
-      if (check_index < depth_index && request_cycle[check_index] + 8 == cycle) begin
+      if (check_index < request_total && request_cycle[check_index] + 8 == cycle) begin
         check_write(check_index);
         check_index++;
       end else if (wr_valid === 1'b1)
@@ -610,10 +636,10 @@ module smr_lane_tb;
       for (int a = 0; a < 512; a++)
         final_memory[b][a] = shadow_mem[512 * (2 * lane_id + b) + a];
     for (int i = 0; i < depth_total && i < depth_index; i++) begin
-      bank = 2 * request_pass[i] + int'(depth_mem[i][43]);
+      bank = 2 * expected_pass[i] + int'(depth_mem[i][43]);
       word = final_memory[bank][depth_mem[i][42:34]];
       for (int h = 0; h < 2; h++)
-        if (depth_mem[i][32 + h] && nearer(request_pass[i], depth_mem[i][16 * h +: 16], word[16 * h +: 16]))
+        if (depth_mem[i][32 + h] && nearer(expected_pass[i], depth_mem[i][16 * h +: 16], word[16 * h +: 16]))
           word[16 * h +: 16] = depth_mem[i][16 * h +: 16];
       final_memory[bank][depth_mem[i][42:34]] = word;
     end
@@ -653,10 +679,7 @@ module smr_lane_tb;
       grant_slot[i] = 1'b0;
       texel_set[i] = 1'b0;
       old_set[i] = 1'b0;
-      denial_slot[i] = 1'b0;
     end
-    foreach (lookup_denials[i])
-      lookup_denials[i] = 0;
 
     case (test_name)
       "pass1": begin
@@ -748,7 +771,7 @@ module smr_lane_tb;
 
     // wait for every pass to end and its writes to land
     waited = 0;
-    while (eop_count < marker_total || check_index < depth_index || write_landed < write_total) begin
+    while (eop_count < marker_total || check_index < request_total || write_landed < write_total) begin
       @(posedge clk);
       land_writes(cycle);
       waited++;
@@ -767,12 +790,12 @@ module smr_lane_tb;
     if (eop_count != marker_total)
       fail($sformatf("%0d lane_eop pulses for %0d passes", eop_count, marker_total));
     check_final_memory();
-    note($sformatf("%0d lookups presented, %0d denied; %0d depth requests, %0d writes", presentations, denials,
-                   depth_index, write_total));
+    note($sformatf("%0d lookups presented, %0d denials, at most %0d waiting; %0d depth requests, %0d of them packed, %0d writes",
+                   presentations, denials, most_waiting, request_total, packed_requests, write_total));
     if (deny_alternate && denials < 9)
       fail("the alternate run denied fewer than nine requests");
     if (close_percent > 0) begin
-      note($sformatf("%0d denials reached the lane while lookups were closed", closed_denials));
+      note($sformatf("%0d denials while lookups were closed", closed_denials));
       if (closed_denials < 5)
         fail("the gaps run closed lookups during fewer than five denials");
     end

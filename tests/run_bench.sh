@@ -3,8 +3,8 @@
 #
 # usage: tests/run_bench.sh [top|lane] [NAME]
 #   NAME picks one run (for example reset_core); SIMULATORS="verilator sim"
-#   chooses the simulators, SEED sets the random start of the registers and
-#   BENCH_WORK the build folder (build/tb).
+#   chooses the simulators, SEED sets the random start of the registers,
+#   BENCH_WORK the build folder (build/tb) and BENCH_JOBS the build jobs (4).
 set -u
 
 ROOT=$(cd "$(dirname "$0")/.." && pwd)
@@ -75,7 +75,7 @@ for simulator in $simulators; do
     verilator)
       echo "building $top in Verilator"
       if ! verilator --binary --timing -O2 -Wno-fatal -Wno-lint -Wno-style --x-assign unique --x-initial unique \
-          -j 4 --top-module "$top" -Mdir "$out/obj" -o "$top" -f "$files" > "$out/build.log" 2>&1; then
+          -j "${BENCH_JOBS:-4}" --top-module "$top" -Mdir "$out/obj" -o "$top" -f "$files" > "$out/build.log" 2>&1; then
         failed=$((failed + 1))
         summary+=("FAIL  $simulator build  (see $out/build.log)")
         echo "${summary[-1]}"

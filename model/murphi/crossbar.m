@@ -5,7 +5,8 @@ const
   WORD_COUNT: 3;
   PORT_COUNT: 2;
   FOOTPRINT_COUNT: 2;
-  QUEUE_DEPTH: 4;
+  LANE_CREDITS: 4;          -- requests a lane may have presented and not seen granted
+  SKID_DEPTH: 2;            -- hub entries behind the head and prior registers
   PRIORITY_MAX: 7;
   DENIAL_LIMIT: 1;          -- most denials that one footprint may meet
   QUIET_CYCLES: 11;
@@ -17,7 +18,7 @@ const
   -- Variant switches. The specified design has every switch at 1.
   RISING_PRIORITY: 1;
   TIE_MOVES_ON_TIE: 1;
-  GO_BACK_REPLAY: 1;
+  MASK_AFTER_DENIAL: 1;
   BARRIER_WAITS_FOR_MARKERS: 1;
   LOOKUP_OPEN_HELD: 1;
 
@@ -25,25 +26,18 @@ type
   lane_id: scalarset(LANE_COUNT);
   word_id: 0..WORD_COUNT-1;
   footprint_id: 1..FOOTPRINT_COUNT;
-  slot_id: 0..QUEUE_DEPTH-1;
-  slot_count: 0..QUEUE_DEPTH;
+  credit_count: 0..LANE_CREDITS;
+  outstanding_id: 0..LANE_CREDITS-1;
+  skid_id: 0..SKID_DEPTH-1;
+  skid_count: 0..SKID_DEPTH;
   denial_count: 0..DENIAL_LIMIT;
-  priority_level: 0..PRIORITY_MAX;
-  stage_id: 0..3;
   depth_age: -RETIRE_TO_DEPTH..WRITE_EDGE_CYCLE;
 
-  fragment: record
+  -- A presented request, as the hub holds it. Its place counts the lane's
+  -- older requests not yet retired, so the oldest is at place 0.
+  request: record
     footprint: footprint_id;
-    denials: denial_count;
-    in_flight: boolean;
-  end;
-
-  -- lane's record of one lookup presentation, cycles 0 to 3
-  presentation: record
-    valid: boolean;
-    live: boolean;
-    slot: slot_id;
-    granted: boolean;
+    place: outstanding_id;
   end;
 
   lane_phase: enum { LANE_PASS1, LANE_WAIT_LOOKUP, LANE_PASS2, LANE_WAIT_TILE };
@@ -51,9 +45,11 @@ type
   lane_state: record
     phase: lane_phase;
     input_open: boolean;
-    queue: array [slot_id] of fragment;
-    queue_count: slot_count;
-    stage: array [stage_id] of presentation;
+    presenting: boolean;
+    presented: request;
+    outstanding_count: credit_count;
+    grant_seen: boolean;
+    grant_place: outstanding_id;
     data_expected: array [4..5] of boolean;
     last_issued: boolean;
     last_retired: boolean;
@@ -63,15 +59,16 @@ type
     end_of_pass: boolean;
   end;
 
-  hub_request: record
+  hub_entry: record
     valid: boolean;
-    footprint: footprint_id;
-    priority: priority_level;
+    item: request;
+    denials: denial_count;
   end;
 
   hub_grant: record
     valid: boolean;
     granted: boolean;
+    place: outstanding_id;
   end;
 
   hub_phase: enum { HUB_PASS1, HUB_PASS2, HUB_READOUT };
@@ -83,7 +80,11 @@ type
     marker_seen: array [lane_id] of boolean;
     quiet: 0..QUIET_CYCLES;
     tie_lane: lane_id;
-    request: array [lane_id] of hub_request;
+    head: array [lane_id] of hub_entry;
+    prior: array [lane_id] of hub_entry;
+    swap: array [lane_id] of boolean;
+    skid: array [lane_id] of array [skid_id] of request;
+    skid_used: array [lane_id] of skid_count;
     grant: array [lane_id] of hub_grant;
     access: array [lane_id] of array [3..5] of boolean;
     readout_left: 0..READOUT_CYCLES;
@@ -103,20 +104,20 @@ begin
   endif;
 end;
 
-function ports_needed(first: hub_request; second: hub_request): 0..WORD_COUNT;
+function ports_needed(first: footprint_id; second: footprint_id): 0..WORD_COUNT;
 var
   count: 0..WORD_COUNT;
 begin
   count := 0;
   for word: word_id do
-    if (first.valid & uses(first.footprint, word)) | (second.valid & uses(second.footprint, word)) then
+    if uses(first, word) | uses(second, word) then
       count := count + 1;
     endif;
   end;
   return count;
 end;
 
-function shown_priority(denials: denial_count): priority_level;
+function shown_priority(denials: denial_count): 0..PRIORITY_MAX;
 begin
   if RISING_PRIORITY = 0 then
     return 0;
@@ -127,105 +128,80 @@ begin
   endif;
 end;
 
-procedure clear_presentation(var entry: presentation);
+procedure clear_entry(var entry: hub_entry);
 begin
   entry.valid := false;
-  undefine entry.live;
-  undefine entry.slot;
-  undefine entry.granted;
+  undefine entry.item;
+  undefine entry.denials;
 end;
 
--- remove a granted fragment from the replay queue
-procedure pop_fragment(l: lane_id; slot: slot_id);
+-- the hub's registered denial of the request that arbitrated a cycle before
+function denied(l: lane_id): boolean;
 begin
-  for s: slot_id do
-    if s >= slot & s + 1 < lane[l].queue_count then
-      lane[l].queue[s] := lane[l].queue[s + 1];
-    endif;
-  end;
-  undefine lane[l].queue[lane[l].queue_count - 1];
-  lane[l].queue_count := lane[l].queue_count - 1;
-  for k: stage_id do
-    if lane[l].stage[k].valid & lane[l].stage[k].live then
-      if lane[l].stage[k].slot > slot then
-        lane[l].stage[k].slot := lane[l].stage[k].slot - 1;
-      endif;
-    endif;
-  end;
+  return hub.grant[l].valid & !hub.grant[l].granted;
 end;
 
--- act on the grant registered in cycle 3, and retire to the depth stage
+-- act on the grant that the lane registered in cycle 3, and retire the
+-- oldest outstanding request to the depth stage
+procedure move_up(var item: request);
+begin
+  assert item.place > 0 "fragment retired out of issue order";
+  item.place := item.place - 1;
+end;
+
 procedure resolve_grant(l: lane_id);
-var
-  slot: slot_id;
 begin
-  alias entry: lane[l].stage[3] do
-    if entry.valid & entry.live then
-      slot := entry.slot;
-      if entry.granted then
-        -- The queue holds fragments in issue order, so only slot 0 may retire.
-        assert slot = 0 "fragment retired out of issue order";
-        pop_fragment(l, slot);
-        -- Follow only the depth request of the pass's last fragment. It is the
-        -- youngest, because retirement is in order, so it alone sets the barrier.
-        if lane[l].last_issued & lane[l].queue_count = 0 then
-          lane[l].last_retired := true;
-          lane[l].write_in_flight := true;
-          lane[l].write_age := -RETIRE_TO_DEPTH;
-          lane[l].write_to_shadow := false;
-        endif;
-      else
-        assert lane[l].queue[slot].denials < DENIAL_LIMIT "footprint starves";
-        lane[l].queue[slot].denials := lane[l].queue[slot].denials + 1;
-        lane[l].queue[slot].in_flight := false;
-        -- Discard the later presentations so they are presented again behind
-        -- the denied one. The hub has registered them, so they still take ports.
-        if GO_BACK_REPLAY = 1 then
-          for k: 0..2 do
-            if lane[l].stage[k].valid & lane[l].stage[k].live then
-              lane[l].queue[lane[l].stage[k].slot].in_flight := false;
-              lane[l].stage[k].live := false;
-              undefine lane[l].stage[k].slot;
-            endif;
-          end;
-        endif;
-      endif;
+  if lane[l].grant_seen then
+    if lane[l].outstanding_count = 0 then
+      error "grant without an outstanding request";
     endif;
-  end;
-end;
-
-function first_pending(l: lane_id): slot_count;
-begin
-  for s: slot_id do
-    if s < lane[l].queue_count then
-      if !lane[l].queue[s].in_flight then
-        return s;
-      endif;
+    assert lane[l].grant_place = 0 "fragment retired out of issue order";
+    lane[l].outstanding_count := lane[l].outstanding_count - 1;
+    -- every younger request moves up one place
+    if lane[l].presenting then
+      move_up(lane[l].presented);
     endif;
-  end;
-  return QUEUE_DEPTH;
+    if hub.head[l].valid then
+      move_up(hub.head[l].item);
+    endif;
+    if hub.prior[l].valid then
+      move_up(hub.prior[l].item);
+    endif;
+    for k: skid_id do
+      if k < hub.skid_used[l] then
+        move_up(hub.skid[l][k]);
+      endif;
+    end;
+    if hub.grant[l].valid then
+      assert hub.grant[l].place > 0 "fragment retired out of issue order";
+      hub.grant[l].place := hub.grant[l].place - 1;
+    endif;
+    -- Follow only the depth request of the pass's last fragment. It is the
+    -- youngest, because retirement is in order, so it alone sets the barrier.
+    if lane[l].last_issued & lane[l].outstanding_count = 0 then
+      lane[l].last_retired := true;
+      lane[l].write_in_flight := true;
+      lane[l].write_age := -RETIRE_TO_DEPTH;
+      lane[l].write_to_shadow := false;
+    endif;
+  endif;
 end;
 
 function lane_drained(l: lane_id): boolean;
 begin
-  if lane[l].queue_count != 0 | !lane[l].last_retired then
+  if lane[l].outstanding_count != 0 | !lane[l].last_retired | lane[l].presenting then
     return false;
   endif;
   if lane[l].write_in_flight & lane[l].write_age < 1 then
     return false;
   endif;
-  for k: stage_id do
-    if lane[l].stage[k].valid & lane[l].stage[k].live then
-      return false;
-    endif;
-  end;
   return true;
 end;
 
 function lookup_in_flight(): boolean;
 begin
   for l: lane_id do
-    if hub.request[l].valid | hub.grant[l].valid then
+    if hub.head[l].valid | hub.prior[l].valid | hub.skid_used[l] != 0 | hub.grant[l].valid then
       return true;
     endif;
     for k: 3..5 do
@@ -243,11 +219,11 @@ begin
   for l: lane_id do
     lane[l].phase := LANE_PASS1;
     lane[l].input_open := true;
-    undefine lane[l].queue;
-    lane[l].queue_count := 0;
-    for k: stage_id do
-      clear_presentation(lane[l].stage[k]);
-    end;
+    lane[l].presenting := false;
+    undefine lane[l].presented;
+    lane[l].outstanding_count := 0;
+    lane[l].grant_seen := false;
+    undefine lane[l].grant_place;
     for k: 4..5 do
       lane[l].data_expected[k] := false;
     end;
@@ -259,11 +235,14 @@ begin
     lane[l].end_of_pass := false;
 
     hub.marker_seen[l] := false;
-    hub.request[l].valid := false;
-    undefine hub.request[l].footprint;
-    undefine hub.request[l].priority;
+    clear_entry(hub.head[l]);
+    clear_entry(hub.prior[l]);
+    hub.swap[l] := false;
+    undefine hub.skid[l];
+    hub.skid_used[l] := 0;
     hub.grant[l].valid := false;
     undefine hub.grant[l].granted;
+    undefine hub.grant[l].place;
     for k: 3..5 do
       hub.access[l][k] := false;
     end;
@@ -306,23 +285,19 @@ ruleset l: lane_id do
     lane[l].phase := LANE_WAIT_LOOKUP;
   end;
 
+  -- A lane presents a request only with a credit: fewer than LANE_CREDITS
+  -- requests presented and not yet retired on their registered grant.
   ruleset footprint: footprint_id; last: boolean do
     rule "new lookup"
       lane[l].input_open & lane[l].phase = LANE_PASS2 & !lane[l].last_issued & hub.lookup_open
+      & lane[l].outstanding_count < LANE_CREDITS
     ==>
-    var
-      slot: slot_id;
     begin
-      assert lane[l].queue_count < QUEUE_DEPTH "replay queue overflows";
-      slot := lane[l].queue_count;
-      lane[l].queue[slot].footprint := footprint;
-      lane[l].queue[slot].denials := 0;
-      lane[l].queue[slot].in_flight := true;
-      lane[l].queue_count := lane[l].queue_count + 1;
+      lane[l].presenting := true;
+      lane[l].presented.footprint := footprint;
+      lane[l].presented.place := lane[l].outstanding_count;
+      lane[l].outstanding_count := lane[l].outstanding_count + 1;
       lane[l].last_issued := last;
-      lane[l].stage[0].valid := true;
-      lane[l].stage[0].live := true;
-      lane[l].stage[0].slot := slot;
       lane[l].input_open := false;
     end;
   end;
@@ -345,8 +320,8 @@ rule "clock"
   forall l: lane_id do !lane[l].input_open end
 ==>
 var
-  next_request: array [lane_id] of hub_request;
   next_grant: array [lane_id] of hub_grant;
+  arbitrating: array [lane_id] of boolean;
   tie: boolean;
   loser: lane_id;
   activity: boolean;
@@ -354,35 +329,22 @@ var
   lookup_open: boolean;
   tile_start: boolean;
   phase: hub_phase;
-  slot: slot_count;
+  deny: boolean;
+  use_prior: boolean;
+  take_skid: boolean;
+  to_skid: boolean;
+  head: hub_entry;
 begin
   lookup_open := hub.lookup_open;
   tile_start := hub.tile_start;
   phase := hub.phase;
 
-  -- take the lanes' request registers into the hub
   for l: lane_id do
-    if lane[l].stage[0].valid then
-      if !lookup_open then
-        error "lookup request while lookups are closed";
-      endif;
-      next_request[l].valid := true;
-      next_request[l].footprint := lane[l].queue[lane[l].stage[0].slot].footprint;
-      next_request[l].priority := shown_priority(lane[l].queue[lane[l].stage[0].slot].denials);
-    else
-      next_request[l].valid := false;
-      undefine next_request[l].footprint;
-      undefine next_request[l].priority;
-    endif;
-  end;
-
-  -- match grants and data returns with the lanes' records
-  for l: lane_id do
-    if hub.grant[l].valid != lane[l].stage[2].valid then
-      error "grant or denial without a request";
+    if lane[l].presenting & !lookup_open then
+      error "lookup request while lookups are closed";
     endif;
     if hub.access[l][5] != lane[l].data_expected[5] then
-      error "data return does not match a granted presentation";
+      error "data return does not match a granted request";
     endif;
   end;
 
@@ -395,27 +357,36 @@ begin
     endif;
   end;
 
-  -- arbitrate the requests in the hub request register
+  -- the lane retires on the grant it registered a cycle before, which moves
+  -- every younger request up one place
   for l: lane_id do
-    next_grant[l].valid := hub.request[l].valid;
-    if hub.request[l].valid then
+    resolve_grant(l);
+  end;
+
+  -- arbitrate the heads, except a head right behind a denial
+  for l: lane_id do
+    arbitrating[l] := hub.head[l].valid & !(MASK_AFTER_DENIAL = 1 & denied(l));
+    next_grant[l].valid := arbitrating[l];
+    if arbitrating[l] then
       next_grant[l].granted := true;
+      next_grant[l].place := hub.head[l].item.place;
     else
       undefine next_grant[l].granted;
+      undefine next_grant[l].place;
     endif;
   end;
   tie := false;
   for first: lane_id do
     for second: lane_id do
-      if first != second & hub.request[first].valid & hub.request[second].valid then
-        if ports_needed(hub.request[first], hub.request[second]) > PORT_COUNT then
-          if hub.request[first].priority = hub.request[second].priority then
+      if first != second & arbitrating[first] & arbitrating[second] then
+        if ports_needed(hub.head[first].item.footprint, hub.head[second].item.footprint) > PORT_COUNT then
+          if shown_priority(hub.head[first].denials) = shown_priority(hub.head[second].denials) then
             if hub.tie_lane = first then
               next_grant[second].granted := false;
               tie := true;
               loser := second;
             endif;
-          elsif hub.request[first].priority > hub.request[second].priority then
+          elsif shown_priority(hub.head[first].denials) > shown_priority(hub.head[second].denials) then
             next_grant[second].granted := false;
           endif;
         endif;
@@ -431,28 +402,65 @@ begin
     hub.tie_lane := loser;
   endif;
 
-  -- act on the registered grants
-  for l: lane_id do
-    resolve_grant(l);
-  end;
-
   -- move the lookup pipeline on by one cycle
   for l: lane_id do
     lane[l].data_expected[5] := lane[l].data_expected[4];
-    lane[l].data_expected[4] := lane[l].stage[3].valid & lane[l].stage[3].granted;
-    for k := 3 to 1 by -1 do
-      lane[l].stage[k] := lane[l].stage[k - 1];
-    end;
-    clear_presentation(lane[l].stage[0]);
-    if lane[l].stage[3].valid then
-      lane[l].stage[3].granted := hub.grant[l].granted;
+    lane[l].data_expected[4] := lane[l].grant_seen;
+    lane[l].grant_seen := hub.grant[l].valid & hub.grant[l].granted;
+    if lane[l].grant_seen then
+      lane[l].grant_place := hub.grant[l].place;
+    else
+      undefine lane[l].grant_place;
     endif;
 
     hub.access[l][5] := hub.access[l][4];
     hub.access[l][4] := hub.access[l][3];
     hub.access[l][3] := hub.grant[l].valid & hub.grant[l].granted;
+
+    -- The head moves on as if granted. A denial seen in the grant register
+    -- brings the denied request back from the prior register, and the
+    -- cycle after that the request behind it returns to the head.
+    deny := denied(l);
+    head := hub.head[l];
+    use_prior := deny | (hub.swap[l] & hub.prior[l].valid);
+    take_skid := !use_prior & hub.skid_used[l] != 0;
+    to_skid := lane[l].presenting & (use_prior | hub.skid_used[l] != 0);
+    if use_prior then
+      hub.head[l] := hub.prior[l];
+      if deny then
+        assert hub.prior[l].denials < DENIAL_LIMIT "footprint starves";
+        hub.head[l].denials := hub.prior[l].denials + 1;
+      endif;
+    elsif take_skid then
+      hub.head[l].valid := true;
+      hub.head[l].item := hub.skid[l][0];
+      hub.head[l].denials := 0;
+    elsif lane[l].presenting then
+      hub.head[l].valid := true;
+      hub.head[l].item := lane[l].presented;
+      hub.head[l].denials := 0;
+    else
+      clear_entry(hub.head[l]);
+    endif;
+    hub.prior[l] := head;
+    hub.swap[l] := deny;
+    if take_skid then
+      for k: skid_id do
+        if k + 1 < hub.skid_used[l] then
+          hub.skid[l][k] := hub.skid[l][k + 1];
+        endif;
+      end;
+      undefine hub.skid[l][hub.skid_used[l] - 1];
+      hub.skid_used[l] := hub.skid_used[l] - 1;
+    endif;
+    if to_skid then
+      assert hub.skid_used[l] < SKID_DEPTH "hub queue overflows";
+      hub.skid[l][hub.skid_used[l]] := lane[l].presented;
+      hub.skid_used[l] := hub.skid_used[l] + 1;
+    endif;
     hub.grant[l] := next_grant[l];
-    hub.request[l] := next_request[l];
+    lane[l].presenting := false;
+    undefine lane[l].presented;
   end;
 
   -- age depth writes and count quiet cycles at the hub
@@ -558,18 +566,9 @@ begin
     endswitch;
   end;
 
-  -- present a replay, or open the request register to the fragment source
+  -- open the request register to the fragment source
   for l: lane_id do
-    slot := first_pending(l);
-    if lane[l].phase = LANE_PASS2 & slot < QUEUE_DEPTH & hub.lookup_open then
-      lane[l].queue[slot].in_flight := true;
-      lane[l].stage[0].valid := true;
-      lane[l].stage[0].live := true;
-      lane[l].stage[0].slot := slot;
-      lane[l].input_open := false;
-    else
-      lane[l].input_open := lane[l].phase = LANE_PASS1 | lane[l].phase = LANE_PASS2;
-    endif;
+    lane[l].input_open := lane[l].phase = LANE_PASS1 | lane[l].phase = LANE_PASS2;
   end;
 end;
 

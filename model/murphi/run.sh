@@ -6,7 +6,7 @@ set -u
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../.." && pwd)
 build=$root/build/murphi
-threads=4
+threads=${MURPHI_THREADS:-4}
 time_limit=300
 failures=0
 
@@ -103,15 +103,17 @@ check depth-two-addresses depth_pipeline pass BANK_COUNT=1 ADDRESS_COUNT=2
 # margins of the specified design
 check crossbar-quiet-8 crossbar pass QUIET_CYCLES=8 no-liveness
 check crossbar-tie-every-cycle crossbar pass TIE_MOVES_ON_TIE=0 no-liveness
+check crossbar-fixed-priority crossbar pass RISING_PRIORITY=0 no-liveness
 check depth-quiet-8 depth_pipeline pass QUIET_CYCLES=8
 check depth-window-7 depth_pipeline pass WINDOW_CYCLES=7
 check depth-whole-word-both-halves depth_pipeline pass CORRUPT_WHOLE_WORD=1 WRITE_BOTH_HALVES=1
 
 # variants that must fail
 check crossbar-collision crossbar "footprint starves" DENIAL_LIMIT=0 no-liveness
-check crossbar-fixed-priority crossbar "footprint starves" RISING_PRIORITY=0 DENIAL_LIMIT=8 no-liveness
 check crossbar-fixed-priority-rotating crossbar "footprint starves" RISING_PRIORITY=0 TIE_MOVES_ON_TIE=0 DENIAL_LIMIT=8 no-liveness
-check crossbar-selective-replay crossbar "fragment retired out of issue order" GO_BACK_REPLAY=0 no-liveness
+check crossbar-no-mask crossbar "fragment retired out of issue order" MASK_AFTER_DENIAL=0 no-liveness
+check crossbar-credits-5 crossbar "hub queue overflows" LANE_CREDITS=5 no-liveness
+check crossbar-skid-1 crossbar "hub queue overflows" SKID_DEPTH=1 no-liveness
 check crossbar-no-markers crossbar "lookup_open reaches a lane still in pass 1" BARRIER_WAITS_FOR_MARKERS=0 no-liveness
 check crossbar-quiet-7 crossbar "read-out starts with a camera write in flight" QUIET_CYCLES=7 no-liveness
 check crossbar-early-close crossbar "a tile always reaches its read-out" LOOKUP_OPEN_HELD=0

@@ -27,7 +27,6 @@ module latency_tb;
   logic [3:0]   lookup_open;
   logic [3:0]   lk_valid;
   logic [7:0]   lk_mask;
-  logic [11:0]  lk_prio;
   logic [207:0] lk_footprint;
   logic [3:0]   lk_grant;
   logic [511:0] lk_texels;
@@ -127,7 +126,6 @@ module latency_tb;
       .lookup_open  (lookup_open[l]),
       .lk_valid     (lk_valid[l]),
       .lk_mask      (lk_mask[2*l +: 2]),
-      .lk_prio      (lk_prio[3*l +: 3]),
       .lk_footprint (lk_footprint[52*l +: 52]),
       .lk_grant     (lk_grant[l]),
       .lk_texels    (lk_texels[128*l +: 128]),
@@ -154,13 +152,20 @@ module latency_tb;
     int compare_seen = 0;
     int log_probe = 0;
 
+    initial retries = 0;
+
     always @(posedge u_lane.u_lookup.request_clk) if (rst_n) request_edges++;
     always @(posedge u_lane.u_lookup.compare_clk) if (rst_n) compare_edges++;
 
-    // Every load of the request register in this probe, newest last
+    // Every load of the request register in this probe, newest last. The
+    // hub retries a denied request itself, two cycles after each denial, so
+    // a request's cycle 0 is taken as two cycles before its grant: the load
+    // of the lane's request register when the first arbitration grants it.
     int          request_at [$];
     logic [53:0] request_word [$];
     int          arrival [8];
+    int          start_at;
+    int          retries;
 
     // Registers are stable at the falling edge
     always @(negedge clk) begin
@@ -183,8 +188,15 @@ module latency_tb;
         request_at.push_back(cycle);
         request_word.push_back({u_lane.u_lookup.lk_request});
         requests[l]++;
+        start_at = cycle;
         for (int k = 0; k < 8; k++)
           arrival[k] = -1;
+      end
+      if (u_lane.lk_grant === 1'b1 && request_at.size() > 0) begin
+        if (cycle - 2 < request_at[$])
+          fail($sformatf("lane %0d probe %0d: grant %0d cycles after the request", l, probe, cycle - request_at[$]));
+        start_at = cycle - 2;
+        retries += (start_at - request_at[$]) / 2;
       end
 
       // First arrival of each texel at the lane input register
@@ -194,7 +206,7 @@ module latency_tb;
         for (int k = 0; k < 8; k++) begin
           texel_place(word[26*(k/4) +: 26], k % 4, bank, address, half);
           if (word[52 + k/4] && arrival[k] < 0 && held[16*k +: 16] == tag(epoch, bank, address, half))
-            arrival[k] = cycle - request_at[$];
+            arrival[k] = cycle - start_at;
         end
       end
 
@@ -216,7 +228,7 @@ module latency_tb;
             for (int k = 0; k < 8; k++) begin
               if (word[52 + k/4]) begin
                 texel_place(word[26*(k/4) +: 26], k % 4, bank, address, half);
-                note(l, bank, cycle - request_at[r], arrival[k]);
+                note(l, bank, cycle - (r == request_at.size() - 1 ? start_at : request_at[r]), arrival[k]);
               end
             end
           end
@@ -230,7 +242,7 @@ module latency_tb;
             if (word[52 + k/4]) begin
               texel_place(word[26*(k/4) +: 26], k % 4, bank, address, half);
               if (held[16*k +: 16] == tag(epoch, bank, address, half)) begin
-                note(l, bank, cycle - request_at[$], arrival[k]);
+                note(l, bank, cycle - start_at, arrival[k]);
               end else begin
                 fail($sformatf("lane %0d probe %0d: compare input slot %0d holds %s, the request wants %s",
                                l, probe, k, tag_text(held[16*k +: 16]), tag_text(tag(epoch, bank, address, half))));
@@ -390,7 +402,7 @@ module latency_tb;
 
   // Send four-bank footprints at every row phase, merged across the lanes,
   // split over the pipes, and spread over the lanes so that ports run out
-  // and requests are denied and presented again
+  // and the hub denies requests and retries them
   initial begin
     int timeout;
 
@@ -446,6 +458,13 @@ module latency_tb;
     // Results
     print_table("compare input, cycles from the request register load", 1'b1);
     print_table("lane input register, cycles from the request register load", 1'b0);
+    begin
+      int retried;
+      retried = g_lane[0].retries + g_lane[1].retries + g_lane[2].retries + g_lane[3].retries;
+      $display("latency: %0d arbitrations repeated by the hub after a denial", retried);
+      if (retried == 0)
+        fail("no probe made the hub retry a request");
+    end
     for (int l = 0; l < LANES; l++) begin
       for (int b = 0; b < SHADOW_BANKS; b++) begin
         if (samples[l][b] == 0 && lost[l][b] == 0)

@@ -28,7 +28,6 @@ module smr_lane_scan_tb #(
     .lookup_open  (1'b0),
     .lk_valid     (),
     .lk_mask      (),
-    .lk_prio      (),
     .lk_footprint (),
     .lk_grant     (1'b0),
     .lk_texels    ('0),

@@ -10,7 +10,7 @@ mkdir -p "$build"
 
 # Verilator
 echo "hub: building in $build/verilator"
-verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
+verilator --binary --timing -j "${JOBS:-4}" -Wno-fatal -Wno-lint -Wno-style \
   --x-initial unique --x-assign unique \
   --Mdir "$build/verilator" --top-module tb_smr_hub -o tb_smr_hub \
   -f tests/unit/hub/hub.f > "$build/verilator_build.log" 2>&1 \

@@ -21,7 +21,6 @@ module tb_smr_hub;
   logic [3:0]   lookup_open;
   logic [3:0]   lk_valid = '0;
   logic [7:0]   lk_mask = '0;
-  logic [11:0]  lk_prio = '0;
   logic [207:0] lk_footprint = '0;
   logic [3:0]   lk_grant;
   logic [511:0] lk_texels;
@@ -142,7 +141,7 @@ module tb_smr_hub;
   // Lookup traffic
   typedef struct {
     int          at;
-    bit          replay;
+    int          ready;
     logic [1:0]  mask;
     logic [2:0]  level;
     logic [51:0] footprint;
@@ -157,10 +156,19 @@ module tb_smr_hub;
     bit              granted;
   } lookup_flight_t;
 
+  // lookup_queue holds what each lane will present; hub_queue models the
+  // hub's queue of presented requests, whose oldest arbitrates in every
+  // cycle but the one after its denial, with a level that counts its denials
   lookup_request_t lookup_queue [4][$];
+  lookup_request_t hub_queue [4][$];
   lookup_flight_t  lookup_flight [4][16];
+  int              masked_cycle [4] = '{-1, -1, -1, -1};
+  int              presented [4] = '{0, 0, 0, 0};
+  int              grant_pulses [4][$];
   logic [1:0]      rotation_model = 2'd0;
   bit              rotation_step = 1'b0;
+  bit              rotation_step2 = 1'b0;
+  int              most_waiting = 0;
   int              lookup_granted = 0;
   int              lookup_denied = 0;
   int              lookup_merged = 0;
@@ -178,14 +186,13 @@ module tb_smr_hub;
     return {6'(y1), 6'(y0), 7'(x1), 7'(x0)};
   endfunction
 
-  function automatic void add_lookup(input int lane, input int at, input logic [1:0] mask, input int level,
-                                     input logic [25:0] pipe0, input logic [25:0] pipe1,
-                                     input bit replay, input int expected);
+  function automatic void add_lookup(input int lane, input int at, input logic [1:0] mask,
+                                     input logic [25:0] pipe0, input logic [25:0] pipe1, input int expected);
     lookup_request_t request;
     request.at = at;
-    request.replay = replay;
+    request.ready = 0;
     request.mask = mask;
-    request.level = 3'(level);
+    request.level = 3'd0;
     request.footprint = {pipe1, pipe0};
     request.has_expected = (expected >= 0);
     request.expected = (expected > 0);
@@ -312,10 +319,10 @@ module tb_smr_hub;
         end
       end
 
-      // Check grants and texels
+      // Check grants one cycle after their arbitration and texels four
       for (int l = 0; l < 4; l++) begin
         lookup_flight_t flight;
-        flight = lookup_flight[l][(now - 2) & 15];
+        flight = lookup_flight[l][(now - 1) & 15];
         if (flight.valid) begin
           check(lk_grant[l] === flight.granted,
                 $sformatf("lane %0d grant %b, expected %b", l, lk_grant[l], flight.granted));
@@ -326,16 +333,9 @@ module tb_smr_hub;
             check(lk_grant[l] === flight.request.expected,
                   $sformatf("lane %0d directed grant %b, expected %b", l, lk_grant[l], flight.request.expected));
           end
-          if (!flight.granted && flight.request.replay) begin
-            lookup_request_t again;
-            again = flight.request;
-            again.at = now + 1;
-            again.level = (again.level == 3'd7) ? 3'd7 : again.level + 3'd1;
-            lookup_queue[l].push_front(again);
-          end
         end
-        flight = lookup_flight[l][(now - 5) & 15];
-        lookup_flight[l][(now - 5) & 15].valid = 1'b0;
+        flight = lookup_flight[l][(now - 4) & 15];
+        lookup_flight[l][(now - 4) & 15].valid = 1'b0;
         if (flight.valid && flight.granted) begin
           for (int p = 0; p < 2; p++) begin
             if (flight.request.mask[p]) begin
@@ -447,32 +447,56 @@ module tb_smr_hub;
           lane_eop[l] <= 1'b1;
         end
 
-        // Lookup request, only while the hub keeps lookups open
-        present[l] = 1'b0;
-        if (lookup_open[l] && lookup_queue[l].size() > 0 && lookup_queue[l][0].at <= now + 1) begin
-          request[l] = lookup_queue[l].pop_front();
-          present[l] = 1'b1;
+        // Lookup request, only while the hub keeps lookups open and the
+        // lane holds one of its four credits: at most four presented beyond
+        // the grants that reached the lane two cycles before
+        while (grant_pulses[l].size() > 0 && grant_pulses[l][0] <= now - 1) begin
+          void'(grant_pulses[l].pop_front());
+          presented[l]--;
+        end
+        if (lookup_open[l] && lookup_queue[l].size() > 0 && lookup_queue[l][0].at <= now + 1
+            && presented[l] < 4) begin
+          lookup_request_t next;
+          next = lookup_queue[l].pop_front();
+          next.ready = now + 2;
+          next.level = 3'd0;
+          hub_queue[l].push_back(next);
+          presented[l]++;
           lk_valid[l] <= 1'b1;
-          lk_mask[2*l +: 2] <= request[l].mask;
-          lk_prio[3*l +: 3] <= request[l].level;
-          lk_footprint[52*l +: 52] <= request[l].footprint;
+          lk_mask[2*l +: 2] <= next.mask;
+          lk_footprint[52*l +: 52] <= next.footprint;
+          if (hub_queue[l].size() > most_waiting) begin
+            most_waiting = hub_queue[l].size();
+          end
         end
       end
 
-      // The tie-break pointer steps one cycle after a cycle with a denial
-      grant = arbitrate(present, request);
-      if (rotation_step) begin
+      // Arbitration two cycles ahead. The tie-break pointer steps at the
+      // end of the cycle after a cycle with a denial.
+      for (int l = 0; l < 4; l++) begin
+        present[l] = hub_queue[l].size() > 0 && hub_queue[l][0].ready <= now + 2 && masked_cycle[l] != now + 2;
+        if (present[l]) begin
+          request[l] = hub_queue[l][0];
+        end
+      end
+      if (rotation_step2) begin
         rotation_model = rotation_model + 2'd1;
       end
+      rotation_step2 = rotation_step;
+      grant = arbitrate(present, request);
       rotation_step = |({present[3], present[2], present[1], present[0]} & ~grant);
       for (int l = 0; l < 4; l++) begin
-        lookup_flight[l][(now + 1) & 15].valid = present[l];
-        lookup_flight[l][(now + 1) & 15].request = request[l];
-        lookup_flight[l][(now + 1) & 15].granted = grant[l];
+        lookup_flight[l][(now + 2) & 15].valid = present[l];
+        lookup_flight[l][(now + 2) & 15].request = request[l];
+        lookup_flight[l][(now + 2) & 15].granted = grant[l];
         if (present[l]) begin
           if (grant[l]) begin
+            void'(hub_queue[l].pop_front());
+            grant_pulses[l].push_back(now + 3);
             lookup_granted++;
           end else begin
+            hub_queue[l][0].level = (hub_queue[l][0].level == 3'd7) ? 3'd7 : hub_queue[l][0].level + 3'd1;
+            masked_cycle[l] = now + 3;
             lookup_denied++;
           end
         end
@@ -525,7 +549,7 @@ module tb_smr_hub;
       @(posedge clk);
       busy_lanes = 1'b0;
       for (int l = 0; l < 4; l++) begin
-        if (depth_queue[l].size() > 0 || lookup_queue[l].size() > 0) begin
+        if (depth_queue[l].size() > 0 || lookup_queue[l].size() > 0 || hub_queue[l].size() > 0) begin
           busy_lanes = 1'b1;
         end
       end
@@ -667,51 +691,55 @@ module tb_smr_hub;
     // Merge: one four-word footprint on every lane and pipe
     wide = footprint_at(37, 21);
     for (int l = 0; l < 4; l++) begin
-      add_lookup(l, at, 2'b11, 0, wide, wide, 0, 1);
+      add_lookup(l, at, 2'b11, wide, wide, 1);
     end
 
-    // Three words in bank 6: the denied lane is skipped and the one behind it
-    // merges with a granted word
+    // Three words in bank 6 from four lanes: one lane is denied, and the
+    // lanes that need a granted word merge with it
     at += 8;
-    add_lookup(2, at, 2'b01, 3, bottom(2), bottom(0), 0, 1);
-    add_lookup(0, at, 2'b01, 2, bottom(0), bottom(0), 0, 1);
-    add_lookup(1, at, 2'b01, 1, bottom(1), bottom(0), 0, 0);
-    add_lookup(3, at, 2'b01, 0, bottom(0), bottom(0), 0, 1);
+    add_lookup(0, at, 2'b01, bottom(0), bottom(0), -1);
+    add_lookup(1, at, 2'b01, bottom(1), bottom(0), -1);
+    add_lookup(2, at, 2'b01, bottom(2), bottom(0), -1);
+    add_lookup(3, at, 2'b01, bottom(0), bottom(0), -1);
 
     // A lane whose two pipes need two words of the bank
     at += 8;
-    add_lookup(0, at, 2'b11, 0, bottom(0), bottom(1), 0, 0);
-    add_lookup(1, at, 2'b01, 2, bottom(2), bottom(0), 0, 1);
-    add_lookup(2, at, 2'b01, 1, bottom(0), bottom(0), 0, 1);
+    add_lookup(0, at, 2'b11, bottom(0), bottom(1), -1);
+    add_lookup(1, at, 2'b01, bottom(2), bottom(0), -1);
+    add_lookup(2, at, 2'b01, bottom(0), bottom(0), -1);
 
-    // Four lanes, four words: the two highest priorities win
+    // Four lanes, four words, twice: the two denied lanes come back with a
+    // higher level and win the second round
     at += 8;
-    for (int l = 0; l < 4; l++) begin
-      add_lookup(l, at, 2'b01, 3 - l, bottom(l), bottom(l), 0, (l < 2) ? 1 : 0);
+    for (int r = 0; r < 2; r++) begin
+      for (int l = 0; l < 4; l++) begin
+        add_lookup(l, at + r, 2'b01, bottom(l + 4 * r), bottom(l + 4 * r), -1);
+      end
     end
 
-    // Priority beats the lane index
-    at += 8;
-    add_lookup(3, at, 2'b11, 7, bottom(0), bottom(1), 0, 1);
-    add_lookup(0, at, 2'b01, 0, bottom(2), bottom(2), 0, 0);
+    // A denied request is retried by the hub before the lane's next one
+    at += 12;
+    add_lookup(0, at, 2'b11, bottom(0), bottom(1), -1);
+    add_lookup(1, at, 2'b11, bottom(2), bottom(3), -1);
+    add_lookup(1, at + 1, 2'b01, bottom(4), bottom(4), -1);
+    add_lookup(1, at + 2, 2'b01, bottom(5), bottom(5), -1);
 
-    // Equal priorities take turns as the tie-break rotates
-    at += 8;
+    // Lanes that keep meeting take turns
+    at += 12;
     for (int i = 0; i < 4; i++) begin
-      add_lookup(0, at + i, 2'b11, 5, bottom(0), bottom(1), 0, -1);
-      add_lookup(1, at + i, 2'b01, 5, bottom(2), bottom(2), 0, -1);
+      add_lookup(0, at + i, 2'b11, bottom(0), bottom(1), -1);
+      add_lookup(1, at + i, 2'b01, bottom(2), bottom(2), -1);
       lookup_queue[0][$].tie = 1'b1;
       lookup_queue[1][$].tie = 1'b1;
     end
 
     // Footprints clamped at the map corners
-    at += 8;
-    add_lookup(0, at, 2'b11, 0, footprint_at(127, 63), footprint_at(-1, -1), 0, 1);
-    add_lookup(1, at, 2'b11, 0, footprint_at(127, -1), footprint_at(-1, 63), 0, 1);
+    at += 12;
+    add_lookup(0, at, 2'b11, footprint_at(127, 63), footprint_at(-1, -1), 1);
+    add_lookup(1, at, 2'b11, footprint_at(127, -1), footprint_at(-1, 63), 1);
   endtask
 
-  // Random lookups around a moving point, so lanes meet on banks often;
-  // denied requests are replayed with a higher priority
+  // Random lookups around a moving point, so lanes meet on banks often
   task automatic lookup_traffic(input int length);
     int base;
     base = cycle + 4;
@@ -729,8 +757,8 @@ module tb_smr_hub;
           if ($urandom_range(19) == 0) begin
             bu = $urandom_range(0, 1) ? -1 : 127;
           end
-          add_lookup(l, at, 2'($urandom_range(1, 3)), 0, footprint_at(bu, bv),
-                     footprint_at(bu + $urandom_range(2), bv + $urandom_range(1)), 1, -1);
+          add_lookup(l, at, 2'($urandom_range(1, 3)), footprint_at(bu, bv),
+                     footprint_at(bu + $urandom_range(2), bv + $urandom_range(1)), -1);
         end
       end
     end
@@ -798,8 +826,8 @@ module tb_smr_hub;
     begin
       int at;
       at = cycle + 1;
-      add_lookup(0, at, 2'b11, 0, footprint_at(8, 60), footprint_at(9, 61), 0, 1);
-      add_lookup(1, at, 2'b01, 0, footprint_at(8, 62), footprint_at(8, 62), 0, 1);
+      add_lookup(0, at, 2'b11, footprint_at(8, 60), footprint_at(9, 61), 1);
+      add_lookup(1, at, 2'b01, footprint_at(8, 62), footprint_at(8, 62), 1);
     end
     wait_queues_empty();
     wait_cycles(8);
@@ -817,8 +845,8 @@ module tb_smr_hub;
       pass_two_depth(3, 300);
       wait_queues_empty();
       wait_cycles(10);
-      $display("hub: %0d lookups granted, %0d denied and replayed, %0d cycles with merged grants",
-               lookup_granted - granted_before, lookup_denied - denied_before, lookup_merged);
+      $display("hub: %0d lookups granted, %0d denials, %0d cycles with merged grants, at most %0d waiting in a lane",
+               lookup_granted - granted_before, lookup_denied - denied_before, lookup_merged, most_waiting);
       check(lookup_denied - denied_before > 20, "random lookups met conflicts");
     end
     check(tile_valid === 1'b0 && lookup_open === 4'hF, "no read-out before the pass-2 barrier");

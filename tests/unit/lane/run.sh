@@ -22,7 +22,7 @@ LANE_RTL="$ROOT/rtl/smr_clock_gate.sv $ROOT/rtl/smr_recip.sv $ROOT/rtl/smr_lane_
   $ROOT/rtl/smr_lane_raster.sv $ROOT/rtl/smr_lane_fragment.sv $ROOT/rtl/smr_lane_lookup.sv
   $ROOT/rtl/smr_lane_filter.sv $ROOT/rtl/smr_lane_depth.sv $ROOT/rtl/smr_lane.sv"
 CELLS=$ROOT/tb/cells/sky130_fd_sc_hd__sdlclkp_1.sv
-VERILATOR="verilator --binary --timing -Wno-fatal -Wno-DECLFILENAME -Wno-WIDTH -j 4"
+VERILATOR="verilator --binary --timing -Wno-fatal -Wno-DECLFILENAME -Wno-WIDTH -j ${JOBS:-4}"
 
 # Take the simulator command from the tool settings unless the caller gives one
 SIM_CMD=${SIM_CMD:-$(sed -n 's/^SIM_CMD *= *//p' "$ROOT/tools/tools.mk" 2>/dev/null)}
@@ -71,7 +71,7 @@ for pipes in 2 1; do
 done
 
 # Rate guard: without stalls the model's pass-1 case ends by a fixed cycle
-"$BUILD/lane_vl_2/Vtb_lane" +case="$ROOT/tests/cases/lane_pass1" +gap=0 +deny=0 +eop_limit=1714 \
+"$BUILD/lane_vl_2/Vtb_lane" +case="$ROOT/tests/cases/lane_pass1" +gap=0 +deny=0 +eop_limit=1262 \
   > "$BUILD/lane_rate.log" 2>&1
 result "verilator tb_lane lane_pass1 rate" $?
 

@@ -24,7 +24,6 @@ module tb_lane;
   logic                        lookup_open;
   logic                        lk_valid;
   logic [LK_MASK_WIDTH-1:0]    lk_mask;
-  logic [2:0]                  lk_prio;
   logic [LK_FOOT_WIDTH-1:0]    lk_footprint;
   logic                        lk_grant;
   logic [LK_TEXELS_WIDTH-1:0]  lk_texels;
@@ -55,9 +54,8 @@ module tb_lane;
   logic [31:0]  ref_memory [9][512];
 
   // Per-cycle records, kept for HISTORY cycles
-  logic         present_valid     [HISTORY];
-  logic         present_granted   [HISTORY];
-  logic [127:0] present_texels    [HISTORY];
+  logic         grant_at          [HISTORY];
+  logic [127:0] texels_at         [HISTORY];
   logic         request_valid     [HISTORY];
   logic [3:0]   request_bank      [HISTORY];
   logic [8:0]   request_addr      [HISTORY];
@@ -87,13 +85,16 @@ module tb_lane;
   int  gap_percent;
   int  timeout;
   int  eop_limit;
-  int  drop_until;
-  int  replay_cycle;
-  int  replay_prio;
-  logic [LK_MASK_WIDTH+LK_FOOT_WIDTH-1:0] replay_request;
-  int  effective_count;
+  int  lk_granted;
+  int  lk_confirmed;
+  int  lk_ready   [MAX_REQUESTS];
+  int  lk_grant_cycle [MAX_REQUESTS];
+  logic [LK_MASK_WIDTH+LK_FOOT_WIDTH-1:0] lk_request [MAX_REQUESTS];
+  int  retry_cycle;
+  int  decisions;
   int  streak;
   int  denials;
+  int  packed_requests;
   int  open_cycle;
   int  first_dp [3];
   int  last_dp  [3];
@@ -253,7 +254,7 @@ module tb_lane;
       end
     end
     for (int i = 0; i < HISTORY; i++) begin
-      present_valid[i] = 1'b0;
+      grant_at[i]      = 1'b0;
       request_valid[i] = 1'b0;
       land_valid[i]    = 1'b0;
     end
@@ -263,11 +264,13 @@ module tb_lane;
     lk_index        = 0;
     eop_count       = 0;
     errors          = 0;
-    drop_until      = -1;
-    replay_cycle    = -1;
-    effective_count = 0;
+    lk_granted      = 0;
+    lk_confirmed    = 0;
+    retry_cycle     = 0;
+    decisions       = 0;
     streak          = 0;
     denials         = 0;
+    packed_requests = 0;
     open_cycle      = -1;
     first_dp        = '{-1, -1, -1};
     last_dp         = '{-1, -1, -1};
@@ -300,50 +303,49 @@ module tb_lane;
       if (open_cycle >= 0 && cycle >= open_cycle)
         lookup_open = 1'b1;
 
-      // Lookup presented in this cycle
-      present_valid[ring(cycle)]   = lk_valid;
-      present_granted[ring(cycle)] = 1'b0;
-      for (int p = 0; p < PIPES_PER_LANE; p++)
-        present_texels[ring(cycle)][64*p +: 64] = {$urandom, $urandom};
-      if (replay_cycle == cycle) begin
-        if (!lk_valid || {lk_mask, lk_footprint} !== replay_request)
-          fail("denied lookup not presented again four cycles later");
-        else if (lk_prio !== replay_prio[2:0])
-          fail($sformatf("replayed lookup has prio %0d, expected %0d", lk_prio, replay_prio));
-      end
-      if (lk_valid && cycle > drop_until) begin
-        effective_count++;
-        if (replay_cycle != cycle && lk_prio !== 3'd0)
-          fail($sformatf("new lookup has prio %0d", lk_prio));
-        if (effective_count == 20)
+      // Hub arbitration of this cycle: the oldest request presented in an
+      // earlier cycle, two cycles after its last denial
+      grant_at[ring(cycle + 1)]  = 1'b0;
+      texels_at[ring(cycle + 4)] = {$urandom, $urandom, $urandom, $urandom};
+      if (lk_granted < lk_index && lk_ready[lk_granted] <= cycle && cycle >= retry_cycle) begin
+        decisions++;
+        if (decisions == 20)
           streak = 9;
         if (streak > 0 || $urandom_range(0, 99) < deny_percent) begin
           if (streak > 0)
             streak--;
           denials++;
-          drop_until     = cycle + 3;
-          replay_cycle   = cycle + 4;
-          replay_prio    = (lk_prio == 3'd7) ? 7 : lk_prio + 1;
-          replay_request = {lk_mask, lk_footprint};
+          retry_cycle = cycle + 2;
         end else begin
-          present_granted[ring(cycle)] = 1'b1;
-          if (lk_index >= lk_count)
-            fail("more lookups than expected");
-          else if (56'({lk_mask, lk_footprint}) !== expected_lk[lk_index])
-            fail($sformatf("lookup %0d is %h, expected %h", lk_index, {lk_mask, lk_footprint},
-                           expected_lk[lk_index]));
-          lk_index++;
+          grant_at[ring(cycle + 1)] = 1'b1;
           for (int p = 0; p < PIPES_PER_LANE; p++)
-            if (lk_mask[p])
-              present_texels[ring(cycle)][64*p +: 64] = texels_of(lk_footprint[26*p +: 26]);
+            if (lk_request[lk_granted][LK_FOOT_WIDTH + p])
+              texels_at[ring(cycle + 4)][64*p +: 64] = texels_of(lk_request[lk_granted][26*p +: 26]);
+          lk_grant_cycle[lk_granted] = cycle + 1;
+          lk_granted++;
         end
-      end else if (lk_valid) begin
-        present_granted[ring(cycle)] = ($urandom_range(0, 1) == 1);
       end
 
-      // Grant of cycle 2 and texels of cycle 5
-      lk_grant  = present_valid[ring(cycle - 2)] && present_granted[ring(cycle - 2)];
-      lk_texels = present_texels[ring(cycle - 5)];
+      // Lookup presented in this cycle: in order, and only with a credit
+      if (lk_valid) begin
+        while (lk_confirmed < lk_granted && lk_grant_cycle[lk_confirmed] <= cycle - 2)
+          lk_confirmed++;
+        if (lk_index >= lk_count)
+          fail("more lookups than expected");
+        else if (56'({lk_mask, lk_footprint}) !== expected_lk[lk_index])
+          fail($sformatf("lookup %0d is %h, expected %h", lk_index, {lk_mask, lk_footprint},
+                         expected_lk[lk_index]));
+        if (lk_index + 1 - lk_confirmed > LK_CREDITS)
+          fail($sformatf("lookup %0d presented with %0d not yet granted to the lane", lk_index,
+                         lk_index - lk_confirmed));
+        lk_request[lk_index] = {lk_mask, lk_footprint};
+        lk_ready[lk_index]   = cycle + 1;
+        lk_index++;
+      end
+
+      // Grant of the arbitration one cycle before, texels four cycles after it
+      lk_grant  = grant_at[ring(cycle)];
+      lk_texels = texels_at[ring(cycle)];
 
       // Depth request presented in this cycle, against the in-order reference
       request_valid[ring(cycle)] = dp_valid;
@@ -354,9 +356,20 @@ module tb_lane;
         logic [1:0]  passed;
         pass2 = (dp_index >= pass1_count);
         bank  = pass2 ? 4'(CAMERA_BANK) : 4'(2 * lane_id + dp_bank);
+        // In pass 1 a request may merge the next two: the end of one
+        // triangle's run and the start of the next, each with its own pixel
         if (dp_index >= dp_count)
           fail("more depth requests than expected");
-        else if ({dp_bank, dp_addr, dp_mask, dp_new} !== expected_dp[dp_index])
+        else if ({dp_bank, dp_addr, dp_mask, dp_new} === expected_dp[dp_index])
+          ;
+        else if (!pass2 && dp_index + 1 < pass1_count && dp_mask == 2'b11
+                 && expected_dp[dp_index][43:34] == {dp_bank, dp_addr}
+                 && expected_dp[dp_index + 1][43:34] == {dp_bank, dp_addr}
+                 && (expected_dp[dp_index][33:32] ^ expected_dp[dp_index + 1][33:32]) == 2'b11
+                 && dp_new == (expected_dp[dp_index][31:0] | expected_dp[dp_index + 1][31:0])) begin
+          packed_requests++;
+          dp_index++;
+        end else
           fail($sformatf("depth request %0d is %h, expected %h", dp_index,
                          {dp_bank, dp_addr, dp_mask, dp_new}, expected_dp[dp_index]));
         word   = ref_memory[bank][dp_addr];
@@ -476,6 +489,8 @@ module tb_lane;
       fail($sformatf("%0d of %0d depth requests seen", dp_index, dp_count));
     if (lk_index != lk_count)
       fail($sformatf("%0d of %0d lookups seen", lk_index, lk_count));
+    if (lk_granted != lk_index)
+      fail($sformatf("%0d of %0d lookups granted", lk_granted, lk_index));
     for (int b = 0; b < 9; b++)
       for (int a = 0; a < 512; a++)
         if (hub_memory[b][a] !== ref_memory[b][a])
@@ -484,7 +499,7 @@ module tb_lane;
       if (pass_pairs[p] > 0)
         $display("tb_lane: pass %0d: %0d pairs in %0d cycles from the first depth request to the last",
                  p, pass_pairs[p], last_dp[p] - first_dp[p] + 1);
-    $display("tb_lane: %0d lookups, %0d denied", lk_index, denials);
+    $display("tb_lane: %0d lookups, %0d denials; %0d depth requests packed", lk_index, denials, packed_requests);
     if (errors != 0)
       $error("tb_lane: FAIL, %0d errors", errors);
     else
