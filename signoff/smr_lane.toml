@@ -36,7 +36,7 @@ modes = ["func"]
 output_ns = [0.0, 7.0]
 
 [[timing.port]]
-name = ["lk_valid", "lk_mask*", "lk_prio*", "lk_footprint*", "dp_valid", "dp_bank", "dp_addr*", "dp_mask*", "dp_new*", "wr_*", "lane_eop", "scan_out*"]
+name = ["lk_valid", "lk_mask*", "lk_footprint*", "dp_valid", "dp_bank", "dp_addr*", "dp_mask*", "dp_new*", "wr_*", "lane_eop", "scan_out*"]
 modes = ["func"]
 output_ns = [0.0, 5.4]
 

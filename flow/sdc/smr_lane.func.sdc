@@ -33,7 +33,7 @@ set_timing_derate -late 1.05
 # 4.1 ns, so 5.4 ns of the period lies outside the lane.
 set outside [at_mean_arrival core_clk]
 set lane_inputs [get_ports {rst_n scan_in* cfg_* bcast_kind* bcast_data* lookup_open lk_grant lk_texels* dp_old*}]
-set lane_outputs [get_ports {lk_valid lk_mask* lk_prio* lk_footprint* dp_valid dp_bank dp_addr* dp_mask* dp_new* wr_* lane_eop scan_out*}]
+set lane_outputs [get_ports {lk_valid lk_mask* lk_footprint* dp_valid dp_bank dp_addr* dp_mask* dp_new* wr_* lane_eop scan_out*}]
 set_input_delay {*}$outside -max 5.4 $lane_inputs
 set_input_delay {*}$outside -min 0.0 $lane_inputs
 set_output_delay {*}$outside -max 5.4 $lane_outputs
