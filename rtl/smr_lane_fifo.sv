@@ -96,8 +96,12 @@ module smr_lane_fifo #(
     head_copy <= from_store ? oldest[WIDTH-1 -: COPY] : push_data[WIDTH-1 -: COPY];
   end
 
-  // Pointers, counts and registered ready
-  assign count_next = count + COUNT_WIDTH'(push) - COUNT_WIDTH'(pop);
+  // Pointers, counts and registered ready. The late push only selects
+  // between counts and ready values formed ahead of it from count and pop.
+  logic [COUNT_WIDTH-1:0] count_kept;
+
+  assign count_kept = count - COUNT_WIDTH'(pop);
+  assign count_next = push ? count_kept + 1'b1 : count_kept;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -116,7 +120,7 @@ module smr_lane_fifo #(
       if (refill)
         head_valid <= from_store || push;
       count <= count_next;
-      ready <= (count_next < COUNT_WIDTH'(DEPTH));
+      ready <= push ? (count_kept < COUNT_WIDTH'(DEPTH - 1)) : (count_kept < COUNT_WIDTH'(DEPTH));
     end
   end
 
