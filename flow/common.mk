@@ -23,6 +23,8 @@ export POST_GLOBAL_PLACE_TCL = flow/scripts/scan_stitch.tcl
 export FLOW_SHIFT_PATHS = 1
 export MACRO_HALO = 40
 export LANE_CHANNEL = 20
+# Strip of rows between the facing pin faces of a pair of banks
+export STRIP_WIDTH = 26
 
 # Placement
 export GPL_TIMING_DRIVEN = 1

@@ -105,7 +105,7 @@ foreach bank $shadow number {0 1 2 3 4 5 6 7} {
 # facing port faces share a strip
 set camera [macros_of $sram {u_camera([0-9]+)\.}]
 if {[llength $camera] != 4} { error "macros: found [llength $camera] camera banks" }
-set x [expr {$core_lx + $lane_row + $hub_channel + $halo}]
+set x [expr {$core_lx + $halo + 2 * $column_pitch}]
 set top [expr {$die_uy - $keepout - $strip - $halo - $sram_short}]
 foreach bank $camera number {0 1 2 3} {
     set y [expr {$top - (3 - $number) * ($sram_short + 2 * $halo + $strip)}]

@@ -55,12 +55,11 @@ set margin_y [expr {2 * $row_height}]
 
 if {$level eq "smr_lane"} {
 
-    # Lane: width from the shadow rows above it, height from the area
-    set bank_pitch [expr {683.1 + 2 * 40.0}]
-    set bank_width [expr {416.54 + 2 * 40.0}]
-    set strip [setting STRIP_WIDTH]
+    # Lane: width from the three bank columns above the lane row (an
+    # unrotated SRAM of 683.1 um with its halos), height from the area
+    set bank_pitch [expr {683.1 + 2 * [setting MACRO_HALO]}]
     set channel [setting LANE_CHANNEL]
-    set width [expr {(4 * $bank_width + 5 * $strip - 3 * $channel) / 4}]
+    set width [expr {(3 * $bank_pitch - 3 * $channel) / 4}]
     set core_width [expr {floor(($width - 2 * $margin_x) / $site_width) * $site_width}]
     set core_height [snap_up [expr {$placed_area / $utilization / $core_width}] $row_height]
     set die_width [expr {$core_width + 2 * $margin_x}]
@@ -83,41 +82,39 @@ if {$level eq "smr_lane"} {
     set front_end [snap_up [setting FRONT_END_HEIGHT] $row_height]
     set avenue [snap_up [setting AVENUE_HEIGHT] $row_height]
 
-    # Shadow rows line up with the lane row, which sets the strip width
+    # Three bank columns stand above the lane row: two of shadow banks and
+    # the camera column, each an unrotated bank with its halos, so that the
+    # lane row is as wide as they are
     set lane_row [expr {4 * $lane_width + 3 * $channel}]
-    set strip [expr {($lane_row - 4 * ($sram_short + 2 * $halo)) / 5}]
-    if {$strip < 10} { error "outline: lane row $lane_row um leaves strips of $strip um" }
+    set column_pitch [expr {$sram_long + 2 * $halo}]
+    if {abs($lane_row - 3 * $column_pitch) > 10} { error "outline: lane row $lane_row um does not match three bank columns" }
+    set strip [setting STRIP_WIDTH]
 
-    # Shadow banks in two columns of four rows, unrotated and mirrored in
-    # pairs like the camera column, with a strip above each pair of facing
-    # port faces and under the core's top edge
+    # Banks in four rows a column, mirrored in pairs, so that facing port
+    # faces share a strip; a strip under the core's top edge and one under
+    # the keep-out
     set row_pitch [expr {$sram_short + 2 * $halo + $strip}]
     set shadow_height [expr {4 * $row_pitch}]
-
-    # Camera column: banks, halos, five strips and the read-out strip
-    set camera_width [expr {$sram_long + 2 * $halo + $strip}]
-    set hub_channel [setting HUB_CHANNEL]
-    set core_width [snap_up [expr {$lane_row + $hub_channel + $camera_width}] $site_width]
+    set camera_height [expr {$shadow_height + $keepout}]
+    set core_width [snap_up [expr {max($lane_row, 3 * $column_pitch)}] $site_width]
 
     # Fixed areas inside the core: banks and lanes with their halos, the
     # channels between the lanes and the keep-out
     set lane_halo 5.44
     set bank_area [expr {($sram_short + 2 * $halo) * ($sram_long + 2 * $halo)}]
-    set lane_area [expr {($lane_row + $channel / 2) * ($lane_height + 2 * $lane_halo)}]
+    set lane_area [expr {$lane_row * ($lane_height + 2 * $lane_halo)}]
     set fixed [expr {12 * $bank_area + $lane_area + $keepout * $keepout}]
 
-    # The front-end band and the hub avenue have set heights; the free area
-    # and its use follow from them
-    set core_height [snap_up [expr {$front_end + $lane_height + 2 * $lane_halo + $avenue + $shadow_height}] $row_height]
+    # The front-end band, the hub avenue below the camera column and the
+    # camera column under the keep-out set the height; below the shadow
+    # columns the avenue is taller by the keep-out
+    set core_height [snap_up [expr {$front_end + $lane_height + 2 * $lane_halo + $avenue + $camera_height}] $row_height]
     set die_width [expr {$core_width + 2 * $margin_x}]
     set die_height [expr {$core_height + 2 * $margin_y}]
     set core "$margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]"
 
-    set camera_stack [expr {4 * ($sram_short + 2 * $halo) + 5 * $strip}]
-    if {$camera_stack + $keepout > $core_height} { error "outline: the camera column does not fit under the keep-out" }
-
     set shape [dict create die_width $die_width die_height $die_height strip $strip \
-        front_end $front_end avenue $avenue row_pitch $row_pitch lane_row $lane_row hub_channel $hub_channel \
+        front_end $front_end avenue $avenue row_pitch $row_pitch lane_row $lane_row column_pitch $column_pitch \
         lane_width $lane_width lane_height $lane_height lane_halo $lane_halo halo $halo keepout $keepout \
         channel $channel]
     set free_area [expr {$core_width * $core_height - $fixed}]

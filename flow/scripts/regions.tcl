@@ -1,14 +1,13 @@
 # Placement regions
 
 # The front end holds most of the top's logic. Left to itself, the placer
-# spreads its adder trees up the strips beside the camera banks, 2 mm from
-# its own registers. During global placement the front end, the AXI
-# registers, the control and the clock and reset unit are held in the band
-# below the lanes and the block below the camera column, next to their pins
-# and the lanes' broadcast pins, and the hub's depth paths in the avenue
-# between the lanes' north pins and the shadow banks, which they otherwise
-# left for the corner above the camera column. The regions go
-# again after global placement, so repair and legalization are free.
+# spreads its adder trees up the strips beside the banks, 2 mm from its own
+# registers. During global placement the front end, the AXI registers, the
+# control and the clock and reset unit are held in the band below the
+# lanes, next to their pins and the lanes' broadcast pins, and the hub's
+# depth paths in the avenue between the lanes' north pins and the banks,
+# which they otherwise left for a corner of the die. The regions go again
+# after global placement, so repair and legalization are free.
 source $::env(OUTLINE_DIR)/outline.tcl
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -125,28 +124,27 @@ foreach inst [$block getInsts] {
 # from their wires.
 set pin_channel [expr {round(30 * $dbu)}]
 set band_top [expr {$lane_bottom - $pin_channel}]
-# The block starts past the channel east of the lanes, which carries the
-# wires between the south and the hub
-set block_left [expr {[$core xMin] + round(($lane_row + $hub_channel) * $dbu)}]
-set block_top [expr {$camera_y - round($halo * $dbu)}]
 
 set region [odb::dbRegion_create $block south_logic]
 odb::dbBox_create $region [$core xMin] [$core yMin] [$core xMax] $band_top
-odb::dbBox_create $region $block_left $band_top [$core xMax] $block_top
 dict for {name inst} $members { $region addInst $inst }
-puts [format "regions: south logic, %d cells with %d port buffers, band to %.1f um, block from x %.1f to y %.1f um" \
-    [dict size $members] $buffers [um $band_top] [um $block_left] [um $block_top]]
+puts [format "regions: south logic, %d cells with %d port buffers, band to %.1f um" \
+    [dict size $members] $buffers [um $band_top]]
 
 # Depth paths in the avenue, above the lanes' pin channel. The rest of the
 # hub stays free: held out of the avenue, the bank controllers were pushed
 # to the die's east edge, 2.8 mm from their banks.
 set members [collect {^u_hub\.(g_depth|g_depth_reset)} {^$}]
+# Below the shadow columns the avenue reaches up to the banks, which stand
+# higher than the camera column by the keep-out.
 set avenue_bottom [expr {$lane_y + $pin_channel}]
-set avenue_top [expr {$shadow_y - round($halo * $dbu)}]
-set avenue_right [expr {[$core xMin] + round($lane_row * $dbu)}]
+set avenue_top [expr {$camera_y - round($halo * $dbu)}]
+set shadow_top [expr {$shadow_y - round($halo * $dbu)}]
+set shadow_right [expr {[$core xMin] + round(2 * $column_pitch * $dbu)}]
 
 set region [odb::dbRegion_create $block avenue]
-odb::dbBox_create $region [$core xMin] $avenue_bottom $avenue_right $avenue_top
+odb::dbBox_create $region [$core xMin] $avenue_bottom [$core xMax] $avenue_top
+odb::dbBox_create $region [$core xMin] $avenue_top $shadow_right $shadow_top
 dict for {name inst} $members { $region addInst $inst }
-puts [format "regions: avenue, %d cells, from y %.1f to %.1f um and x to %.1f um" \
-    [dict size $members] [um $avenue_bottom] [um $avenue_top] [um $avenue_right]]
+puts [format "regions: avenue, %d cells, from y %.1f to %.1f um, below the shadow columns to %.1f um" \
+    [dict size $members] [um $avenue_bottom] [um $avenue_top] [um $shadow_top]]

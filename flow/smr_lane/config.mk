@@ -8,11 +8,10 @@ include flow/common.mk
 # Floorplan
 # The lane is 60% full once placed. Taps and repair added 5% to the
 # synthesized area in the first placed run. The lane's width follows the
-# shadow rows above the lane row, with strips of 26 um and channels of
-# 20 um between the lanes.
+# three bank columns above the lane row, with channels of 20 um between the
+# lanes; its height follows from the area.
 export TARGET_UTILIZATION = 0.60
 export CELL_GROWTH = 1.05
-export STRIP_WIDTH = 26
 
 # Layers and pins: met1 to met4, power on met4 for the top's met5 to join
 export MIN_ROUTING_LAYER = met1

@@ -14,23 +14,22 @@ export ADDITIONAL_GDS = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/sky1
 include flow/common.mk
 
 # Floorplan
-# The hub avenue above the lanes keeps its height of the r10 outline, where
-# the front end closed to -1.7 ns placed. The front-end band below them is
-# 200 um taller than there, since global routing found 2,416 nets crossing
-# the band under one lane with room for 1,378.
-# The unrotated shadow banks leave a free column beside them, so the top's
-# free area is no longer sized from the utilization target, which is
-# reported against the placed area.
+# Three bank columns (two of shadow banks, the camera column under the
+# keep-out) stand above the row of four lanes, which is as wide as they are,
+# so that the die has no column that only the hub's logic fills; the
+# unrotated shadow banks beside the lane row of r12 to r14 left 77% of the
+# free area empty (runs/r14_top.rst). The front-end band below the lanes
+# holds the front end, the AXI registers and the control: their placed area
+# in r14 (about 0.53 mm2) at the target utilization needs about 0.96 mm2,
+# 420 um of the lane row's width besides the pin channel. The hub avenue
+# keeps its height of the r10 outline below the camera column, and is
+# taller by the keep-out below the shadow columns. The free area then comes
+# to what the target needs.
 export TARGET_UTILIZATION = 0.55
 export CELL_GROWTH = 1.31
-export FRONT_END_HEIGHT = 540
+export FRONT_END_HEIGHT = 450
 export AVENUE_HEIGHT = 225.76
 export KEEPOUT_SIZE = 350
-# Channel east of the lanes for the wires between the south and the hub:
-# global routing found 4,605 nets crossing there with room for 4,101, and a
-# hot spot of 260% in the 45 um gap that the lane row and the camera column
-# left
-export HUB_CHANNEL = 100
 export SRAM_ROW_HALO = 10
 export MACRO_PLACEMENT_TCL = flow/scripts/macros.tcl
 
@@ -42,14 +41,14 @@ export IO_PLACER_V = met2 met4
 
 # Placement
 # The front end, the AXI registers, the control and the south port
-# buffers are held below the lanes and the camera column during global
+# buffers are held in the band below the lanes during global
 # placement; the hook buffers the ports itself for that, and the region goes
 # again before the scan chains are stitched. Timing-driven placement keeps
 # no buffers of its own, since these would join no region and be pushed out
 # of it, far from their nets; repair buffers after the regions are gone.
-# Density 0.55 spreads the hub's logic in the free column beside the
-# shadow banks, where global routing was congested
-export PLACE_DENSITY = 0.55
+# Density 0.62 lies a little above the free area's target use, so that the
+# placer can reach it in the regions
+export PLACE_DENSITY = 0.62
 export DONT_BUFFER_PORTS = 1
 export GPL_KEEP_OVERFLOW = 0
 export PRE_GLOBAL_PLACE_TCL = flow/scripts/regions.tcl
