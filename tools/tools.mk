@@ -14,3 +14,10 @@ VIEWER_CMD = QT_QPA_PLATFORM=offscreen openroad -exit -no_splash
 # Simulation and equivalence
 SIM_CMD = poppy sim
 EQUIV_CMD = eqcheck
+
+# Clock tree of the top: laypnr's tree builder, bounded in skew and in slew
+# at the register pins (slow corner, ns). Unbounded, it spent skew on timing:
+# the top's whole sign-off run of r12 found 1.39 ns of skew, a port register
+# 0.64 ns off the mean (limit 0.5) and 163 ps of clock slew at the typical
+# corner (limit 150). It aims at 4/5 of the slew given.
+CTS_ARGS_smr_top = -max_skew 0.4 -max_sink_slew 0.2
