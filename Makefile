@@ -112,11 +112,11 @@ $(RUNS)/$(1)_place.png: $(BUILD)/$(1)/results/3_place.odb flow/scripts/picture.t
 	PICTURE_DEF=$(BUILD)/$(1)/results/3_place.def PICTURE_FILE=$$@ $(VIEWER_CMD) flow/scripts/picture.tcl > $(BUILD)/$(1)/logs/picture.log 2>&1
 
 $(BUILD)/$(1)/cts.stamp: FORCE
-	$$(call stamp,$$($(1)_CONFIG) $(CTS_HOOKS),cts)
+	$$(call stamp,$$($(1)_CONFIG) $(CTS_HOOKS) tools/tools.mk,cts)
 
 $(BUILD)/$(1)/results/4_cts.odb: $(BUILD)/$(1)/results/3_place.odb $(BUILD)/$(1)/cts.stamp
 	@echo "flow: $(1) clock tree"
-	@$$(call flow_step,$(1),do-cts)
+	@$$(call flow_step,$(1),do-cts,$$(if $$(CTS_ARGS_$(1)),CTS_ARGS="$$(CTS_ARGS_$(1))"))
 	@grep -h "^worst slack\|Clock net\|Sinks" $(BUILD)/$(1)/logs/4_1_cts.log | tail -8
 
 $(BUILD)/$(1)/route.stamp: FORCE
