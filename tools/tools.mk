@@ -21,3 +21,9 @@ EQUIV_CMD = eqcheck
 # 0.64 ns off the mean (limit 0.5) and 163 ps of clock slew at the typical
 # corner (limit 150). It aims at 4/5 of the slew given.
 CTS_ARGS_smr_top = -max_skew 0.4 -max_sink_slew 0.2
+
+# Clock tree of the lane: most of its flops sit behind the FIFO's clock
+# gates, and unbounded the tree clocked the FIFO's head register 1.7 ns
+# after the setup registers it feeds (-0.52 ns on the routed lane of the
+# rate RTL)
+CTS_ARGS_smr_lane = -max_skew 0.3
