@@ -19,9 +19,17 @@ sdc = ["flow/sdc/smr_lane.shift.sdc"]
 # 5.4 ns of the period lies outside the lane (the other side's 4.1 ns and
 # about 1.0 ns of wire)
 [[timing.port]]
-name = ["rst_n", "scan_in*", "cfg_*", "bcast_kind*", "bcast_data*", "lookup_open", "lk_grant", "lk_texels*", "dp_old*"]
+name = ["scan_in*", "cfg_*", "bcast_kind*", "bcast_data*", "lookup_open", "lk_grant", "lk_texels*", "dp_old*"]
 modes = ["func"]
 input_ns = [0.0, 5.4]
+
+# The top drives each lane's rst_n from a reset pipeline register of the
+# lane's own, so the release takes little of the period outside the lane,
+# and the lane's reset tree, 2.3 mm tall, keeps the rest
+[[timing.port]]
+name = ["rst_n"]
+modes = ["func"]
+input_ns = [0.0, 2.5]
 
 # The top returns the four lanes' joined bcast_ready on bcast_valid in the
 # same cycle, so the lane keeps 2.2 ns for its side of each

@@ -32,7 +32,7 @@ set_timing_derate -late 1.05
 # uncertainty, about 1.0 ns goes to the avenue wire and each side gets about
 # 4.1 ns, so 5.4 ns of the period lies outside the lane.
 set outside [at_mean_arrival core_clk]
-set lane_inputs [get_ports {rst_n scan_in* cfg_* bcast_kind* bcast_data* lookup_open lk_grant lk_texels* dp_old*}]
+set lane_inputs [get_ports {scan_in* cfg_* bcast_kind* bcast_data* lookup_open lk_grant lk_texels* dp_old*}]
 set lane_outputs [get_ports {lk_valid lk_mask* lk_footprint* dp_valid dp_bank dp_addr* dp_mask* dp_new* wr_* lane_eop scan_out*}]
 set_input_delay {*}$outside -max 5.4 $lane_inputs
 set_input_delay {*}$outside -min 0.0 $lane_inputs
@@ -43,6 +43,11 @@ set_output_delay {*}$outside -min 0.0 $lane_outputs
 # The top joins the four lanes' bcast_ready and returns the result on every
 # lane's bcast_valid in the same cycle, so the pair is not registered at the
 # top. Each lane gets 2.2 ns for its side of each, and the top 4.8 ns.
+# The top drives each lane's rst_n from a reset pipeline register of the
+# lane's own (g_lane_reset[l].u_pipe), so the release takes little of the period
+# outside the lane, and the lane's reset tree, 2.3 mm tall, keeps the rest
+set_input_delay {*}$outside -max 2.5 [get_ports rst_n]
+set_input_delay {*}$outside -min 0.0 [get_ports rst_n]
 set_input_delay {*}$outside -max 7.0 [get_ports bcast_valid]
 set_input_delay {*}$outside -min 0.0 [get_ports bcast_valid]
 set_output_delay {*}$outside -max 7.0 [get_ports bcast_ready]

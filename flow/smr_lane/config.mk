@@ -24,3 +24,8 @@ export PLACE_DENSITY = 0.66
 
 # Global routing: derating of the lower layers
 export ROUTING_ADJUSTMENTS = met1 0.6 met2 0.45 met3 0.2 met4 0.15
+
+# Repair: setup aims 0.15 ns past zero, since the lane of the rate RTL,
+# 2.3 mm tall, lost 0.2 ns from the tree to global routing and 0.3 ns more
+# on the extracted routes
+export SETUP_SLACK_MARGIN = 0.15
