@@ -36,20 +36,7 @@ $mode_buffer setLocation [$pin_box xMin] [expr {max([$pin_box yMin], [$core yMin
 $mode_buffer setPlacementStatus PLACED
 global_connect
 
-# Keep repair from removing the port buffers. On the routed top of r12
-# repair had hung logic straight on 27 input ports.
-set kept 0
-foreach bterm [$block getBTerms] {
-    set net [$bterm getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] eq "clk"} continue
-    foreach iterm [$net getITerms] {
-        if {[regexp {^(input|output)[0-9]+$|^input_scan_mode$} [[$iterm getInst] getName]]} {
-            [$iterm getInst] setDoNotTouch 1
-            incr kept
-        }
-    }
-}
-puts "regions: $kept port buffers kept from repair"
+source flow/scripts/keep_port_buffers.tcl
 
 # Cells of a region: the units' own cells, and the logic in their fan-in up
 # to the next register, macro or port, unless another region has it

@@ -19,8 +19,10 @@ export MAX_ROUTING_LAYER = met4
 export IO_PLACER_H = met3
 export IO_PLACER_V = met2 met4
 
-# Placement
+# Placement: the port buffers are kept from repair once placement has
+# sized them
 export PLACE_DENSITY = 0.66
+export POST_RESIZE_TCL = flow/scripts/keep_port_buffers.tcl
 
 # Global routing: derating of the lower layers
 export ROUTING_ADJUSTMENTS = met1 0.6 met2 0.45 met3 0.2 met4 0.15
@@ -29,3 +31,6 @@ export ROUTING_ADJUSTMENTS = met1 0.6 met2 0.45 met3 0.2 met4 0.15
 # 2.3 mm tall, lost 0.2 ns from the tree to global routing and 0.3 ns more
 # on the extracted routes
 export SETUP_SLACK_MARGIN = 0.15
+# Slew keeps a margin for the antenna repair's cells after it: sign-off
+# found four pins at 1.502 ns (limit 1.5) behind them on that lane
+export SLEW_MARGIN = 20

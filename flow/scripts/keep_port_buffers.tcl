@@ -1,0 +1,18 @@
+# Keep repair from removing or replacing the port buffers
+
+# Every signal port but the clock keeps the buffer that buffer_ports (or
+# the top's region hook) put beside it. On the routed top of r12 repair had
+# hung logic straight on 27 input ports, and on the routed lane of the rate
+# RTL it replaced the buffer of bcast_valid by two inverters.
+set kept 0
+foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] eq "clk"} continue
+    foreach iterm [$net getITerms] {
+        if {[regexp {^(input|output)[0-9]+$|^input_scan_mode$} [[$iterm getInst] getName]]} {
+            [$iterm getInst] setDoNotTouch 1
+            incr kept
+        }
+    }
+}
+puts "keep_port_buffers: $kept port buffers kept from repair"
