@@ -186,19 +186,18 @@ serves all four instances.
 Outline of the lane
 -------------------
 
-The lane's width was set for the first floorplan, in which four rotated
-shadow banks with their halos and five strips of width *s* stood above the
-lane row, as wide as four lanes and three channels of width *c*:
+The lane row stands below three bank columns (two of shadow banks and the
+camera column, see the top's outline), each an unrotated bank of 683.1 um
+with its two halos of 40 um, and is as wide as they are: four lanes and
+three channels of width *c*:
 
 .. math::
 
-   w_{lane} = \frac{4\,(416.54 + 2 \cdot 40) + 5 s - 3 c}{4}
+   w_{lane} = \frac{3\,(683.1 + 2 \cdot 40) - 3 c}{4}
 
-With *s* = 26 um and *c* = 20 um this gives 514.04 um, which rounds to a
-core of 1,097 sites (504.62 um) and a die of 513.82 um. The width was kept
-when the shadow banks were turned back to their own orientation (see the
-top's outline), since the lane was signed off at it. The height comes
-from the cell area:
+With *c* = 20 um this gives 557.33 um, which rounds to a core of 1,191
+sites (547.86 um) and a die of 557.06 um. The height comes from the cell
+area:
 
 .. math::
 
@@ -206,9 +205,11 @@ from the cell area:
 
 where *A*\ :sub:`scan` is the area that the scan twins add to every flop and
 *g* = 1.05 is the growth from taps and repair that the first placed run
-showed. The latest synthesis of the lane gave 359,481 um2 in 37,058 cells with
-7,640 flops, and the scan twins add 47,796 um2. The core is then 504.62 x
-1,414.40 um and the die 513.82 x 1,425.28 um. The lane's setup pins are on
+showed. The synthesis of the lane on the rate RTL (commit ``cb78085``) gave
+605,442 um2 in 53,434 cells with 17,272 flops, and the scan twins add
+108,054 um2. The core is then 547.86 x 2,279.36 um and the die 557.06 x
+2,290.24 um. The lane of the frozen RTL before the rate changes was 513.82 x
+1,425.28 um (36,645 cells). The lane's setup pins are on
 its south face and its crossbar pins on its north face, on met2 and met4.
 
 Outline of the top

@@ -455,16 +455,22 @@ Not checked
   reset in mid-pass.
 * The lane's intake rate in pass 1, and in pass 2 for triangles with more
   than one pixel pair in its rows.
-* Mutants that survive the top bench, in the sign-off run on the frozen RTL
-  (26 of 30 and 16 of 20 caught, both above the bars): an inverted bit of a
-  lane's registered ``cfg_q_min`` (no case clamps fragments at ``q_min``
-  with ``W_FAR`` above 64); bit 17 of a constant in the transform's pass-2
-  carry row; bit 1 of the strip counter's value after a pass end, new with
-  the retimed strip unit and not yet analysed; the reciprocal's upper clamp,
-  which never acts; and in control, a reset pipeline stage and
-  ``done_pulse`` that lose their reset, ``lookup_open`` stuck high in the
-  lane's reissue, and the lane setup's FULL state inverted in its free
-  signal. None of these has a better test yet.
+* Mutants that survive, in the sign-off command's mutant runs on the RTL
+  with the rate changes (commit ``2b82215``). Top bench: 26 of 30 and 17 of
+  20 in control caught, both above the bars; the survivors are an inverted
+  bit of a lane's registered ``cfg_q_min`` (no case clamps fragments at
+  ``q_min`` with ``W_FAR`` above 64); bit 17 of a constant in the
+  transform's pass-2 carry row; bit 1 of the strip counter's value after a
+  pass end, not yet analysed; the reciprocal's upper clamp, which never
+  acts; and in control, the lane setup's FULL state inverted in its free
+  signal, ``done_pulse`` in the phase unit and a camera bank's reset
+  pipeline stage that lose their reset. Lane bench: 28 of 30 and 20 of 20
+  caught; the survivors are bit 0 of the last pair's mask held at 1 when a
+  packed pair takes the left pixel of its run
+  (``u_raster.behind_last_mask``), not yet analysed, and bit 0 of the
+  fragment's upper clamp constant (32,767 against 32,766), which only a
+  product of exactly 32,767 tells apart. None of these has a better test
+  yet.
 * The hub's priority saturation at 7, which now lies inside the hub: no
   run of either bench or of the hub unit test was checked to deny one lookup
   more than seven times.
