@@ -124,11 +124,6 @@ text = ["end else if (state == HALF && head_valid) begin"]
 reason = "the front end sends the second beat of a pass-2 triangle exactly when it sent the first, in the next broadcast slot, so a first beat is never followed by a beat of another kind"
 
 [[coverage.exclude]]
-module = "smr_lane_lookup"
-text = ["issue <= reissue ? next_ptr(head) : head;", "pending <= reissue ? 3'd1 : 3'd0;"]
-reason = "in the top lookup_open stays high until every lane's pass-2 marker has arrived, and a lane sends that marker only after its last lookup has retired, so a denial never meets closed lookups; the lane bench covers that case (gaps run)"
-
-[[coverage.exclude]]
 module = "smr_fe_transform"
 text = ["if (shifted < -15'sd8192)", "else if (shifted > 15'sd8191)"]
 reason = "with W_NEAR at least 0x100, as the register requires, the reciprocal's exponent is at least 8 and its estimate at most 65524, so (cx * q) >> 34 lies within -8191 to 8190 for every 18-bit camera row and the screen clamp never acts"
