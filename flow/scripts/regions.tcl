@@ -118,10 +118,13 @@ dict for {name inst} $members { $region addInst $inst }
 puts [format "regions: south logic, %d cells with %d port buffers, band to %.1f um" \
     [dict size $members] $buffers [um $band_top]]
 
-# Depth paths in the avenue, above the lanes' pin channel. The rest of the
-# hub stays free: held out of the avenue, the bank controllers were pushed
-# to the die's east edge, 2.8 mm from their banks.
-set members [collect {^u_hub\.(g_depth|g_depth_reset)} {^$}]
+# The hub but its bank controllers in the avenue, above the lanes' pin
+# channel: the region's area is barred to other cells, and the strips
+# between the banks, which are left, hold only the bank controllers (the
+# whole hub beside them overfilled them, GPL-0301 in r17). The bank
+# controllers stay free: held out of the avenue in r10, they were pushed to
+# the die's east edge, 2.8 mm from their banks.
+set members [collect {^u_hub\.} {^u_hub\.(u_shadow|u_camera|g_shadow_reset|g_camera_reset)}]
 # Below the shadow columns the avenue reaches up to the banks, which stand
 # higher than the camera column by the keep-out.
 set avenue_bottom [expr {$lane_y + $pin_channel}]
