@@ -100,7 +100,10 @@ module smr_lane_fifo #(
   // between counts and ready values formed ahead of it from count and pop.
   logic [COUNT_WIDTH-1:0] count_kept;
 
-  assign count_kept = count - COUNT_WIDTH'(pop);
+  logic [STORED_WIDTH-1:0] stored_kept;
+
+  assign count_kept  = count - COUNT_WIDTH'(pop);
+  assign stored_kept = stored - STORED_WIDTH'(take_store);
   assign count_next = push ? count_kept + 1'b1 : count_kept;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -116,7 +119,7 @@ module smr_lane_fifo #(
         write_ptr <= next_ptr(write_ptr);
       if (take_store)
         read_ptr <= next_ptr(read_ptr);
-      stored <= stored + STORED_WIDTH'(to_store) - STORED_WIDTH'(take_store);
+      stored <= to_store ? stored_kept + 1'b1 : stored_kept;
       if (refill)
         head_valid <= from_store || push;
       count <= count_next;
