@@ -8,5 +8,6 @@ foreach name {south_logic avenue} {
 }
 puts "regions_end: regions removed after global placement"
 
+source flow/scripts/port_buffers_at_pins.tcl
 source flow/scripts/scan_stitch.tcl
 source flow/scripts/scan_out_gate.tcl

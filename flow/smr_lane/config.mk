@@ -19,10 +19,12 @@ export MAX_ROUTING_LAYER = met4
 export IO_PLACER_H = met3
 export IO_PLACER_V = met2 met4
 
-# Placement: the port buffers are kept from repair once placement has
-# sized them
+# Placement: the ports are buffered and the buffers kept from repair
+# before global placement, and the buffers move to their pins after it
 export PLACE_DENSITY = 0.66
-export POST_RESIZE_TCL = flow/scripts/keep_port_buffers.tcl
+export DONT_BUFFER_PORTS = 1
+export PRE_GLOBAL_PLACE_TCL = flow/scripts/port_buffers.tcl
+export POST_GLOBAL_PLACE_TCL = flow/scripts/post_global_place.tcl
 
 # Global routing: derating of the lower layers
 export ROUTING_ADJUSTMENTS = met1 0.6 met2 0.45 met3 0.2 met4 0.15
