@@ -6,7 +6,9 @@
 # broke the slew limit, and on the placed top of r17 the buffer of
 # tile_data[61], a kept buf_1, drove 0.99 pF to its pin. Each buffer moves
 # to its pin here, inside the core; detailed placement makes room for it,
-# and repair buffers the net behind it.
+# and repair buffers the net behind it. The top runs this; the lane keeps
+# its buffers by their logic, since its late bcast_valid cannot cross the
+# lane behind a buffer at the pin (flow/smr_lane/config.mk).
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set moved 0

@@ -20,11 +20,12 @@ export IO_PLACER_H = met3
 export IO_PLACER_V = met2 met4
 
 # Placement: the ports are buffered and the buffers kept from repair
-# before global placement, and the buffers move to their pins after it
+# before global placement. They stay where placement puts them, by their
+# logic: moved to their pins in r19, the lane's late bcast_valid crossed
+# the lane behind them and placed setup fell from -0.46 to -1.57 ns.
 export PLACE_DENSITY = 0.66
 export DONT_BUFFER_PORTS = 1
 export PRE_GLOBAL_PLACE_TCL = flow/scripts/port_buffers.tcl
-export POST_GLOBAL_PLACE_TCL = flow/scripts/post_global_place.tcl
 
 # Global routing: derating of the lower layers
 export ROUTING_ADJUSTMENTS = met1 0.6 met2 0.45 met3 0.2 met4 0.15
@@ -33,6 +34,8 @@ export ROUTING_ADJUSTMENTS = met1 0.6 met2 0.45 met3 0.2 met4 0.15
 # 2.3 mm tall, lost 0.2 ns from the tree to global routing and 0.3 ns more
 # on the extracted routes
 export SETUP_SLACK_MARGIN = 0.15
-# Slew keeps a margin for the antenna repair's cells after it: sign-off
-# found four pins at 1.502 ns (limit 1.5) behind them on that lane
-export SLEW_MARGIN = 20
+# Slew keeps a margin for the antenna repair's cells after it, and for
+# port nets that run from the pin to a buffer by its logic: sign-off found
+# four pins at 1.502 ns (limit 1.5) behind antenna cells on that lane, and
+# 1.507 ns on the 933 um net from cfg_bias[10] with a diode on it in r18
+export SLEW_MARGIN = 35
