@@ -4,9 +4,9 @@
 # the top's region hook) put beside it. On the routed top of r12 repair had
 # hung logic straight on 27 input ports, and on the routed lane of the rate
 # RTL it replaced the buffer of bcast_valid by two inverters.
-# They become buf_4 first, since repair cannot size them once they are
-# kept: on the placed lane of r19 the kept buf_1 of bcast_valid needed a
-# second buffer behind it on a path that misses by 1.57 ns.
+# A buf_1 or buf_2 becomes a buf_4 first, since repair cannot size them
+# once they are kept: on the placed lane of r19 the kept buf_1 of
+# bcast_valid needed a second buffer behind it.
 set strong [[ord::get_db] findMaster sky130_fd_sc_hd__buf_4]
 set kept 0
 foreach bterm [[ord::get_db_block] getBTerms] {
@@ -15,7 +15,7 @@ foreach bterm [[ord::get_db_block] getBTerms] {
     foreach iterm [$net getITerms] {
         if {[regexp {^(input|output)[0-9]+$|^input_scan_mode$} [[$iterm getInst] getName]]} {
             set inst [$iterm getInst]
-            if {[[$inst getMaster] getName] ne [$strong getName] && ![$inst isDoNotTouch]} { $inst swapMaster $strong }
+            if {[regexp {__buf_[12]$} [[$inst getMaster] getName]] && ![$inst isDoNotTouch]} { $inst swapMaster $strong }
             $inst setDoNotTouch 1
             incr kept
         }

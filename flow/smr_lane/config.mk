@@ -19,13 +19,16 @@ export MAX_ROUTING_LAYER = met4
 export IO_PLACER_H = met3
 export IO_PLACER_V = met2 met4
 
-# Placement: the ports are buffered and the buffers kept from repair
-# before global placement. They stay where placement puts them, by their
-# logic: moved to their pins in r19, the lane's late bcast_valid crossed
-# the lane behind them and placed setup fell from -0.46 to -1.57 ns.
+# Placement: the port buffers are kept from repair once placement has
+# sized them, and timing-driven placement keeps none of its own buffers,
+# since in r18 these had replaced the buffer of bcast_valid by two
+# inverters. The buffers stay where placement puts them, by their logic:
+# buffered and kept before placement and moved to their pins in r19 and
+# r20, the late bcast_valid crossed the lane behind them and placed setup
+# fell from -0.46 to -1.39 ns or worse.
 export PLACE_DENSITY = 0.66
-export DONT_BUFFER_PORTS = 1
-export PRE_GLOBAL_PLACE_TCL = flow/scripts/port_buffers.tcl
+export GPL_KEEP_OVERFLOW = 0
+export POST_RESIZE_TCL = flow/scripts/keep_port_buffers.tcl
 
 # Global routing: derating of the lower layers
 export ROUTING_ADJUSTMENTS = met1 0.6 met2 0.45 met3 0.2 met4 0.15
