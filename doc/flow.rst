@@ -216,72 +216,65 @@ Outline of the top
 ------------------
 
 The top is built of these fixed blocks, all placed by query from their
-instance and master names:
+instance and master names (``flow/scripts/macros.tcl``):
 
 * four lanes in one row, 20 um apart, above the front-end band;
-* eight shadow banks, unrotated (683.1 x 416.54 um), in two columns of four
-  rows above the hub avenue, mirrored in pairs (MX, R0), so that facing
-  port faces share a strip;
-* four camera banks, unrotated and mirrored in pairs, in a column on the
-  east side under the keep-out;
-* the keep-out, 350 x 350 um at the north-east corner of the die.
+* three bank columns above the lanes and the hub avenue, each as wide as an
+  unrotated bank (683.1 x 416.54 um) with its two halos of 40 um: two
+  columns of four shadow banks and one of four camera banks, all mirrored
+  in pairs (MX, R0), so that facing port faces share a strip of *s* = 26 um;
+* the keep-out, 350 x 350 um at the north-east corner of the die, above the
+  camera column.
 
 The banks stand unrotated because the SRAM's signal pins are short met4
 stubs on its long edges. In a rotated bank they run across the met4 tracks,
 the met3 under them is obstruction, and the router found no way into any of
 them (``DRT-0073``, 806 pins, on the r12 attempt). Every SRAM has a 40 um
 halo, so that banks stand 80 um apart, but rows are removed only within
-10 um of a bank. The strips between facing banks then hold about 86 um of
-rows, where the bank controllers sit beside the pin faces of their banks.
-The strip width *s* = 25.82 um and the lane row of 2,115.28 um come from the
-first floorplan. The die width is the lane row, a 100 um channel east of
-the lanes for the wires between the south and the hub, and the camera column
-(683.1 + 80 + *s* um). The shadow columns leave a free column of about 585 um
-beside them, which the hub's logic uses.
+10 um of a bank; the strips between facing banks hold about 86 um of rows
+and the gaps between the columns about 60 um, where the bank controllers
+sit beside the pin faces of their banks.
 
-The height is the front-end band *f*, the lane row with its halos, the hub
-avenue *a* and four shadow rows of 416.54 + 80 + *s* um. The avenue keeps
-its height of the r10 outline (*a* = 225.76 um). The band is 540 um, 200 um
-more than there, because the broadcast buses and the front end's own wires
-cross it under the lanes, which leave only met5 free above them; with 340 um
-global routing found 2,416 nets across the band under one lane with room for
-1,378 (``runs/r12_top_routing.rst``). The front end,
-about two thirds of the top's cells, is held in the band and in the block
-below the camera column during global placement
-(``flow/scripts/regions.tcl``). Left free, the placer spread the front end's
-adder trees up the strips beside the camera banks, about 2 mm from their own
-registers, and placed setup was missed by 8.5 ns (``runs/r10_regions.rst``).
+The lane row is as wide as the three columns (``Outline of the lane``), so
+the die width is 3 (683.1 + 80) = 2,289.3 um of core. The height is the
+front-end band *f*, the lane row with its halos, the hub avenue *a* below
+the camera column, and the camera column of four rows of 416.54 + 80 + *s*
+um under the keep-out. The shadow columns stand at the core's top edge, so
+the avenue below them is taller by the keep-out. The avenue keeps its
+height of the r10 outline (*a* = 225.76 um). The band holds the front end,
+the AXI registers and the control, about 0.53 mm2 of placed cells in r14,
+which at the target utilization need about 0.96 mm2: *f* = 450 um, of which
+a channel of 30 um along the lanes' pin faces is kept for repair buffers.
 
-.. list-table:: Outline of the latest build
+From r12 to r14 the lanes (514 um wide) stood below the shadow columns and
+the camera column stood beside them, east of a channel of 100 um, with the
+front end in a band of 540 um and in the block below the camera column.
+That die was 3,013.46 x 4,305.76 um, and only 22.7% of its free area was
+used (r14). The lane of the rate RTL would have made it 15.4 mm2.
+
+During global placement the front end, the AXI registers, the control and
+the clock and reset unit are held in the band, and the hub but its bank
+controllers in the avenue (``flow/scripts/regions.tcl``); the bank
+controllers are left to the strips. Left free in r10, the placer spread the
+front end's adder trees up the strips beside the camera banks, about 2 mm
+from their own registers, and placed setup was missed by 8.5 ns
+(``runs/r10_regions.rst``).
+
+.. list-table:: Outline of the top, rate RTL (r17 synthesis)
    :header-rows: 1
 
    * - Figure
-     - Lane
-     - Top
-   * - Synthesized cells
-     - 36,645
-     - 99,501
-   * - Cell area
-     - 359,484 um2
-     - 959,560 um2
-   * - Flops (scan twins add)
-     - 7,718 (48,284 um2)
-     - 15,759 (98,616 um2)
-   * - Strips, front-end band, avenue, channel east of the lanes
-     -
-     - 25.82, 540.00, 225.76, 100 um
+     - Value
+   * - Synthesized cell area, flops (scan twins add)
+     - 989,817 um2, 17,994 (112,597 um2)
+   * - Expected placed area (31% growth for taps, tree and repair)
+     - 1,444,162 um2
+   * - Strips, front-end band, avenue
+     - 26.00, 451.52, 225.76 um
    * - Die
-     - 513.82 x 1,425.28 um
-     - 3,013.82 x 4,304.64 um
-   * - Free area and its use
-     - 
-     - 6.03 mm2, 22.1% used by the placed cells (r12)
-
-The die of the top is about 13.0 mm2, against the 7.0 to 7.5 mm2 of the
-plan, because the lane came out at 0.36 mm2 of cells against 0.2 mm2, the
-top at 0.96 mm2 against 0.5 mm2, the unrotated shadow banks need four rows,
-and the band and the channel were widened for routing. The utilization of the top's free area (55% targeted) is missed, and
-the outline is not frozen.
+     - 2,298.62 x 5,431.84 um (12.49 mm2)
+   * - Free area and its expected use
+     - 2,475,923 um2, 58.3% (target 55%)
 
 Power grid
 ----------

@@ -624,12 +624,12 @@ for 3,374 more registers a lane (Sizing). The model puts a one-cycle retry,
 which the arbiter's timing does not allow, at 5.25, and packing in pass 2 at
 5.12.
 
-A trial of the three changes, kept on the branch ``rate`` and not taken into
-the layout, measured 5.044 fragments a cycle on the reference tile (2,498
+The three changes are taken into the RTL (commit ``2b82215``): the
+workload run measures 5.044 fragments a cycle on the reference tile (2,498
 cycles) with a 24-beat FIFO and an 8-entry lookup queue in the hub, and
-passed both benches in both simulators. The lane then synthesizes to about
-53,400 cells (36,645 now), so its outline and the top's floorplan must be
-derived again before the trial can be adopted.
+both benches pass in both simulators. The lane then synthesizes to 53,434
+cells (36,645 before), and its outline and the top's floorplan were derived
+again (RTL freeze and outline).
 
 Sizing
 ------
@@ -698,14 +698,16 @@ The retimed front end of commit ``901a896`` brought the top to 96,770 cells
 RTL freeze and outline
 ----------------------
 
-The RTL is frozen at commit ``29f0a7b``. A later change to ``rtl/`` needs a
+The RTL was frozen at commit ``29f0a7b``. A later change to ``rtl/`` needs a
 reason from a report, a review finding or a failing test, named in its commit
-message. The sustained rate (3.37 fragments a cycle against 5.0) and the
-top's cell count (96,770 against 90,000) are such failing figures, so the
-trial of the rate changes can still be taken in.
+message. The rate changes were taken in at commit ``2b82215``, since the
+workload run read 3.37 fragments a cycle against 5.0, and two changes to the
+lane's FIFO control followed from placed and signed-off timing (commits
+``cb78085`` and ``5401941``). The outline below is the one that the rate RTL
+gives, and stands frozen with it.
 
 The outline that the target utilizations give, from the cell areas measured
-at that commit, is:
+on the rate RTL (run r17), is:
 
 .. list-table::
    :header-rows: 1
@@ -714,29 +716,29 @@ at that commit, is:
      - Lane
      - Top
    * - Synthesized cell area
-     - 359,019 um2
-     - 972,484 um2
+     - 605,442 um2
+     - 989,817 um2
    * - Scan twins add
-     - 48,284 um2
-     - 108,319 um2
+     - 108,054 um2
+     - 112,597 um2
    * - Expected placed area (growth for taps and repair)
-     - 427,668 um2 (5%)
-     - 1,415,852 um2 (31%)
+     - 749,170 um2 (5%)
+     - 1,444,162 um2 (31%)
    * - Target utilization
      - 60% of the core
      - 55% of the free area
    * - Area that the target gives
-     - 712,780 um2 of core
-     - 2,574,276 um2 of free area
+     - 1,248,617 um2 of core
+     - 2,625,749 um2 of free area
    * - Outline
-     - 513.82 x 1,425.28 um, 732,337 um2
-     - 3,013.46 x 4,305.76 um, 12,975,230 um2
+     - 557.06 x 2,290.24 um, 1,275,801 um2
+     - 2,298.62 x 5,431.84 um, 12,485,736 um2
 
-The lane's outline follows from its target. The top's die is set by its
-blocks: four lanes in one row, eight shadow banks in two columns of four rows
-and the camera column, with the halos, the front-end band and the channel
-east of the lanes (``doc/flow.rst``, Outline of the top). It leaves
-5,181,278 um2 of free area, twice what the target needs, so the top's cells
-use about 27% of it and the utilization target of 55% is missed. A die that
-meets it needs the shadow banks rearranged, and is open.
-
+The lane's width follows from the three bank columns above the lane row,
+and its height from its target. The top's die is set by its blocks: the
+lane row, the front-end band below it, the hub avenue and the three bank
+columns with the keep-out above the camera column (``doc/flow.rst``,
+Outline of the top). The outline leaves 2,475,923 um2 of free area by the
+blocks' outlines, about what the target needs. The rows that the halos leave
+make 3.32 mm2, of which the placed cells of r17 use 44.7%, so the
+utilization target is still missed.
