@@ -7,13 +7,31 @@
 # A buf_1 or buf_2 becomes a buf_4 first, since repair cannot size them
 # once they are kept: on the placed lane of r19 the kept buf_1 of
 # bcast_valid needed a second buffer behind it.
+
 set strong [[ord::get_db] findMaster sky130_fd_sc_hd__buf_4]
+set block [ord::get_db_block]
+
+# Give a buffer back to every input that timing-driven placement left
+# without one (bcast_valid of the lane in r18, behind two inverters)
+proc is_port_buffer {inst} { regexp {^(input|output)} [$inst getName] }
+set restored 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] eq "clk" || [$bterm getIoType] ne "INPUT"} continue
+    set loads [lmap iterm [$net getITerms] { $iterm getInst }]
+    if {![llength $loads] || [llength [lsearch -all -inline -not [lmap inst $loads { is_port_buffer $inst }] 1]] == 0} continue
+    insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -net [$net getName] -buffer_name input -net_name input_net
+    incr restored
+}
+puts "keep_port_buffers: $restored input buffers restored"
+
+# Keep every port buffer
 set kept 0
-foreach bterm [[ord::get_db_block] getBTerms] {
+foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
     if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] eq "clk"} continue
     foreach iterm [$net getITerms] {
-        if {[regexp {^(input|output)[0-9]+$|^input_scan_mode$} [[$iterm getInst] getName]]} {
+        if {[is_port_buffer [$iterm getInst]]} {
             set inst [$iterm getInst]
             if {[regexp {__buf_[12]$} [[$inst getMaster] getName]] && ![$inst isDoNotTouch]} { $inst swapMaster $strong }
             $inst setDoNotTouch 1

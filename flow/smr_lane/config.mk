@@ -20,14 +20,12 @@ export IO_PLACER_H = met3
 export IO_PLACER_V = met2 met4
 
 # Placement: the port buffers are kept from repair once placement has
-# sized them, and timing-driven placement keeps none of its own buffers,
-# since in r18 these had replaced the buffer of bcast_valid by two
-# inverters. The buffers stay where placement puts them, by their logic:
-# buffered and kept before placement and moved to their pins in r19 and
-# r20, the late bcast_valid crossed the lane behind them and placed setup
-# fell from -0.46 to -1.39 ns or worse.
+# sized them, and a port that timing-driven placement left without one
+# gets it back there. The buffers stay by their logic: buffered before
+# placement and moved to their pins (r19, r20), the late bcast_valid
+# crossed the lane behind them and placed setup fell from -0.46 to -1.39 ns,
+# and without the placement's own buffers (r21) to -2.07 ns.
 export PLACE_DENSITY = 0.66
-export GPL_KEEP_OVERFLOW = 0
 export POST_RESIZE_TCL = flow/scripts/keep_port_buffers.tcl
 
 # Global routing: derating of the lower layers
