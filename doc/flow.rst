@@ -178,9 +178,12 @@ avenue's wire and each side gets about 4.1 ns, so every lane port has an
 outside budget of 5.4 ns. ``lane_id`` is tied to constants at the top and
 gets 0.5 ns. The broadcast handshake is the exception: the top joins the four
 lanes' ``bcast_ready`` and returns the result on every lane's ``bcast_valid``
-in the same cycle, with no register between. Each lane therefore gets 2.2 ns
-for its side of each of the two ports (an outside budget of 7.0 ns), and the
-top 4.8 ns for the join and the wires in both directions. One set of budgets
+in the same cycle, with no register between. A lane gets 2.7 ns for
+``bcast_valid`` into its FIFO control (an outside budget of 6.5 ns) and
+1.7 ns for ``bcast_ready``, which leaves a register (7.5 ns), and the top
+4.8 ns for the join and the wires in both directions. With 2.2 ns for each,
+the routed lane of the rate RTL, 2.3 mm tall, missed by 0.58 ns on
+``bcast_valid`` (r22). One set of budgets
 serves all four instances.
 
 Outline of the lane

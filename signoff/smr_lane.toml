@@ -32,16 +32,17 @@ modes = ["func"]
 input_ns = [0.0, 2.5]
 
 # The top returns the four lanes' joined bcast_ready on bcast_valid in the
-# same cycle, so the lane keeps 2.2 ns for its side of each
+# same cycle, so the lane keeps 2.7 ns for bcast_valid into its FIFO control
+# and 1.7 ns for bcast_ready, a register output
 [[timing.port]]
 name = ["bcast_valid"]
 modes = ["func"]
-input_ns = [0.0, 7.0]
+input_ns = [0.0, 6.5]
 
 [[timing.port]]
 name = ["bcast_ready"]
 modes = ["func"]
-output_ns = [0.0, 7.0]
+output_ns = [0.0, 7.5]
 
 [[timing.port]]
 name = ["lk_valid", "lk_mask*", "lk_footprint*", "dp_valid", "dp_bank", "dp_addr*", "dp_mask*", "dp_new*", "wr_*", "lane_eop", "scan_out*"]

@@ -39,18 +39,23 @@ set_input_delay {*}$outside -min 0.0 $lane_inputs
 set_output_delay {*}$outside -max 5.4 $lane_outputs
 set_output_delay {*}$outside -min 0.0 $lane_outputs
 
+# Reset
+# The top drives each lane's rst_n from a reset pipeline register of the
+# lane's own (g_lane_reset[l].u_pipe), so the release takes little of the
+# period outside the lane, and the lane's reset tree, 2.3 mm tall, keeps
+# the rest
+set_input_delay {*}$outside -max 2.5 [get_ports rst_n]
+set_input_delay {*}$outside -min 0.0 [get_ports rst_n]
+
 # Broadcast handshake
 # The top joins the four lanes' bcast_ready and returns the result on every
 # lane's bcast_valid in the same cycle, so the pair is not registered at the
-# top. Each lane gets 2.2 ns for its side of each, and the top 4.8 ns.
-# The top drives each lane's rst_n from a reset pipeline register of the
-# lane's own (g_lane_reset[l].u_pipe), so the release takes little of the period
-# outside the lane, and the lane's reset tree, 2.3 mm tall, keeps the rest
-set_input_delay {*}$outside -max 2.5 [get_ports rst_n]
-set_input_delay {*}$outside -min 0.0 [get_ports rst_n]
-set_input_delay {*}$outside -max 7.0 [get_ports bcast_valid]
+# top. The lane gets 2.7 ns for bcast_valid into its FIFO control and
+# 1.7 ns for bcast_ready, a register output, and the top 4.8 ns. With 2.2 ns
+# each, the routed lane of r22 missed by 0.58 ns on bcast_valid.
+set_input_delay {*}$outside -max 6.5 [get_ports bcast_valid]
 set_input_delay {*}$outside -min 0.0 [get_ports bcast_valid]
-set_output_delay {*}$outside -max 7.0 [get_ports bcast_ready]
+set_output_delay {*}$outside -max 7.5 [get_ports bcast_ready]
 set_output_delay {*}$outside -min 0.0 [get_ports bcast_ready]
 
 # Lane number
