@@ -11,19 +11,24 @@
 set strong [[ord::get_db] findMaster sky130_fd_sc_hd__buf_4]
 set block [ord::get_db_block]
 
-# Give a buffer back to every input that timing-driven placement left
-# without one (bcast_valid of the lane in r18, behind two inverters)
+# Give a buffer back to every port that timing-driven placement left
+# without one (bcast_valid of the lane in r18, behind two inverters, and
+# bcast_ready in r23)
 proc is_port_buffer {inst} { regexp {^(input|output)} [$inst getName] }
 set restored 0
 foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] eq "clk" || [$bterm getIoType] ne "INPUT"} continue
-    set loads [lmap iterm [$net getITerms] { $iterm getInst }]
-    if {![llength $loads] || [llength [lsearch -all -inline -not [lmap inst $loads { is_port_buffer $inst }] 1]] == 0} continue
-    insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -net [$net getName] -buffer_name input -net_name input_net
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] eq "clk"} continue
+    set cells [lmap iterm [$net getITerms] { $iterm getInst }]
+    if {![llength $cells] || [llength [lsearch -all -inline -not [lmap inst $cells { is_port_buffer $inst }] 1]] == 0} continue
+    if {[$bterm getIoType] eq "INPUT"} {
+        insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -net [$net getName] -buffer_name input -net_name input_net
+    } else {
+        insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -net [$net getName] -buffer_name output -net_name output_net
+    }
     incr restored
 }
-puts "keep_port_buffers: $restored input buffers restored"
+puts "keep_port_buffers: $restored port buffers restored"
 
 # Keep every port buffer
 set kept 0

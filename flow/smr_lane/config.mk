@@ -26,6 +26,7 @@ export IO_PLACER_V = met2 met4
 # crossed the lane behind them and placed setup fell from -0.46 to -1.39 ns,
 # and without the placement's own buffers (r21) to -2.07 ns.
 export PLACE_DENSITY = 0.66
+export PRE_GLOBAL_PLACE_TCL = flow/scripts/lane_regions.tcl
 export POST_RESIZE_TCL = flow/scripts/keep_port_buffers.tcl
 
 # Global routing: derating of the lower layers
