@@ -23,3 +23,12 @@ r14,smr_top,place,-1.787,-582.2,0.082,,not routed,1368400,203174,22.7,retimed fr
 r12,smr_top,signoff,-0.568,-22.92,0.027,0,2,1580500,,,whole sign-off FAIL: rtl antenna drc lvs slack clocks electrical levels record; 20 checks pass (runs/r12_top_signoff.rst)
 r15,smr_lane,signoff,0.176,0,0.070,0,0,446847,,64.3,whole sign-off PASS again on the GDS view written without time stamps (runs/r15_lane_signoff.rst)
 r14,smr_top,route,-0.43,,0.06,0,0,,,,0 router violations in 52 min; 8 antenna nets into lane pins; 861 slew and 103 capacitance misses on the extracted routes; post-route repair left 5271 violations and stopped (runs/r14_top.rst)
+r17,smr_lane,signoff,-0.399,-11.02,,0,,,53434,,rate RTL on the lane of 557 um: whole sign-off FAIL on slack (recovery -0.318 ns from rst_n and setup -0.399 ns from the FIFO head) and electrical (4 slew pins and the unbuffered bcast_valid) (runs/r17_rate.rst)
+r17,smr_top,place,-4.763,-677.9,0.106,,not routed,,97712,44.7,three bank columns above the lane row; GPL-0301 until the hub was held in the avenue; port buffers moved to their pins; worst path from the hub's lookup queue to a shadow bank's grant terms (runs/r17_rate.rst)
+r18,smr_lane,signoff,-0.046,-0.053,,0,,,53434,,rst_n budget 2.5 ns, tree skew bounded, setup margin 0.15 ns: sign-off slack and electrical fail (bcast_valid into u_fifo.stored, 1.507 ns slew on cfg_bias[10], bcast_valid unbuffered); drc and lvs not reached
+r19,smr_lane,place,-1.569,,-0.070,,not routed,,,60.5,port buffers moved to their pins: bcast_valid behind a kept buf_1 far from its logic
+r20,smr_lane,place,-1.391,,0.047,,not routed,,,60.1,ports buffered and kept before placement
+r21,smr_lane,place,-2.075,,-0.011,,not routed,,,60.1,timing-driven placement keeps none of its own buffers
+r22,smr_lane,route,-0.581,-22.07,0.066,0,0,,,,placement's buffers kept again and 83 inputs given a buffer back: bcast_valid into u_fifo.stored misses by 0.58 ns inside a 2.2 ns budget; flow figures
+r23,smr_lane,route,-0.251,-3.90,0.076,0,0,,,,bcast_valid 2.7 ns and bcast_ready 1.7 ns inside the lane: placed -0.30 ns; routed misses 0.25 ns at bcast_ready from a FIFO control 1.2 mm from its pin; flow figures
+r24,smr_lane,route,0.189,0,0.074,0,0,,,,FIFO control held along the south edge and output port buffers given back: placed -0.10 ns, after the tree +0.31 ns, routed +0.189 ns with 0 router and antenna violations; flow figures
