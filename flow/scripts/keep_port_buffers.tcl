@@ -24,7 +24,14 @@ foreach bterm [$block getBTerms] {
     if {[$bterm getIoType] eq "INPUT"} {
         insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -net [$net getName] -buffer_name input -net_name input_net
     } else {
-        insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -net [$net getName] -buffer_name output -net_name output_net
+        # Put an output's buffer at its pin, so that repair can mend the net
+        # behind it: left by its driver, the buffers of scan_out[6] and
+        # scan_out[7] drove 2 mm to their pins in r24
+        set pin [[lindex [$bterm getBPins] 0] getBBox]
+        set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+        set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [[$block getCoreArea] xMin]), [[$block getCoreArea] xMax]) / double($dbu)}]
+        set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [[$block getCoreArea] yMin]), [[$block getCoreArea] yMax]) / double($dbu)}]
+        insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -net [$net getName] -location [list $x $y] -buffer_name output -net_name output_net
     }
     incr restored
 }
