@@ -25,5 +25,6 @@ CTS_ARGS_smr_top = -max_skew 0.4 -max_sink_slew 0.2
 # Clock tree of the lane: most of its flops sit behind the FIFO's clock
 # gates, and unbounded the tree clocked the FIFO's head register 1.7 ns
 # after the setup registers it feeds (-0.52 ns on the routed lane of the
-# rate RTL)
-CTS_ARGS_smr_lane = -max_skew 0.3
+# rate RTL). Its slew at register pins is bounded as at the top, since
+# sign-off of r24 found 175 ps at the typical corner (limit 150).
+CTS_ARGS_smr_lane = -max_skew 0.3 -max_sink_slew 0.2
