@@ -20,6 +20,9 @@ foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
     if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] eq "clk"} continue
     set cells [lmap iterm [$net getITerms] { $iterm getInst }]
+    set masters [lmap inst $cells { [$inst getMaster] getName }]
+    # Skip a port tied off until the scan chains reach it
+    if {[lsearch -glob $masters *__conb_*] >= 0} continue
     if {![llength $cells] || [llength [lsearch -all -inline -not [lmap inst $cells { is_port_buffer $inst }] 1]] == 0} continue
     if {[$bterm getIoType] eq "INPUT"} {
         insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -net [$net getName] -buffer_name input -net_name input_net
