@@ -120,3 +120,21 @@ away in the top shadow row, with about 20 levels of logic. After the clock
 tree the flow reads -3.44 ns. The queue is new with the rate changes, and
 the path needs its conflict terms formed a cycle ahead, without changing the
 7-cycle lookup schedule. The top was therefore not routed.
+
+With the FIFO control held in a strip along the lane's south edge, the
+placed lane of r24 read -0.10 ns, and +0.19 ns routed. Its whole sign-off
+passed slack, drc, lvs, antenna and every other check but these:
+
+.. code-block:: text
+
+   FAIL  electrical   9 of 13 items passed
+     fail slew/func/ss_100C_1v60: 2 pins over; worst output6647/X 2.213 ns (at most 1.512)
+     fail capacitance/func/ss_100C_1v60: 2 pins over; worst output6647/X 531.3 fF (at most 353.4)
+   FAIL  clocks       8 of 10 items passed
+     fail slew/func/tt_025C_1v80: 174.63 ps (at most 150), u_fifo.head_copy[1]$_DFF_P_/CLK; 55 of 17272 pins over
+   SIGNOFF FAIL
+
+The two output buffers are those given back to ``scan_out[6]`` and
+``scan_out[7]``, which stood by the chain ends 2 mm from their pins; a
+restored output buffer now goes to its pin. The tree is now bounded in slew
+at register pins as well (166 ps at the slow corner in r25).

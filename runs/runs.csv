@@ -32,3 +32,5 @@ r21,smr_lane,place,-2.075,,-0.011,,not routed,,,60.1,timing-driven placement kee
 r22,smr_lane,route,-0.581,-22.07,0.066,0,0,,,,placement's buffers kept again and 83 inputs given a buffer back: bcast_valid into u_fifo.stored misses by 0.58 ns inside a 2.2 ns budget; flow figures
 r23,smr_lane,route,-0.251,-3.90,0.076,0,0,,,,bcast_valid 2.7 ns and bcast_ready 1.7 ns inside the lane: placed -0.30 ns; routed misses 0.25 ns at bcast_ready from a FIFO control 1.2 mm from its pin; flow figures
 r24,smr_lane,route,0.189,0,0.074,0,0,,,,FIFO control held along the south edge and output port buffers given back: placed -0.10 ns, after the tree +0.31 ns, routed +0.189 ns with 0 router and antenna violations; flow figures
+r24,smr_lane,signoff,0.000,0,,0,0,,,,whole sign-off FAIL on electrical (restored scan_out buffers 2 mm from their pins) and clocks (clock slew 175 ps at the typical corner); slack, drc, lvs and the rest pass (runs/r17_rate.rst)
+r25,smr_lane,route,0.022,0,0.071,0,0,,,,restored output buffers at their pins; register-pin clock slew bounded (166 ps at the slow corner after the tree); flow figures

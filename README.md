@@ -9,73 +9,69 @@ hardened top, `smr_top`, holding four instances of the hardened fragment lane
 
 ![Placed top](runs/smr_top_place.png)
 
-The design is **not signed off**. The lane `smr_lane` passes the sign-off
-command whole (SIGNOFF PASS, runs r11 and r15). The top is synthesized,
-scan-stitched, placed, routed and streamed to GDS at full size, and had its
-first whole sign-off run (r12, SIGNOFF FAIL). It misses its timing,
-throughput, cell-count and utilization targets (below). The RTL is frozen at
-commit `29f0a7b` (`doc/plan.rst`, RTL freeze and outline).
+The design is **not signed off**. The RTL carries the rate changes (5.044
+fragments a cycle on the reference tile) and a new outline: three bank
+columns above a row of four lanes of 557 x 2,290 um (`doc/plan.rst`, RTL
+freeze and outline). The lane of this RTL is routed and signed off whole
+(r24): every check passes but electrical, clocks and record, whose fixes are
+in the flow since. The top on this outline is synthesized, scan-stitched and
+placed (r17) but not routed, because its placed setup misses by 4.76 ns on
+the hub's arbiter terms. The last routed and signed-off top is r12, on the
+old outline and RTL.
 
 ## Targets and results
 
-Lane figures come from sign-off run r15 on commit `bb307aa`, which repeats
-r11 on the same layout with the GDS view written again. Top figures come
-from the runs named: r12 (layout of commit `f328686`, signed off whole), r13
-(commit `a4c474e`, flow figures) and r14 (commit `4a2a3aa`, the frozen RTL,
-flow figures, routed but not streamed). `runs/runs.csv` has every run. SRAM timing rests on its
-typical-only model, so every figure that includes an SRAM path is an
-estimate.
+Lane figures come from run r24 (commit `26ae681`), top figures from r17
+(placement of commit `d98aa21` with the lane of r18, the check of the
+floorplan on commit `ac8bd2d`) unless the row names an older run on the old
+outline: r12 (commit `f328686`, signed off whole), r13 (commit `a4c474e`)
+and r14 (commit `4a2a3aa`). `runs/runs.csv` has every run. SRAM timing
+rests on its typical-only model, so every figure that includes an SRAM path
+is an estimate.
 
 | Target | Limit | Measured | Run | Status |
 |---|---|---|---|---|
-| Lane sign-off | SIGNOFF PASS | PASS: setup +0.176 ns (slow), hold +0.070 ns (fast), DRC and LVS clean, IR drop 0.011% | r15 | met |
-| Lane placed setup | WNS no worse than -0.48 ns | -0.36 ns placed; +0.18 ns at sign-off | r11 build | met |
-| Top placed setup | WNS no worse than -0.48 ns | -1.79 ns, TNS -582 ns (ideal clocks); -2.76 ns in r12 | r14 | open |
-| Top after the clock tree and repair | 0 ns | -0.26 ns setup, +0.10 ns hold (flow); -0.59 ns after global routing | r14 | open |
-| Top routing | no overflow, no DRC | 0 router violations; 8 antenna nets, all into lanes (17 in r13); setup -0.43 ns, hold +0.06 ns, 861 slew misses on the extracted routes | r14 | open |
-| Top sign-off | SIGNOFF PASS | FAIL: setup -0.568 ns (hold +0.027 ns), 36 antenna nets, 1,208 slew misses, two met4 holes, RTL register pairing, clock port skew and slew; 20 checks pass, power 290.1 mW, IR drop 0.07%; lvs and levels pass once the lane is signed off again (r15) | r12 | open |
-| Flat timing, both levels linked | 0 ns | func setup -0.290 ns (104 endpoints inside the front end), hold +0.006 ns (fast corner); -0.806 and -0.054 ns in r12 before the scan outputs were gated | r13 | open |
-| Clock skew across both levels | | top registers 5.58 to 6.78 ns, lanes' registers 0.16 to 0.37 ns earlier on average, SRAM read ports within -0.19 to +0.67 ns of their capture registers | r12 | reported |
-| Sustained rate on the reference tile | at least 5.0 fragments a cycle | 3.374 (12,601 fragments in 3,735 cycles); 5.044 in the trial on the branch `rate` | bench `workload` | open |
-| Bit-exact tiles against the model | every beat | all twelve top runs and ten lane runs pass | bench checks | met |
-| Top cells (synthesized) | 60,000 planned, 90,000 allowed | 96,770 (99,501 in r12) | r14 | open |
-| Lane cells (synthesized) | 40,000 planned, 60,000 allowed | 36,645 (41,454 placed) | r11 | met |
-| Lane utilization | 60% | 64.3% routed (60% at the outline) | r11 | met |
-| Top utilization of its free area | 55% | 22.7% of 6.03 mm2 (die 3,013.46 x 4,305.76 um) | r14 | open |
-| Shadow lookup latency | at most 7 cycles, equal for all banks | 7 for every lane and bank, in the RTL and by register stages in the routed netlists | r12, `make latency` | met |
-| Coverage | 90% of lines and branches | lane 100% and 100%; top 100% and 99.86% on the frozen RTL | sign-off coverage | met |
-| Mutants caught | 26 of 30, 14 of 20 in control | lane 29/30 and 20/20; top 26/30 and 16/20 on the frozen RTL, survivors listed in `doc/verification.rst` | sign-off mutants | met |
-| Equivalence with the RTL | proved | both levels' placed netlists (r14 top in 47 s) | `make equiv` | met |
-| Scan shift through every chain | every chain | 48 chains, no mismatch, on the routed netlists of r12 and the placed top of r13 | `make scan-flush` | met |
-| Static IR drop | 2% top, 1% lane | top 0.07% (fed over its met5 pins), lane 0.011% | r12, r15 | met |
+| Lane sign-off | SIGNOFF PASS | FAIL on electrical (2 scan output buffers, 2.21 ns and 531 fF), clocks (clock slew 175 ps at the typical corner, limit 150) and record; slack, drc, lvs, antenna and the rest pass | r24 | open |
+| Lane placed setup | WNS no worse than -0.48 ns | -0.10 ns placed, +0.31 ns after the tree, +0.19 ns routed (flow) | r24 | met |
+| Top placed setup | WNS no worse than -0.48 ns | -4.76 ns, TNS -678 ns (ideal clocks), on the hub's lookup queue to a bank's grant terms; -3.44 ns after the tree; -1.79 ns on the old outline (r14) | r17 | open |
+| Top routing | no overflow, no DRC | not routed on the new outline; r14 on the old one: 0 router violations, 8 antenna nets, 861 slew misses on the extracted routes | r14 | open |
+| Top sign-off | SIGNOFF PASS | FAIL on the old outline: setup -0.568 ns, 36 antenna nets, 1,208 slew misses, two met4 holes, RTL register pairing, clock port skew and slew | r12 | open |
+| Flat timing, both levels linked | 0 ns | func setup -0.290 ns, hold +0.006 ns (old outline) | r13 | open |
+| Sustained rate on the reference tile | at least 5.0 fragments a cycle | 5.044 (12,601 fragments in 2,498 cycles); sign-off's goals check passes | bench `workload` | met |
+| Bit-exact tiles against the model | every beat | all twelve top runs and ten lane runs pass in both simulators | bench checks | met |
+| Top cells (synthesized) | 60,000 planned, 90,000 allowed | 97,712 | r17 | open |
+| Lane cells (synthesized) | 40,000 planned, 60,000 allowed | 53,434 | r17 | met |
+| Lane utilization | 60% | 60% at the outline, 64% routed | r24 | met |
+| Top utilization of its free area | 55% | 44.7% of 3.32 mm2 (die 2,298.62 x 5,431.84 um); 22.7% on the old outline | r17 | open |
+| Shadow lookup latency | at most 7 cycles, equal for all banks | 7 for every lane and bank, in the RTL and by register stages in the placed netlists | `make latency` in CI | met |
+| Coverage | 90% of lines and branches | lane passes (r24 sign-off); top passes but for two exclusions that the rate changes left matching nothing, since removed | sign-off coverage | met |
+| Mutants caught | 26 of 30, 14 of 20 in control | lane 28/30 and 20/20; top 26/30 and 17/20, survivors listed in `doc/verification.rst` | sign-off mutants, commit `2b82215` | met |
+| Equivalence with the RTL | proved | lane's routed netlist (r24 sign-off); both placed netlists in CI (`make equiv`) | r24, CI | met |
+| Scan shift through every chain | every chain | 8 lane and 16 top chains on the placed netlists in CI (`make scan-flush`) | CI | met |
+| Static IR drop | 2% top, 1% lane | lane passes (r24); top 0.07% on the old outline | r24, r12 | open at the top |
 
 ## What is closed and open
 
 Closed: the specification (`doc/plan.rst`, `doc/interface.rst`), the review
 table (`doc/design_review.rst`), the Murphi models of the crossbar
 (`doc/models.rst`), the bit-exact reference model and cases
-(`doc/model.rst`), the RTL at full size with `PIPES_PER_LANE = 2`, frozen at
-commit `29f0a7b` with the outline derived in `doc/plan.rst`, the top and
-lane benches with their coverage and mutants (`doc/verification.rst`), the
-lane from RTL to GDS and its hand-off views with a sign-off pass,
-equivalence of both levels, the four-state reset check, the scan shift
-simulation, the lookup latency measurement, flat timing and clock skew
-across both levels (`flow/timing.mk`, results in `runs/r12/` and `runs/r13/`), and a whole
-sign-off run of the top in every mode (`runs/r12_top_signoff.rst`).
+(`doc/model.rst`), the RTL at full size with `PIPES_PER_LANE = 2` and the
+rate changes, with the outline derived in `doc/plan.rst`, the top and lane
+benches with their coverage and mutants (`doc/verification.rst`), the
+sustained rate, the lane from RTL to GDS and its hand-off views, equivalence
+of both levels, the four-state reset check, the scan shift simulation and
+the lookup latency measurement.
 
-Open, each with its figure in `signoff/pending`: every failed check of the
-top's sign-off (`runs/r12_top_signoff.rst`), of which the antenna, slew,
-setup and RTL-pairing failures have fixes in the flow and RTL that r13 and
-r14 carried only in part, and no later layout has been signed off; the
-top's placed setup slack; the rate of 5.0 fragments a cycle, which the
-trial on the branch `rate` reaches with a lane about half as large again,
-so that the lane and the top's floorplan must be planned again before it is
-taken in; the top's cell count; the utilization of the top's free area;
-`PIPES_PER_LANE`, which stays at 2 although the first cell count points to 1
-(`doc/plan.rst`, Sizing). The post-route repair stage
-(`flow/scripts/eco.tcl`) is run only on request (`ECO_smr_top`): on r14 its
-detailed routing left 5,271 violations in the congested band below the
-lanes, so r14 reached no GDS (`runs/r14_top.rst`).
+Open, each with its figure in `signoff/pending` or above: the lane's
+sign-off pass on the rate RTL (the fixes for r24's electrical and clock
+slew misses are in the flow and not yet signed off); the top's placed setup
+on the new outline, whose worst paths run from the hub's lookup queues
+through the arbiter to the bank controllers' grant terms and need those
+terms formed a cycle ahead within the 7-cycle lookup schedule; the top's
+routing, GDS and sign-off on the new outline; flat timing on it; the top's
+cell count (97,712 against 90,000); the utilization of its free area (44.7%
+against 55%). The post-route repair stage (`flow/scripts/eco.tcl`) is run
+only on request (`ECO_smr_top`).
 
 ## Running it
 
