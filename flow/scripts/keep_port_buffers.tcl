@@ -15,8 +15,12 @@ set block [ord::get_db_block]
 # without one (bcast_valid of the lane in r18, behind two inverters, and
 # bcast_ready in r23)
 proc is_port_buffer {inst} { regexp {^(input|output)} [$inst getName] }
+# The top's region hook runs this before the scan chains are stitched and
+# gives back no buffer there, since the stitch and gate hooks rewire the
+# scan ports' buffers after it
 set restored 0
-foreach bterm [$block getBTerms] {
+if {[info exists ::port_buffers_restore] && !$::port_buffers_restore} { set ports {} } else { set ports [$block getBTerms] }
+foreach bterm $ports {
     set net [$bterm getNet]
     if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] eq "clk"} continue
     set cells [lmap iterm [$net getITerms] { $iterm getInst }]

@@ -36,6 +36,7 @@ $mode_buffer setLocation [$pin_box xMin] [expr {max([$pin_box yMin], [$core yMin
 $mode_buffer setPlacementStatus PLACED
 global_connect
 
+set ::port_buffers_restore 0
 source flow/scripts/keep_port_buffers.tcl
 
 # Cells of a region: the units' own cells, and the logic in their fan-in up
