@@ -138,3 +138,17 @@ The two output buffers are those given back to ``scan_out[6]`` and
 ``scan_out[7]``, which stood by the chain ends 2 mm from their pins; a
 restored output buffer now goes to its pin. The tree is now bounded in slew
 at register pins as well (166 ps at the slow corner in r25).
+
+The lane of r25 (commit ``1502e58``) passes the whole sign-off:
+
+.. code-block:: text
+
+   PASS  slack        42 of 42 items passed
+   PASS  clocks       10 of 10 items passed
+   PASS  electrical
+   SIGNOFF PASS smr_lane: 27 passed; not applicable: frozen, macros, rebuilt, levels, goals, faults, record
+   figures: synth_cells=53121 ... setup_slack_ns=0.06407 hold_slack_ns=0.0937
+
+The equivalence check passes, but 769 of its 51,963 compare points (high
+bits of the fragment pipes' partial products) rest on 20,000 random cycles
+rather than a proof. The summary and the worst paths are in ``runs/r25/``.

@@ -34,3 +34,4 @@ r23,smr_lane,route,-0.251,-3.90,0.076,0,0,,,,bcast_valid 2.7 ns and bcast_ready 
 r24,smr_lane,route,0.189,0,0.074,0,0,,,,FIFO control held along the south edge and output port buffers given back: placed -0.10 ns, after the tree +0.31 ns, routed +0.189 ns with 0 router and antenna violations; flow figures
 r24,smr_lane,signoff,0.000,0,,0,0,,,,whole sign-off FAIL on electrical (restored scan_out buffers 2 mm from their pins) and clocks (clock slew 175 ps at the typical corner); slack, drc, lvs and the rest pass (runs/r17_rate.rst)
 r25,smr_lane,route,0.022,0,0.071,0,0,,,,restored output buffers at their pins; register-pin clock slew bounded (166 ps at the slow corner after the tree); flow figures
+r25,smr_lane,signoff,0.064,0,0.094,0,0,807700,53121,64.5,whole sign-off PASS on the rate RTL: clock slew 129 ps, skew 0.35 ns, IR drop 0.0096%, 34.5 mW; recorded in runs/signoff.csv (runs/r25/)

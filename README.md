@@ -12,16 +12,15 @@ hardened top, `smr_top`, holding four instances of the hardened fragment lane
 The design is **not signed off**. The RTL carries the rate changes (5.044
 fragments a cycle on the reference tile) and a new outline: three bank
 columns above a row of four lanes of 557 x 2,290 um (`doc/plan.rst`, RTL
-freeze and outline). The lane of this RTL is routed and signed off whole
-(r24): every check passes but electrical, clocks and record, whose fixes are
-in the flow since. The top on this outline is synthesized, scan-stitched and
+freeze and outline). The lane of this RTL is routed and passes the sign-off
+command whole (SIGNOFF PASS, run r25). The top on this outline is synthesized, scan-stitched and
 placed (r17) but not routed, because its placed setup misses by 4.76 ns on
 the hub's arbiter terms. The last routed and signed-off top is r12, on the
 old outline and RTL.
 
 ## Targets and results
 
-Lane figures come from run r24 (commit `26ae681`), top figures from r17
+Lane figures come from sign-off run r25 (commit `1502e58`), top figures from r17
 (placement of commit `d98aa21` with the lane of r18, the check of the
 floorplan on commit `ac8bd2d`) unless the row names an older run on the old
 outline: r12 (commit `f328686`, signed off whole), r13 (commit `a4c474e`)
@@ -31,8 +30,8 @@ is an estimate.
 
 | Target | Limit | Measured | Run | Status |
 |---|---|---|---|---|
-| Lane sign-off | SIGNOFF PASS | FAIL on electrical (2 scan output buffers, 2.21 ns and 531 fF), clocks (clock slew 175 ps at the typical corner, limit 150) and record; slack, drc, lvs, antenna and the rest pass | r24 | open |
-| Lane placed setup | WNS no worse than -0.48 ns | -0.10 ns placed, +0.31 ns after the tree, +0.19 ns routed (flow) | r24 | met |
+| Lane sign-off | SIGNOFF PASS | PASS: setup +0.064 ns (slow), hold +0.094 ns (fast), clock slew 129 ps, skew 0.35 ns, DRC and LVS clean, IR drop 0.0096%, 34.5 mW | r25 | met |
+| Lane placed setup | WNS no worse than -0.48 ns | -0.10 ns placed, +0.02 ns routed (flow), +0.064 ns at sign-off | r25 | met |
 | Top placed setup | WNS no worse than -0.48 ns | -4.76 ns, TNS -678 ns (ideal clocks), on the hub's lookup queue to a bank's grant terms; -3.44 ns after the tree; -1.79 ns on the old outline (r14) | r17 | open |
 | Top routing | no overflow, no DRC | not routed on the new outline; r14 on the old one: 0 router violations, 8 antenna nets, 861 slew misses on the extracted routes | r14 | open |
 | Top sign-off | SIGNOFF PASS | FAIL on the old outline: setup -0.568 ns, 36 antenna nets, 1,208 slew misses, two met4 holes, RTL register pairing, clock port skew and slew | r12 | open |
@@ -41,14 +40,14 @@ is an estimate.
 | Bit-exact tiles against the model | every beat | all twelve top runs and ten lane runs pass in both simulators | bench checks | met |
 | Top cells (synthesized) | 60,000 planned, 90,000 allowed | 97,712 | r17 | open |
 | Lane cells (synthesized) | 40,000 planned, 60,000 allowed | 53,434 | r17 | met |
-| Lane utilization | 60% | 60% at the outline, 64% routed | r24 | met |
+| Lane utilization | 60% | 60% at the outline, 64% routed | r25 | met |
 | Top utilization of its free area | 55% | 44.7% of 3.32 mm2 (die 2,298.62 x 5,431.84 um); 22.7% on the old outline | r17 | open |
 | Shadow lookup latency | at most 7 cycles, equal for all banks | 7 for every lane and bank, in the RTL and by register stages in the placed netlists | `make latency` in CI | met |
-| Coverage | 90% of lines and branches | lane passes (r24 sign-off); top passes but for two exclusions that the rate changes left matching nothing, since removed | sign-off coverage | met |
+| Coverage | 90% of lines and branches | lane passes (r25 sign-off); top passes but for two exclusions that the rate changes left matching nothing, since removed | sign-off coverage | met |
 | Mutants caught | 26 of 30, 14 of 20 in control | lane 28/30 and 20/20; top 26/30 and 17/20, survivors listed in `doc/verification.rst` | sign-off mutants, commit `2b82215` | met |
-| Equivalence with the RTL | proved | lane's routed netlist (r24 sign-off); both placed netlists in CI (`make equiv`) | r24, CI | met |
+| Equivalence with the RTL | proved | lane's routed netlist passes sign-off's check, where 769 of 51,963 compare points rest on 20,000 random cycles and are not proved; both placed netlists in CI (`make equiv`) | r25, CI | met, with that caveat |
 | Scan shift through every chain | every chain | 8 lane and 16 top chains on the placed netlists in CI (`make scan-flush`) | CI | met |
-| Static IR drop | 2% top, 1% lane | lane passes (r24); top 0.07% on the old outline | r24, r12 | open at the top |
+| Static IR drop | 2% top, 1% lane | lane 0.0096% (r25); top 0.07% on the old outline (r12) | r25, r12 | open at the top |
 
 ## What is closed and open
 
@@ -58,13 +57,12 @@ table (`doc/design_review.rst`), the Murphi models of the crossbar
 (`doc/model.rst`), the RTL at full size with `PIPES_PER_LANE = 2` and the
 rate changes, with the outline derived in `doc/plan.rst`, the top and lane
 benches with their coverage and mutants (`doc/verification.rst`), the
-sustained rate, the lane from RTL to GDS and its hand-off views, equivalence
+sustained rate, the lane from RTL to GDS with its hand-off views and a
+sign-off pass (r25, `runs/r17_rate.rst`), equivalence
 of both levels, the four-state reset check, the scan shift simulation and
 the lookup latency measurement.
 
-Open, each with its figure in `signoff/pending` or above: the lane's
-sign-off pass on the rate RTL (the fixes for r24's electrical and clock
-slew misses are in the flow and not yet signed off); the top's placed setup
+Open, each with its figure in `signoff/pending` or above: the top's placed setup
 on the new outline, whose worst paths run from the hub's lookup queues
 through the arbiter to the bank controllers' grant terms and need those
 terms formed a cycle ahead within the 7-cycle lookup schedule; the top's
