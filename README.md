@@ -32,7 +32,7 @@ is an estimate.
 |---|---|---|---|---|
 | Lane sign-off | SIGNOFF PASS | PASS: setup +0.064 ns (slow), hold +0.094 ns (fast), clock slew 129 ps, skew 0.35 ns, DRC and LVS clean, IR drop 0.0096%, 34.5 mW | r25 | met |
 | Lane placed setup | WNS no worse than -0.48 ns | -0.10 ns placed, +0.02 ns routed (flow), +0.064 ns at sign-off | r25 | met |
-| Top placed setup | WNS no worse than -0.48 ns | -4.76 ns, TNS -678 ns (ideal clocks), on the hub's lookup queue to a bank's grant terms; -3.44 ns after the tree; -1.79 ns on the old outline (r14) | r17 | open |
+| Top placed setup | WNS no worse than -0.48 ns | -4.76 ns, TNS -678 ns (ideal clocks; -3.79 ns in the CI build of commit `120a345`), on the hub's lookup queue to a bank's grant terms; -3.44 ns after the tree; -1.79 ns on the old outline (r14) | r17 | open |
 | Top routing | no overflow, no DRC | not routed on the new outline; r14 on the old one: 0 router violations, 8 antenna nets, 861 slew misses on the extracted routes | r14 | open |
 | Top sign-off | SIGNOFF PASS | FAIL on the old outline: setup -0.568 ns, 36 antenna nets, 1,208 slew misses, two met4 holes, RTL register pairing, clock port skew and slew | r12 | open |
 | Flat timing, both levels linked | 0 ns | func setup -0.290 ns, hold +0.006 ns (old outline) | r13 | open |
@@ -73,7 +73,7 @@ only on request (`ECO_smr_top`).
 
 ## Running it
 
-The test command, which CI runs through `.ci/run` (about 22 minutes):
+The test command, which CI runs through `.ci/run` (1,465 s from a clean clone of commit `120a345`):
 
     make ci
 
