@@ -346,10 +346,11 @@ depends on which bank answered.
      - lane request register
      - lane, north edge
    * - 1
-     - hub request register, arbitration
+     - hub request register with its compare registers, arbitration
      - avenue
    * - 2
-     - bank port register; hub grant register (drives ``lk_grant``)
+     - bank port register and grant terms; hub grant register (drives
+       ``lk_grant``)
      - register strip beside the SRAM
    * - 3
      - SRAM input registers (rising edge); read data after the falling edge
@@ -397,6 +398,21 @@ swaps it with the prior register, so the denied request arbitrates again two
 cycles after its denial, with its priority raised, and nothing younger of
 its lane is granted first. A skid of two entries takes the requests that
 arrive meanwhile.
+
+The arbiter works on two cycles, because its terms must cross up to 2 mm of
+the avenue to the bank controllers. In cycle 0 it takes the request that
+enters each head register and registers beside the head which banks each of
+the eight footprints reads, which pairs of them read two different words of
+one bank, and the order of every pair of lanes by priority and pointer. To
+leave time for these compares, the choice between the skid and the incoming
+request is registered a cycle ahead, and the swap is decided one gate after
+the registered denial. In cycle 1 the arbiter joins the registers with the
+lanes' valid bits into the grant terms: the valid bits, the lane order, and
+the lane pairs and triples that would need three ports of one bank. That
+takes about seven gates after a register. The hub's grant register and every
+shadow bank controller then form the same grant from these terms, each lane
+granted when it is valid and meets no conflict with the granted lanes ahead
+of it.
 
 A lane presents a request only while it holds a credit. It has four, spends
 one on each request and gets it back with the registered grant in cycle 3,

@@ -17,7 +17,7 @@ module smr_bank #(
   input  logic [7:0]   word_active,
   input  logic [71:0]  word_address,
   input  logic [27:0]  word_same,
-  input  logic [21:0]  grant_terms,
+  input  logic [19:0]  grant_terms,
   output logic [31:0]  port0_read_data,
   output logic [31:0]  port1_read_data,
   output logic [7:0]   word_port
@@ -78,7 +78,7 @@ module smr_bank #(
 
   if (LOOKUP) begin : g_lookup
     logic        lookup_q;
-    logic [21:0] terms_q;
+    logic [19:0] terms_q;
     logic [3:0]  grant;
     logic [7:0]  active_q;
     logic [71:0] address_q;
@@ -99,11 +99,11 @@ module smr_bank #(
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         lookup_q <= 1'b0;
-        terms_q <= 22'd0;
+        terms_q <= 20'd0;
         active_q <= 8'd0;
       end else begin
         lookup_q <= lookup_enable;
-        terms_q <= grant_terms & {22{lookup_enable}};
+        terms_q <= grant_terms & {20{lookup_enable}};
         active_q <= word_active & {8{lookup_enable}};
       end
     end
@@ -123,9 +123,9 @@ module smr_bank #(
     // Repeat the arbiter's grant from its registered terms
     smr_hub_grant u_grant (
       .valid           (terms_q[3:0]),
-      .rank            (terms_q[11:4]),
-      .pair_conflict   (terms_q[17:12]),
-      .triple_conflict (terms_q[21:18]),
+      .order           (terms_q[9:4]),
+      .pair_conflict   (terms_q[15:10]),
+      .triple_conflict (terms_q[19:16]),
       .grant           (grant)
     );
 

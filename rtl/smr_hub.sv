@@ -167,7 +167,7 @@ module smr_hub (
   logic [63:0]  word_active;
   logic [575:0] word_address;
   logic [223:0] word_same;
-  logic [21:0]  grant_terms;
+  logic [19:0]  grant_terms;
 
   always_comb begin
     for (int b = 0; b < 8; b++) begin
@@ -507,7 +507,7 @@ module smr_hub (
     .word_active     (8'd0),
     .word_address    (72'd0),
     .word_same       (28'd0),
-    .grant_terms     (22'd0),
+    .grant_terms     (20'd0),
     .port0_read_data (camera_data0[0]),
     .port1_read_data (camera_data1[0]),
     .word_port       ()
@@ -530,7 +530,7 @@ module smr_hub (
     .word_active     (8'd0),
     .word_address    (72'd0),
     .word_same       (28'd0),
-    .grant_terms     (22'd0),
+    .grant_terms     (20'd0),
     .port0_read_data (camera_data0[1]),
     .port1_read_data (camera_data1[1]),
     .word_port       ()
@@ -553,7 +553,7 @@ module smr_hub (
     .word_active     (8'd0),
     .word_address    (72'd0),
     .word_same       (28'd0),
-    .grant_terms     (22'd0),
+    .grant_terms     (20'd0),
     .port0_read_data (camera_data0[2]),
     .port1_read_data (camera_data1[2]),
     .word_port       ()
@@ -576,7 +576,7 @@ module smr_hub (
     .word_active     (8'd0),
     .word_address    (72'd0),
     .word_same       (28'd0),
-    .grant_terms     (22'd0),
+    .grant_terms     (20'd0),
     .port0_read_data (camera_data0[3]),
     .port1_read_data (camera_data1[3]),
     .word_port       ()

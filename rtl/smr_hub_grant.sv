@@ -2,73 +2,87 @@
 
 module smr_hub_grant (
   input  logic [3:0] valid,
-  input  logic [7:0] rank,
+  input  logic [5:0] order,
   input  logic [5:0] pair_conflict,
   input  logic [3:0] triple_conflict,
   output logic [3:0] grant
 );
 
-  // pair_conflict holds lane pairs (0,1) (0,2) (0,3) (1,2) (1,3) (2,3);
-  // triple_conflict[n] needs one word from each lane except n. Both hold
-  // only for valid lanes.
-  logic slot [4][4];
+  // order, like pair_conflict, holds lane pairs (0,1) (0,2) (0,3) (1,2)
+  // (1,3) (2,3), and order[L][M] is set when lane M ranks ahead of lane L.
+  // triple_conflict[n] needs one word from each lane except n. The
+  // conflicts hold only for valid lanes.
+  //
+  // A lane is granted when it is valid and meets no conflict with the
+  // granted lanes ahead of it. The grant of a lane never depends on the
+  // lanes behind it, so each lane works out the grants of the lanes ahead
+  // of it as if it were absent. The conflicts then pass three and-or
+  // stages, with no mapping from lanes to rank slots and back.
+  logic ahead [4][4];
+  logic pair  [4][4];
 
   always_comb begin
-    for (int s = 0; s < 4; s++) begin
-      for (int l = 0; l < 4; l++) begin
-        slot[s][l] = (rank[2*l +: 2] == 2'(s));
+    int index;
+    index = 0;
+    for (int l = 0; l < 4; l++) begin
+      ahead[l][l] = 1'b0;
+      pair[l][l] = 1'b0;
+      for (int m = l + 1; m < 4; m++) begin
+        ahead[l][m] = order[index];
+        ahead[m][l] = ~order[index];
+        pair[l][m] = pair_conflict[index];
+        pair[m][l] = pair_conflict[index];
+        index++;
       end
     end
   end
 
-  // Map the conflicts onto slots
-  logic [3:0] slot_valid;
-  logic       slot_pair [4][4];
-  logic [3:0] slot_triple;
+  // Grant lane n among lanes n and k alone
+  logic duo [4][4];
 
   always_comb begin
-    for (int s = 0; s < 4; s++) begin
-      slot_valid[s] = 1'b0;
-      slot_triple[s] = 1'b0;
-      for (int l = 0; l < 4; l++) begin
-        slot_valid[s] |= slot[s][l] & valid[l];
-        slot_triple[s] |= slot[s][l] & triple_conflict[l];
+    for (int n = 0; n < 4; n++) begin
+      for (int k = 0; k < 4; k++) begin
+        duo[n][k] = valid[n] & ~(ahead[n][k] & valid[k] & pair[n][k]);
       end
-      for (int t = 0; t < 4; t++) begin
-        int pair;
-        slot_pair[s][t] = 1'b0;
-        pair = 0;
-        for (int l = 0; l < 4; l++) begin
-          for (int m = l + 1; m < 4; m++) begin
-            slot_pair[s][t] |= slot[s][l] & slot[t][m] & pair_conflict[pair];
-            slot_pair[s][t] |= slot[s][m] & slot[t][l] & pair_conflict[pair];
-            pair++;
-          end
+    end
+  end
+
+  // Grant lane m among all lanes but x
+  logic trio [4][4];
+
+  always_comb begin
+    for (int x = 0; x < 4; x++) begin
+      for (int m = 0; m < 4; m++) begin
+        int n;
+        int k;
+        n = ((m + 1) % 4 == x) ? (m + 2) % 4 : (m + 1) % 4;
+        k = 6 - x - m - n;
+        if (m == x) begin
+          trio[x][m] = 1'b0;
+        end else begin
+          trio[x][m] = valid[m]
+                     & ~(ahead[m][n] & duo[n][k] & pair[m][n])
+                     & ~(ahead[m][k] & duo[k][n] & pair[m][k])
+                     & ~(ahead[m][n] & ahead[m][k] & duo[n][k] & duo[k][n] & triple_conflict[x]);
         end
       end
     end
   end
 
-  // Grant in slot order. The first slot always fits, and slot_triple[s] is
-  // the triple without slot s.
-  logic [3:0] slot_grant;
-
-  always_comb begin
-    slot_grant[0] = slot_valid[0];
-    slot_grant[1] = slot_valid[1] & ~slot_pair[0][1];
-    slot_grant[2] = slot_valid[2] & ~slot_pair[0][2]
-                  & ~(slot_grant[1] & (slot_pair[1][2] | slot_triple[3]));
-    slot_grant[3] = slot_valid[3] & ~slot_pair[0][3]
-                  & ~(slot_grant[1] & (slot_pair[1][3] | slot_triple[2]))
-                  & ~(slot_grant[2] & (slot_pair[2][3] | slot_triple[1]))
-                  & ~(slot_grant[1] & slot_grant[2] & slot_triple[0]);
-  end
-
+  // Grant every lane among all four
   always_comb begin
     for (int l = 0; l < 4; l++) begin
-      grant[l] = 1'b0;
-      for (int s = 0; s < 4; s++) begin
-        grant[l] |= slot[s][l] & slot_grant[s];
+      grant[l] = valid[l];
+      for (int m = 0; m < 4; m++) begin
+        if (m != l) begin
+          grant[l] &= ~(ahead[l][m] & trio[l][m] & pair[l][m]);
+          for (int n = m + 1; n < 4; n++) begin
+            if (n != l) begin
+              grant[l] &= ~(ahead[l][m] & ahead[l][n] & trio[l][m] & trio[l][n] & triple_conflict[6 - l - m - n]);
+            end
+          end
+        end
       end
     end
   end

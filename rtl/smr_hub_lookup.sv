@@ -13,7 +13,7 @@ module smr_hub_lookup (
   output logic [63:0]  word_active,
   output logic [575:0] word_address,
   output logic [223:0] word_same,
-  output logic [21:0]  grant_terms,
+  output logic [19:0]  grant_terms,
   input  logic [511:0] bank_data,
   input  logic [63:0]  bank_word_port
 );
@@ -23,21 +23,22 @@ module smr_hub_lookup (
   // arbitrated in the cycle before, and a skid of two takes what arrives
   // behind them. The head moves on after every arbitration as if it had
   // been granted, because the grant is known too late in the cycle to steer
-  // 54 bits. A denial seen in the grant register then masks the new head
+  // 54 bits. A denial, registered beside the grant, then masks the new head
   // for one cycle and swaps it with the prior register, so the denied
   // request arbitrates again two cycles after its denial and no later
   // request of its lane is granted before it. While a denied request
   // cycles this way, head and prior hold it and the request behind it, and
   // the lane's four credits leave at most two for the skid.
   logic [3:0]   valid_q;
-  logic [7:0]   mask_q;
-  logic [11:0]  priority_q;
   logic [207:0] footprint_q;
-  logic [3:0]   valid2_q;
+  logic [3:0]   next_load;
+  logic [7:0]   next_mask;
+  logic [207:0] next_footprint;
+  logic [11:0]  next_level;
   logic [3:0]   deny;
   logic [3:0]   arbitrate;
+  logic [3:0]   grant;
 
-  assign deny      = valid2_q & ~lk_grant;
   assign arbitrate = valid_q & ~deny;
 
   for (genvar l = 0; l < 4; l++) begin : g_queue
@@ -47,12 +48,20 @@ module smr_hub_lookup (
     logic        swap_q;
     logic        use_prior;
     logic [1:0]  skid_count;
+    logic [1:0]  skid_count_next;
     logic        skid_read;
+    logic        skid_read_next;
     logic        skid_write;
     logic        take_skid;
     logic        to_skid;
     logic [53:0] skid_data [2];
+    logic [2:0]  rest;
+    logic [2:0]  rest_next;
+    logic [53:0] head_rest;
+    logic        head_load;
+    logic [53:0] head_next;
     logic [53:0] head_data;
+    logic [2:0]  level_next;
     logic [2:0]  level;
     logic        prior_valid;
     logic [53:0] prior_data;
@@ -61,10 +70,11 @@ module smr_hub_lookup (
 
     assign incoming      = lk_valid[l] & open;
     assign incoming_data = {lk_mask[2*l +: 2], lk_footprint[52*l +: 52]};
-    assign use_prior     = deny[l] | (swap_q & prior_valid);
+    assign use_prior     = deny[l] | swap_q;
     assign take_skid     = !use_prior && skid_count != 2'd0;
     assign to_skid       = incoming && (use_prior || skid_count != 2'd0);
     assign raised        = (prior_level == 3'd7) ? 3'd7 : prior_level + 3'd1;
+    assign head_load     = use_prior || skid_count != 2'd0 || incoming;
 
     // Skid entries
     for (genvar i = 0; i < 2; i++) begin : g_skid
@@ -91,7 +101,7 @@ module smr_hub_lookup (
 
     smr_clock_gate u_head_gate (
       .clk         (clk),
-      .enable      (use_prior || skid_count != 2'd0 || incoming),
+      .enable      (head_load),
       .test_enable (scan_en),
       .gated_clk   (head_clk)
     );
@@ -103,17 +113,45 @@ module smr_hub_lookup (
       .gated_clk   (prior_clk)
     );
 
-    always_ff @(posedge head_clk) begin
-      if (use_prior)
-        head_data <= prior_data;
-      else if (take_skid)
-        head_data <= skid_data[skid_read];
+    // Select the next head: the prior register after a denial and in the
+    // swap, else the oldest skid entry, else the incoming request. The choice
+    // between the skid and the incoming request is made a cycle early and
+    // registered one-hot, and the swap, one gate after the denial register,
+    // comes last. The arbiter compares these 54 bits ahead of the head
+    // register.
+    assign skid_count_next = skid_count + 2'(to_skid) - 2'(take_skid);
+    assign skid_read_next  = skid_read ^ take_skid;
+
+    always_comb begin
+      if (skid_count_next == 2'd0)
+        rest_next = 3'b100;
+      else if (skid_read_next)
+        rest_next = 3'b010;
       else
-        head_data <= incoming_data;
+        rest_next = 3'b001;
+    end
+
+    assign head_rest = ({54{rest[0]}} & skid_data[0])
+                     | ({54{rest[1]}} & skid_data[1])
+                     | ({54{rest[2]}} & incoming_data);
+    assign head_next = use_prior ? prior_data : head_rest;
+
+    always_ff @(posedge head_clk) begin
+      head_data <= head_next;
     end
 
     always_ff @(posedge prior_clk) begin
       prior_data <= head_data;
+    end
+
+    // Raise the level of a denied request, and carry it with the swap
+    always_comb begin
+      if (deny[l])
+        level_next = raised;
+      else if (swap_q)
+        level_next = prior_level;
+      else
+        level_next = 3'd0;
     end
 
     // Queue state
@@ -124,44 +162,47 @@ module smr_hub_lookup (
         prior_valid <= 1'b0;
         prior_level <= 3'd0;
         swap_q      <= 1'b0;
+        rest        <= 3'b100;
         skid_count  <= 2'd0;
         skid_read   <= 1'b0;
         skid_write  <= 1'b0;
       end else begin
         head_valid  <= use_prior || take_skid || incoming;
-        if (deny[l])
-          level <= raised;
-        else if (use_prior)
-          level <= prior_level;
-        else
-          level <= 3'd0;
+        level       <= level_next;
         prior_valid <= head_valid;
         prior_level <= level;
-        swap_q      <= deny[l];
-        skid_count  <= skid_count + 2'(to_skid) - 2'(take_skid);
-        if (take_skid)
-          skid_read <= !skid_read;
+        swap_q      <= deny[l] & head_valid;
+        rest        <= rest_next;
+        skid_count  <= skid_count_next;
+        skid_read   <= skid_read_next;
         if (to_skid)
           skid_write <= !skid_write;
       end
     end
 
-    assign valid_q[l]              = head_valid;
-    assign mask_q[2*l +: 2]        = head_data[53:52];
-    assign priority_q[3*l +: 3]    = level;
-    assign footprint_q[52*l +: 52] = head_data[51:0];
+    assign valid_q[l]                 = head_valid;
+    assign footprint_q[52*l +: 52]    = head_data[51:0];
+    assign next_load[l]               = head_load;
+    assign next_mask[2*l +: 2]        = head_next[53:52];
+    assign next_footprint[52*l +: 52] = head_next[51:0];
+    assign next_level[3*l +: 3]       = level_next;
   end
 
   // Arbitration
   logic [1:0] rotation_q;
-  logic [3:0] grant;
+  logic [1:0] rotation_next;
 
   smr_hub_arbiter u_arbiter (
+    .clk               (clk),
+    .rst_n             (rst_n),
+    .scan_en           (scan_en),
+    .next_load         (next_load),
+    .next_mask         (next_mask),
+    .next_footprint    (next_footprint),
+    .next_level        (next_level),
+    .next_rotation     (rotation_next),
     .request_valid     (arbitrate),
-    .request_mask      (mask_q),
-    .request_priority  (priority_q),
     .request_footprint (footprint_q),
-    .rotation          (rotation_q),
     .grant             (grant),
     .grant_terms       (grant_terms),
     .word_active       (word_active),
@@ -169,25 +210,27 @@ module smr_hub_lookup (
     .word_same         (word_same)
   );
 
-  // Grant register
+  // Grant register, and the denials beside it
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       lk_grant <= 4'd0;
-      valid2_q <= 4'd0;
+      deny     <= 4'd0;
     end else begin
       lk_grant <= grant;
-      valid2_q <= arbitrate;
+      deny     <= arbitrate & ~grant;
     end
   end
 
   // Move the tie-break after every cycle with a denial, so two lanes that
   // keep meeting take turns. The step follows the grant register, one cycle
   // late, to keep it off the arbitration path.
+  assign rotation_next = rotation_q + 2'(|deny);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       rotation_q <= 2'd0;
-    end else if (|deny) begin
-      rotation_q <= rotation_q + 2'd1;
+    end else begin
+      rotation_q <= rotation_next;
     end
   end
 
