@@ -23,12 +23,37 @@ if {$::env(DESIGN_NAME) eq "smr_lane"} {
 
 } else {
 
-    # Tile stream on the east edge, below the keep-out; all else south
+    # Tile stream on the east edge beside the hub avenue, where the
+    # read-out ends; all else south
     source $::env(OUTLINE_DIR)/outline.tcl
-    set east_top [expr {[$die yMax] / $dbu - [dict get $::outline keepout] - 20}]
+    dict with ::outline {}
+    set core [[ord::get_db_block] getCoreArea]
+    set lane_top [expr {[$core yMin] / $dbu + $front_end + $lane_height + 2 * $lane_halo}]
     set east [port_names {tile_*}]
-    set south [port_names {clk rst_n axi_rst_n vtx_* s_axi_* irq axi_phase scan_*}]
-    set_io_pin_constraint -region "right:20-[format %.0f $east_top]" -pin_names $east
+    set_io_pin_constraint -region [format "right:%.0f-%.0f" [expr {$lane_top + 20}] [expr {$lane_top + $avenue + $halo}]] -pin_names $east
+
+    # Scan ports of the top's own chains, which nothing reads yet, each
+    # pair in its chain's column of the south edge
+    set chains {}
+    foreach port [get_ports scan_in*] {
+        regexp {\[([0-9]+)\]} [get_name $port] -> index
+        set net [get_nets -quiet -of_objects $port]
+        if {$net eq "" || ![llength [get_pins -quiet -of_objects $net]]} { lappend chains $index }
+    }
+    set column [expr {double([$core dx]) / $dbu / [llength $chains]}]
+    set left [expr {double([$core xMin]) / $dbu}]
+    set chain_pins {}
+    foreach index [lsort -integer $chains] {
+        set pair [list "scan_in\[$index\]" "scan_out\[$index\]"]
+        set_io_pin_constraint -region [format "bottom:%.0f-%.0f" $left [expr {$left + $column}]] -pin_names $pair
+        lappend chain_pins {*}$pair
+        set left [expr {$left + $column}]
+    }
+
+    set south {}
+    foreach name [port_names {clk rst_n axi_rst_n vtx_* s_axi_* irq axi_phase scan_*}] {
+        if {$name ni $chain_pins} { lappend south $name }
+    }
     set_io_pin_constraint -region bottom:* -pin_names $south
-    puts "pins: [llength $south] south, [llength $east] east"
+    puts "pins: [llength $south] south, [llength $east] east, [llength $chains] scan chains in columns"
 }

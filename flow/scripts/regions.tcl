@@ -39,21 +39,22 @@ global_connect
 set ::port_buffers_restore 0
 source flow/scripts/keep_port_buffers.tcl
 
-# Cells of a region: the units' own cells, and the logic in their fan-in up
-# to the next register, macro or port, unless another region has it
+# Cells of a region: the units' own cells, and the logic in their fan-in, or
+# in that of the seeds, up to the next register, macro or port, unless
+# another region has it
 proc is_boundary {inst} {
     set master [$inst getMaster]
     if {[$master isBlock] || [$master getType] ne "CORE"} { return 1 }
     return [expr {[$inst findITerm CLK] ne "NULL" || [$inst findITerm GATE] ne "NULL"}]
 }
-proc collect {include exclude} {
+proc collect {include exclude {seeds {}}} {
     set members {}
-    set queue {}
+    set queue $seeds
     foreach inst [[ord::get_db_block] getInsts] {
         set name [$inst getName]
         if {[regexp $include $name] && ![regexp $exclude $name] && [$inst getRegion] eq "NULL"} {
             dict set members $name $inst
-            lappend queue $inst
+            if {![llength $seeds]} { lappend queue $inst }
         }
     }
     while {[llength $queue]} {
@@ -77,7 +78,7 @@ proc collect {include exclude} {
 proc um {value} { expr {double($value) / [[ord::get_db_tech] getDbUnitsPerMicron]} }
 
 # South logic, with the south port buffers
-set members [collect {^u_(front_end|axi_regs|control|clock_reset)\.} {^$}]
+set members [collect {^u_(front_end|axi_regs|control|clock_reset)\.|^g_lane_reset} {^$}]
 set buffers 0
 foreach bterm [$block getBTerms] {
     if {[string match tile_* [$bterm getName]]} continue
@@ -120,11 +121,8 @@ puts [format "regions: south logic, %d cells with %d port buffers, band to %.1f 
     [dict size $members] $buffers [um $band_top]]
 
 # The hub but its bank controllers in the avenue, above the lanes' pin
-# channel: the region's area is barred to other cells, and the strips
-# between the banks, which are left, hold only the bank controllers (the
-# whole hub beside them overfilled them, GPL-0301 in r17). The bank
-# controllers stay free: held out of the avenue in r10, they were pushed to
-# the die's east edge, 2.8 mm from their banks.
+# channel. The rows between the banks hold only the bank controllers,
+# since the whole hub beside them overfilled them (GPL-0301 in r17).
 set members [collect {^u_hub\.} {^u_hub\.(u_shadow|u_camera|g_shadow_reset|g_camera_reset)}]
 # Below the shadow columns the avenue reaches up to the banks, which stand
 # higher than the camera column by the keep-out.
@@ -139,3 +137,90 @@ odb::dbBox_create $region [$core xMin] $avenue_top $shadow_right $shadow_top
 dict for {name inst} $members { $region addInst $inst }
 puts [format "regions: avenue, %d cells, from y %.1f to %.1f um, below the shadow columns to %.1f um" \
     [dict size $members] [um $avenue_bottom] [um $avenue_top] [um $shadow_top]]
+
+# Each bank controller, with the logic in front of its SRAM's pins, in the
+# rows round its own bank, out to the halfway lines to the next banks. The
+# controllers share their request buses, so that the placer drew all twelve
+# together into the open rows beside the keep-out, up to 1.5 mm from their
+# banks (r26). The macro placer's soft blockages over the halos and the
+# strips between the banks go first, since global placement keeps out of
+# them and the rows there are meant for these controllers.
+set soft 0
+foreach blockage [$block getBlockages] {
+    if {[$blockage isSoft]} {
+        odb::dbBlockage_destroy $blockage
+        incr soft
+    }
+}
+set keepout_y [expr {[[$block getDieArea] yMax] - round($keepout * $dbu)}]
+set banks {}
+foreach inst [$block getInsts] {
+    if {[regexp {^u_hub\.u_(shadow|camera)([0-9]+)\.u_sram\.u_macro$} [$inst getName] -> kind number]} {
+        lappend banks [list $kind $number $inst]
+    }
+}
+foreach bank $banks {
+    lassign $bank kind number macro
+    set box [$macro getBBox]
+    set column [expr {$kind eq "camera" ? 2 : $number % 2}]
+    set left [expr {[$core xMin] + round($column * $column_pitch * $dbu)}]
+    set right [expr {$column == 2 ? [$core xMax] : $left + round($column_pitch * $dbu)}]
+    set bottom [expr {$kind eq "camera" ? $avenue_top : $shadow_top}]
+    set top [expr {$kind eq "camera" ? $keepout_y : [$core yMax]}]
+    foreach other $banks {
+        lassign $other other_kind other_number other_macro
+        if {$other_kind ne $kind || ($kind eq "shadow" && $other_number % 2 != $number % 2)} continue
+        set other_box [$other_macro getBBox]
+        if {[$other_box yMax] < [$box yMin]} { set bottom [expr {max($bottom, ([$other_box yMax] + [$box yMin]) / 2)}] }
+        if {[$other_box yMin] > [$box yMax]} { set top [expr {min($top, ([$other_box yMin] + [$box yMax]) / 2)}] }
+    }
+    set reset_pipe [expr {$kind eq "camera" ? "g_camera_reset" : "g_shadow_reset"}]
+    set pattern [format {^u_hub\.(u_%s%d\.|%s\\?\[%d\\?\]\.)} $kind $number $reset_pipe $number]
+    set members [collect $pattern {u_sram\.u_macro$} [list $macro]]
+    set region [odb::dbRegion_create $block "bank_$kind$number"]
+    odb::dbBox_create $region $left $bottom $right $top
+    if {$kind eq "camera" && $top == $keepout_y} {
+        odb::dbBox_create $region $left $keepout_y [expr {[[$block getDieArea] xMax] - round($keepout * $dbu)}] [$core yMax]
+    }
+    dict for {name inst} $members { $region addInst $inst }
+    puts [format "regions: bank_%s%d, %d cells, (%.1f, %.1f) to (%.1f, %.1f) um" $kind $number \
+        [dict size $members] [um $left] [um $bottom] [um $right] [um $top]]
+}
+puts "regions: $soft soft blockages of the macro placer removed"
+
+# Cells that no region took: with the region that most of their neighbours
+# are in, else the avenue. These are mostly the request logic between the
+# hub's registers and the bank controllers' port registers.
+proc neighbour_region {inst} {
+    set votes {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        foreach other [$net getITerms] {
+            set region [[$other getInst] getRegion]
+            if {$region ne "NULL"} { dict incr votes [$region getName] }
+        }
+    }
+    set best ""
+    dict for {name count} $votes {
+        if {$best eq "" || $count > [dict get $votes $best]} { set best $name }
+    }
+    return $best
+}
+set loose {}
+foreach inst [$block getInsts] {
+    if {[$inst getRegion] eq "NULL" && ![$inst isFixed] && [[$inst getMaster] getType] eq "CORE"} { lappend loose $inst }
+}
+set placed 0
+foreach pass {1 2 3} {
+    set left {}
+    foreach inst $loose {
+        set name [neighbour_region $inst]
+        if {$name eq ""} { lappend left $inst; continue }
+        [$block findRegion $name] addInst $inst
+        incr placed
+    }
+    set loose $left
+}
+foreach inst $loose { [$block findRegion avenue] addInst $inst }
+puts "regions: $placed loose cells joined their neighbours' regions, [llength $loose] the avenue"

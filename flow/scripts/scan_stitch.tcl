@@ -83,8 +83,27 @@ proc split_list {items parts} {
     return $result
 }
 
+# Order flops up one half of a column and down the other, so that both
+# ends of the chain lie by the south edge, next to its ports
+proc by_location {flops axis} {
+    set keyed [lmap inst $flops { list [lindex [$inst getLocation] $axis] $inst }]
+    lmap entry [lsort -integer -index 0 $keyed] { lindex $entry 1 }
+}
+proc columns {flops parts} {
+    set result {}
+    foreach column [split_list [by_location $flops 0] $parts] {
+        lassign [split_list $column 2] up down
+        lappend result [concat [by_location $up 1] [lreverse [by_location $down 1]]]
+    }
+    return $result
+}
+
 set groups {}
-if {$core_chains > 0} { lappend groups {*}[split_list [serpentine $core_flops [expr {2 * $core_chains}]] $core_chains] }
+if {$core_chains > 0 && [info exists ::env(SCAN_COLUMNS)]} {
+    lappend groups {*}[columns $core_flops $core_chains]
+} elseif {$core_chains > 0} {
+    lappend groups {*}[split_list [serpentine $core_flops [expr {2 * $core_chains}]] $core_chains]
+}
 if {$axi_chains > 0} { lappend groups {*}[split_list [serpentine $axi_flops [expr {2 * $axi_chains}]] $axi_chains] }
 
 proc net_of {iterm} {

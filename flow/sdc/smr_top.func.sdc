@@ -55,9 +55,12 @@ set_timing_derate -cell_delay -late 1.10 $sram
 
 # Reset pins
 # Both resets are asynchronous at the pins and go only into their
-# synchronizers. A bound keeps the wire to the first stage short.
+# synchronizers. A bound keeps the wire to the first stage short. The pins'
+# other loads are the test-mode bypass multiplexers, which case analysis
+# holds off here and the shift constraints time.
 set reset_pins [get_ports {rst_n axi_rst_n}]
-set_max_delay 5.0 -ignore_clock_latency -from $reset_pins
+set reset_first [get_pins {u_clock_reset.u_core_reset_sync.first_q*/D u_clock_reset.u_axi_reset_sync.first_q*/D}]
+set_max_delay 5.0 -ignore_clock_latency -from $reset_pins -to $reset_first
 set_false_path -hold -from $reset_pins
 
 # Vertex stream, south edge

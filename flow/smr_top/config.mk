@@ -54,6 +54,10 @@ export GPL_KEEP_OVERFLOW = 0
 export PRE_GLOBAL_PLACE_TCL = flow/scripts/regions.tcl
 export POST_GLOBAL_PLACE_TCL = flow/scripts/regions_end.tcl
 
+# Scan: each chain runs up one half of a column of the die and back down
+# the other, so that both its ends lie by its ports on the south edge
+export SCAN_COLUMNS = 1
+
 # Repair
 # Setup repair aims 0.3 ns past zero: on the routed top of r12 the flow's
 # own extraction read -0.27 ns on the path from pass_two into a depth path,
