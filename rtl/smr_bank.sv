@@ -85,7 +85,6 @@ module smr_bank #(
     logic [27:0] same_q;
     logic        words_clk;
     logic        same [8][8];
-    logic        granted [8];
     logic        lead [4];
     logic        ahead;
     logic [7:0]  port_choice;
@@ -146,35 +145,51 @@ module smr_bank #(
     // Port 0 reads the main word of the lowest granted lane that touches
     // the bank (pipe 0 if active, else pipe 1). Port 1 reads every granted
     // word that differs from it, which the arbiter keeps to one address, so
-    // an OR of those words selects it.
+    // an OR of those words selects it. A lead lane is granted, so its main
+    // word and the words that differ from it follow from the registered
+    // words alone, beside the grant.
+    logic [8:0] main_word [4];
+    logic       differs [8][4];
+    logic       lane_differs [4][4];
+
+    always_comb begin
+      for (int f = 0; f < 4; f++) begin
+        main_word[f] = active_q[2*f] ? address_q[18*f +: 9] : address_q[18*f + 9 +: 9];
+        for (int j = 0; j < 8; j++) begin
+          differs[j][f] = active_q[j] & ~(active_q[2*f] ? same[j][2*f] : same[j][2*f+1]);
+        end
+      end
+      for (int f = 0; f < 4; f++) begin
+        for (int g = 0; g < 4; g++) begin
+          lane_differs[f][g] = differs[2*g][f] | differs[2*g+1][f];
+        end
+      end
+    end
+
     always_comb begin
       ahead = 1'b0;
       lookup_address0 = 9'd0;
       lookup_address1 = 9'd0;
-      for (int j = 0; j < 8; j++) begin
-        granted[j] = active_q[j] & grant[j/2];
-      end
+      lookup_select1 = 1'b0;
       for (int f = 0; f < 4; f++) begin
-        logic       touch;
-        logic [8:0] main_word;
-        touch = granted[2*f] | granted[2*f+1];
-        main_word = granted[2*f] ? address_q[18*f +: 9] : address_q[18*f + 9 +: 9];
+        logic touch;
+        touch = grant[f] & (active_q[2*f] | active_q[2*f+1]);
         lead[f] = touch & ~ahead;
         ahead |= touch;
-        lookup_address0 |= {9{lead[f]}} & main_word;
+        lookup_address0 |= {9{lead[f]}} & main_word[f];
+        for (int g = 0; g < 4; g++) begin
+          lookup_select1 |= lead[f] & grant[g] & lane_differs[f][g];
+        end
       end
       for (int j = 0; j < 8; j++) begin
         port_choice[j] = 1'b0;
         for (int f = 0; f < 4; f++) begin
-          logic same_main;
-          same_main = granted[2*f] ? same[j][2*f] : same[j][2*f+1];
-          port_choice[j] |= lead[f] & ~same_main;
+          port_choice[j] |= lead[f] & differs[j][f];
         end
-        port_choice[j] &= granted[j];
+        port_choice[j] &= grant[j/2];
         lookup_address1 |= {9{port_choice[j]}} & address_q[9*j +: 9];
       end
       lookup_select0 = ahead;
-      lookup_select1 = |port_choice;
     end
 
     assign sram_select0 = enable0_q | lookup_select0;

@@ -143,6 +143,7 @@ module smr_fe_intake (
   logic [56:0] entry1;
   logic        write_pointer;
   logic        read_pointer;
+  logic [3:0]  read_select;
   logic [1:0]  count;
   logic        pop;
   logic [1:0]  count_next;
@@ -182,11 +183,13 @@ module smr_fe_intake (
     if (!rst_n) begin
       write_pointer <= 1'b0;
       read_pointer  <= 1'b0;
+      read_select   <= '0;
       count         <= 2'd0;
       room          <= 1'b0;
     end else begin
       write_pointer <= write_pointer ^ push;
       read_pointer  <= read_pointer ^ pop;
+      read_select   <= {4{read_pointer ^ pop}};
       count         <= count_next;
       room          <= (count_next != 2'd2);
     end
@@ -202,7 +205,14 @@ module smr_fe_intake (
   logic        marker_due;
   logic        marker_pass2;
 
-  assign head          = read_pointer ? entry1 : entry0;
+  // Each quarter of the head word has a copy of the read pointer, since
+  // the head fans out to the whole transform
+  always_comb begin
+    for (int bit_index = 0; bit_index < 57; bit_index++) begin
+      head[bit_index] = read_select[bit_index / 15] ? entry1[bit_index] : entry0[bit_index];
+    end
+  end
+
   assign head_valid    = (count != 2'd0);
   assign head_pass2    = head[56];
   assign head_pass_end = head[55];

@@ -442,14 +442,23 @@ module smr_fe_setup (
   logic [4:0][16:0] area_r;
   logic [5:0]       area_p;
 
+  logic recip_clk;
+
+  smr_clock_gate u_gate_recip (
+    .clk         (clk),
+    .enable      (advance),
+    .test_enable (scan_en),
+    .gated_clk   (recip_clk)
+  );
+
   // One copy of r for each plane: r feeds every plane's Booth digits, and
   // the planes spread along the front-end band
   smr_recip #(
     .WIDTH  (29),
     .COPIES (5)
   ) u_recip (
-    .clk     (clk),
-    .advance (advance),
+    .clk     (recip_clk),
+    .advance (1'b1),
     .x       (area_magnitude),
     .r       (area_r),
     .p       (area_p)

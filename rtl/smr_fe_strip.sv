@@ -68,29 +68,35 @@ module smr_fe_strip (
   end
 
   // Order selects of the triangle, registered a stage ahead from the next token
-  // The selects fan out to every vertex bit of the setup, so they come from registers of their own.
+  // The selects fan out to every vertex bit of the setup, so each group of
+  // bits has registers of its own.
 
-  logic select_second;
-  logic select_swap;
-  logic select_pass2;
-  logic select_second_next;
+  localparam int COPIES     = 8;
+  localparam int COPY_WIDTH = (106 + COPIES - 1) / COPIES;
+
+  logic [COPIES-1:0] select_second;
+  logic [COPIES-1:0] select_swap;
+  logic              select_pass2;
+  logic              select_second_next;
+  logic              select_swap_next;
 
   assign select_second_next = next_token[TOKEN_VERTEX] && next_token[TOKEN_SECOND];
+  assign select_swap_next   = select_second_next ? swap_second_next : (!next_strip_start && parity_next);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       count         <= 2'd0;
       parity        <= 1'b0;
       swap_second   <= 1'b0;
-      select_second <= 1'b0;
-      select_swap   <= 1'b0;
+      select_second <= '0;
+      select_swap   <= '0;
       select_pass2  <= 1'b0;
     end else if (advance) begin
       count         <= count_next;
       parity        <= parity_next;
       swap_second   <= swap_second_next;
-      select_second <= select_second_next;
-      select_swap   <= select_second_next ? swap_second_next : (!next_strip_start && parity_next);
+      select_second <= {COPIES{select_second_next}};
+      select_swap   <= {COPIES{select_swap_next}};
       select_pass2  <= next_token[TOKEN_PASS2];
     end
   end
@@ -133,13 +139,27 @@ module smr_fe_strip (
   logic [105:0] older;
   logic [105:0] newer;
 
-  assign older = select_second ? {20'd0, second_older} : first_older;
-  assign newer = select_second ? {20'd0, second_newer} : first_newer;
+  always_comb begin
+    for (int bit_index = 0; bit_index < 106; bit_index++) begin
+      logic second;
+      logic swap;
+      second = select_second[bit_index / COPY_WIDTH];
+      swap   = select_swap[bit_index / COPY_WIDTH];
+      if (bit_index < 86) begin
+        older[bit_index]            = second ? second_older[bit_index] : first_older[bit_index];
+        newer[bit_index]            = second ? second_newer[bit_index] : first_newer[bit_index];
+        triangle_vertex2[bit_index] = vertex_data[bit_index];
+      end else begin
+        older[bit_index]            = !second && first_older[bit_index];
+        newer[bit_index]            = !second && first_newer[bit_index];
+        triangle_vertex2[bit_index] = !second && vertex_data[bit_index];
+      end
+      triangle_vertex0[bit_index] = swap ? newer[bit_index] : older[bit_index];
+      triangle_vertex1[bit_index] = swap ? older[bit_index] : newer[bit_index];
+    end
+  end
 
-  assign triangle_vertex0 = select_swap ? newer : older;
-  assign triangle_vertex1 = select_swap ? older : newer;
-  assign triangle_vertex2 = select_second ? {20'd0, vertex_data[85:0]} : vertex_data;
-  assign triangle_second  = select_second;
+  assign triangle_second  = select_second[0];
   assign triangle_pass2   = select_pass2;
 
   always_comb begin

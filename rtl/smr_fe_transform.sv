@@ -540,12 +540,21 @@ module smr_fe_transform (
     w_first <= w_clamped;
   end
 
+  logic recip_clk;
+
+  smr_clock_gate u_gate_recip (
+    .clk         (clk),
+    .enable      (advance),
+    .test_enable (scan_en),
+    .gated_clk   (recip_clk)
+  );
+
   smr_recip #(
     .WIDTH  (18),
     .COPIES (4)
   ) u_recip (
-    .clk     (clk),
-    .advance (advance),
+    .clk     (recip_clk),
+    .advance (1'b1),
     .x       (recip_in),
     .r       (recip_r),
     .p       (recip_p)
