@@ -8,7 +8,7 @@ module smr_fe_setup (
   input  logic [3:0]   slope_shift,
 
   input  logic [4:0]   triangle_token,
-  input  logic         triangle_second,
+  input  logic [7:0]   triangle_second,
   input  logic         triangle_pass2,
   input  logic [105:0] triangle_vertex0,
   input  logic [105:0] triangle_vertex1,
@@ -216,7 +216,7 @@ module smr_fe_setup (
   // Stage 1: differences, extents, slope bias
 
   logic               in_pass2;
-  logic               in_second;
+  logic [7:0]         in_second;
   logic signed [13:0] x [0:2];
   logic signed [13:0] y [0:2];
   logic [30:0]        first_attribute [0:2];
@@ -276,39 +276,50 @@ module smr_fe_setup (
     difference30 = {1'b0, a} - {1'b0, b};
   endfunction
 
+  // The slot select fans out to the whole stage, so each group of bits has
+  // a copy of its own
   logic [S1_WIDTH-1:0] stage1_in;
+  logic [S1_WIDTH-1:0] slot_b_in;
+  logic [S1_WIDTH-1:0] slot_a_in;
 
   always_comb begin
-    stage1_in = '0;
-    if (in_second) begin
-      stage1_in[B1_Z0 +: 24]   = triangle_vertex0[85:62];
-      stage1_in[B1_DZ1 +: 25]  = {1'b0, triangle_vertex1[85:62]} - {1'b0, triangle_vertex0[85:62]};
-      stage1_in[B1_DZ2 +: 25]  = {1'b0, triangle_vertex2[85:62]} - {1'b0, triangle_vertex0[85:62]};
-      stage1_in[B1_UQ0 +: 31]  = triangle_vertex0[30:0];
-      stage1_in[B1_DUQ1 +: 32] = 32'($signed(triangle_vertex1[30:0])) - 32'($signed(triangle_vertex0[30:0]));
-      stage1_in[B1_DUQ2 +: 32] = 32'($signed(triangle_vertex2[30:0])) - 32'($signed(triangle_vertex0[30:0]));
-      stage1_in[B1_VQ0 +: 31]  = triangle_vertex0[61:31];
-      stage1_in[B1_DVQ1 +: 32] = 32'($signed(triangle_vertex1[61:31])) - 32'($signed(triangle_vertex0[61:31]));
-      stage1_in[B1_DVQ2 +: 32] = 32'($signed(triangle_vertex2[61:31])) - 32'($signed(triangle_vertex0[61:31]));
-    end else begin
-      stage1_in[S1_X0 +: 14]    = x[0];
-      stage1_in[S1_Y0 +: 14]    = y[0];
-      stage1_in[S1_DX1 +: 15]   = 15'(x[1]) - 15'(x[0]);
-      stage1_in[S1_DX2 +: 15]   = 15'(x[2]) - 15'(x[0]);
-      stage1_in[S1_DY1 +: 15]   = 15'(y[1]) - 15'(y[0]);
-      stage1_in[S1_DY2 +: 15]   = 15'(y[2]) - 15'(y[0]);
-      stage1_in[S1_MINX +: 14]  = min3(x[0], x[1], x[2]);
-      stage1_in[S1_MAXX +: 14]  = max3(x[0], x[1], x[2]);
-      stage1_in[S1_MINY +: 14]  = min3(y[0], y[1], y[2]);
-      stage1_in[S1_MAXY +: 14]  = max3(y[0], y[1], y[2]);
-      stage1_in[S1_P0 +: 31]    = first_attribute[0];
-      stage1_in[S1_DP1 +: 32]   = difference31(first_attribute[1], first_attribute[0]);
-      stage1_in[S1_DP2 +: 32]   = difference31(first_attribute[2], first_attribute[0]);
-      stage1_in[S1_Q0 +: 30]    = second_attribute[0];
-      stage1_in[S1_DQ1 +: 31]   = difference30(second_attribute[1], second_attribute[0]);
-      stage1_in[S1_DQ2 +: 31]   = difference30(second_attribute[2], second_attribute[0]);
-      stage1_in[S1_DLOW +: 16]  = in_pass2 ? depth_low : 16'd0;
-      stage1_in[S1_DHIGH +: 16] = in_pass2 ? depth_high : 16'd0;
+    slot_b_in = '0;
+    slot_b_in[B1_Z0 +: 24]   = triangle_vertex0[85:62];
+    slot_b_in[B1_DZ1 +: 25]  = {1'b0, triangle_vertex1[85:62]} - {1'b0, triangle_vertex0[85:62]};
+    slot_b_in[B1_DZ2 +: 25]  = {1'b0, triangle_vertex2[85:62]} - {1'b0, triangle_vertex0[85:62]};
+    slot_b_in[B1_UQ0 +: 31]  = triangle_vertex0[30:0];
+    slot_b_in[B1_DUQ1 +: 32] = 32'($signed(triangle_vertex1[30:0])) - 32'($signed(triangle_vertex0[30:0]));
+    slot_b_in[B1_DUQ2 +: 32] = 32'($signed(triangle_vertex2[30:0])) - 32'($signed(triangle_vertex0[30:0]));
+    slot_b_in[B1_VQ0 +: 31]  = triangle_vertex0[61:31];
+    slot_b_in[B1_DVQ1 +: 32] = 32'($signed(triangle_vertex1[61:31])) - 32'($signed(triangle_vertex0[61:31]));
+    slot_b_in[B1_DVQ2 +: 32] = 32'($signed(triangle_vertex2[61:31])) - 32'($signed(triangle_vertex0[61:31]));
+  end
+
+  always_comb begin
+    slot_a_in = '0;
+    slot_a_in[S1_X0 +: 14]    = x[0];
+    slot_a_in[S1_Y0 +: 14]    = y[0];
+    slot_a_in[S1_DX1 +: 15]   = 15'(x[1]) - 15'(x[0]);
+    slot_a_in[S1_DX2 +: 15]   = 15'(x[2]) - 15'(x[0]);
+    slot_a_in[S1_DY1 +: 15]   = 15'(y[1]) - 15'(y[0]);
+    slot_a_in[S1_DY2 +: 15]   = 15'(y[2]) - 15'(y[0]);
+    slot_a_in[S1_MINX +: 14]  = min3(x[0], x[1], x[2]);
+    slot_a_in[S1_MAXX +: 14]  = max3(x[0], x[1], x[2]);
+    slot_a_in[S1_MINY +: 14]  = min3(y[0], y[1], y[2]);
+    slot_a_in[S1_MAXY +: 14]  = max3(y[0], y[1], y[2]);
+    slot_a_in[S1_P0 +: 31]    = first_attribute[0];
+    slot_a_in[S1_DP1 +: 32]   = difference31(first_attribute[1], first_attribute[0]);
+    slot_a_in[S1_DP2 +: 32]   = difference31(first_attribute[2], first_attribute[0]);
+    slot_a_in[S1_Q0 +: 30]    = second_attribute[0];
+    slot_a_in[S1_DQ1 +: 31]   = difference30(second_attribute[1], second_attribute[0]);
+    slot_a_in[S1_DQ2 +: 31]   = difference30(second_attribute[2], second_attribute[0]);
+    slot_a_in[S1_DLOW +: 16]  = in_pass2 ? depth_low : 16'd0;
+    slot_a_in[S1_DHIGH +: 16] = in_pass2 ? depth_high : 16'd0;
+  end
+
+  always_comb begin
+    for (int bit_index = 0; bit_index < S1_WIDTH; bit_index++) begin
+      stage1_in[bit_index] = in_second[bit_index * 8 / S1_WIDTH] ? slot_b_in[bit_index] : slot_a_in[bit_index];
     end
   end
 

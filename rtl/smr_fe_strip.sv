@@ -14,7 +14,7 @@ module smr_fe_strip (
   input  logic         next_strip_start,
 
   output logic [4:0]   triangle_token,
-  output logic         triangle_second,
+  output logic [7:0]   triangle_second,
   output logic         triangle_pass2,
   output logic [105:0] triangle_vertex0,
   output logic [105:0] triangle_vertex1,
@@ -77,6 +77,7 @@ module smr_fe_strip (
   logic [COPIES-1:0] select_second;
   logic [COPIES-1:0] select_swap;
   logic              select_pass2;
+  logic [7:0]        setup_second;
   logic              select_second_next;
   logic              select_swap_next;
 
@@ -90,12 +91,14 @@ module smr_fe_strip (
       swap_second   <= 1'b0;
       select_second <= '0;
       select_swap   <= '0;
+      setup_second  <= '0;
       select_pass2  <= 1'b0;
     end else if (advance) begin
       count         <= count_next;
       parity        <= parity_next;
       swap_second   <= swap_second_next;
       select_second <= {COPIES{select_second_next}};
+      setup_second  <= {8{select_second_next}};
       select_swap   <= {COPIES{select_swap_next}};
       select_pass2  <= next_token[TOKEN_PASS2];
     end
@@ -159,7 +162,7 @@ module smr_fe_strip (
     end
   end
 
-  assign triangle_second  = select_second[0];
+  assign triangle_second  = setup_second;
   assign triangle_pass2   = select_pass2;
 
   always_comb begin

@@ -114,7 +114,7 @@ module smr_front_end (
   // Strip assembly
 
   logic [4:0]   triangle_token;
-  logic         triangle_second;
+  logic [7:0]   triangle_second;
   logic         triangle_pass2;
   logic [105:0] triangle_vertex0;
   logic [105:0] triangle_vertex1;

@@ -38,13 +38,17 @@ module smr_recip #(
   assign zeros[0]  = ~shift2[63];
   assign shift1    = zeros[0] ? {shift2[62:0], 1'd0} : shift2;
 
+  // The square has a copy of the mantissa of its own, since each bit of
+  // the offset feeds both products
   logic [14:0] mantissa_q;
+  logic [11:0] square_mantissa_q;
   logic [5:0]  position_q;
 
   always_ff @(posedge clk) begin
     if (advance) begin
-      mantissa_q <= shift1[62:48];
-      position_q <= ~zeros;
+      mantissa_q        <= shift1[62:48];
+      square_mantissa_q <= shift1[59:48];
+      position_q        <= ~zeros;
     end
   end
 
@@ -52,11 +56,13 @@ module smr_recip #(
 
   logic [2:0]         segment;
   logic signed [11:0] offset;
+  logic signed [11:0] square_offset;
   logic [15:0]        k0;
   logic [15:0]        k1;
 
   assign segment = mantissa_q[14:12];
   assign offset  = {~mantissa_q[11], mantissa_q[10:0]};
+  assign square_offset = {~square_mantissa_q[11], square_mantissa_q[10:0]};
 
   always_comb begin
     case (segment)
@@ -76,7 +82,7 @@ module smr_recip #(
   logic signed [23:0] square;
 
   assign linear_sum = $signed({1'b0, k0, 15'h7fff}) - $signed({1'b0, k1}) * offset;
-  assign square     = offset * offset;
+  assign square     = square_offset * square_offset;
 
   logic [16:0] linear_q;
   logic [7:0]  square_q;
