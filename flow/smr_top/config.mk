@@ -54,6 +54,10 @@ export GPL_KEEP_OVERFLOW = 0
 export PRE_GLOBAL_PLACE_TCL = flow/scripts/regions.tcl
 export POST_GLOBAL_PLACE_TCL = flow/scripts/regions_end.tcl
 
+# Setup repair with ideal clocks before detailed placement, as the clock
+# tree stage repairs after the tree
+export PRE_DETAIL_PLACE_TCL = flow/scripts/place_repair.tcl
+
 # Scan: each chain runs up one half of a column of the die and back down
 # the other, so that both its ends lie by its ports on the south edge
 export SCAN_COLUMNS = 1
