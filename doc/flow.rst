@@ -255,13 +255,27 @@ front end in a band of 540 um and in the block below the camera column.
 That die was 3,013.46 x 4,305.76 um, and only 22.7% of its free area was
 used (r14). The lane of the rate RTL would have made it 15.4 mm2.
 
-During global placement the front end, the AXI registers, the control and
-the clock and reset unit are held in the band, and the hub but its bank
-controllers in the avenue (``flow/scripts/regions.tcl``); the bank
-controllers are left to the strips. Left free in r10, the placer spread the
-front end's adder trees up the strips beside the camera banks, about 2 mm
-from their own registers, and placed setup was missed by 8.5 ns
-(``runs/r10_regions.rst``).
+During global placement the front end, the AXI registers, the control, the
+clock and reset unit and the lanes' reset stages are held in the band, the
+hub but its bank controllers in the avenue, and each bank controller, with
+the logic in front of its SRAM's pins, in the rows round its own bank, out
+to the halfway lines to the next banks (``flow/scripts/regions.tcl``).
+Cells that no unit claims join the region of most of their neighbours. Left
+free in r10, the placer spread the front end's adder trees up the strips
+beside the camera banks, about 2 mm from their own registers, and placed
+setup was missed by 8.5 ns (``runs/r10_regions.rst``). The macro placer
+puts soft blockages over the halos and the strips between the banks, which
+global placement keeps out of, so the bank controllers, which share their
+request buses, all went to the open rows beside the keep-out, up to 1.5 mm
+from their banks (r26). The hook removes those blockages before the
+controllers are held by their banks.
+
+After global placement the regions go, the port buffers move to their
+pins, and each lane's reset stage and its test-mode multiplexer move below
+the lane's ``rst_n`` pin, with the buffers on their nets removed
+(``flow/scripts/lane_reset_at_pins.tcl``), since the stage has about 4 ns
+to reach the lane's own reset tree. The tile pins lie on the east edge
+beside the avenue, where the read-out ends.
 
 .. list-table:: Outline of the top, rate RTL (r17 synthesis)
    :header-rows: 1
@@ -293,16 +307,20 @@ Scan
 After the floorplan, ``flow/scripts/scan_swap.tcl`` replaces every flop by
 its scan twin under the same name and ties its scan enable to ``scan_en``.
 After global placement, ``flow/scripts/scan_stitch.tcl`` orders the flops
-along serpentine bands and cuts them into the level's chains: eight in a
-lane, and sixteen at the top, of which the AXI-clock flops behind the test
-clock multiplexer get their own. Each chain runs from ``scan_in[k]`` through
+and cuts them into the level's chains: eight in a lane, along serpentine
+bands, and sixteen at the top, of which the AXI-clock flops behind the test
+clock multiplexer get their own. At the top (``SCAN_COLUMNS``) each chain
+runs up one half of a column of the die and down the other, so that both
+its ends lie in the front-end band, and its two ports are placed at the
+foot of that column. Chains in bands of the whole die began up to 5 mm from
+their ports (-2.3 ns on ``scan_in[14]`` in r26). Each chain runs from ``scan_in[k]`` through
 a port buffer to the flops and through another to ``scan_out[k]``, and no
 chain ends on a synchronizer's first stage. At the top, every ``scan_out``
 port, the lanes' chains included, is driven by an AND gate with
 ``scan_mode`` beside the port (``flow/scripts/scan_out_gate.tcl``), so the
 ports stay low in functional mode and the chain ends, which toggle with the
 logic, have no path to a port there. The chains hold 964 or 965 flops
-in the lane and 1,114 or 1,115 at the top (599 on the AXI chain, r14).
+in the lane (r14) and 1,180 or 1,181 at the top (599 on the AXI chain, r29).
 
 Floorplan check
 ---------------

@@ -35,3 +35,10 @@ r24,smr_lane,route,0.189,0,0.074,0,0,,,,FIFO control held along the south edge a
 r24,smr_lane,signoff,0.000,0,,0,0,,,,whole sign-off FAIL on electrical (restored scan_out buffers 2 mm from their pins) and clocks (clock slew 175 ps at the typical corner); slack, drc, lvs and the rest pass (runs/r17_rate.rst)
 r25,smr_lane,route,0.022,0,0.071,0,0,,,,restored output buffers at their pins; register-pin clock slew bounded (166 ps at the slow corner after the tree); flow figures
 r25,smr_lane,signoff,0.064,0,0.094,0,0,807700,53121,64.5,whole sign-off PASS on the rate RTL: clock slew 129 ps, skew 0.35 ns, IR drop 0.0096%, 34.5 mW; recorded in runs/signoff.csv (runs/r25/)
+r26,smr_top,place,-3.706,-263.50,0.122,,not routed,,98378,,retimed arbiter; worst paths are wires: reset pins to bypass multiplexers, scan_in to a flop 5 mm away, bank controllers 1.5 mm from their SRAMs beside the keep-out (runs/r26_top_placement.rst)
+r28,smr_top,place,-1.510,-44.02,0.069,,not routed,,,,soft blockages removed and each bank controller held by its bank; tile pins beside the avenue; scan chains in columns; lane reset stages at the lanes' pins
+r29,smr_top,place,-0.602,-22.10,0.066,,not routed,,97862,,copies of the front end's wide selects; bank lookup selects beside the grant; top bench 5.044 fragments a cycle
+r30,smr_lane,place,-0.009,-0.01,-0.144,,,,53254,60,reciprocal square with its own mantissa copy; flow figures
+r30,smr_top,place,-1.337,-53.36,0.072,,not routed,,98489,,slot select copies; same paths as r29 placed worse
+r31,smr_top,place,0.349,0,0.070,,not routed,,98489,42.0,setup repair with ideal clocks before detailed placement; after the tree +0.30 ns setup and +0.10 ns hold (flow)
+r31,smr_top,route,,,,22.4% of the die over capacity,,,,,global routing failed (GRT-0116): 2880 nets across the bank rows against 1219 tracks in the channels between the columns

@@ -12,36 +12,39 @@ hardened top, `smr_top`, holding four instances of the hardened fragment lane
 The design is **not signed off**. The RTL carries the rate changes (5.044
 fragments a cycle on the reference tile) and a new outline: three bank
 columns above a row of four lanes of 557 x 2,290 um (`doc/plan.rst`, RTL
-freeze and outline). The lane of this RTL is routed and passes the sign-off
-command whole (SIGNOFF PASS, run r25). The top on this outline is synthesized, scan-stitched and
-placed (r17) but not routed, because its placed setup misses by 4.76 ns on
-the hub's arbiter terms. The last routed and signed-off top is r12, on the
-old outline and RTL.
+freeze and outline). The lane of this RTL is routed and passed the sign-off
+command whole on run r25; the lane of r30, with the reciprocal's operand
+copy, is being signed off again (see below). The top on this outline is
+synthesized, scan-stitched and placed with setup met at the slow corner
+(r31, +0.35 ns placed, +0.30 ns after the tree), but it does not route: the
+buses of the upper banks must climb through the narrow channels between the
+bank columns (`runs/r26_top_placement.rst`). The last routed and signed-off
+top is r12, on the old outline and RTL.
 
 ## Targets and results
 
-Lane figures come from sign-off run r25 (commit `1502e58`), top figures from r17
-(placement of commit `d98aa21` with the lane of r18, the check of the
-floorplan on commit `ac8bd2d`) unless the row names an older run on the old
-outline: r12 (commit `f328686`, signed off whole), r13 (commit `a4c474e`)
-and r14 (commit `4a2a3aa`). `runs/runs.csv` has every run. SRAM timing
-rests on its typical-only model, so every figure that includes an SRAM path
-is an estimate.
+Lane figures come from sign-off run r25 (commit `1502e58`) and the lane
+placement of r30 (commit `5ab1139`), top figures from r31 (placement of
+commit `11a3390`) unless the row names an older run on the old outline:
+r12 (commit `f328686`, signed off whole), r13 (commit `a4c474e`) and r14
+(commit `4a2a3aa`). `runs/runs.csv` has every run. SRAM timing rests on its
+typical-only model, so every figure that includes an SRAM path is an
+estimate.
 
 | Target | Limit | Measured | Run | Status |
 |---|---|---|---|---|
 | Lane sign-off | SIGNOFF PASS | PASS: setup +0.064 ns (slow), hold +0.094 ns (fast), clock slew 129 ps, skew 0.35 ns, DRC and LVS clean, IR drop 0.0096%, 34.5 mW | r25 | met |
-| Lane placed setup | WNS no worse than -0.48 ns | -0.10 ns placed, +0.02 ns routed (flow), +0.064 ns at sign-off | r25 | met |
-| Top placed setup | WNS no worse than -0.48 ns | -4.76 ns, TNS -678 ns (ideal clocks; -3.79 ns in the CI build of commit `120a345`), on the hub's lookup queue to a bank's grant terms; -3.44 ns after the tree; -1.79 ns on the old outline (r14) | r17 | open |
-| Top routing | no overflow, no DRC | not routed on the new outline; r14 on the old one: 0 router violations, 8 antenna nets, 861 slew misses on the extracted routes | r14 | open |
+| Lane placed setup | WNS no worse than -0.48 ns | -0.009 ns placed, +0.079 ns routed (flow, r30); +0.064 ns at sign-off (r25) | r30, r25 | met |
+| Top placed setup | WNS no worse than -0.48 ns | +0.35 ns, TNS 0 (ideal clocks, with setup repair before detailed placement); -0.60 ns without that repair on r29; +0.30 ns setup and +0.10 ns hold after the tree (flow) | r31 | met |
+| Top routing | no overflow, no DRC | global routing fails: 2,880 nets across the bank rows against 1,219 tracks in the channels, 22.4% of the die over capacity; r14 on the old outline routed with 0 router violations | r31 | open |
 | Top sign-off | SIGNOFF PASS | FAIL on the old outline: setup -0.568 ns, 36 antenna nets, 1,208 slew misses, two met4 holes, RTL register pairing, clock port skew and slew | r12 | open |
 | Flat timing, both levels linked | 0 ns | func setup -0.290 ns, hold +0.006 ns (old outline) | r13 | open |
 | Sustained rate on the reference tile | at least 5.0 fragments a cycle | 5.044 (12,601 fragments in 2,498 cycles); sign-off's goals check passes | bench `workload` | met |
 | Bit-exact tiles against the model | every beat | all twelve top runs and ten lane runs pass in both simulators | bench checks | met |
-| Top cells (synthesized) | 60,000 planned, 90,000 allowed | 97,712 | r17 | open |
-| Lane cells (synthesized) | 40,000 planned, 60,000 allowed | 53,434 | r17 | met |
+| Top cells (synthesized) | 60,000 planned, 90,000 allowed | 98,489 | r31 | open |
+| Lane cells (synthesized) | 40,000 planned, 60,000 allowed | 53,254 | r30 | met |
 | Lane utilization | 60% | 60% at the outline, 64% routed | r25 | met |
-| Top utilization of its free area | 55% | 44.7% of 3.32 mm2 (die 2,298.62 x 5,431.84 um); 22.7% on the old outline | r17 | open |
+| Top utilization of its free area | 55% | 42.0% of 3.32 mm2 (die 2,298.62 x 5,442.72 um); 22.7% on the old outline | r31 | open |
 | Shadow lookup latency | at most 7 cycles, equal for all banks | 7 for every lane and bank, in the RTL and by register stages in the placed netlists | `make latency` in CI | met |
 | Coverage | 90% of lines and branches | lane passes (r25 sign-off); top passes but for two exclusions that the rate changes left matching nothing, since removed | sign-off coverage | met |
 | Mutants caught | 26 of 30, 14 of 20 in control | lane 28/30 and 20/20; top 26/30 and 17/20, survivors listed in `doc/verification.rst` | sign-off mutants, commit `2b82215` | met |
@@ -62,12 +65,12 @@ sign-off pass (r25, `runs/r17_rate.rst`), equivalence
 of both levels, the four-state reset check, the scan shift simulation and
 the lookup latency measurement.
 
-Open, each with its figure in `signoff/pending` or above: the top's placed setup
-on the new outline, whose worst paths run from the hub's lookup queues
-through the arbiter to the bank controllers' grant terms and need those
-terms formed a cycle ahead within the 7-cycle lookup schedule; the top's
-routing, GDS and sign-off on the new outline; flat timing on it; the top's
-cell count (97,712 against 90,000); the utilization of its free area (44.7%
+Open, each with its figure in `signoff/pending` or above: the top's
+routing on the three-column outline, which global routing cannot finish
+because the request and read buses of the upper banks have only the
+channels between the bank columns (`runs/r26_top_placement.rst`), and with
+it the top's GDS, sign-off and flat timing on the new outline; the top's
+cell count (98,489 against 90,000); the utilization of its free area (42.0%
 against 55%). The post-route repair stage (`flow/scripts/eco.tcl`) is run
 only on request (`ECO_smr_top`).
 
