@@ -319,8 +319,19 @@ chain ends on a synchronizer's first stage. At the top, every ``scan_out``
 port, the lanes' chains included, is driven by an AND gate with
 ``scan_mode`` beside the port (``flow/scripts/scan_out_gate.tcl``), so the
 ports stay low in functional mode and the chain ends, which toggle with the
-logic, have no path to a port there. The chains hold 964 or 965 flops
-in the lane (r14) and 1,180 or 1,181 at the top (599 on the AXI chain, r29).
+logic, have no path to a port there. The chains hold 2,162 flops in the
+lane (r30) and 1,182 or 1,183 at the top (599 on the AXI chain, r31).
+
+``make scan-flush`` traces every chain of the placed netlists from
+``scan_out[k]`` back to ``scan_in[k]`` (``tests/scan/trace_chains.tcl``)
+and shifts a pattern through it in the simulator. The tracer passes a
+scan-out gate only where its other input comes from ``scan_mode`` through
+buffers or an even number of inverters: the top's setup repair before
+detailed placement puts inverter pairs on the ``scan_mode`` net, which the
+tracer of r29 took for the end of 37 of the 48 chains (CI of commit
+``015fd61``). ``make scan-trace-gate`` runs the tracer on two small
+netlists, one with an inverter pair (must trace) and one with a single
+inverter (must fail).
 
 Floorplan check
 ---------------

@@ -11,8 +11,12 @@ SCAN_TIMEOUT ?= 600
 # a database
 SCAN_ENV = SCAN_SIM=tools/scan_sim.sh SIM_CMD="$(SIM_CMD)" SCAN_PNR="$(PNR_CMD)" SCAN_TIMEOUT=$(SCAN_TIMEOUT)
 
-.PHONY: scan-flush scan-flush-lane scan-flush-top scan-flush-bad
-scan-flush: scan-flush-lane scan-flush-top
+.PHONY: scan-flush scan-flush-lane scan-flush-top scan-flush-bad scan-trace-gate
+scan-flush: scan-trace-gate scan-flush-lane scan-flush-top
+
+# The tracer's rule for the scan-out gates, on a good and a bad netlist
+scan-trace-gate:
+	tests/scan/trace_gate_check.sh $(SCAN_BUILD)/trace_gate
 
 scan-flush-lane:
 	$(SCAN_ENV) tests/scan/scan_flush.sh $(SCAN_BUILD)/smr_lane smr_lane $(SCAN_LANE_NETLIST)

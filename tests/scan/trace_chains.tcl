@@ -195,15 +195,23 @@ proc clock_of {module net} {
     return $label
 }
 
-# Input port behind a net, through buffers, or nothing
+# Input port behind a net, through buffers and pairs of inverters (which
+# timing repair puts on the scan_mode net), or nothing; an odd number of
+# inverters gives nothing, since the gate would then pass its data in
+# functional mode
 proc port_behind {module net} {
-    global driver cells alias buffer_pattern
+    global driver cells alias buffer_pattern inverter_pattern
+    set inversions 0
     for {set step 0} {$step < 100} {incr step} {
         if {[info exists alias($module,$net)]} { set net $alias($module,$net); continue }
-        if {[is_input $module $net]} { return $net }
+        if {[is_input $module $net]} { return [expr {$inversions % 2 ? "" : $net}] }
         if {![info exists driver($module,$net)]} { return "" }
         lassign $driver($module,$net) instance pin
-        if {![regexp $buffer_pattern $cells($module,$instance)]} { return "" }
+        if {[regexp $inverter_pattern $cells($module,$instance)]} {
+            incr inversions
+        } elseif {![regexp $buffer_pattern $cells($module,$instance)]} {
+            return ""
+        }
         set net [pin_net $module $instance A]
     }
     return ""
