@@ -95,22 +95,48 @@ if {[llength $shadow] != 8} { error "macros: found [llength $shadow] shadow bank
 foreach bank $shadow number {0 1 2 3 4 5 6 7} {
     set column [expr {$number % 2}]
     set row [expr {$number / 2}]
-    set x [expr {$core_lx + $halo + $column * ($sram_long + 2 * $halo)}]
+    set x [expr {$core_lx + $bank_edge + $column * $column_pitch}]
     set y [expr {$core_uy - $strip - $halo - $sram_short - (3 - $row) * $row_pitch}]
     set orient [expr {$row % 2 ? "R0" : "MX"}]
     place_with_halo $bank $x $y $orient $row_halo $row_halo
+    set shadow_x$column $x
+    if {$row == 0} { set shadow_bottom $y }
 }
 
 # Camera banks in a column under the keep-out, mirrored in pairs so that
 # facing port faces share a strip
 set camera [macros_of $sram {u_camera([0-9]+)\.}]
 if {[llength $camera] != 4} { error "macros: found [llength $camera] camera banks" }
-set x [expr {$core_lx + $halo + 2 * $column_pitch}]
+set x [expr {$core_lx + $bank_edge + 2 * $column_pitch}]
 set top [expr {$die_uy - $keepout - $strip - $halo - $sram_short}]
 foreach bank $camera number {0 1 2 3} {
     set y [expr {$top - (3 - $number) * ($sram_short + 2 * $halo + $strip)}]
     set orient [expr {$number % 2 ? "R0" : "MX"}]
     place_with_halo $bank $x $y $orient $row_halo $row_halo
+    if {$number == 0} { set camera_bottom $y }
+}
+set camera_x $x
+
+# The channels between the bank columns and at the ends of the row carry
+# routing only: no rows from the foot of the lower column's halo to the
+# core's top edge, so that placement leaves their vertical tracks to the
+# wires of the upper banks
+set columns [list $shadow_x0 $shadow_x1 $camera_x]
+set bottoms [list $shadow_bottom $shadow_bottom $camera_bottom]
+set channels [list [list $core_lx $shadow_x0 $shadow_bottom]]
+foreach left {0 1} {
+    set right [expr {$left + 1}]
+    lappend channels [list [expr {[lindex $columns $left] + $sram_long}] [lindex $columns $right] \
+        [expr {min([lindex $bottoms $left], [lindex $bottoms $right])}]]
+}
+lappend channels [list [expr {$camera_x + $sram_long}] $core_ux $camera_bottom]
+foreach channel $channels {
+    lassign $channel from to bottom
+    set lx [expr {$from == $core_lx ? $core_lx : $from + $row_halo}]
+    set ux [expr {$to == $core_ux ? $core_ux : $to - $row_halo}]
+    set ly [expr {$bottom - $halo}]
+    cut_rows_in $lx $ly $ux $core_uy
+    puts [format "macros: routing channel (%.2f, %.2f) to (%.2f, %.2f)" $lx $ly $ux $core_uy]
 }
 
 # Keep-out in the north-east corner: no rows, no placement and no routing

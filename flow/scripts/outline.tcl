@@ -56,10 +56,11 @@ set margin_y [expr {2 * $row_height}]
 if {$level eq "smr_lane"} {
 
     # Lane: width from the three bank columns above the lane row (an
-    # unrotated SRAM of 683.1 um with its halos), height from the area
-    set bank_pitch [expr {683.1 + 2 * [setting MACRO_HALO]}]
+    # unrotated SRAM of 683.1 um, a routing channel at each end of the row
+    # and between the columns), height from the area
+    set bank_row [expr {3 * 683.1 + 2 * [setting BANK_EDGE] + 2 * [setting BANK_CHANNEL]}]
     set channel [setting LANE_CHANNEL]
-    set width [expr {(3 * $bank_pitch - 3 * $channel) / 4}]
+    set width [expr {($bank_row - 3 * $channel) / 4}]
     set core_width [expr {floor(($width - 2 * $margin_x) / $site_width) * $site_width}]
     set core_height [snap_up [expr {$placed_area / $utilization / $core_width}] $row_height]
     set die_width [expr {$core_width + 2 * $margin_x}]
@@ -83,11 +84,15 @@ if {$level eq "smr_lane"} {
     set avenue [snap_up [setting AVENUE_HEIGHT] $row_height]
 
     # Three bank columns stand above the lane row: two of shadow banks and
-    # the camera column, each an unrotated bank with its halos, so that the
-    # lane row is as wide as they are
+    # the camera column, unrotated, with routing channels between the
+    # columns and at the ends of the row, so that the lane row is as wide
+    # as they are
     set lane_row [expr {4 * $lane_width + 3 * $channel}]
-    set column_pitch [expr {$sram_long + 2 * $halo}]
-    if {abs($lane_row - 3 * $column_pitch) > 10} { error "outline: lane row $lane_row um does not match three bank columns" }
+    set bank_channel [setting BANK_CHANNEL]
+    set column_pitch [expr {$sram_long + $bank_channel}]
+    set bank_edge [setting BANK_EDGE]
+    set bank_row [expr {3 * $sram_long + 2 * $bank_edge + 2 * $bank_channel}]
+    if {abs($lane_row - $bank_row) > 10} { error "outline: lane row $lane_row um does not match three bank columns of $bank_row um" }
     set strip [setting STRIP_WIDTH]
 
     # Banks in four rows a column, mirrored in pairs, so that facing port
@@ -96,7 +101,7 @@ if {$level eq "smr_lane"} {
     set row_pitch [expr {$sram_short + 2 * $halo + $strip}]
     set shadow_height [expr {4 * $row_pitch}]
     set camera_height [expr {$shadow_height + $keepout}]
-    set core_width [snap_up [expr {max($lane_row, 3 * $column_pitch)}] $site_width]
+    set core_width [snap_up [expr {max($lane_row, $bank_row)}] $site_width]
 
     # Fixed areas inside the core: banks and lanes with their halos, the
     # channels between the lanes and the keep-out
@@ -114,7 +119,7 @@ if {$level eq "smr_lane"} {
     set core "$margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]"
 
     set shape [dict create die_width $die_width die_height $die_height strip $strip \
-        front_end $front_end avenue $avenue row_pitch $row_pitch lane_row $lane_row column_pitch $column_pitch \
+        front_end $front_end avenue $avenue row_pitch $row_pitch lane_row $lane_row column_pitch $column_pitch bank_channel $bank_channel bank_edge $bank_edge sram_long $sram_long \
         lane_width $lane_width lane_height $lane_height lane_halo $lane_halo halo $halo keepout $keepout \
         channel $channel]
     set free_area [expr {$core_width * $core_height - $fixed}]

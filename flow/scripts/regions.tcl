@@ -78,7 +78,10 @@ proc collect {include exclude {seeds {}}} {
 proc um {value} { expr {double($value) / [[ord::get_db_tech] getDbUnitsPerMicron]} }
 
 # South logic, with the south port buffers
-set members [collect {^u_(front_end|axi_regs|control|clock_reset)\.|^g_lane_reset} {^$}]
+# The hub's result counters (cycles and fragments of a render) join them,
+# beside the AXI registers that read them: from the avenue their 64 bits
+# crossed the lane row in the 20 um channels between the lanes (r33)
+set members [collect {^u_(front_end|axi_regs|control|clock_reset)\.|^g_lane_reset|^u_hub\.u_phase\.(fragment_total_q|cycle_total_q|low_full_q|last_write_q|fragments|cycles|u_fragment_gate|u_cycle_gate|u_last_write_gate|u_result_gate)} {^$}]
 set buffers 0
 foreach bterm [$block getBTerms] {
     if {[string match tile_* [$bterm getName]]} continue
@@ -120,16 +123,19 @@ dict for {name inst} $members { $region addInst $inst }
 puts [format "regions: south logic, %d cells with %d port buffers, band to %.1f um" \
     [dict size $members] $buffers [um $band_top]]
 
-# The hub but its bank controllers in the avenue, above the lanes' pin
-# channel. The rows between the banks hold only the bank controllers,
-# since the whole hub beside them overfilled them (GPL-0301 in r17).
-set members [collect {^u_hub\.} {^u_hub\.(u_shadow|u_camera|g_shadow_reset|g_camera_reset)}]
+# The hub in the avenue, above the lanes' pin channel, with the bank
+# controllers: held beside their banks (r27 to r32), their request and
+# lookup buses, about 260 nets a shadow bank, climbed the channels between
+# the bank columns, which overflowed; from the avenue only the SRAMs' own
+# pins climb. The strips between the banks keep their rows for the buffers
+# beside the SRAMs' pins.
+set members [collect {^u_hub\.} {u_sram\.u_macro$}]
 # Below the shadow columns the avenue reaches up to the banks, which stand
 # higher than the camera column by the keep-out.
 set avenue_bottom [expr {$lane_y + $pin_channel}]
 set avenue_top [expr {$camera_y - round($halo * $dbu)}]
 set shadow_top [expr {$shadow_y - round($halo * $dbu)}]
-set shadow_right [expr {[$core xMin] + round(2 * $column_pitch * $dbu)}]
+set shadow_right [expr {[$core xMin] + round(($bank_edge + $column_pitch + $sram_long + $bank_channel / 2) * $dbu)}]
 
 set region [odb::dbRegion_create $block avenue]
 odb::dbBox_create $region [$core xMin] $avenue_bottom [$core xMax] $avenue_top
@@ -137,56 +143,6 @@ odb::dbBox_create $region [$core xMin] $avenue_top $shadow_right $shadow_top
 dict for {name inst} $members { $region addInst $inst }
 puts [format "regions: avenue, %d cells, from y %.1f to %.1f um, below the shadow columns to %.1f um" \
     [dict size $members] [um $avenue_bottom] [um $avenue_top] [um $shadow_top]]
-
-# Each bank controller, with the logic in front of its SRAM's pins, in the
-# rows round its own bank, out to the halfway lines to the next banks. The
-# controllers share their request buses, so that the placer drew all twelve
-# together into the open rows beside the keep-out, up to 1.5 mm from their
-# banks (r26). The macro placer's soft blockages over the halos and the
-# strips between the banks go first, since global placement keeps out of
-# them and the rows there are meant for these controllers.
-set soft 0
-foreach blockage [$block getBlockages] {
-    if {[$blockage isSoft]} {
-        odb::dbBlockage_destroy $blockage
-        incr soft
-    }
-}
-set keepout_y [expr {[[$block getDieArea] yMax] - round($keepout * $dbu)}]
-set banks {}
-foreach inst [$block getInsts] {
-    if {[regexp {^u_hub\.u_(shadow|camera)([0-9]+)\.u_sram\.u_macro$} [$inst getName] -> kind number]} {
-        lappend banks [list $kind $number $inst]
-    }
-}
-foreach bank $banks {
-    lassign $bank kind number macro
-    set box [$macro getBBox]
-    set column [expr {$kind eq "camera" ? 2 : $number % 2}]
-    set left [expr {[$core xMin] + round($column * $column_pitch * $dbu)}]
-    set right [expr {$column == 2 ? [$core xMax] : $left + round($column_pitch * $dbu)}]
-    set bottom [expr {$kind eq "camera" ? $avenue_top : $shadow_top}]
-    set top [expr {$kind eq "camera" ? $keepout_y : [$core yMax]}]
-    foreach other $banks {
-        lassign $other other_kind other_number other_macro
-        if {$other_kind ne $kind || ($kind eq "shadow" && $other_number % 2 != $number % 2)} continue
-        set other_box [$other_macro getBBox]
-        if {[$other_box yMax] < [$box yMin]} { set bottom [expr {max($bottom, ([$other_box yMax] + [$box yMin]) / 2)}] }
-        if {[$other_box yMin] > [$box yMax]} { set top [expr {min($top, ([$other_box yMin] + [$box yMax]) / 2)}] }
-    }
-    set reset_pipe [expr {$kind eq "camera" ? "g_camera_reset" : "g_shadow_reset"}]
-    set pattern [format {^u_hub\.(u_%s%d\.|%s\\?\[%d\\?\]\.)} $kind $number $reset_pipe $number]
-    set members [collect $pattern {u_sram\.u_macro$} [list $macro]]
-    set region [odb::dbRegion_create $block "bank_$kind$number"]
-    odb::dbBox_create $region $left $bottom $right $top
-    if {$kind eq "camera" && $top == $keepout_y} {
-        odb::dbBox_create $region $left $keepout_y [expr {[[$block getDieArea] xMax] - round($keepout * $dbu)}] [$core yMax]
-    }
-    dict for {name inst} $members { $region addInst $inst }
-    puts [format "regions: bank_%s%d, %d cells, (%.1f, %.1f) to (%.1f, %.1f) um" $kind $number \
-        [dict size $members] [um $left] [um $bottom] [um $right] [um $top]]
-}
-puts "regions: $soft soft blockages of the macro placer removed"
 
 # Cells that no region took: with the region that most of their neighbours
 # are in, else the avenue. These are mostly the request logic between the

@@ -2,7 +2,7 @@
 
 set block [ord::get_db_block]
 set regions [$block getRegions]
-if {[llength $regions] != 14} { error "regions_end: [llength $regions] regions, not the band, the avenue and twelve banks" }
+if {[llength $regions] != 2} { error "regions_end: [llength $regions] regions, not the band and the avenue" }
 foreach region $regions { odb::dbRegion_destroy $region }
 puts "regions_end: [llength $regions] regions removed after global placement"
 

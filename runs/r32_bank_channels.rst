@@ -1,0 +1,137 @@
+r32 and r33: routing channels between the bank columns
+======================================================
+
+r31 (``runs/r26_top_placement.rst``) placed the top with setup met but
+failed global routing. A count of the placed nets of r31 (CI build of
+commit ``015fd61``) whose pins lie on both sides of a horizontal line gave:
+
+.. list-table:: Nets across horizontal lines, placed top of r31
+   :header-rows: 1
+
+   * - Line (um)
+     - Where
+     - Nets
+   * - 3,380
+     - foot of the lowest bank row
+     - 1,802
+   * - 3,900
+     - strip between rows 0 and 1
+     - 1,390
+   * - 4,319
+     - strip between rows 1 and 2
+     - 1,092
+   * - 4,950
+     - strip between rows 2 and 3
+     - 495
+
+About 72 of them at each line were a shadow bank's own (its controller's
+request and lookup words, grant terms and read data), and the rest the
+hub's lookup logic and buffers on those buses. An SRAM blocks met1 to met4,
+and met2 and met4 are the only vertical layers, so every one of them climbs
+in the channels between the bank columns: 240 um across the die, which the
+router counted at 1,219 tracks.
+
+r32: channels of 240 um
+-----------------------
+
+``BANK_CHANNEL`` (``flow/common.mk``) sets the width between the bank
+columns, and the lane's width follows (637.10 x 2,007.36 um); the die grew
+to 2,618.78 x 5,148.96 um. The bank controllers stayed fenced beside their
+banks.
+
+.. list-table:: r32 (flow figures, slow corner)
+   :header-rows: 1
+
+   * - Level, stage
+     - Figure
+   * - lane, placed
+     - WNS -0.229 ns, hold -0.008 ns
+   * - lane, routed
+     - -0.057 ns (flow); the post-route repair on extracted routes left
+       -0.030 ns, on a path launched under a gated branch of the tree
+       (``u_fifo.head_data[258]`` to ``u_setup.prep_edge_start[91]``,
+       1.76 ns of tree under the gate)
+   * - top, placed
+     - WNS +0.775 ns, TNS 0, hold +0.066 ns
+   * - top, after the tree
+     - +0.51 ns setup, +0.10 ns hold
+   * - top, utilization
+     - 32.9% of 4.31 mm2 of rows
+
+Global routing failed again, with 12.6% of the die over capacity:
+
+.. code-block:: text
+
+   GRT-1285  2790 nets must cross the edge of the area from (669.3, 0.0) to
+             (1290.3, 469.2) um, but the router counts 1817 tracks across it
+   GRT-9011  Tightest area (690.0, 3091.2) (717.6, 3118.8) um: 395%
+   met1 64.9%, met2 71.2%, met3 63.5%, met4 47.8%, met5 32.2% of the resources
+
+Binned in tiles of 200 um, the overflow lay in two places. In the channel
+between the shadow columns (x 600 to 1,000 um, y 3,000 to 4,400 um) it was
+vertical, 700 to 6,300 tracks a tile, while the channel beside the camera
+column was nearly free: the controllers of both shadow columns sat on its
+side. In the front-end band below the lanes it was horizontal, 1,500 to
+5,900 tracks a tile over the whole width. The band was sized from the
+front end of r14 (0.53 mm2 placed); the front end of the rate RTL has
+about 72,000 of the top's 98,500 cells, so the band of 450 um held its
+cells at close to 90% of its rows.
+
+r33: controllers in the avenue, channels free of rows, a taller band
+--------------------------------------------------------------------
+
+* The bank controllers join the hub in the avenue, so that only the SRAMs'
+  pins climb: about 123 nets for each bank above the lowest row and 88 for
+  a bank of the lowest row, whose port 0 faces the strip above it; about
+  1,300 nets at the foot of the bank rows.
+* ``BANK_CHANNEL`` = 340 um, and the channels carry no rows from the foot
+  of the lower column's halo to the core's top edge: with the two edge
+  halos, 760 um of vertical channel, about 1,900 tracks.
+* ``FRONT_END_HEIGHT`` = 700 um.
+
+.. list-table:: r33 (flow figures, slow corner)
+   :header-rows: 1
+
+   * - Level, stage
+     - Figure
+   * - lane, outline
+     - 687.24 x 1,860.48 um
+   * - lane, placed
+     - WNS -0.158 ns, hold -0.153 ns
+   * - lane, routed and repaired
+     - +0.12 ns setup, +0.10 ns hold
+   * - top, die
+     - 2,818.88 x 5,252.32 um
+   * - top, placed
+     - WNS +0.716 ns, TNS 0, hold +0.069 ns
+   * - top, after the tree
+     - +0.07 ns setup, +0.10 ns hold
+   * - top, utilization
+     - 34.7% of 4.19 mm2 of rows
+
+Global routing still failed, on half the overflow of r32 and 4.9% of the
+die:
+
+.. code-block:: text
+
+   GRT-1285  4035 nets must cross the edge of the area from (558.9, 2559.9)
+             to (1228.2, 3201.6) um, but the router counts 3528 tracks across it
+   GRT-9011  Tightest area (41.4, 3450.0) (69.0, 3477.6) um: 164%
+   met1 55.0%, met2 57.5%, met3 54.1%, met4 39.4%, met5 24.6% of the resources
+
+The channels between the columns were nearly clear. What was left: the
+avenue under the shadow columns, horizontal, about a quarter over its
+tracks; the 40 um at the die's west edge beside the shadow banks,
+vertical; the 20 um channels between the lanes, vertical, where 103 nets
+crossed the lane row, 69 of them the hub's result counters on their way
+to the AXI registers in the band; and the band beside the lanes' pin
+faces, much less than in r32.
+
+r34: wider avenue, edge channels, counters in the band
+------------------------------------------------------
+
+* ``AVENUE_HEIGHT`` = 400 um (225.76).
+* ``BANK_EDGE`` = 100 um: routing channels, free of rows, between the
+  outer bank columns and the die's edges.
+* The hub's cycle and fragment counters and their result registers join
+  the band, beside the AXI registers that read them.
