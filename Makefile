@@ -18,15 +18,22 @@ KIT_LEF = $(FLOW_HOME)/platforms/sky130hd/lef
 SLOW_LIB = $(KIT_LIB)/sky130_fd_sc_hd__ss_100C_1v60.lib
 SRAM_LIB = $(SRAM_DIR)/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
 SRAM_LEF = $(SRAM_DIR)/sky130_sram_2kbyte_1rw1r_32x512_8.lef
-FLOW_HOOKS = $(addprefix flow/scripts/,pins.tcl pdn.tcl scan_swap.tcl scan_stitch.tcl pad_ties.tcl keep_port_buffers.tcl port_buffers_at_pins.tcl lane_regions.tcl)
+FLOW_HOOKS = $(addprefix flow/scripts/,pins.tcl pdn.tcl scan_swap.tcl scan_stitch.tcl pad_ties.tcl keep_port_buffers.tcl port_buffers_at_pins.tcl lane_port_buffers.tcl lane_regions.tcl)
 FLOW_HOOKS_smr_top = flow/scripts/macros.tcl flow/scripts/regions.tcl flow/scripts/regions_end.tcl flow/scripts/lane_reset_at_pins.tcl flow/scripts/place_repair.tcl flow/scripts/scan_out_gate.tcl
 CTS_HOOKS = flow/scripts/pad_ties.tcl flow/scripts/post_cts.tcl
 ROUTE_HOOKS = flow/scripts/pre_global_route.tcl flow/scripts/post_global_route.tcl
 # The post-route repair runs only when ECO_smr_top names it
 # (ECO_smr_top=flow/scripts/eco.tcl): on r14 its detailed routing left 5,271
-# violations and the extraction stopped (runs/r14_top.rst)
+# violations and the extraction stopped (runs/r14_top.rst), and on r35 it
+# left 2,463, most in the lanes' pin channel, where detailed routing alone
+# had left none (runs/r32_bank_channels.rst)
 ECO_smr_top ?=
-ROUTE_HOOKS_smr_top = flow/scripts/sram_pin_buffers.tcl $(ECO_smr_top)
+ROUTE_HOOKS_smr_top = flow/scripts/sram_pin_buffers.tcl flow/scripts/lane_pin_diodes.tcl $(ECO_smr_top)
+# The lane takes it always: on the outline of r32 the routed lane read
+# -0.06 ns in the flow, on a path launched under a gated branch of its
+# clock tree (runs/r32_bank_channels.rst)
+ECO_smr_lane ?= flow/scripts/eco.tcl
+ROUTE_HOOKS_smr_lane = $(ECO_smr_lane)
 
 # Lane views for the top, from the lane's placed database
 LANE_VIEWS = $(BUILD)/smr_lane/views
@@ -68,10 +75,12 @@ run_in = $(call orfs,$(1)) run RUN_SCRIPT=$(2) RUN_LOG_NAME_STEM=$(basename $(no
 define level_rules
 $(1)_CONFIG = flow/$(1)/config.mk flow/common.mk $(2)
 
+# The lane's views enter by their content, through the stamp: a lane run
+# again with the same result does not redo the top
 $(BUILD)/$(1)/synth.stamp: FORCE $(3)
 	$$(call stamp,$$(RTL_$(1)) tools/synth.tcl tools/tools.mk $(2) $(3),$(4))
 
-$(BUILD)/$(1)/synth/synth.v: $(BUILD)/$(1)/synth.stamp $(SRAM_DIR)/views.stamp $(3)
+$(BUILD)/$(1)/synth/synth.v: $(BUILD)/$(1)/synth.stamp $(SRAM_DIR)/views.stamp | $(3)
 	@mkdir -p $(BUILD)/$(1)/synth
 	@echo "synth: $(1)"
 	@SYNTH_TOP=$(1) SYNTH_FILES="$(RTL)" SYNTH_SDC=$(2) SYNTH_OUT=$(BUILD)/$(1)/synth \

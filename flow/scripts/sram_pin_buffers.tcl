@@ -53,6 +53,9 @@ foreach inst [$block getInsts] {
 }
 puts "sram_pin_buffers: [llength $buffers] buffers"
 
+# Diodes beside the lanes' input pins, legalized with the buffers
+source flow/scripts/lane_pin_diodes.tcl
+
 # Legalize the new buffers
 detailed_placement
 global_connect

@@ -24,11 +24,18 @@ include flow/common.mk
 # 420 um of the lane row's width besides the pin channel. The hub avenue
 # keeps its height of the r10 outline below the camera column, and is
 # taller by the keep-out below the shadow columns. The free area then comes
-# to what the target needs.
+# to what the target needs. The band was sized from r14; the front end of
+# the rate RTL holds about 72,000 of the top's cells, and in a band of
+# 450 um it overflowed global routing across its whole width (r32, up to
+# twice the horizontal tracks of a 200 um tile): at 700 um it has about
+# 2 mm2, near what its placed area needs at the target.
 export TARGET_UTILIZATION = 0.55
 export CELL_GROWTH = 1.31
-export FRONT_END_HEIGHT = 450
-export AVENUE_HEIGHT = 225.76
+export FRONT_END_HEIGHT = 700
+# The avenue holds the whole hub with the bank controllers since r33, and
+# its horizontal tracks overflowed by about a quarter under the shadow
+# columns at 225.76 um: 400 um
+export AVENUE_HEIGHT = 400
 export KEEPOUT_SIZE = 350
 export SRAM_ROW_HALO = 10
 export MACRO_PLACEMENT_TCL = flow/scripts/macros.tcl
@@ -71,6 +78,11 @@ export SCAN_COLUMNS = 1
 export SETUP_SLACK_MARGIN = 0.3
 export SLEW_MARGIN = 50
 export CAP_MARGIN = 20
+# On the global routes of r34 that margin found 26,733 nets over 0.375 ns,
+# and the 24,419 buffers of their repair overflowed the routes that had
+# just closed. There the repair keeps 20%: 2,066 nets, 2,159
+# buffers on r35, whose extracted routes then had 768 slew misses.
+export GRT_SLEW_MARGIN = 20
 
 # Global routing: lighter derating than in the lane, since the front-end
 # band under the lanes carries the broadcast buses in few tracks
@@ -79,3 +91,5 @@ export ROUTING_ADJUSTMENTS = met1 0.5 met2 0.4 met3 0.15 met4 0.1 met5 0.1
 # SRAM inputs get a buffer beside the pin before global routing; the
 # post-route repair (flow/scripts/eco.tcl) is run from the Makefile on request
 export PRE_GLOBAL_ROUTE_TCL = flow/scripts/sram_pin_buffers.tcl
+# Lane inputs whose nets reach farther than this get a diode beside the pin
+export LANE_DIODE_REACH = 400
