@@ -47,7 +47,10 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 repair_design
-repair_timing -setup -repair_tns 100
+# A level may keep a setup margin here (ECO_SETUP_MARGIN, ns), where its
+# sign-off reads a little worse than this extraction
+set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0.0}]
+repair_timing -setup -repair_tns 100 -setup_margin $setup_margin
 repair_timing -hold
 # Legalize only the new and resized cells, and the tie cells, which keep a
 # free site on each side. Moving every cell left 44,098 violations for

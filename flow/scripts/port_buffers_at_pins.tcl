@@ -9,12 +9,18 @@
 # and repair buffers the net behind it. The top runs this; the lane keeps
 # its buffers by their logic, since its late bcast_valid cannot cross the
 # lane behind a buffer at the pin (flow/smr_lane/config.mk).
+# A level may name the ports whose buffers move (PORT_BUFFERS_AT_PINS, glob
+# patterns); without it every port's buffer moves
 set block [ord::get_db_block]
 set core [$block getCoreArea]
+set patterns [expr {[info exists ::env(PORT_BUFFERS_AT_PINS)] ? $::env(PORT_BUFFERS_AT_PINS) : "*"}]
 set moved 0
 foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
     if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] eq "clk"} continue
+    set listed 0
+    foreach pattern $patterns { if {[string match $pattern [$bterm getName]]} { set listed 1 } }
+    if {!$listed} continue
     set bpins [$bterm getBPins]
     if {![llength $bpins]} continue
     set pin [[lindex $bpins 0] getBBox]

@@ -27,7 +27,12 @@ export IO_PLACER_V = met2 met4
 # and without the placement's own buffers (r21) to -2.07 ns.
 export PLACE_DENSITY = 0.66
 export PRE_GLOBAL_PLACE_TCL = flow/scripts/lane_regions.tcl
-export POST_RESIZE_TCL = flow/scripts/keep_port_buffers.tcl
+export POST_RESIZE_TCL = flow/scripts/lane_port_buffers.tcl
+# The configuration inputs are static through a render, and their buffers
+# move to their pins: left by their logic, cfg_bias[14] drove 0.27 pF of
+# wire from its pin with a slew of 1.15 ns, and sign-off read -0.035 ns
+# there (r36)
+export PORT_BUFFERS_AT_PINS = cfg_*
 
 # Global routing: derating of the lower layers
 export ROUTING_ADJUSTMENTS = met1 0.6 met2 0.45 met3 0.2 met4 0.15
@@ -36,6 +41,11 @@ export ROUTING_ADJUSTMENTS = met1 0.6 met2 0.45 met3 0.2 met4 0.15
 # 2.3 mm tall, lost 0.2 ns from the tree to global routing and 0.3 ns more
 # on the extracted routes
 export SETUP_SLACK_MARGIN = 0.15
+# The post-route repair keeps 0.3 ns: sign-off read -0.035 ns on the
+# input port path from cfg_bias[14] where the repaired routes read
+# +0.113 ns (r36), since the port drives a long wire to its buffer by the
+# logic, and the slew there comes out higher at sign-off
+export ECO_SETUP_MARGIN = 0.3
 # Slew keeps a margin for the antenna repair's cells after it, and for
 # port nets that run from the pin to a buffer by its logic: sign-off found
 # four pins at 1.502 ns (limit 1.5) behind antenna cells on that lane, and
