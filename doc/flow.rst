@@ -190,17 +190,17 @@ Outline of the lane
 -------------------
 
 The lane row stands below three bank columns (two of shadow banks and the
-camera column, see the top's outline), each an unrotated bank of 683.1 um
-with its two halos of 40 um, and is as wide as they are: four lanes and
-three channels of width *c*:
+camera column, see the top's outline), each an unrotated bank of 683.1 um,
+with routing channels of *b* = 340 um between the columns and *e* = 100 um
+at the die's edges (``BANK_CHANNEL``, ``BANK_EDGE``), and is as wide as
+they are: four lanes and three channels of width *c*:
 
 .. math::
 
-   w_{lane} = \frac{3\,(683.1 + 2 \cdot 40) - 3 c}{4}
+   w_{lane} = \frac{3 \cdot 683.1 + 2e + 2b - 3c}{4}
 
-With *c* = 20 um this gives 557.33 um, which rounds to a core of 1,191
-sites (547.86 um) and a die of 557.06 um. The height comes from the cell
-area:
+With *c* = 20 um this gives 717.33 um, which rounds to a die of 717.14 um.
+The height comes from the cell area:
 
 .. math::
 
@@ -223,31 +223,43 @@ instance and master names (``flow/scripts/macros.tcl``):
 
 * four lanes in one row, 20 um apart, above the front-end band;
 * three bank columns above the lanes and the hub avenue, each as wide as an
-  unrotated bank (683.1 x 416.54 um) with its two halos of 40 um: two
-  columns of four shadow banks and one of four camera banks, all mirrored
-  in pairs (MX, R0), so that facing port faces share a strip of *s* = 26 um;
+  unrotated bank (683.1 x 416.54 um), with routing channels between them
+  and at the die's edges: two columns of four shadow banks and one of four
+  camera banks, all mirrored in pairs (MX, R0), so that facing port faces
+  share a strip of *s* = 26 um;
 * the keep-out, 350 x 350 um at the north-east corner of the die, above the
   camera column.
 
 The banks stand unrotated because the SRAM's signal pins are short met4
 stubs on its long edges. In a rotated bank they run across the met4 tracks,
 the met3 under them is obstruction, and the router found no way into any of
-them (``DRT-0073``, 806 pins, on the r12 attempt). Every SRAM has a 40 um
-halo, so that banks stand 80 um apart, but rows are removed only within
-10 um of a bank; the strips between facing banks hold about 86 um of rows
-and the gaps between the columns about 60 um, where the bank controllers
-sit beside the pin faces of their banks.
+them (``DRT-0073``, 806 pins, on the r12 attempt). An SRAM blocks met1 to
+met4, and met2 and met4 are the only vertical layers, so every wire to a
+bank above the lowest row climbs in the channels beside the columns. With
+halos of 40 um there (80 um between columns), global routing of r31 found
+1,802 nets across the foot of the bank rows against 1,219 tracks, and with
+240 um channels and the bank controllers beside their banks (r32) the
+channel between the shadow columns still overflowed
+(``runs/r32_bank_channels.rst``). The channels are now *b* = 340 um between
+the columns and *e* = 100 um at the die's edges, and carry no rows from the
+foot of the lower column's halo to the core's top edge; the bank
+controllers stand in the avenue, so that only the SRAMs' pins climb. Round
+each bank, rows are removed within 10 um; the strips between facing banks
+hold about 86 um of rows, where the buffers beside the SRAMs' pins stand.
 
-The lane row is as wide as the three columns (``Outline of the lane``), so
-the die width is 3 (683.1 + 80) = 2,289.3 um of core. The height is the
-front-end band *f*, the lane row with its halos, the hub avenue *a* below
-the camera column, and the camera column of four rows of 416.54 + 80 + *s*
-um under the keep-out. The shadow columns stand at the core's top edge, so
-the avenue below them is taller by the keep-out. The avenue keeps its
-height of the r10 outline (*a* = 225.76 um). The band holds the front end,
-the AXI registers and the control, about 0.53 mm2 of placed cells in r14,
-which at the target utilization need about 0.96 mm2: *f* = 450 um, of which
-a channel of 30 um along the lanes' pin faces is kept for repair buffers.
+The lane row is as wide as the bank row (``Outline of the lane``):
+3 x 683.1 + 2e + 2b = 2,929.3 um of core. The height is the front-end band
+*f*, the lane row with its halos, the hub avenue *a* below the camera
+column, and the camera column of four rows of 416.54 + 80 + *s* um under the
+keep-out. The shadow columns stand at the core's top edge, so the avenue
+below them is taller by the keep-out. The band holds the front end, the AXI
+registers, the control and the hub's result counters: the front end of the
+rate RTL has about 72,000 of the top's 98,500 cells, and the band of 450 um
+held them at close to 90% of its rows and overflowed global routing across
+its width (r32), so *f* = 700 um, of which a channel of 30 um along the
+lanes' pin faces is kept for repair buffers. The avenue holds the hub with
+the bank controllers, and at 225.76 um its horizontal tracks overflowed by
+about a quarter (r33): *a* = 400 um.
 
 From r12 to r14 the lanes (514 um wide) stood below the shadow columns and
 the camera column stood beside them, east of a channel of 100 um, with the
@@ -256,19 +268,15 @@ That die was 3,013.46 x 4,305.76 um, and only 22.7% of its free area was
 used (r14). The lane of the rate RTL would have made it 15.4 mm2.
 
 During global placement the front end, the AXI registers, the control, the
-clock and reset unit and the lanes' reset stages are held in the band, the
-hub but its bank controllers in the avenue, and each bank controller, with
-the logic in front of its SRAM's pins, in the rows round its own bank, out
-to the halfway lines to the next banks (``flow/scripts/regions.tcl``).
-Cells that no unit claims join the region of most of their neighbours. Left
-free in r10, the placer spread the front end's adder trees up the strips
-beside the camera banks, about 2 mm from their own registers, and placed
-setup was missed by 8.5 ns (``runs/r10_regions.rst``). The macro placer
-puts soft blockages over the halos and the strips between the banks, which
-global placement keeps out of, so the bank controllers, which share their
-request buses, all went to the open rows beside the keep-out, up to 1.5 mm
-from their banks (r26). The hook removes those blockages before the
-controllers are held by their banks.
+clock and reset unit, the lanes' reset stages and the hub's result counters
+are held in the band, and the hub with its bank controllers in the avenue
+(``flow/scripts/regions.tcl``). Cells that no unit claims join the region
+of most of their neighbours. Left free in r10, the placer spread the front
+end's adder trees up the strips beside the camera banks, about 2 mm from
+their own registers, and placed setup was missed by 8.5 ns
+(``runs/r10_regions.rst``). From r27 to r32 each bank controller was held in
+the rows round its own bank, which placed timing liked, but its request and
+lookup words then climbed the channels (``runs/r32_bank_channels.rst``).
 
 After global placement the regions go, the port buffers move to their
 pins, and each lane's reset stage and its test-mode multiplexer move below

@@ -21,7 +21,7 @@ blockages and holds each bank controller, with the logic in front of its
 SRAM's pins, in the rows round its own bank; cells that no unit claims join
 the region of most of their neighbours. A region must hold whole rows: the
 first fences, cut at half a halo beside each bank, failed with
-``GPL-0303``, and so did row-by-row fences while the soft blockages stood.
+the placer's error for a region without whole rows, and so did row-by-row fences while the soft blockages stood.
 
 The tile pins now lie on the east edge beside the avenue, the top's scan
 chains run up and down columns with their ports at the column's foot, the
@@ -88,13 +88,11 @@ and +0.10 ns hold in the flow. The lane of r30 reads -0.009 ns placed.
 Global routing of r31 failed with congestion, which no earlier run of this
 outline had reached:
 
-.. code-block:: text
-
-   GRT-1285  2880 nets must cross the edge of the area from (0.0, 3387.9) to
-             (2298.6, 4319.4) um, but the router counts 1219 tracks across it
-   GRT-9011  Tightest area (814.2, 3394.8) (841.8, 3422.4) um: 1785%; 22.4% of
-             the die is above 100%
-   met1 80.8%, met2 87.0%, met3 75.5%, met4 58.9%, met5 49.0% of the resources
+* 2,880 nets had to cross the edge of the area from (0.0, 3,387.9) to
+  (2,298.6, 4,319.4) um, the two lower bank rows, against 1,219 tracks.
+* The tightest area, at (814.2, 3,394.8) um, asked for 1,785%, and 22.4%
+  of the die was over its capacity.
+* Layer use: met1 80.8%, met2 87.0%, met3 75.5%, met4 58.9%, met5 49.0%.
 
 The request and read buses of the upper banks climb the bank columns, and
 an SRAM obstructs met1 to met4, so they have only the channels between the

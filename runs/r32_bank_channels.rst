@@ -60,12 +60,11 @@ banks.
 
 Global routing failed again, with 12.6% of the die over capacity:
 
-.. code-block:: text
-
-   GRT-1285  2790 nets must cross the edge of the area from (669.3, 0.0) to
-             (1290.3, 469.2) um, but the router counts 1817 tracks across it
-   GRT-9011  Tightest area (690.0, 3091.2) (717.6, 3118.8) um: 395%
-   met1 64.9%, met2 71.2%, met3 63.5%, met4 47.8%, met5 32.2% of the resources
+* 2,790 nets had to cross the edge of the area from (669.3, 0.0) to
+  (1,290.3, 469.2) um, the band under lane 1, against 1,817 tracks.
+* The tightest area, at (690.0, 3,091.2) um, asked for 395% of what
+  detailed routing can fill.
+* Layer use: met1 64.9%, met2 71.2%, met3 63.5%, met4 47.8%, met5 32.2%.
 
 Binned in tiles of 200 um, the overflow lay in two places. In the channel
 between the shadow columns (x 600 to 1,000 um, y 3,000 to 4,400 um) it was
@@ -112,12 +111,11 @@ r33: controllers in the avenue, channels free of rows, a taller band
 Global routing still failed, on half the overflow of r32 and 4.9% of the
 die:
 
-.. code-block:: text
-
-   GRT-1285  4035 nets must cross the edge of the area from (558.9, 2559.9)
-             to (1228.2, 3201.6) um, but the router counts 3528 tracks across it
-   GRT-9011  Tightest area (41.4, 3450.0) (69.0, 3477.6) um: 164%
-   met1 55.0%, met2 57.5%, met3 54.1%, met4 39.4%, met5 24.6% of the resources
+* 4,035 nets had to cross the edge of the area from (558.9, 2,559.9) to
+  (1,228.2, 3,201.6) um, the avenue under the channel between the shadow
+  columns, against 3,528 tracks.
+* The tightest area, at (41.4, 3,450.0) um, asked for 164%.
+* Layer use: met1 55.0%, met2 57.5%, met3 54.1%, met4 39.4%, met5 24.6%.
 
 The channels between the columns were nearly clear. What was left: the
 avenue under the shadow columns, horizontal, about a quarter over its
@@ -135,3 +133,45 @@ r34: wider avenue, edge channels, counters in the band
   outer bank columns and the die's edges.
 * The hub's cycle and fragment counters and their result registers join
   the band, beside the AXI registers that read them.
+
+The first global route of r34 closed within the router's raw capacity
+(25,840 tracks over the derated capacity, every gcell edge with a free
+track). Its repair on the global routes then found 26,733 nets over the
+slew limit less the 50% margin, inserted 24,419 buffers, and the
+incremental route that followed failed on congestion.
+
+r35 and r36: slew margin on the global routes, diodes at lane pins
+------------------------------------------------------------------
+
+* The repair on the global routes keeps a slew margin of 20%
+  (``GRT_SLEW_MARGIN``): 2,066 nets and 2,159 buffers on r35.
+* r35 routed with 0 violations, but 47 nets kept antenna faults in the
+  router's check, all at lane input pins (44 broadcast bits into the south
+  faces), where the repair cannot put a diode. Its post-route repair on the
+  extracted routes (768 slew misses) changed 1,260 nets, and detailed
+  routing of them stalled at 2,463 violations in the lanes' pin channel; the
+  run was stopped and that repair stays off at the top.
+* r36 puts a diode in the first row outside the lane's halo beside each lane
+  input whose net reaches farther than 400 um (570 diodes,
+  ``flow/scripts/lane_pin_diodes.tcl``).
+
+.. list-table:: Top of r36 (flow figures; lane views of r34)
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS
+     - Hold WNS
+     - Other
+   * - Placed
+     - +0.571 ns, TNS 0
+     - +0.077 ns
+     - 98,005 cells synthesized; 30.9% of 4.74 mm2 of rows
+   * - After the tree
+     - +0.40 ns
+     - +0.10 ns
+     -
+   * - Routed
+     - +0.267 ns, TNS 0
+     - +0.075 ns
+     - 0 router violations; 33 nets with antenna faults at lane pins in
+       the router's check; 14.4 m of wire; 33 min from RTL to GDS
