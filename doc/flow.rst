@@ -208,11 +208,12 @@ The height comes from the cell area:
 
 where *A*\ :sub:`scan` is the area that the scan twins add to every flop and
 *g* = 1.05 is the growth from taps and repair that the first placed run
-showed. The synthesis of the lane on the rate RTL (commit ``cb78085``) gave
-605,442 um2 in 53,434 cells with 17,272 flops, and the scan twins add
-108,054 um2. The core is then 547.86 x 2,279.36 um and the die 557.06 x
-2,290.24 um. The lane of the frozen RTL before the rate changes was 513.82 x
-1,425.28 um (36,645 cells). The lane's setup pins are on
+showed. The synthesis of the lane (r38) gives 607,956 um2 in 53,254 cells
+with 17,296 flops, and the scan twins add 108,204 um2. The core is then
+707.94 x 1,770.72 um and the die 717.14 x 1,781.60 um. The lane was
+557.06 x 2,290.24 um on the bank row of r17 to r31, whose columns stood
+only two halos apart, and 513.82 x 1,425.28 um (36,645 cells) on the frozen
+RTL before the rate changes. The lane's setup pins are on
 its south face and its crossbar pins on its north face, on met2 and met4.
 
 Outline of the top
@@ -285,21 +286,23 @@ the lane's ``rst_n`` pin, with the buffers on their nets removed
 to reach the lane's own reset tree. The tile pins lie on the east edge
 beside the avenue, where the read-out ends.
 
-.. list-table:: Outline of the top, rate RTL (r17 synthesis)
+.. list-table:: Outline of the top (r39 synthesis)
    :header-rows: 1
 
    * - Figure
      - Value
    * - Synthesized cell area, flops (scan twins add)
-     - 989,817 um2, 17,994 (112,597 um2)
+     - 992,506 um2, 18,334 (114,731 um2)
    * - Expected placed area (31% growth for taps, tree and repair)
-     - 1,444,162 um2
+     - 1,450,480 um2
    * - Strips, front-end band, avenue
-     - 26.00, 451.52, 225.76 um
+     - 26.00, 701.76, 402.56 um
+   * - Channels between the bank columns and at the die's edges
+     - 340 and 100 um, free of rows
    * - Die
-     - 2,298.62 x 5,431.84 um (12.49 mm2)
-   * - Free area and its expected use
-     - 2,475,923 um2, 58.3% (target 55%)
+     - 2,938.94 x 5,350.24 um (15.72 mm2)
+   * - Rows outside the blocks and their use when placed
+     - 4.74 mm2, 30.9% (target 55%)
 
 Power grid
 ----------

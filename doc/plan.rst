@@ -720,10 +720,12 @@ message. The rate changes were taken in at commit ``2b82215``, since the
 workload run read 3.37 fragments a cycle against 5.0, and two changes to the
 lane's FIFO control followed from placed and signed-off timing (commits
 ``cb78085`` and ``5401941``). The outline below is the one that the rate RTL
-gives, and stands frozen with it.
+gives. It was widened after the freeze for the reason of a report, since
+global routing of the top could not finish on the first one (r31).
 
-The outline that the target utilizations give, from the cell areas measured
-on the rate RTL (run r17), is:
+The outline follows from the cell areas measured on the rate RTL and from
+the routing that the bank row needs (runs r32 to r39,
+``runs/r32_bank_channels.rst``):
 
 .. list-table::
    :header-rows: 1
@@ -732,29 +734,30 @@ on the rate RTL (run r17), is:
      - Lane
      - Top
    * - Synthesized cell area
-     - 605,442 um2
-     - 989,817 um2
+     - 607,956 um2
+     - 992,506 um2
    * - Scan twins add
-     - 108,054 um2
-     - 112,597 um2
+     - 108,204 um2
+     - 114,731 um2
    * - Expected placed area (growth for taps and repair)
-     - 749,170 um2 (5%)
-     - 1,444,162 um2 (31%)
+     - 751,967 um2 (5%)
+     - 1,450,480 um2 (31%)
    * - Target utilization
      - 60% of the core
      - 55% of the free area
-   * - Area that the target gives
-     - 1,248,617 um2 of core
-     - 2,625,749 um2 of free area
    * - Outline
-     - 557.06 x 2,290.24 um, 1,275,801 um2
-     - 2,298.62 x 5,431.84 um, 12,485,736 um2
+     - 717.14 x 1,781.60 um, 1,277,657 um2
+     - 2,938.94 x 5,350.24 um, 15,724,034 um2
 
-The lane's width follows from the three bank columns above the lane row,
-and its height from its target. The top's die is set by its blocks: the
-lane row, the front-end band below it, the hub avenue and the three bank
-columns with the keep-out above the camera column (``doc/flow.rst``,
-Outline of the top). The outline leaves 2,475,923 um2 of free area by the
-blocks' outlines, about what the target needs. The rows that the halos leave
-make 3.32 mm2, of which the placed cells of r17 use 44.7%, so the
-utilization target is still missed.
+The lane's width follows from the bank row above the lane row, and its
+height from its target. The top's die is set by its blocks: the lane row,
+the front-end band below it, the hub avenue and the three bank columns
+with the keep-out above the camera column (``doc/flow.rst``, Outline of the
+top). Because an SRAM blocks met1 to met4, the wires of the upper banks
+climb in routing channels between the columns and at the die's edges,
+340 um and 100 um wide and free of rows; with the halos of 40 um alone
+global routing could not finish (r31). The rows outside the blocks make
+4.74 mm2, of which the placed cells of r39 use 30.9%, so the utilization
+target is missed: the channels, a front-end band of 700 um and an avenue
+of 400 um, which global routing needs, leave more free rows than the cells
+fill.

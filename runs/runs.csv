@@ -42,3 +42,17 @@ r30,smr_lane,place,-0.009,-0.01,-0.144,,,,53254,60,reciprocal square with its ow
 r30,smr_top,place,-1.337,-53.36,0.072,,not routed,,98489,,slot select copies; same paths as r29 placed worse
 r31,smr_top,place,0.349,0,0.070,,not routed,,98489,42.0,setup repair with ideal clocks before detailed placement; after the tree +0.30 ns setup and +0.10 ns hold (flow)
 r31,smr_top,route,,,,22.4% of the die over capacity,,,,,global routing failed (GRT-0116): 2880 nets across the bank rows against 1219 tracks in the channels between the columns
+r32,smr_lane,route,-0.030,,0.09,0,0,,53254,60,bank channels of 240 um: lane 637.10 x 2007.36 um; -0.057 ns routed before the post-route repair (flow)
+r32,smr_top,place,0.775,0,0.066,,not routed,,98500,32.9,bank channels of 240 um with the controllers beside their banks (runs/r32_bank_channels.rst)
+r32,smr_top,route,,,,191092 tracks over; 12.6% of the die over capacity,,,,,global routing failed: channel between the shadow columns (vertical) and the front-end band (horizontal)
+r33,smr_top,place,0.716,0,0.069,,not routed,,98500,34.7,channels of 340 um free of rows; controllers in the avenue; band of 700 um
+r33,smr_top,route,,,,83474 tracks over; 4.9% of the die over capacity,,,,,global routing failed: avenue under the shadow columns; die's west edge; 103 nets through the lane channels
+r34,smr_lane,signoff,-0.036,,0.098,0,0,781230,53254,60,whole sign-off FAIL on slack only: cfg_bias[14] port net of 0.27 pF to its buffer (runs/r34)
+r34,smr_top,route,,,,25840 tracks over the derated capacity (all within raw),,,,,first global route closed; its repair at a 50% slew margin added 24419 buffers and the incremental route failed
+r35,smr_top,route,,,,0,0,,,,slew margin 20% on the global routes; 47 antenna nets at lane pins (router check); post-route repair stalled at 2463 violations and was stopped
+r36,smr_top,route,0.267,0,0.075,0,0,,98005,30.9,570 diodes beside long lane inputs; 33 antenna nets in the router's check; lane views of r34
+r36,smr_top,signoff,-0.233,-0.466,,0,,,97306,30.9,whole sign-off: slack (7 endpoints into u_lane3 bcast_data) and electrical (1340 slew pins) open; antenna rtl clocks pass (runs/r36)
+r38,smr_lane,route,0.30,,0.10,0,0,,53254,60,cfg_* port buffers at their pins; post-route repair with 0.3 ns setup margin; placed +0.058/-0.238
+r39,smr_top,route,0.246,0,0.097,0,0,,97781,30.9,top on the lane views of r38 (flow); 559 lane diodes; 33 antenna nets in the router's check
+r39,flat,route,0.246,0,0.048,,,,,,flat timing with the flow's extraction at both corners: func met; shift hold -0.259 ns slow and -0.119 ns fast on axi_rst_n to its synchronizer's first stage
+r40,smr_top,route,,,,,1784,,,,post-route repair of slew only on r39 (1275 nets) stalled in detailed routing and extraction refused the layout; not kept
