@@ -180,7 +180,11 @@ floorplan: $(BUILD)/$(LEVEL)/results/2_floorplan.odb
 place: $(BUILD)/$(LEVEL)/results/3_place.odb
 cts: $(BUILD)/$(LEVEL)/results/4_cts.odb
 route: $(BUILD)/$(LEVEL)/results/5_route.odb
-final: $(BUILD)/$(LEVEL)/results/6_final.gds
+# The lane's final stage also writes its views, since its sign-off reads
+# the GDS with the pin shapes that the top's wires reach: after the lane
+# alone was rebuilt, the sign-off runs of r36 and r38 read the views of r34
+# and failed LVS
+final: $(BUILD)/$(LEVEL)/results/6_final.gds $(if $(filter smr_lane,$(LEVEL)),$(LANE_LEF))
 check-floorplan: $(BUILD)/$(LEVEL)/checked.stamp
 
 # The floorplan check on a top layout with a planted fault must fail

@@ -175,3 +175,37 @@ r35 and r36: slew margin on the global routes, diodes at lane pins
      - +0.075 ns
      - 0 router violations; 33 nets with antenna faults at lane pins in
        the router's check; 14.4 m of wire; 33 min from RTL to GDS
+
+Sign-off of the top (r36) and the lane
+--------------------------------------
+
+The whole sign-off run of the top of r36 (79 minutes, ``runs/r36``) passed
+antenna, DRC, RTL, clocks, IR drop (0.069%), hold (+0.058 ns) and power
+(420.6 mW). It left open:
+
+.. code-block:: text
+
+   slew/func/ss_100C_1v60: 1340 pins over; worst u_lane2/bcast_data[359] 2.581 ns (at most 0.75)
+   setup/func/ss_100C_1v60: -0.23266 ns, u_front_end.u_broadcast.bcast_data[44]$_DFF_P_/Q to
+       u_lane3/bcast_data[44]; 7 of 39945 endpoints miss, by 0.4661 ns in all
+   cells: 97306 cells (at most 90000), buffers and ties aside
+
+The broadcast bits run from the front end along the lanes' south faces to
+all four lanes; their nets reach 0.4 to 0.5 pF between buffers on the
+routed top, where the global routes had them within 20% of the limit. The
+flow's own report of the routed top counts 971 slew misses (r36) and 933
+(r39). A post-route repair of slew alone on r39 (r40) changed 1,275 nets,
+and detailed routing of them stalled at 1,784 violations in the lanes' pin
+channel, so that extraction refused the layout; the repair stays off.
+
+Sign-off of the lane of r34 failed only on setup, -0.036 ns on the input
+path from ``cfg_bias[14]``, whose port drove 0.27 pF of wire to a buffer
+by its logic (``runs/r34``). The lane of r38 moves the ``cfg_*`` port
+buffers to their pins; that path then reads +2.1 ns in the flow.
+
+The lane's sign-off reads the GDS of its views, which carries the pin
+shapes that the top's wires reach. The views are written when the top
+needs them, so the sign-off runs of the lanes of r36 and r38, rebuilt
+alone, read the GDS of r34 and failed LVS (5,901 and 1,187,240 shapes of
+the layout missing from the GDS). The lane's final stage now writes its
+views too.

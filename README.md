@@ -10,47 +10,45 @@ hardened top, `smr_top`, holding four instances of the hardened fragment lane
 ![Placed top](runs/smr_top_place.png)
 
 The design is **not signed off**. The RTL carries the rate changes (5.044
-fragments a cycle on the reference tile) and a new outline: three bank
-columns above a row of four lanes of 557 x 2,290 um (`doc/plan.rst`, RTL
-freeze and outline). The lane of this RTL is routed and passed the sign-off
-command whole on run r25; the lane of r30, with the reciprocal's operand
-copy, is being signed off again (see below). The top on this outline is
-synthesized, scan-stitched and placed with setup met at the slow corner
-(r31, +0.35 ns placed, +0.30 ns after the tree), but it does not route: the
-buses of the upper banks must climb through the narrow channels between the
-bank columns (`runs/r26_top_placement.rst`). The last routed and signed-off
-top is r12, on the old outline and RTL.
+fragments a cycle on the reference tile). The outline (`doc/plan.rst`, RTL
+freeze and outline) puts three bank columns above a row of four lanes of
+717 x 1,782 um, with routing channels of 340 um between the columns and
+100 um at the die's edges, since an SRAM blocks met1 to met4 and the wires
+of the upper banks must climb beside it (`runs/r32_bank_channels.rst`).
+The lane passes the sign-off command whole (SIGNOFF PASS, run r38). The
+top routes with no router violation (r36, r39), and its whole sign-off run
+(r36) leaves the slew limit and setup of the broadcast nets into the lanes
+open, besides the cell count and the utilization.
 
 ## Targets and results
 
-Lane figures come from sign-off run r25 (commit `1502e58`) and the lane
-placement of r30 (commit `5ab1139`), top figures from r31 (placement of
-commit `11a3390`) unless the row names an older run on the old outline:
-r12 (commit `f328686`, signed off whole), r13 (commit `a4c474e`) and r14
-(commit `4a2a3aa`). `runs/runs.csv` has every run. SRAM timing rests on its
+Lane figures come from run r38 (commit `634a4fc`), top figures from
+sign-off run r36 (commit `714a32a`, on the lane views of r34) and the
+routed top of r39 (commit `634a4fc`, on the lane of r38), unless the row
+names another run. `runs/runs.csv` has every run. SRAM timing rests on its
 typical-only model, so every figure that includes an SRAM path is an
 estimate.
 
 | Target | Limit | Measured | Run | Status |
 |---|---|---|---|---|
-| Lane sign-off | SIGNOFF PASS | PASS: setup +0.064 ns (slow), hold +0.094 ns (fast), clock slew 129 ps, skew 0.35 ns, DRC and LVS clean, IR drop 0.0096%, 34.5 mW | r25 | met |
-| Lane placed setup | WNS no worse than -0.48 ns | -0.009 ns placed, +0.079 ns routed (flow, r30); +0.064 ns at sign-off (r25) | r30, r25 | met |
-| Top placed setup | WNS no worse than -0.48 ns | +0.35 ns, TNS 0 (ideal clocks, with setup repair before detailed placement); -0.60 ns without that repair on r29; +0.30 ns setup and +0.10 ns hold after the tree (flow) | r31 | met |
-| Top routing | no overflow, no DRC | global routing fails: 2,880 nets across the bank rows against 1,219 tracks in the channels, 22.4% of the die over capacity; r14 on the old outline routed with 0 router violations | r31 | open |
-| Top sign-off | SIGNOFF PASS | FAIL on the old outline: setup -0.568 ns, 36 antenna nets, 1,208 slew misses, two met4 holes, RTL register pairing, clock port skew and slew | r12 | open |
-| Flat timing, both levels linked | 0 ns | func setup -0.290 ns, hold +0.006 ns (old outline) | r13 | open |
+| Lane sign-off | SIGNOFF PASS | PASS: setup +0.266 ns (slow), hold +0.100 ns, clock slew 120 ps, port skew 0.19 ns, DRC and LVS clean, IR drop 0.0067%, 31.0 mW (`runs/r38`) | r38 | met |
+| Lane placed setup | WNS no worse than -0.48 ns | +0.058 ns placed (hold -0.238 ns before the tree), +0.30 ns routed and repaired (flow) | r38 | met |
+| Top placed setup | WNS no worse than -0.48 ns | +0.500 ns, TNS 0 (ideal clocks, with setup repair before detailed placement); +0.46 ns setup and +0.10 ns hold after the tree (flow) | r39 | met |
+| Top routing | no overflow, no DRC | global routing within the router's raw capacity, 0 violations after detailed routing, 33 nets in the router's own antenna check at lane pins (sign-off's antenna check passes on r36); +0.246 ns setup and +0.097 ns hold (flow) | r39, r36 | met |
+| Top sign-off | SIGNOFF PASS | FAIL: slew 1,340 pins over 0.75 ns (slow), setup -0.233 ns on 7 broadcast endpoints into the lanes, cells 97,306 over 90,000; antenna, DRC, RTL, clocks (port skew 0.217 ns, clock slew 126 ps), IR drop (0.069%), hold (+0.058 ns) and power (420.6 mW) pass; LVS and levels failed only because they read the lane's report of a failed lane run, before the lane's pass of r38 (`runs/r36`) | r36 | open |
+| Flat timing, both levels linked | 0 ns | func setup +0.246 ns (slow), hold +0.048 ns (fast); shift hold -0.259 ns (slow) and -0.119 ns (fast) on one endpoint, `axi_rst_n` to its synchronizer; the flow's extraction at both corners | r39 | open |
 | Sustained rate on the reference tile | at least 5.0 fragments a cycle | 5.044 (12,601 fragments in 2,498 cycles); sign-off's goals check passes | bench `workload` | met |
 | Bit-exact tiles against the model | every beat | all twelve top runs and ten lane runs pass in both simulators | bench checks | met |
-| Top cells (synthesized) | 60,000 planned, 90,000 allowed | 98,489 | r31 | open |
-| Lane cells (synthesized) | 40,000 planned, 60,000 allowed | 53,254 | r30 | met |
-| Lane utilization | 60% | 60% at the outline, 64% routed | r25 | met |
-| Top utilization of its free area | 55% | 42.0% of 3.32 mm2 (die 2,298.62 x 5,442.72 um); 22.7% on the old outline | r31 | open |
+| Top cells (synthesized) | 60,000 planned, 90,000 allowed | 97,781 synthesized; 97,306 at sign-off, buffers and ties aside (r36) | r39, r36 | open |
+| Lane cells (synthesized) | 40,000 planned, 60,000 allowed | 53,254 | r38 | met |
+| Lane utilization | 60% | 60% at the outline and placed | r38 | met |
+| Top utilization of its free area | 55% | 30.9% of the 4.74 mm2 of rows outside the blocks and channels (die 2,938.94 x 5,350.24 um) | r39 | open |
 | Shadow lookup latency | at most 7 cycles, equal for all banks | 7 for every lane and bank, in the RTL and by register stages in the placed netlists | `make latency` in CI | met |
-| Coverage | 90% of lines and branches | lane passes (r25 sign-off); top passes but for two exclusions that the rate changes left matching nothing, since removed | sign-off coverage | met |
+| Coverage | 90% of lines and branches | lane passes (r38 sign-off); top passes (r36 sign-off) | sign-off coverage | met |
 | Mutants caught | 26 of 30, 14 of 20 in control | lane 28/30 and 20/20; top 26/30 and 17/20, survivors listed in `doc/verification.rst` | sign-off mutants, commit `2b82215` | met |
-| Equivalence with the RTL | proved | lane's routed netlist passes sign-off's check, where 769 of 51,963 compare points rest on 20,000 random cycles and are not proved; both placed netlists in CI (`make equiv`) | r25, CI | met, with that caveat |
+| Equivalence with the RTL | proved | routed netlists pass sign-off's check, where 769 of 52,035 compare points of the lane (r38) and 256 of 58,482 of the top (r36) rest on 20,000 random cycles and are not proved; both placed netlists in CI (`make equiv`) | r38, r36, CI | met, with that caveat |
 | Scan shift through every chain | every chain | 8 lane and 16 top chains on the placed netlists in CI (`make scan-flush`) | CI | met |
-| Static IR drop | 2% top, 1% lane | lane 0.0096% (r25); top 0.07% on the old outline (r12) | r25, r12 | open at the top |
+| Static IR drop | 2% top, 1% lane | top 0.069% (r36); lane 0.0067% (r38) | r36, r38 | met |
 
 ## What is closed and open
 
@@ -61,22 +59,28 @@ table (`doc/design_review.rst`), the Murphi models of the crossbar
 rate changes, with the outline derived in `doc/plan.rst`, the top and lane
 benches with their coverage and mutants (`doc/verification.rst`), the
 sustained rate, the lane from RTL to GDS with its hand-off views and a
-sign-off pass (r25, `runs/r17_rate.rst`), equivalence
-of both levels, the four-state reset check, the scan shift simulation and
-the lookup latency measurement.
+whole sign-off pass (r38, `runs/r32_bank_channels.rst`), both levels placed
+within the placed-slack target (lane +0.058 ns, top +0.500 ns), the top
+routed with no router violation and its GDS (r36, r39), the top's whole
+sign-off run with its failures in `signoff/pending` (r36), equivalence of
+both levels, the four-state reset check, the scan shift simulation, flat
+timing of the routed levels in functional mode, and the lookup latency
+measurement.
 
 Open, each with its figure in `signoff/pending` or above: the top's
-routing on the three-column outline, which global routing cannot finish
-because the request and read buses of the upper banks have only the
-channels between the bank columns (`runs/r26_top_placement.rst`), and with
-it the top's GDS, sign-off and flat timing on the new outline; the top's
-cell count (98,489 against 90,000); the utilization of its free area (42.0%
-against 55%). The post-route repair stage (`flow/scripts/eco.tcl`) is run
-only on request (`ECO_smr_top`).
+sign-off, where 1,340 pins break the slew limit at the slow corner, most on
+the broadcast nets from the front end into the lanes' south faces, and
+seven of those nets miss setup by up to 0.233 ns; the post-route repair
+that would mend them stalled in detailed routing in the lanes' pin channel
+on r35 and r40, so it stays off. Flat timing misses shift hold on one reset
+input. The top's cell count (97,781 against 90,000) and the utilization of
+its free area (30.9% against 55%) are open too: the routing channels, the
+front-end band and the avenue that global routing needs leave more rows
+than the cells fill.
 
 ## Running it
 
-The test command, which CI runs through `.ci/run` (1,465 s from a clean clone of commit `120a345`):
+The test command, which CI runs through `.ci/run` (710 s from a clean clone of commit `e21edea`):
 
     make ci
 
