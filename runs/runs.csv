@@ -56,3 +56,5 @@ r38,smr_lane,route,0.30,,0.10,0,0,,53254,60,cfg_* port buffers at their pins; po
 r39,smr_top,route,0.246,0,0.097,0,0,,97781,30.9,top on the lane views of r38 (flow); 559 lane diodes; 33 antenna nets in the router's check
 r39,flat,route,0.246,0,0.048,,,,,,flat timing with the flow's extraction at both corners: func met; shift hold -0.259 ns slow and -0.119 ns fast on axi_rst_n to its synchronizer's first stage
 r40,smr_top,route,,,,,1784,,,,post-route repair of slew only on r39 (1275 nets) stalled in detailed routing and extraction refused the layout; not kept
+r38,smr_lane,signoff,0.266,0,0.100,0,0,789320,53254,60,whole sign-off PASS: clock slew 120 ps; port skew 0.19 ns; IR drop 0.0067%; 31.0 mW; recorded in runs/signoff.csv (runs/r38)
+r39,smr_top,checks,,,,,,,,,routed netlists: lookup latency 7 cycles for every lane and bank; scan shift through all 48 chains; clock skew 0.648 ns over all registers at the slow corner (runs/r39)

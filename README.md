@@ -37,17 +37,18 @@ estimate.
 | Top routing | no overflow, no DRC | global routing within the router's raw capacity, 0 violations after detailed routing, 33 nets in the router's own antenna check at lane pins (sign-off's antenna check passes on r36); +0.246 ns setup and +0.097 ns hold (flow) | r39, r36 | met |
 | Top sign-off | SIGNOFF PASS | FAIL: slew 1,340 pins over 0.75 ns (slow), setup -0.233 ns on 7 broadcast endpoints into the lanes, cells 97,306 over 90,000; antenna, DRC, RTL, clocks (port skew 0.217 ns, clock slew 126 ps), IR drop (0.069%), hold (+0.058 ns) and power (420.6 mW) pass; LVS and levels failed only because they read the lane's report of a failed lane run, before the lane's pass of r38 (`runs/r36`) | r36 | open |
 | Flat timing, both levels linked | 0 ns | func setup +0.246 ns (slow), hold +0.048 ns (fast); shift hold -0.259 ns (slow) and -0.119 ns (fast) on one endpoint, `axi_rst_n` to its synchronizer; the flow's extraction at both corners | r39 | open |
+| Clock skew across both levels | reported | 0.648 ns over all 86,919 registers at the slow corner, lanes' means 0.05 to 0.10 ns before the top's (`make clock-skew`, `runs/r39`) | r39 | reported |
 | Sustained rate on the reference tile | at least 5.0 fragments a cycle | 5.044 (12,601 fragments in 2,498 cycles); sign-off's goals check passes | bench `workload` | met |
 | Bit-exact tiles against the model | every beat | all twelve top runs and ten lane runs pass in both simulators | bench checks | met |
 | Top cells (synthesized) | 60,000 planned, 90,000 allowed | 97,781 synthesized; 97,306 at sign-off, buffers and ties aside (r36) | r39, r36 | open |
 | Lane cells (synthesized) | 40,000 planned, 60,000 allowed | 53,254 | r38 | met |
 | Lane utilization | 60% | 60% at the outline and placed | r38 | met |
 | Top utilization of its free area | 55% | 30.9% of the 4.74 mm2 of rows outside the blocks and channels (die 2,938.94 x 5,350.24 um) | r39 | open |
-| Shadow lookup latency | at most 7 cycles, equal for all banks | 7 for every lane and bank, in the RTL and by register stages in the placed netlists | `make latency` in CI | met |
+| Shadow lookup latency | at most 7 cycles, equal for all banks | 7 for every lane and bank, in the RTL, and by simulation of the placed (CI) and routed netlists (r39, `runs/r39`) | r39, CI | met |
 | Coverage | 90% of lines and branches | lane passes (r38 sign-off); top passes (r36 sign-off) | sign-off coverage | met |
 | Mutants caught | 26 of 30, 14 of 20 in control | lane 28/30 and 20/20; top 26/30 and 17/20, survivors listed in `doc/verification.rst` | sign-off mutants, commit `2b82215` | met |
 | Equivalence with the RTL | proved | routed netlists pass sign-off's check, where 769 of 52,035 compare points of the lane (r38) and 256 of 58,482 of the top (r36) rest on 20,000 random cycles and are not proved; both placed netlists in CI (`make equiv`) | r38, r36, CI | met, with that caveat |
-| Scan shift through every chain | every chain | 8 lane and 16 top chains on the placed netlists in CI (`make scan-flush`) | CI | met |
+| Scan shift through every chain | every chain | 8 lane and 48 top chains (16 of the top's own) on the placed netlists in CI and the routed netlists of r39 (`runs/r39`) | r39, CI | met |
 | Static IR drop | 2% top, 1% lane | top 0.069% (r36); lane 0.0067% (r38) | r36, r38 | met |
 
 ## What is closed and open
@@ -80,7 +81,7 @@ than the cells fill.
 
 ## Running it
 
-The test command, which CI runs through `.ci/run` (710 s from a clean clone of commit `e21edea`):
+The test command, which CI runs through `.ci/run` (800 s from a clean clone of commit `df5f8c9`, beside a sign-off run):
 
     make ci
 
@@ -95,7 +96,7 @@ targets:
 
 | Target | What it does |
 |---|---|
-| `make final LEVEL=smr_lane` | one level from synthesis to GDS (also `synth`, `floorplan`, `place`, `cts`, `route`) |
+| `make final LEVEL=smr_lane` | one level from synthesis to GDS, and for the lane its views (also `synth`, `floorplan`, `place`, `cts`, `route`) |
 | `signoff run signoff/smr_lane.toml` | the whole sign-off of one level |
 | `make bench LEVEL=smr_top` | lock, design and bench checks of one level |
 | `make flat-timing`, `make clock-skew` | both levels timed together from the routed netlists |
