@@ -209,3 +209,15 @@ needs them, so the sign-off runs of the lanes of r36 and r38, rebuilt
 alone, read the GDS of r34 and failed LVS (5,901 and 1,187,240 shapes of
 the layout missing from the GDS). The lane's final stage now writes its
 views too.
+
+A whole sign-off run of the top of r39 (``runs/r39``), on the lane of r38
+with its pass, passed LVS, RTL, clocks, IR drop and power. DRC found two met4 holes
+below the 0.2 um2 of rule m4.7, at (766.44, 3,780.31) and (997.07,
+3,071.42) um.
+It left open 1,303 slew pins, setup -0.288 ns on five endpoints and
+recovery -0.110 ns on 17 in the hub's phase unit, the shift-mode hold from
+``axi_rst_n`` into its synchronizer (-0.159 ns), and two antenna nets at
+SRAM side pins, whose buffers stand at the bank's corner because the
+channels beside the banks have no rows. The slack paths differ from those
+of r36, on a layout placed from the same flow with the lane views of r38
+in place of r34.

@@ -58,3 +58,4 @@ r39,flat,route,0.246,0,0.048,,,,,,flat timing with the flow's extraction at both
 r40,smr_top,route,,,,,1784,,,,post-route repair of slew only on r39 (1275 nets) stalled in detailed routing and extraction refused the layout; not kept
 r38,smr_lane,signoff,0.266,0,0.100,0,0,789320,53254,60,whole sign-off PASS: clock slew 120 ps; port skew 0.19 ns; IR drop 0.0067%; 31.0 mW; recorded in runs/signoff.csv (runs/r38)
 r39,smr_top,checks,,,,,,,,,routed netlists: lookup latency 7 cycles for every lane and bank; scan shift through all 48 chains; clock skew 0.648 ns over all registers at the slow corner (runs/r39)
+r39,smr_top,signoff,-0.288,,-0.159,0,2 (m4.7),,97111,30.9,whole sign-off on the lane of r38: slew 1303 pins; setup and recovery in the hub's phase unit; shift hold on axi_rst_n; 2 antenna nets at SRAM side pins; LVS RTL clocks pass (runs/r39)

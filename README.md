@@ -16,16 +16,18 @@ freeze and outline) puts three bank columns above a row of four lanes of
 100 um at the die's edges, since an SRAM blocks met1 to met4 and the wires
 of the upper banks must climb beside it (`runs/r32_bank_channels.rst`).
 The lane passes the sign-off command whole (SIGNOFF PASS, run r38). The
-top routes with no router violation (r36, r39), and its whole sign-off run
-(r36) leaves the slew limit and setup of the broadcast nets into the lanes
-open, besides the cell count and the utilization.
+top routes with no router violation (r36, r39), and its whole sign-off runs
+(r36, r39) leave the slew limit of long nets, a few setup, recovery and
+shift-hold paths, two antenna nets and two met4 holes open, besides the cell count and the
+utilization.
 
 ## Targets and results
 
-Lane figures come from run r38 (commit `634a4fc`), top figures from
-sign-off run r36 (commit `714a32a`, on the lane views of r34) and the
-routed top of r39 (commit `634a4fc`, on the lane of r38), unless the row
-names another run. `runs/runs.csv` has every run. SRAM timing rests on its
+Lane figures come from run r38 (commit `634a4fc`), top figures from the
+routed top of r39 (commit `634a4fc`, on the lane of r38, the layout that CI
+of commit `df5f8c9` rebuilds to placement cell for cell) and its sign-off
+run (commit `b437d96`), unless the row names another run, such as the
+sign-off run r36 (commit `714a32a`, on the lane views of r34). `runs/runs.csv` has every run. SRAM timing rests on its
 typical-only model, so every figure that includes an SRAM path is an
 estimate.
 
@@ -35,7 +37,7 @@ estimate.
 | Lane placed setup | WNS no worse than -0.48 ns | +0.058 ns placed (hold -0.238 ns before the tree), +0.30 ns routed and repaired (flow) | r38 | met |
 | Top placed setup | WNS no worse than -0.48 ns | +0.500 ns, TNS 0 (ideal clocks, with setup repair before detailed placement); +0.46 ns setup and +0.10 ns hold after the tree (flow) | r39 | met |
 | Top routing | no overflow, no DRC | global routing within the router's raw capacity, 0 violations after detailed routing, 33 nets in the router's own antenna check at lane pins (sign-off's antenna check passes on r36); +0.246 ns setup and +0.097 ns hold (flow) | r39, r36 | met |
-| Top sign-off | SIGNOFF PASS | FAIL: slew 1,340 pins over 0.75 ns (slow), setup -0.233 ns on 7 broadcast endpoints into the lanes, cells 97,306 over 90,000; antenna, DRC, RTL, clocks (port skew 0.217 ns, clock slew 126 ps), IR drop (0.069%), hold (+0.058 ns) and power (420.6 mW) pass; LVS and levels failed only because they read the lane's report of a failed lane run, before the lane's pass of r38 (`runs/r36`) | r36 | open |
+| Top sign-off | SIGNOFF PASS | FAIL on r39: slew 1,303 pins over 0.75 ns (slow), setup -0.288 ns on 5 endpoints and recovery -0.110 ns on 17 in the hub's phase unit, shift hold -0.159 ns on `axi_rst_n`, 2 antenna nets at SRAM side pins, cells 97,111 over 90,000; LVS, RTL, clocks, IR drop and power pass, and DRC finds two met4 holes under the 0.2 um2 of rule m4.7 (`runs/r39`). r36 had setup -0.233 ns on 7 broadcast endpoints and 1,340 slew pins, and passed antenna (`runs/r36`) | r39, r36 | open |
 | Flat timing, both levels linked | 0 ns | func setup +0.246 ns (slow), hold +0.048 ns (fast); shift hold -0.259 ns (slow) and -0.119 ns (fast) on one endpoint, `axi_rst_n` to its synchronizer; the flow's extraction at both corners | r39 | open |
 | Clock skew across both levels | reported | 0.648 ns over all 86,919 registers at the slow corner, lanes' means 0.05 to 0.10 ns before the top's (`make clock-skew`, `runs/r39`) | r39 | reported |
 | Sustained rate on the reference tile | at least 5.0 fragments a cycle | 5.044 (12,601 fragments in 2,498 cycles); sign-off's goals check passes | bench `workload` | met |
@@ -69,15 +71,19 @@ timing of the routed levels in functional mode, and the lookup latency
 measurement.
 
 Open, each with its figure in `signoff/pending` or above: the top's
-sign-off, where 1,340 pins break the slew limit at the slow corner, most on
-the broadcast nets from the front end into the lanes' south faces, and
-seven of those nets miss setup by up to 0.233 ns; the post-route repair
-that would mend them stalled in detailed routing in the lanes' pin channel
-on r35 and r40, so it stays off. Flat timing misses shift hold on one reset
-input. The top's cell count (97,781 against 90,000) and the utilization of
-its free area (30.9% against 55%) are open too: the routing channels, the
-front-end band and the avenue that global routing needs leave more rows
-than the cells fill.
+sign-off. On r39, 1,303 pins break the slew limit at the slow corner on
+long nets between repair buffers, most in the front-end band and on the
+broadcast nets into the lanes' south faces; the post-route repair that
+would mend them stalled in detailed routing in the lanes' pin channel on
+r35 and r40, so it stays off. Five setup and 17 recovery endpoints in the
+hub's phase unit miss by up to 0.288 ns, the shift-mode hold from
+`axi_rst_n` into its synchronizer misses by up to 0.159 ns (flat timing
+shows it too), and two SRAM side pins break the antenna rule, since their
+pin buffers stand at the bank's corner. DRC finds two met4 holes under the
+minimum area (rule m4.7). The top's cell count (97,781
+against 90,000) and the utilization of its free area (30.9% against 55%)
+are open too: the routing channels, the front-end band and the avenue that
+global routing needs leave more rows than the cells fill.
 
 ## Running it
 
