@@ -65,7 +65,7 @@ sustained rate, the lane from RTL to GDS with its hand-off views and a
 whole sign-off pass (r38, `runs/r32_bank_channels.rst`), both levels placed
 within the placed-slack target (lane +0.058 ns, top +0.500 ns), the top
 routed with no router violation and its GDS (r36, r39), the top's whole
-sign-off run with its failures in `signoff/pending` (r36), equivalence of
+sign-off runs with their failures in `signoff/pending` (r36, r39), equivalence of
 both levels, the four-state reset check, the scan shift simulation, flat
 timing of the routed levels in functional mode, and the lookup latency
 measurement.
