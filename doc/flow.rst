@@ -234,7 +234,7 @@ instance and master names (``flow/scripts/macros.tcl``):
 The banks stand unrotated because the SRAM's signal pins are short met4
 stubs on its long edges. In a rotated bank they run across the met4 tracks,
 the met3 under them is obstruction, and the router found no way into any of
-them (``DRT-0073``, 806 pins, on the r12 attempt). An SRAM blocks met1 to
+them (806 pins without an access point on the r12 attempt). An SRAM blocks met1 to
 met4, and met2 and met4 are the only vertical layers, so every wire to a
 bank above the lowest row climbs in the channels beside the columns. With
 halos of 40 um there (80 um between columns), global routing of r31 found

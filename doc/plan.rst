@@ -696,11 +696,20 @@ The FIFO takes about 8,500 of the 9,550 added registers. The hub's request
 queues add 1,342 cells and 684 registers to its lookup unit. Four lanes and
 the top now come to about 315,000 cells at two pipes, far from the 110,000
 of the requirements' estimate, and the lane's outline, which follows its
-cell area, grows by about two thirds. One pipe comes nearer, but
-``PIPES_PER_LANE`` stays at 2 for now: one pipe was not run through the hub
-and the top bench, and it halves the peak rate to four fragments a cycle,
-below the sign-off goal of 5.0. The choice is open until the arithmetic is
-narrowed.
+cell area, grows by about two thirds.
+
+``PIPES_PER_LANE`` is set to 2 from these counts. At the first synthesis
+the whole design came to about 247,000 cells at two pipes (four lanes of
+37,058 and a top of 99,501) and to about 207,000 at one pipe (four lanes of
+about 26,900), so the rule of the nearest total to the requirements'
+110,000 points to one pipe. One pipe halves the peak rate to four fragments
+a cycle, below the sign-off goal of 5.0 sustained fragments a cycle, which
+the locked limits set at either setting (the requirements ask 3 at one
+pipe); two pipes reach 5.044 in the workload run.
+The goal decides, and the total stays far above the estimate at either
+setting: the cell counts are open (the top's 90,000 allowed, ``README.md``),
+and narrowing the plane arithmetic, below, is the change that would bring
+them down.
 
 The front end is three times its share because the plane setup of the plan's
 arithmetic needs gradient products of up to 47 x 17 bits for five planes

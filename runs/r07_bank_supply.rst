@@ -3,13 +3,11 @@ r07: supply pins of the rotated banks
 
 A power-grid check on the r06 top (``check_power_grid`` on both supply
 nets) failed. Every supply shape of the eight rotated shadow banks was
-unconnected, while the camera banks and the lanes were joined:
+unconnected, while the camera banks and the lanes were joined.
 
-.. code-block:: text
-
-   [WARNING PSM-0038] Unconnected shape on net VDD at (75.184um, 2061.500um) - (482.204um, 2063.240um), layer: met4.
-   [ERROR PSM-0069] Check connectivity failed on VDD.
-   [ERROR PSM-0069] Check connectivity failed on VSS.
+The grid check reported an unconnected met4 shape on VDD from
+(75.184, 2061.500) to (482.204, 2063.240) um, and failed connectivity on
+VDD and on VSS (messages paraphrased).
 
 The floorplan check had no supply item then, so r01 to r06 passed it with
 this fault. It now has one, which fails on the r06 layout:
@@ -25,11 +23,10 @@ Two faults in turn. The met5 offset was computed for the strap's lower edge,
 but the grid builder places the strap's centre at the offset, so each strap
 overlapped its pin by only 0.87 um. With the offset corrected to the pin's
 centre, the straps lay inside the pins, and the grid builder then dropped
-every via of the overlap, since strap and pin run in the same direction:
+every via of the overlap, since strap and pin run in the same direction.
 
-.. code-block:: text
-
-   [WARNING PDN-0195] Removing 258 via(s) between met4 and met5 at (278.6950 um, 2097.0500 um) for VSS
+The grid generator removed 258 vias between met4 and met5 at
+(278.695, 2097.050) um on VSS, with a warning (paraphrased).
 
 Fix
 ---

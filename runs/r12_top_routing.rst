@@ -5,10 +5,9 @@ The top of r10 took its clock tree and timing repair (setup +0.09 ns and hold
 +0.10 ns in the flow after repair), then stopped at the start of global
 routing:
 
-.. code-block:: text
-
-   #stdCellPinNoAp        = 806
-   [ERROR DRT-0073] No access point for u_hub.u_shadow1.u_sram.u_macro/dout0[2] (sky130_sram_2kbyte_1rw1r_32x512_8). 806 pins have none (sky130_sram_2kbyte_1rw1r_32x512_8/addr0[0] FW: 4, sky130_sram_2kbyte_1rw1r_32x512_8/addr0[0] W: 4, ...
+The router's pin access step found no access point on 806 SRAM pins, the
+first of them u_hub.u_shadow1.u_sram.u_macro/dout0[2], and stopped with an
+error (message paraphrased).
 
 Cause
 -----
@@ -41,7 +40,7 @@ Congestion
      - Global routing
      - Change that followed
    * - unrotated banks, front-end band 340 um
-     - 2,416 nets across the band under one lane, 1,378 tracks (GRT-1285);
+     - 2,416 nets across the band under one lane, 1,378 tracks (the global router's congestion report);
        12% of the die over 100%, up to 298% at the lanes' south pins
      - band 540 um; lighter layer derating at the top (met1 0.5, met2 0.4,
        met3 0.15, met4 0.1, met5 0.1); the lane keeps its own
@@ -75,13 +74,11 @@ limit of 64 iterations, which the first run shows to converge.
 
 The second run ended its 12 iterations with 459 violations; its antenna
 round found 3,203 antenna violations, inserted diodes and rerouted, and
-detailed routing then closed with none:
+detailed routing then closed with none.
 
-.. code-block:: text
-
-   [INFO DRT-0199]   Number of violations = 0.
-   [WARNING GRT-0243] Unable to repair antennas on 45 net(s), _055589_ among them. 45 lead into blocks
-   [INFO ANT-0002] Found 45 net violations.
+0 violations after detailed routing; the antenna repair could not repair 45
+nets, _055589_ among them, all of which lead into blocks, and the antenna
+check found the same 45 nets (log lines paraphrased).
 
 .. list-table:: Top after routing (flow figures, slow corner for setup, fast for hold)
    :header-rows: 1

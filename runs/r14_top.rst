@@ -7,7 +7,7 @@ buffer beside every SRAM input, the port buffers kept from repair, a setup
 margin of 0.3 ns and slew and capacitance margins of 30% and 20%.
 
 A first attempt stopped in placement, since the port-buffer hook also kept
-the supply nets from repair (``ODB-0372`` on VSS). A second one kept the nets
+the supply nets from repair (the database refused the change on VSS). A second one kept the nets
 between ports and their buffers as well; the net from ``scan_in[11]`` to its
 buffer by the chain's first flop then crossed the die at 0.88 pF and missed
 setup by 0.94 ns after the clock tree, and repair stopped short on the front

@@ -80,9 +80,8 @@ Top
 The first placement on the three-column floorplan stopped in global
 placement:
 
-.. code-block:: text
-
-   [ERROR GPL-0301] Utilization 102.953 % exceeds 100% in region top-level.
+Global placement stopped with an error: the cells outside the regions came
+to 102.953% of the area left to them (message paraphrased).
 
 The regions barred the band and the avenue to the rest of the hub, which
 then had only the strips between the banks. The hub but its bank

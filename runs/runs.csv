@@ -24,7 +24,7 @@ r12,smr_top,signoff,-0.568,-22.92,0.027,0,2,1580500,,,whole sign-off FAIL: rtl a
 r15,smr_lane,signoff,0.176,0,0.070,0,0,446847,,64.3,whole sign-off PASS again on the GDS view written without time stamps (runs/r15_lane_signoff.rst)
 r14,smr_top,route,-0.43,,0.06,0,0,,,,0 router violations in 52 min; 8 antenna nets into lane pins; 861 slew and 103 capacitance misses on the extracted routes; post-route repair left 5271 violations and stopped (runs/r14_top.rst)
 r17,smr_lane,signoff,-0.399,-11.02,,0,,,53434,,rate RTL on the lane of 557 um: whole sign-off FAIL on slack (recovery -0.318 ns from rst_n and setup -0.399 ns from the FIFO head) and electrical (4 slew pins and the unbuffered bcast_valid) (runs/r17_rate.rst)
-r17,smr_top,place,-4.763,-677.9,0.106,,not routed,,97712,44.7,three bank columns above the lane row; GPL-0301 until the hub was held in the avenue; port buffers moved to their pins; worst path from the hub's lookup queue to a shadow bank's grant terms (runs/r17_rate.rst)
+r17,smr_top,place,-4.763,-677.9,0.106,,not routed,,97712,44.7,three bank columns above the lane row; placement over 100% of its region until the hub was held in the avenue; port buffers moved to their pins; worst path from the hub's lookup queue to a shadow bank's grant terms (runs/r17_rate.rst)
 r18,smr_lane,signoff,-0.046,-0.053,,0,,,53434,,rst_n budget 2.5 ns, tree skew bounded, setup margin 0.15 ns: sign-off slack and electrical fail (bcast_valid into u_fifo.stored, 1.507 ns slew on cfg_bias[10], bcast_valid unbuffered); drc and lvs not reached
 r19,smr_lane,place,-1.569,,-0.070,,not routed,,,60.5,port buffers moved to their pins: bcast_valid behind a kept buf_1 far from its logic
 r20,smr_lane,place,-1.391,,0.047,,not routed,,,60.1,ports buffered and kept before placement
@@ -41,7 +41,7 @@ r29,smr_top,place,-0.602,-22.10,0.066,,not routed,,97862,,copies of the front en
 r30,smr_lane,place,-0.009,-0.01,-0.144,,,,53254,60,reciprocal square with its own mantissa copy; flow figures
 r30,smr_top,place,-1.337,-53.36,0.072,,not routed,,98489,,slot select copies; same paths as r29 placed worse
 r31,smr_top,place,0.349,0,0.070,,not routed,,98489,42.0,setup repair with ideal clocks before detailed placement; after the tree +0.30 ns setup and +0.10 ns hold (flow)
-r31,smr_top,route,,,,22.4% of the die over capacity,,,,,global routing failed (GRT-0116): 2880 nets across the bank rows against 1219 tracks in the channels between the columns
+r31,smr_top,route,,,,22.4% of the die over capacity,,,,,global routing failed: 2880 nets across the bank rows against 1219 tracks in the channels between the columns
 r32,smr_lane,route,-0.030,,0.09,0,0,,53254,60,bank channels of 240 um: lane 637.10 x 2007.36 um; -0.057 ns routed before the post-route repair (flow)
 r32,smr_top,place,0.775,0,0.066,,not routed,,98500,32.9,bank channels of 240 um with the controllers beside their banks (runs/r32_bank_channels.rst)
 r32,smr_top,route,,,,191092 tracks over; 12.6% of the die over capacity,,,,,global routing failed: channel between the shadow columns (vertical) and the front-end band (horizontal)
