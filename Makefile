@@ -22,18 +22,19 @@ FLOW_HOOKS = $(addprefix flow/scripts/,pins.tcl pdn.tcl scan_swap.tcl scan_stitc
 FLOW_HOOKS_smr_top = flow/scripts/macros.tcl flow/scripts/regions.tcl flow/scripts/regions_end.tcl flow/scripts/lane_reset_at_pins.tcl flow/scripts/place_repair.tcl flow/scripts/scan_out_gate.tcl
 CTS_HOOKS = flow/scripts/pad_ties.tcl flow/scripts/post_cts.tcl
 ROUTE_HOOKS = flow/scripts/pre_global_route.tcl flow/scripts/post_global_route.tcl
-# The post-route repair runs only when ECO_smr_top names it
-# (ECO_smr_top=flow/scripts/eco.tcl): on r14 its detailed routing left 5,271
-# violations and the extraction stopped (runs/r14_top.rst), and on r35 it
-# left 2,463, most in the lanes' pin channel, where detailed routing alone
-# had left none (runs/r32_bank_channels.rst)
-ECO_smr_top ?=
-ROUTE_HOOKS_smr_top = flow/scripts/sram_pin_buffers.tcl flow/scripts/lane_pin_diodes.tcl $(ECO_smr_top)
-# The lane takes it always: on the outline of r32 the routed lane read
-# -0.06 ns in the flow, on a path launched under a gated branch of its
-# clock tree (runs/r32_bank_channels.rst)
+# Post-route repair, a stage of its own after routing (ECO_LEVEL names its
+# script; empty, the routed database passes on as it is). The top's repair
+# of flow/scripts/eco.tcl left 5,271 violations in detailed routing on r14
+# (runs/r14_top.rst), and 2,463 on r35, most in the lanes' pin channel,
+# where detailed routing alone had left none (runs/r32_bank_channels.rst).
+ECO_smr_top ?= $(TOOLS_ECO)
+ECO_INPUTS_smr_top = $(TOOLS_ECO_INPUTS)
+ROUTE_HOOKS_smr_top = flow/scripts/sram_pin_buffers.tcl flow/scripts/lane_pin_diodes.tcl $(TOOLS_ROUTE_HOOKS)
+# The lane takes its repair always: on the outline of r32 the routed lane
+# read -0.06 ns in the flow, on a path launched under a gated branch of
+# its clock tree (runs/r32_bank_channels.rst)
 ECO_smr_lane ?= flow/scripts/eco.tcl
-ROUTE_HOOKS_smr_lane = $(ECO_smr_lane)
+ROUTE_HOOKS_smr_lane =
 
 # Lane views for the top, from the lane's placed database
 LANE_VIEWS = $(BUILD)/smr_lane/views
@@ -78,7 +79,7 @@ $(1)_CONFIG = flow/$(1)/config.mk flow/common.mk $(2)
 # The lane's views enter by their content, through the stamp: a lane run
 # again with the same result does not redo the top
 $(BUILD)/$(1)/synth.stamp: FORCE $(3)
-	$$(call stamp,$$(RTL_$(1)) tools/synth.tcl tools/tools.mk $(2) $(3),$(4))
+	$$(call stamp,$$(RTL_$(1)) tools/synth.tcl $(2) $(3),$(4) $$(SYNTH_CMD))
 
 $(BUILD)/$(1)/synth/synth.v: $(BUILD)/$(1)/synth.stamp $(SRAM_DIR)/views.stamp | $(3)
 	@mkdir -p $(BUILD)/$(1)/synth
@@ -121,7 +122,7 @@ $(RUNS)/$(1)_place.png: $(BUILD)/$(1)/results/3_place.odb flow/scripts/picture.t
 	PICTURE_DEF=$(BUILD)/$(1)/results/3_place.def PICTURE_FILE=$$@ $(VIEWER_CMD) flow/scripts/picture.tcl > $(BUILD)/$(1)/logs/picture.log 2>&1
 
 $(BUILD)/$(1)/cts.stamp: FORCE
-	$$(call stamp,$$($(1)_CONFIG) $(CTS_HOOKS) tools/tools.mk,cts)
+	$$(call stamp,$$($(1)_CONFIG) $(CTS_HOOKS),cts $$(CTS_ARGS_$(1)))
 
 $(BUILD)/$(1)/results/4_cts.odb: $(BUILD)/$(1)/results/3_place.odb $(BUILD)/$(1)/cts.stamp
 	@echo "flow: $(1) clock tree"
@@ -131,13 +132,22 @@ $(BUILD)/$(1)/results/4_cts.odb: $(BUILD)/$(1)/results/3_place.odb $(BUILD)/$(1)
 $(BUILD)/$(1)/route.stamp: FORCE
 	$$(call stamp,$$($(1)_CONFIG) $(ROUTE_HOOKS) $(ROUTE_HOOKS_$(1)),route)
 
-$(BUILD)/$(1)/results/5_route.odb: $(BUILD)/$(1)/results/4_cts.odb $(BUILD)/$(1)/route.stamp
+# The flow's routing stage ends in 5_3_fillcell.odb; 5_route.odb belongs to
+# the post-route stage below, so the flow's own copy goes
+$(BUILD)/$(1)/results/5_3_fillcell.odb: $(BUILD)/$(1)/results/4_cts.odb $(BUILD)/$(1)/route.stamp
 	@echo "flow: $(1) routing"
 	@$$(call flow_step,$(1),do-route)
-	@grep -h "^worst slack\|Final overflow\|Total wire length =\|Number of violations\|antenna violations" \
-		$(BUILD)/$(1)/logs/5_1_grt.log $(BUILD)/$(1)/logs/5_2_route.log | tail -12
+	@rm -f $(BUILD)/$(1)/results/5_route.odb
+	@grep -h "^worst slack\|Final overflow\|Total wire length =\|Number of violations\|antenna violations\|^post_" \
+		$(BUILD)/$(1)/logs/5_1_grt.log $(BUILD)/$(1)/logs/5_2_route.log | tail -14
+
+$(BUILD)/$(1)/eco.stamp: FORCE
+	$$(call stamp,$$($(1)_CONFIG) $$(ECO_$(1)) $$(ECO_INPUTS_$(1)),eco $$(ECO_$(1)))
+
+$(BUILD)/$(1)/results/5_route.odb: $(BUILD)/$(1)/results/5_3_fillcell.odb $(BUILD)/$(1)/eco.stamp
 	$$(if $$(ECO_$(1)),@echo "flow: $(1) post-route repair" && $$(call run_in,$(1),$$(ECO_$(1))) > /dev/null && \
-		grep -h "^eco:\|^worst slack" $(BUILD)/$(1)/logs/eco.log)
+		grep -h "^eco:\|^routed_repair:\|^worst slack" $(BUILD)/$(1)/logs/$$(basename $$(notdir $$(ECO_$(1)))).log,\
+		@cp $$< $$@)
 
 $(BUILD)/$(1)/results/6_final.gds: $(BUILD)/$(1)/results/5_route.odb
 	@echo "flow: $(1) fill, final report and GDS"

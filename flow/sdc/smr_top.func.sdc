@@ -61,7 +61,15 @@ set_timing_derate -cell_delay -late 1.10 $sram
 set reset_pins [get_ports {rst_n axi_rst_n}]
 set reset_first [get_pins {u_clock_reset.u_core_reset_sync.first_q*/D u_clock_reset.u_axi_reset_sync.first_q*/D}]
 set_max_delay 5.0 -ignore_clock_latency -from $reset_pins -to $reset_first
-set_false_path -hold -from $reset_pins
+if {[info exists ::env(FLOW_SHIFT_PATHS)]} {
+    # In shift mode the pins are data at the shift clock, and the whole
+    # sign-off run of r39 found hold 0.159 ns short from axi_rst_n to its
+    # synchronizer's first stage. The flow times that hold here with the
+    # shift mode's budget, so that its hold repair pads the path.
+    set_input_delay {*}[at_mean_arrival core_clk] -min 0.0 $reset_pins
+} else {
+    set_false_path -hold -from $reset_pins
+}
 
 # Vertex stream, south edge
 set core [at_mean_arrival core_clk]

@@ -69,6 +69,18 @@ export PRE_DETAIL_PLACE_TCL = flow/scripts/place_repair.tcl
 # the other, so that both its ends lie by its ports on the south edge
 export SCAN_COLUMNS = 1
 
+# Wire parasitics
+# Sign-off extracts the slow corner with the kit's rules for it, which read
+# about 6% more capacitance and 38% more resistance than the platform's
+# rules; on the routed top of r36 the flow's extraction found 999 pins over
+# the slew limit, an extraction with the kit's rules 1,455 and sign-off
+# 1,340. The post-route repair and the final report extract with the kit's
+# rules. The estimates before routing keep the platform's values: with the
+# kit's rules there (r41), repair at placement added 44,272 buffers against
+# 35,835, global routing ended with twice the overflow in the front-end band
+# under the lanes, and detailed routing did not converge.
+override export RCX_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+
 # Repair
 # Setup repair aims 0.3 ns past zero: on the routed top of r12 the flow's
 # own extraction read -0.27 ns on the path from pass_two into a depth path,
@@ -83,13 +95,33 @@ export CAP_MARGIN = 20
 # just closed. There the repair keeps 20%: 2,066 nets, 2,159
 # buffers on r35, whose extracted routes then had 768 slew misses.
 export GRT_SLEW_MARGIN = 20
+# The setup repair on the global routes builds chains of inverters that
+# break the slew limit again, but one more round of slew and capacitance
+# repair after it (GRT_REPAIR_AFTER_TIMING, flow/scripts/post_global_route.tcl)
+# added 903 buffers and a sixth more overflow in the front-end band on r41;
+# the post-route repair mends those nets instead
+export GRT_REPAIR_AFTER_TIMING = 0
 
 # Global routing: lighter derating than in the lane, since the front-end
 # band under the lanes carries the broadcast buses in few tracks
 export ROUTING_ADJUSTMENTS = met1 0.5 met2 0.4 met3 0.15 met4 0.1 met5 0.1
 
 # SRAM inputs get a buffer beside the pin before global routing; the
-# post-route repair (flow/scripts/eco.tcl) is run from the Makefile on request
+# post-route repair is a stage of its own (the Makefile's ECO_smr_top)
 export PRE_GLOBAL_ROUTE_TCL = flow/scripts/sram_pin_buffers.tcl
 # Lane inputs whose nets reach farther than this get a diode beside the pin
 export LANE_DIODE_REACH = 400
+# Nets of the front-end band (a pin below 760 um, the lanes' south faces
+# at about 720) longer than 300 um route on met3 to met5: 3,733 nets of
+# 1.8 m half perimeter on the placed top of r42, where met5 had 85% of its
+# tracks free (tools/long_net_layers.tcl)
+export LONG_NET_LAYERS_TCL = tools/long_net_layers.tcl
+export LONG_NET_BAND_TOP = 760
+export LONG_NET_REACH = 300
+# Metal bridges for antenna violations that diodes can't reach, and rings
+# of wire opened, after detailed routing
+export POST_DETAIL_ROUTE_TCL = tools/post_detail_route.tcl
+# The post-route repair keeps a setup margin, as the lane's does, and
+# bounds the router's time in it (s)
+export ECO_SETUP_MARGIN = 0.1
+export ECO_ROUTE_SECONDS = 1500
