@@ -513,8 +513,15 @@ of buffered wire from the synchronizer. It therefore passes pipeline stages
 (``smr_reset_pipe``) that assert at once and release one core edge later:
 one for the front end, one for each lane, and two in series for the hub, one
 of its own and one for each bank controller, depth path, the lookup, the
-phase control and the read-out. Each release then leaves a register near its
-loads. In ``scan_mode`` the stages are bypassed like the synchronizers.
+phase control, the phase control's result counters and the read-out. Each
+release then leaves a register near its loads. The result counters stand
+below the lanes beside the AXI registers that read them, far from the phase
+sequence in the avenue: while they shared the phase control's stage, its
+scan-mode multiplexer was drawn below the lanes and the reset crossed the
+lane row twice, which missed recovery at sign-off (runs r39 and r42,
+``runs/r41_r44_post_route_repair.rst``); they have their own stage since
+r44, released at the same edge. In ``scan_mode`` the stages are bypassed
+like the synchronizers.
 
 The configuration is captured into the front end at an accepted tile start.
 ``CTRL.GO`` is a per-tile commit: the capture clears it, and the next tile's

@@ -63,9 +63,11 @@ module smr_hub (
   // Reset pipeline
   // The hub's registers spread over most of the die, so its reset passes a
   // register of the hub's own and one more for each unit. No recovery path
-  // then crosses the die in one cycle.
+  // then crosses the die in one cycle. The phase unit's result counters,
+  // which stand by the AXI registers below the lanes, have their own.
   logic       hub_rst_n;
   logic       phase_rst_n;
+  logic       count_rst_n;
   logic       lookup_rst_n;
   logic       readout_rst_n;
   logic [3:0] depth_rst_n;
@@ -84,6 +86,13 @@ module smr_hub (
     .scan_mode (scan_mode),
     .rst_n     (hub_rst_n),
     .rst_out_n (phase_rst_n)
+  );
+
+  smr_reset_pipe u_count_reset (
+    .clk       (clk),
+    .scan_mode (scan_mode),
+    .rst_n     (hub_rst_n),
+    .rst_out_n (count_rst_n)
   );
 
   smr_reset_pipe u_lookup_reset (
@@ -130,6 +139,7 @@ module smr_hub (
   smr_hub_phase u_phase (
     .clk              (clk),
     .rst_n            (phase_rst_n),
+    .count_rst_n      (count_rst_n),
     .scan_en          (scan_en),
     .start_taken      (start_taken),
     .lane_eop         (lane_eop),

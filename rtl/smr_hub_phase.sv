@@ -3,6 +3,7 @@
 module smr_hub_phase (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        count_rst_n,
   input  logic        scan_en,
   input  logic        start_taken,
   input  logic [3:0]  lane_eop,
@@ -178,6 +179,9 @@ module smr_hub_phase (
   end
 
   // Fragment and cycle counts of the running render
+  // The counters and their result registers stand beside the AXI registers
+  // that read them, far from the phase sequence, so they take a reset of
+  // their own (count_rst_n), released in the same cycle as rst_n
   logic        start;
   logic        running_q;
   logic [3:0]  fragment_step;
@@ -215,8 +219,8 @@ module smr_hub_phase (
     .gated_clk   (fragment_clk)
   );
 
-  always_ff @(posedge fragment_clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge fragment_clk or negedge count_rst_n) begin
+    if (!count_rst_n) begin
       fragment_total_q <= 32'd0;
     end else if (start) begin
       fragment_total_q <= 32'd0;
@@ -236,8 +240,8 @@ module smr_hub_phase (
   // half sets one count ahead, so no carry crosses all 32 bits in a cycle.
   logic low_full_q;
 
-  always_ff @(posedge cycle_clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge cycle_clk or negedge count_rst_n) begin
+    if (!count_rst_n) begin
       cycle_total_q <= 32'd0;
       low_full_q    <= 1'b0;
     end else if (start) begin
@@ -258,8 +262,8 @@ module smr_hub_phase (
     .gated_clk   (last_write_clk)
   );
 
-  always_ff @(posedge last_write_clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge last_write_clk or negedge count_rst_n) begin
+    if (!count_rst_n) begin
       last_write_q <= 32'd0;
     end else if (start) begin
       last_write_q <= 32'd0;
@@ -275,8 +279,8 @@ module smr_hub_phase (
     .gated_clk   (result_clk)
   );
 
-  always_ff @(posedge result_clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge result_clk or negedge count_rst_n) begin
+    if (!count_rst_n) begin
       fragments <= 32'd0;
       cycles <= 32'd0;
     end else begin

@@ -80,8 +80,10 @@ proc um {value} { expr {double($value) / [[ord::get_db_tech] getDbUnitsPerMicron
 # South logic, with the south port buffers
 # The hub's result counters (cycles and fragments of a render) join them,
 # beside the AXI registers that read them: from the avenue their 64 bits
-# crossed the lane row in the 20 um channels between the lanes (r33)
-set members [collect {^u_(front_end|axi_regs|control|clock_reset)\.|^g_lane_reset|^u_hub\.u_phase\.(fragment_total_q|cycle_total_q|low_full_q|last_write_q|fragments|cycles|u_fragment_gate|u_cycle_gate|u_last_write_gate|u_result_gate)} {^$}]
+# crossed the lane row in the 20 um channels between the lanes (r33). Their
+# reset register comes too: sharing the phase unit's, the reset crossed the
+# lane row twice and missed recovery at sign-off of r39 and r42.
+set members [collect {^u_(front_end|axi_regs|control|clock_reset)\.|^g_lane_reset|^u_hub\.u_count_reset\.|^u_hub\.u_phase\.(fragment_total_q|cycle_total_q|low_full_q|last_write_q|fragments|cycles|u_fragment_gate|u_cycle_gate|u_last_write_gate|u_result_gate)} {^$}]
 set buffers 0
 foreach bterm [$block getBTerms] {
     if {[string match tile_* [$bterm getName]]} continue
