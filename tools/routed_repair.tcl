@@ -23,7 +23,14 @@ routed_report before
 
 set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0.0}]
 set route_limit [expr {[info exists ::env(ECO_ROUTE_SECONDS)] ? $::env(ECO_ROUTE_SECONDS) : 1800}]
-repair_routed_timing -setup_margin $setup_margin -hold_margin 0.05 \
+# Rounds of repair on top of the tool's own extra rounds (ECO_ROUNDS): on
+# r42 each round mended about 20 slew pins, and the repair ended at its cap
+# of rounds with 832 left
+set rounds [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 3}]
+# Every round that gains is kept (-all_gains): on r44 and r45 the repair
+# stopped after its second round for too little gain, with 1,100 pins over
+# the slew limit and setup 0.38 ns short
+repair_routed_timing -all_gains -rounds $rounds -setup_margin $setup_margin -hold_margin 0.05 \
     -extract_args [list -ext_model_file $::env(RCX_RULES)] \
     -route_args [list -droute_time_limit $route_limit -output_drc $::env(REPORTS_DIR)/5_4_routed_repair_drc.rpt]
 check_antennas -report_file $::env(REPORTS_DIR)/routed_repair_antennas.log
