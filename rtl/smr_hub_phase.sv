@@ -57,6 +57,22 @@ module smr_hub_phase (
     end
   end
 
+  // The barrier's decisions are registered beside the counts, so the phase
+  // sequence reads them one cycle later. Within a phase they only rise, and
+  // a tile start clears them with the counts.
+  logic pass_one_done_q;
+  logic pass_two_done_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pass_one_done_q <= 1'b0;
+      pass_two_done_q <= 1'b0;
+    end else begin
+      pass_one_done_q <= pass_one_done && !(start_taken && phase_q == IDLE);
+      pass_two_done_q <= pass_two_done && !(start_taken && phase_q == IDLE);
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       eop_q <= 4'd0;
@@ -124,12 +140,12 @@ module smr_hub_phase (
         end
       end
       PASS_ONE: begin
-        if (pass_one_done) begin
+        if (pass_one_done_q) begin
           phase_next = PASS_TWO;
         end
       end
       PASS_TWO: begin
-        if (pass_two_done) begin
+        if (pass_two_done_q) begin
           phase_next = READOUT;
           sweep_start = 1'b1;
         end

@@ -599,7 +599,9 @@ module tb_smr_hub;
         opened = cycle;
       end
     end
-    expected = (last_activity + 14 > last_eop + 3) ? last_activity + 14 : last_eop + 3;
+    // The specification's barrier (doc/plan.rst, Phase barrier): 15 cycles after
+    // the last depth write request or 4 after the last marker, whichever is later
+    expected = (last_activity + 15 > last_eop + 4) ? last_activity + 15 : last_eop + 4;
     check(opened == expected, $sformatf("%s: lookup_open rose in cycle %0d, expected %0d (last request %0d, last marker %0d)",
                                         what, opened, expected, last_activity, last_eop));
     check(opened - last_activity >= 9, $sformatf("%s: lookups open %0d cycles after the last request", what,
