@@ -477,10 +477,13 @@ A bank's port use changes at the end of pass 1, at the end of pass 2 and
 after a clear. Each lane sends ``lane_eop`` behind its last depth request of
 the pass. The hub changes a bank group's use only when all four markers have
 arrived and eleven cycles have passed with no depth request or write from any
-lane at the hub's own registers, so every write has landed. Counted in lane
-cycles, the next phase opens 14 cycles after the last depth write request
-(about 22 after the last depth request), or 3 cycles after the last marker,
-whichever is later. The first pass-2 lookup, the read-out and
+lane at the hub's own registers, so every write has landed. The decision is
+registered beside the marker counts, and the phase sequence reads it a cycle
+later: the counts and the phase registers stand up to 1 mm apart in the
+avenue, and the path between them missed setup at sign-off by 0.288 ns (r39)
+and 0.688 ns (r45). Counted in lane cycles, the next phase opens 15 cycles
+after the last depth write request (about 23 after the last depth request),
+or 4 cycles after the last marker, whichever is later. The first pass-2 lookup, the read-out and
 the next tile's first vertex all wait for the barrier.
 
 Clocks and resets
