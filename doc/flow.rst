@@ -136,16 +136,24 @@ Stages and settings
      - up to three rounds of antenna repair; a free site beside every tie
        cell
      - ``conb_1`` beside some cells breaks the n-well spacing rule
-   * - Post-route repair (top)
-     - slew, capacitance, setup and hold repair on the extracted routes,
-       without margins; only new and resized cells move, and the changed
-       nets are routed again (``flow/scripts/eco.tcl``); run only when
-       ``ECO_smr_top`` names it, since on r14 it did not converge
+   * - After detailed routing (top)
+     - rings of wire opened (``tools/post_detail_route.tcl``)
+     - sign-off of r39 found two met4 holes under the minimum area, which
+       the router's check does not report
+   * - Post-route repair
+     - a stage of its own between routing and fill: slew, capacitance,
+       setup and hold repair on the extracted routes, and only the changed
+       nets routed again. The lane uses ``flow/scripts/eco.tcl``; the top
+       ``tools/routed_repair.tcl``, in rounds that are undone where they
+       lose, with the kit's extraction rules for the slow corner, a setup
+       margin of 0.1 ns and a bound on the router's time
      - antenna repair adds its buffers and diodes after the last timing
-       repair (1,208 slew misses at sign-off in r12)
+       repair (1,208 slew misses at sign-off in r12); the flow's own
+       extraction read 38% less wire resistance than sign-off's
+       (``runs/r41_r44_post_route_repair.rst``)
    * - Repair margins (top)
-     - setup 0.3 ns, slew 30%, capacitance 20%; port buffers kept from
-       repair
+     - setup 0.3 ns, slew 50% before routing and 20% on the global routes,
+       capacitance 20%; port buffers kept from repair
      - the flow read 0.3 ns more setup slack than sign-off on r12, and
        repair had removed 27 input ports' buffers
    * - Layers

@@ -8,5 +8,6 @@ puts "regions_end: [llength $regions] regions removed after global placement"
 
 source flow/scripts/port_buffers_at_pins.tcl
 source flow/scripts/lane_reset_at_pins.tcl
+source flow/scripts/reset_sync_at_pins.tcl
 source flow/scripts/scan_stitch.tcl
 source flow/scripts/scan_out_gate.tcl

@@ -56,11 +56,6 @@ puts "sram_pin_buffers: [llength $buffers] buffers"
 # Diodes beside the lanes' input pins, legalized with the buffers
 source flow/scripts/lane_pin_diodes.tcl
 
-# Upper layers for the long nets of the front-end band (LONG_NET_LAYERS_TCL)
-if {[info exists ::env(LONG_NET_LAYERS_TCL)] && $::env(LONG_NET_LAYERS_TCL) ne ""} {
-    source $::env(LONG_NET_LAYERS_TCL)
-}
-
 # Legalize the new buffers
 detailed_placement
 global_connect

@@ -111,17 +111,12 @@ export ROUTING_ADJUSTMENTS = met1 0.5 met2 0.4 met3 0.15 met4 0.1 met5 0.1
 export PRE_GLOBAL_ROUTE_TCL = flow/scripts/sram_pin_buffers.tcl
 # Lane inputs whose nets reach farther than this get a diode beside the pin
 export LANE_DIODE_REACH = 400
-# Nets of the front-end band (a pin below 760 um, the lanes' south faces
-# at about 720) longer than 300 um route on met3 to met5: 3,733 nets of
-# 1.8 m half perimeter on the placed top of r42, where met5 had 85% of its
-# tracks free (tools/long_net_layers.tcl)
-export LONG_NET_LAYERS_TCL = tools/long_net_layers.tcl
-export LONG_NET_BAND_TOP = 760
-export LONG_NET_REACH = 300
-# Metal bridges for antenna violations that diodes can't reach, and rings
-# of wire opened, after detailed routing
+# Rings of wire opened after detailed routing
 export POST_DETAIL_ROUTE_TCL = tools/post_detail_route.tcl
 # The post-route repair keeps a setup margin, as the lane's does, and
-# bounds the router's time in it (s)
+# bounds the router's time in it (s). With a margin of 0.3 ns it ended
+# after two rounds on r44 (too little gain), at -0.37 ns; with 0.1 ns it
+# ran 23 rounds on r42 and reached +0.12 ns.
 export ECO_SETUP_MARGIN = 0.1
 export ECO_ROUTE_SECONDS = 1500
+export ECO_ROUNDS = 40
