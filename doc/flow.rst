@@ -150,7 +150,7 @@ Stages and settings
      - antenna repair adds its buffers and diodes after the last timing
        repair (1,208 slew misses at sign-off in r12); the flow's own
        extraction read 38% less wire resistance than sign-off's
-       (``runs/r41_r44_post_route_repair.rst``)
+       (``runs/r41_r48_post_route_repair.rst``)
    * - Repair margins (top)
      - setup 0.3 ns, slew 50% before routing and 20% on the global routes,
        capacitance 20%; port buffers kept from repair

@@ -522,7 +522,7 @@ below the lanes beside the AXI registers that read them, far from the phase
 sequence in the avenue: while they shared the phase control's stage, its
 scan-mode multiplexer was drawn below the lanes and the reset crossed the
 lane row twice, which missed recovery at sign-off (runs r39 and r42,
-``runs/r41_r44_post_route_repair.rst``); they have their own stage since
+``runs/r41_r48_post_route_repair.rst``); they have their own stage since
 r44, released at the same edge. In ``scan_mode`` the stages are bypassed
 like the synchronizers.
 

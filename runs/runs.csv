@@ -25,17 +25,17 @@ r15,smr_lane,signoff,0.176,0,0.070,0,0,446847,,64.3,whole sign-off PASS again on
 r14,smr_top,route,-0.43,,0.06,0,0,,,,0 router violations in 52 min; 8 antenna nets into lane pins; 861 slew and 103 capacitance misses on the extracted routes; post-route repair left 5271 violations and stopped (runs/r14_top.rst)
 r17,smr_lane,signoff,-0.399,-11.02,,0,,,53434,,rate RTL on the lane of 557 um: whole sign-off FAIL on slack (recovery -0.318 ns from rst_n and setup -0.399 ns from the FIFO head) and electrical (4 slew pins and the unbuffered bcast_valid) (runs/r17_rate.rst)
 r17,smr_top,place,-4.763,-677.9,0.106,,not routed,,97712,44.7,three bank columns above the lane row; placement over 100% of its region until the hub was held in the avenue; port buffers moved to their pins; worst path from the hub's lookup queue to a shadow bank's grant terms (runs/r17_rate.rst)
-r18,smr_lane,signoff,-0.046,-0.053,,0,,,53434,,rst_n budget 2.5 ns, tree skew bounded, setup margin 0.15 ns: sign-off slack and electrical fail (bcast_valid into u_fifo.stored, 1.507 ns slew on cfg_bias[10], bcast_valid unbuffered); drc and lvs not reached
+r18,smr_lane,signoff,-0.046,-0.053,,0,,,53434,,"rst_n budget 2.5 ns, tree skew bounded, setup margin 0.15 ns: sign-off slack and electrical fail (bcast_valid into u_fifo.stored, 1.507 ns slew on cfg_bias[10], bcast_valid unbuffered); drc and lvs not reached"
 r19,smr_lane,place,-1.569,,-0.070,,not routed,,,60.5,port buffers moved to their pins: bcast_valid behind a kept buf_1 far from its logic
 r20,smr_lane,place,-1.391,,0.047,,not routed,,,60.1,ports buffered and kept before placement
 r21,smr_lane,place,-2.075,,-0.011,,not routed,,,60.1,timing-driven placement keeps none of its own buffers
 r22,smr_lane,route,-0.581,-22.07,0.066,0,0,,,,placement's buffers kept again and 83 inputs given a buffer back: bcast_valid into u_fifo.stored misses by 0.58 ns inside a 2.2 ns budget; flow figures
 r23,smr_lane,route,-0.251,-3.90,0.076,0,0,,,,bcast_valid 2.7 ns and bcast_ready 1.7 ns inside the lane: placed -0.30 ns; routed misses 0.25 ns at bcast_ready from a FIFO control 1.2 mm from its pin; flow figures
-r24,smr_lane,route,0.189,0,0.074,0,0,,,,FIFO control held along the south edge and output port buffers given back: placed -0.10 ns, after the tree +0.31 ns, routed +0.189 ns with 0 router and antenna violations; flow figures
-r24,smr_lane,signoff,0.000,0,,0,0,,,,whole sign-off FAIL on electrical (restored scan_out buffers 2 mm from their pins) and clocks (clock slew 175 ps at the typical corner); slack, drc, lvs and the rest pass (runs/r17_rate.rst)
+r24,smr_lane,route,0.189,0,0.074,0,0,,,,"FIFO control held along the south edge and output port buffers given back: placed -0.10 ns, after the tree +0.31 ns, routed +0.189 ns with 0 router and antenna violations; flow figures"
+r24,smr_lane,signoff,0.000,0,,0,0,,,,"whole sign-off FAIL on electrical (restored scan_out buffers 2 mm from their pins) and clocks (clock slew 175 ps at the typical corner); slack, drc, lvs and the rest pass (runs/r17_rate.rst)"
 r25,smr_lane,route,0.022,0,0.071,0,0,,,,restored output buffers at their pins; register-pin clock slew bounded (166 ps at the slow corner after the tree); flow figures
-r25,smr_lane,signoff,0.064,0,0.094,0,0,807700,53121,64.5,whole sign-off PASS on the rate RTL: clock slew 129 ps, skew 0.35 ns, IR drop 0.0096%, 34.5 mW; recorded in runs/signoff.csv (runs/r25/)
-r26,smr_top,place,-3.706,-263.50,0.122,,not routed,,98378,,retimed arbiter; worst paths are wires: reset pins to bypass multiplexers, scan_in to a flop 5 mm away, bank controllers 1.5 mm from their SRAMs beside the keep-out (runs/r26_top_placement.rst)
+r25,smr_lane,signoff,0.064,0,0.094,0,0,807700,53121,64.5,"whole sign-off PASS on the rate RTL: clock slew 129 ps, skew 0.35 ns, IR drop 0.0096%, 34.5 mW; recorded in runs/signoff.csv (runs/r25/)"
+r26,smr_top,place,-3.706,-263.50,0.122,,not routed,,98378,,"retimed arbiter; worst paths are wires: reset pins to bypass multiplexers, scan_in to a flop 5 mm away, bank controllers 1.5 mm from their SRAMs beside the keep-out (runs/r26_top_placement.rst)"
 r28,smr_top,place,-1.510,-44.02,0.069,,not routed,,,,soft blockages removed and each bank controller held by its bank; tile pins beside the avenue; scan chains in columns; lane reset stages at the lanes' pins
 r29,smr_top,place,-0.602,-22.10,0.066,,not routed,,97862,,copies of the front end's wide selects; bank lookup selects beside the grant; top bench 5.044 fragments a cycle
 r30,smr_lane,place,-0.009,-0.01,-0.144,,,,53254,60,reciprocal square with its own mantissa copy; flow figures
@@ -59,3 +59,13 @@ r40,smr_top,route,,,,,1784,,,,post-route repair of slew only on r39 (1275 nets) 
 r38,smr_lane,signoff,0.266,0,0.100,0,0,789320,53254,60,whole sign-off PASS: clock slew 120 ps; port skew 0.19 ns; IR drop 0.0067%; 31.0 mW; recorded in runs/signoff.csv (runs/r38)
 r39,smr_top,checks,,,,,,,,,routed netlists: lookup latency 7 cycles for every lane and bank; scan shift through all 48 chains; clock skew 0.648 ns over all registers at the slow corner (runs/r39)
 r39,smr_top,signoff,-0.288,,-0.159,0,2 (m4.7),,97111,30.9,whole sign-off on the lane of r38: slew 1303 pins; setup and recovery in the hub's phase unit; shift hold on axi_rst_n; 2 antenna nets at SRAM side pins; LVS RTL clocks pass (runs/r39)
+r41,smr_top,route,,,,global routes 50090 over capacity after repairs,9618 (iteration 8),,97781,,estimates on the kit's slow rules and a second slew repair on the global routes: 44272 buffers at placement against 35835; detailed routing not converging; stopped (runs/r41_r48_post_route_repair.rst)
+r42,smr_top,route,0.12,0,0.09,0,0,,97781,30.9,post-route repair on the kit's slow rules: setup -0.50 to +0.12 ns and slew pins 1208 to 832 in 23 rounds; bridges after detailed routing
+r42,smr_top,signoff-partial,-0.138,,0.051,,,,,,slack electrical antenna only: setup -0.136 ns (4 endpoints) and recovery -0.138 ns (15) in the phase unit; 809 slew pins; 30 antenna nets at SRAM pins (runs/r42)
+r43,smr_top,route,,,,5037 tracks,436567 (iteration 3),,97781,,3733 long band nets held to met3-met5: detailed routing not converging; stopped
+r44,smr_top,route,-0.37,,0.08,0,0,,98565,,counters' reset stage (RTL); repair margin 0.3 ns stopped after 2 rounds; 1053 slew pins
+r45,smr_top,route,-0.38,,0.08,0,0,,98565,,no bridges after detailed routing; repair stopped after 2 rounds; 1034 slew pins; worst path rst_n to the core reset synchronizer 1.6 mm away
+r45,smr_top,signoff-partial,-0.688,,0.057,,,,,,slack electrical antenna only: antenna clean; recovery met; setup -0.688 ns on 16 endpoints from the barrier counts to the phase registers; 1017 slew pins (runs/r45)
+r46,smr_top,route,-0.38,,0.08,0,0,,98565,,post-route repair keeps every round that gains: rounds 3 and 4 undone; no change
+r47,smr_top,route,0.10,0,0.06,0,0,,98565,,reset synchronizers beside their pins; repair 12 rounds; 851 slew pins
+r48,smr_top,route,0.11,0,0.09,0,0,,98682,,barrier decision registered (RTL); 970 slew pins on the flow's extraction with the kit's rules
