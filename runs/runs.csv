@@ -68,4 +68,6 @@ r45,smr_top,route,-0.38,,0.08,0,0,,98565,,no bridges after detailed routing; rep
 r45,smr_top,signoff-partial,-0.688,,0.057,,,,,,slack electrical antenna only: antenna clean; recovery met; setup -0.688 ns on 16 endpoints from the barrier counts to the phase registers; 1017 slew pins (runs/r45)
 r46,smr_top,route,-0.38,,0.08,0,0,,98565,,post-route repair keeps every round that gains: rounds 3 and 4 undone; no change
 r47,smr_top,route,0.10,0,0.06,0,0,,98565,,reset synchronizers beside their pins; repair 12 rounds; 851 slew pins
-r48,smr_top,route,0.11,0,0.09,0,0,,98682,,barrier decision registered (RTL); 970 slew pins on the flow's extraction with the kit's rules
+r48,smr_top,route,0.11,0,0.09,0,0,,98666,,barrier decision registered (RTL); 970 slew pins on the flow's extraction with the kit's rules
+r48,smr_top,signoff,0.178,0,0.073,0,0,1513100,98060,30.9,whole sign-off on the lane of r38: slack antenna drc lvs rtl equiv clocks ir power pass; open: size (98060 cells) and electrical (963 slew pins); record (runs/r48)
+r48,smr_top,checks,,,,,,,,,routed netlists: scan shift through all 48 chains; lookup latency 7 cycles for every lane and bank; flat func setup -0.153 ns on vtx_ready and hold -0.024 ns; clock skew 0.938 ns over all registers (runs/r48)

@@ -16,18 +16,18 @@ freeze and outline) puts three bank columns above a row of four lanes of
 100 um at the die's edges, since an SRAM blocks met1 to met4 and the wires
 of the upper banks must climb beside it (`runs/r32_bank_channels.rst`).
 The lane passes the sign-off command whole (SIGNOFF PASS, run r38). The
-top routes with no router violation (r36, r39), and its whole sign-off runs
-(r36, r39) leave the slew limit of long nets, a few setup, recovery and
-shift-hold paths, two antenna nets and two met4 holes open, besides the cell count and the
-utilization.
+top's whole sign-off run of r48 passes timing in both modes at every
+corner, antenna, DRC, LVS, the RTL and equivalence checks, clocks, IR drop
+and power; the slew limit on long nets and the top's cell count stay open,
+with the utilization of its free area.
 
 ## Targets and results
 
 Lane figures come from run r38 (commit `634a4fc`), top figures from the
-routed top of r39 (commit `634a4fc`, on the lane of r38, the layout that CI
-of commit `df5f8c9` rebuilds to placement cell for cell) and its sign-off
-run (commit `b437d96`), unless the row names another run, such as the
-sign-off run r36 (commit `714a32a`, on the lane views of r34). `runs/runs.csv` has every run. SRAM timing rests on its
+routed top of r48 (commit `06f5acf`, on the lane of r38) and its whole
+sign-off run (`runs/r48`), unless the row names another run.
+`runs/runs.csv` has every run; `runs/r41_r48_post_route_repair.rst`
+records how r39's failures were closed. SRAM timing rests on its
 typical-only model, so every figure that includes an SRAM path is an
 estimate.
 
@@ -35,55 +35,62 @@ estimate.
 |---|---|---|---|---|
 | Lane sign-off | SIGNOFF PASS | PASS: setup +0.266 ns (slow), hold +0.100 ns, clock slew 120 ps, port skew 0.19 ns, DRC and LVS clean, IR drop 0.0067%, 31.0 mW (`runs/r38`) | r38 | met |
 | Lane placed setup | WNS no worse than -0.48 ns | +0.058 ns placed (hold -0.238 ns before the tree), +0.30 ns routed and repaired (flow) | r38 | met |
-| Top placed setup | WNS no worse than -0.48 ns | +0.500 ns, TNS 0 (ideal clocks, with setup repair before detailed placement); +0.46 ns setup and +0.10 ns hold after the tree (flow) | r39 | met |
-| Top routing | no overflow, no DRC | global routing within the router's raw capacity, 0 violations after detailed routing, 33 nets in the router's own antenna check at lane pins (sign-off's antenna check passes on r36); +0.246 ns setup and +0.097 ns hold (flow) | r39, r36 | met |
-| Top sign-off | SIGNOFF PASS | FAIL on r39: slew 1,303 pins over 0.75 ns (slow), setup -0.288 ns on 5 endpoints and recovery -0.110 ns on 17 in the hub's phase unit, shift hold -0.159 ns on `axi_rst_n`, 2 antenna nets at SRAM side pins, cells 97,111 over 90,000; LVS, RTL, clocks, IR drop and power pass, and DRC finds two met4 holes under the 0.2 um2 of rule m4.7 (`runs/r39`). r36 had setup -0.233 ns on 7 broadcast endpoints and 1,340 slew pins, and passed antenna (`runs/r36`) | r39, r36 | open |
-| Flat timing, both levels linked | 0 ns | func setup +0.246 ns (slow), hold +0.048 ns (fast); shift hold -0.259 ns (slow) and -0.119 ns (fast) on one endpoint, `axi_rst_n` to its synchronizer; the flow's extraction at both corners | r39 | open |
-| Clock skew across both levels | reported | 0.648 ns over all 86,919 registers at the slow corner, lanes' means 0.05 to 0.10 ns before the top's (`make clock-skew`, `runs/r39`) | r39 | reported |
-| Sustained rate on the reference tile | at least 5.0 fragments a cycle | 5.044 (12,601 fragments in 2,498 cycles); sign-off's goals check passes | bench `workload` | met |
-| Bit-exact tiles against the model | every beat | all twelve top runs and ten lane runs pass in both simulators | bench checks | met |
-| Top cells (synthesized) | 60,000 planned, 90,000 allowed | 97,781 synthesized; 97,306 at sign-off, buffers and ties aside (r36) | r39, r36 | open |
+| Top placed setup | WNS no worse than -0.48 ns | +0.673 ns, hold +0.070 ns (flow, placed) | r48 | met |
+| Top routing | no overflow, no DRC | 0 violations after detailed routing and after the post-route repair; sign-off's routing, antenna and DRC checks pass | r48 | met |
+| Top sign-off | SIGNOFF PASS | FAIL on r48: electrical, 963 pins over the 0.75 ns slew limit at the slow corner (worst 2.152 ns), and size, 98,060 cells over 90,000; slack passes (setup +0.178 ns slow, hold +0.073 ns fast, recovery +1.23 ns, shift mode met), and so do antenna, DRC, LVS, RTL, equivalence, clocks (slew 127 ps, port skew 0.14 ns), IR drop and power; the antenna, DRC and slack items fail only on stale pending rows of r39 (`runs/r48`) | r48 | open |
+| Flat timing, both levels linked | 0 ns | func setup -0.153 ns (slow) on `vtx_ready`, whose budget counts from a mean clock arrival that the lanes' registers move (sign-off: +0.538 ns); hold -0.024 ns (fast) on 7 scan-input endpoints and -0.017 ns in shift mode on `rst_n` to its synchronizer, on the slow extraction rules read at the fast corner | r48 | open |
+| Clock skew across both levels | reported | 0.938 ns over all 86,922 registers at the slow corner, lanes' means 0.41 to 0.54 ns before the top's (`make clock-skew`, `runs/r48`) | r48 | reported |
+| Sustained rate on the reference tile | at least 5.0 fragments a cycle | 5.044 (12,601 fragments in 2,498 cycles); sign-off's goals check passes | bench `workload`, r48 | met |
+| Bit-exact tiles against the model | every beat | all twelve top runs and ten lane runs pass in both simulators; gate-level runs of the synthesized top pass | bench checks, r48 | met |
+| Top cells (synthesized) | 60,000 planned, 90,000 allowed | 98,666 synthesized; 98,060 at sign-off, buffers and ties aside | r48 | open |
 | Lane cells (synthesized) | 40,000 planned, 60,000 allowed | 53,254 | r38 | met |
 | Lane utilization | 60% | 60% at the outline and placed | r38 | met |
-| Top utilization of its free area | 55% | 30.9% of the 4.74 mm2 of rows outside the blocks and channels (die 2,938.94 x 5,350.24 um) | r39 | open |
-| Shadow lookup latency | at most 7 cycles, equal for all banks | 7 for every lane and bank, in the RTL, and by simulation of the placed (CI) and routed netlists (r39, `runs/r39`) | r39, CI | met |
-| Coverage | 90% of lines and branches | lane passes (r38 sign-off); top passes (r36 sign-off) | sign-off coverage | met |
-| Mutants caught | 26 of 30, 14 of 20 in control | lane 28/30 and 20/20; top 26/30 and 17/20, survivors listed in `doc/verification.rst` | sign-off mutants, commit `2b82215` | met |
-| Equivalence with the RTL | proved | routed netlists pass sign-off's check, where 769 of 52,035 compare points of the lane (r38) and 256 of 58,482 of the top (r36) rest on 20,000 random cycles and are not proved; both placed netlists in CI (`make equiv`) | r38, r36, CI | met, with that caveat |
-| Scan shift through every chain | every chain | 8 lane and 48 top chains (16 of the top's own) on the placed netlists in CI and the routed netlists of r39 (`runs/r39`) | r39, CI | met |
-| Static IR drop | 2% top, 1% lane | top 0.069% (r36); lane 0.0067% (r38) | r36, r38 | met |
+| Top utilization of its free area | 55% | 30.9% of the 4.74 mm2 of rows outside the blocks and channels (die 2,938.94 x 5,350.24 um) | r48 | open |
+| Shadow lookup latency | at most 7 cycles, equal for all banks | 7 for every lane and bank, in the RTL, and by simulation of the placed (CI) and routed netlists (`runs/r48`) | r48, CI | met |
+| Coverage | 90% of lines and branches | lane passes (r38 sign-off); top passes (r48 sign-off) | sign-off coverage | met |
+| Mutants caught | 26 of 30, 14 of 20 in control | lane 28/30 and 20/20; top 27/30 and 17/20 (r48); the survivors of an earlier draw are listed in `doc/verification.rst` | r38, r48 | met |
+| Equivalence with the RTL | proved | routed netlists pass sign-off's check, where 769 of 52,035 compare points of the lane (r38) and 277 of 18,385 registers of the top (r48) rest on random cycles and are not proved; both placed netlists in CI (`make equiv`) | r38, r48, CI | met, with that caveat |
+| Scan shift through every chain | every chain | 8 lane and 48 top chains (16 of the top's own) on the placed netlists in CI and the routed netlists of r48 (`runs/r48`) | r48, CI | met |
+| Static IR drop | 2% top, 1% lane | top 0.069%; lane 0.0067% | r48, r38 | met |
+| Power on the workload | reported | top 419.1 mW with the SRAMs at 8 mW each; lane 31.0 mW | r48, r38 | reported |
 
 ## What is closed and open
 
 Closed: the specification (`doc/plan.rst`, `doc/interface.rst`), the review
 table (`doc/design_review.rst`), the Murphi models of the crossbar
 (`doc/models.rst`), the bit-exact reference model and cases
-(`doc/model.rst`), the RTL at full size with `PIPES_PER_LANE = 2` and the
-rate changes, with the outline derived in `doc/plan.rst`, the top and lane
+(`doc/model.rst`), the RTL at full size with `PIPES_PER_LANE = 2` (set from
+the first cell counts and the rate goal, `doc/plan.rst`) and the rate
+changes, with the outline derived in `doc/plan.rst`, the top and lane
 benches with their coverage and mutants (`doc/verification.rst`), the
 sustained rate, the lane from RTL to GDS with its hand-off views and a
-whole sign-off pass (r38, `runs/r32_bank_channels.rst`), both levels placed
-within the placed-slack target (lane +0.058 ns, top +0.500 ns), the top
-routed with no router violation and its GDS (r36, r39), the top's whole
-sign-off runs with their failures in `signoff/pending` (r36, r39), equivalence of
-both levels, the four-state reset check, the scan shift simulation, flat
-timing of the routed levels in functional mode, and the lookup latency
-measurement.
+whole sign-off pass (r38), both levels placed within the placed-slack
+target, the top routed to GDS with a post-route repair stage, the top's
+timing, antenna, DRC, LVS and RTL checks at sign-off (r48), equivalence of
+both levels, the four-state reset check, the scan shift simulation, the
+lookup latency measurement, and flat timing and clock skew of the routed
+levels.
+
+Two RTL changes followed the freeze, each for a sign-off report: the phase
+unit's result counters have a reset stage of their own (recovery, r39 and
+r42), and the phase barrier's decision is registered beside its counts
+(setup, r39 and r45), which opens each phase one cycle later.
 
 Open, each with its figure in `signoff/pending` or above: the top's
-sign-off. On r39, 1,303 pins break the slew limit at the slow corner on
-long nets between repair buffers, most in the front-end band and on the
-broadcast nets into the lanes' south faces; the post-route repair that
-would mend them stalled in detailed routing in the lanes' pin channel on
-r35 and r40, so it stays off. Five setup and 17 recovery endpoints in the
-hub's phase unit miss by up to 0.288 ns, the shift-mode hold from
-`axi_rst_n` into its synchronizer misses by up to 0.159 ns (flat timing
-shows it too), and two SRAM side pins break the antenna rule, since their
-pin buffers stand at the bank's corner. DRC finds two met4 holes under the
-minimum area (rule m4.7). The top's cell count (97,781
-against 90,000) and the utilization of its free area (30.9% against 55%)
-are open too: the routing channels, the front-end band and the avenue that
-global routing needs leave more rows than the cells fill.
+sign-off, on two items. 963 pins break the slew limit at the slow corner:
+most on nets along the top of the front-end band under the lanes' south
+faces, and the rest on the 88 nets that cross the lane row in the 20 um
+channels between the lanes, which have no rows for repeaters. The
+post-route repair mends a few hundred and then stops for too little gain;
+rows for repeaters in wider lane channels and a copy of the broadcast
+register beside each lane are the changes that the analysis points to, and
+neither is made. The top's cell count (98,060 against 90,000) needs the
+narrower plane arithmetic that `doc/plan.rst` describes. The utilization of
+the top's free area (30.9% against 55%) is open too: the routing channels,
+the front-end band and the avenue that global routing needs leave more rows
+than the cells fill. Flat timing reads small misses where the two levels
+are linked (above) that sign-off, which times the lanes by their views,
+does not show.
 
 ## Running it
 
