@@ -63,12 +63,9 @@ antenna repair's cells.
 The post-route repair (``flow/scripts/eco.tcl``) then found those
 violations, changed 1,642 nets and routed them again, but its detailed
 routing ended with 5,271 violations, again in the band below the lanes, and
-the final extraction stopped on the faults:
+the final extraction stopped with an error on 2,945 faults of the layout
+and kept no parasitics (message paraphrased).
 
-.. code-block:: text
-
-   [ERROR RCX-0577] 2945 faults of the layout; no parasitics are kept.
-
-The repair is therefore run only when ``ECO_smr_top`` names it, and r14 did
+The repair was therefore run only when ``ECO_smr_top`` named it, and r14 did
 not reach GDS or sign-off. The band below the lanes, where the broadcast
 buses meet the lanes' pins, is the cause to work on next.

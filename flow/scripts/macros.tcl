@@ -89,7 +89,7 @@ foreach lane $lanes {
 # Shadow banks in two columns of four rows above the hub avenue,
 # unrotated and mirrored in pairs, so facing port faces share a strip. A
 # rotated bank's pins are met4 stubs across the met4 tracks, which the
-# router cannot enter (DRT-0073 on every pin of the rotated banks).
+# router cannot enter (no access point on any pin of the rotated banks, r12).
 set shadow [macros_of $sram {u_shadow([0-9]+)\.}]
 if {[llength $shadow] != 8} { error "macros: found [llength $shadow] shadow banks" }
 foreach bank $shadow number {0 1 2 3 4 5 6 7} {
