@@ -94,7 +94,7 @@ does not show.
 
 ## Running it
 
-The test command, which CI runs through `.ci/run` (800 s from a clean clone of commit `df5f8c9`, beside a sign-off run):
+The test command, which CI runs through `.ci/run` (746 s from a clean clone of commit `7876409`):
 
     make ci
 
