@@ -24,3 +24,8 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.3]
+
+# outline fixed at RTL freeze: the lane's placed cells at 60% of its area
+[[goal]]
+figure = "die_area_um2"
+max = 1300000

@@ -2,8 +2,9 @@
 kind = "block"
 kit = "sky130hd"
 
-# twice the top's own estimate of 30,000 cells
-cells = 60000
+# planned size of the top, from its first synthesis at two pipes per lane
+# (front end, hub with bank controllers and read-out, registers)
+cells = 100000
 
 # 3% of 1.8 V shared between levels: 2% here, 1% in a lane
 [limits]
@@ -79,3 +80,18 @@ load_ff = 20.0
 [[goal]]
 figure = "bench_fragments_per_cycle"
 min = 5.0
+
+# outline fixed at RTL freeze: four lanes of 1.278 mm2, twelve SRAMs with
+# 40 um halos (4.547 mm2), the keep-out (0.1225 mm2), a free area that the
+# top's placed cells of 1.465 mm2 fill to 55% (2.663 mm2), and about 1% for
+# the core margin and the row grid
+[[goal]]
+figure = "die_area_um2"
+max = 12600000
+
+# near-square outline
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 0.87
+max = 1.15
