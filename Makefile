@@ -41,7 +41,7 @@ LANE_VIEWS = $(BUILD)/smr_lane/views
 LANE_LEF = $(LANE_VIEWS)/smr_lane.lef
 LANE_LIB = $(LANE_VIEWS)/smr_lane_slow.lib
 
-.PHONY: all synth floorplan place cts route final check-floorplan check-floorplan-bad picture gate early bench bench-mutants model ci ci-bench ci-flow clean FORCE
+.PHONY: all synth floorplan place cts route final check-floorplan check-floorplan-bad picture gate gate-routed early bench bench-mutants model ci ci-bench ci-flow clean FORCE
 all: place
 
 # Content stamps: a stamp is rewritten only when the hashes of its inputs
@@ -205,9 +205,12 @@ check-floorplan-bad: $(BUILD)/smr_top/results/3_place.odb
 	@grep "FAIL scan_chains" $(BUILD)/smr_top/logs/check_bad.out
 picture: $(RUNS)/$(LEVEL)_place.png
 
-# Placed slack, unless signoff/pending lists the miss
+# Placed setup, and slack after the tree and routing with the router's
+# violations, unless signoff/pending lists the miss
 gate: $(BUILD)/$(LEVEL)/results/3_place.odb
-	tclsh flow/scripts/flow_gate.tcl $(LEVEL) $(BUILD)/$(LEVEL)/logs/3_5_place_dp.json
+	tclsh flow/scripts/flow_gate.tcl $(LEVEL) place $(BUILD)/$(LEVEL)/logs
+gate-routed: $(BUILD)/$(LEVEL)/results/6_final.gds
+	tclsh flow/scripts/flow_gate.tcl $(LEVEL) route $(BUILD)/$(LEVEL)/logs
 
 # Sign-off: constraints and taps on the placed layout, and the bench
 early: $(BUILD)/$(LEVEL)/results/3_place.odb
