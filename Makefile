@@ -197,12 +197,19 @@ route: $(BUILD)/$(LEVEL)/results/5_route.odb
 final: $(BUILD)/$(LEVEL)/results/6_final.gds $(if $(filter smr_lane,$(LEVEL)),$(LANE_LEF))
 check-floorplan: $(BUILD)/$(LEVEL)/checked.stamp
 
-# The floorplan check on a top layout with a planted fault must fail
-check-floorplan-bad: $(BUILD)/smr_top/results/3_place.odb
-	@python3 tests/floorplan/bad_inputs.py scan-gate $(BUILD)/smr_top/results/3_place.def $(BUILD)/smr_top/bad_gate.def
-	@if $(call run_in,smr_top,scripts/check_floorplan.tcl) CHECK_LAYOUT=$(CURDIR)/$(BUILD)/smr_top/bad_gate.def \
-		> $(BUILD)/smr_top/logs/check_bad.out 2>&1; then echo "check_floorplan: the planted fault passed"; exit 1; fi
-	@grep "FAIL scan_chains" $(BUILD)/smr_top/logs/check_bad.out
+# The floorplan check on a layout with a planted fault must fail on the
+# fault's item: LEVEL:FAULT:ITEM
+check-floorplan-bad: $(BUILD)/smr_top/results/3_place.odb $(BUILD)/smr_lane/results/3_place.odb
+	@for case in smr_top:scan-gate:scan_chains smr_top:lane-channel:channels smr_top:keepout-cell:keepout_cells \
+		smr_lane:lane-pin:pin_sides; do \
+		level=$${case%%:*}; item=$${case##*:}; fault=$${case#*:}; fault=$${fault%:*}; \
+		python3 tests/floorplan/bad_inputs.py $$fault $(BUILD)/$$level/results/3_place.def $(BUILD)/$$level/bad_$$fault.def || exit 1; \
+		if $(call run_in,$$level,scripts/check_floorplan.tcl) CHECK_LAYOUT=$(CURDIR)/$(BUILD)/$$level/bad_$$fault.def \
+			> $(BUILD)/$$level/logs/check_bad_$$fault.out 2>&1; then \
+			echo "check_floorplan: the planted fault $$fault passed"; exit 1; fi; \
+		grep "^check_floorplan: FAIL $$item " $(BUILD)/$$level/logs/check_bad_$$fault.out \
+			|| { echo "check_floorplan: the planted fault $$fault did not fail $$item"; exit 1; }; \
+	done
 picture: $(RUNS)/$(LEVEL)_place.png
 
 # Placed slack, unless signoff/pending lists the miss
