@@ -80,7 +80,7 @@ def keepout_cell(text):
 
 
 def lane_pin(text):
-    """Move the crossbar pin lane_eop onto the face of the setup pin clk."""
+    """Move the crossbar pin lane_eop onto the setup pin clk."""
     start, end = section(text, "PINS")
     pins = text[start:end]
     blocks = {}
@@ -94,11 +94,11 @@ def lane_pin(text):
         fail("pin clk is not placed")
     old = blocks["lane_eop"]
     new = PLACED.sub(
-        lambda place: f"+ {place.group(1)} ( {place.group(2)} {clock.group(3)} ) {clock.group(4)}", old.group(0), count=1
+        lambda place: f"+ {place.group(1)} ( {clock.group(2)} {clock.group(3)} ) {clock.group(4)}", old.group(0), count=1
     )
     if new == old.group(0):
         fail("pin lane_eop is not placed")
-    print("bad_inputs: lane_eop moved to the face of clk")
+    print("bad_inputs: lane_eop moved onto clk")
     return text[: start + old.start()] + new + text[start + old.end() :]
 
 
