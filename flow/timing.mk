@@ -6,6 +6,35 @@ FLAT_KIT_LIB = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 FLAT_LIB_slow = $(FLAT_KIT_LIB)/sky130_fd_sc_hd__ss_100C_1v60.lib
 FLAT_LIB_fast = $(FLAT_KIT_LIB)/sky130_fd_sc_hd__ff_n40C_1v95.lib
 FLAT_CORNERS = slow fast
+TIMING_THREADS ?= 4
+
+# Routed parasitics of each level, one session for each corner, with the
+# kit's rules for that corner and its nominal cut resistances, as sign-off
+# extracts them. A corner is extracted again when the database, the rules
+# or the script change in content.
+EXTRACT_LEVELS = smr_lane smr_top
+EXTRACT_CORNERS = slow typical fast
+EXTRACT_RULES_DIR = $(PDK_ROOT)/sky130A/libs.tech/openlane
+EXTRACT_RULES_slow = $(EXTRACT_RULES_DIR)/rules.openrcx.sky130A.max.calibre
+EXTRACT_RULES_typical = $(EXTRACT_RULES_DIR)/rules.openrcx.sky130A.nom.calibre
+EXTRACT_RULES_fast = $(EXTRACT_RULES_DIR)/rules.openrcx.sky130A.min.calibre
+EXTRACT_CUT_LEF = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
+
+define extract_rules
+$(BUILD)/$(1)/extract_$(2).stamp: FORCE
+	$$(call stamp,$(BUILD)/$(1)/results/6_final.odb flow/scripts/extract_corner.tcl $(EXTRACT_CUT_LEF) $(EXTRACT_RULES_$(2)),extract $(1) $(2))
+
+$(BUILD)/$(1)/results/6_final_$(2).spef: $(BUILD)/$(1)/extract_$(2).stamp
+	@mkdir -p $(BUILD)/$(1)/logs
+	@EXTRACT_DESIGN=$(1) EXTRACT_CORNER=$(2) EXTRACT_DB=$(BUILD)/$(1)/results/6_final.odb \
+		EXTRACT_RULES=$(EXTRACT_RULES_$(2)) EXTRACT_CUT_LEF=$(EXTRACT_CUT_LEF) EXTRACT_SPEF=$$@ \
+		EXTRACT_THREADS=$(TIMING_THREADS) $(PNR_CMD) flow/scripts/extract_corner.tcl > $(BUILD)/$(1)/logs/extract_$(2).log 2>&1; \
+		status=$$$$?; grep "^extract_corner:" $(BUILD)/$(1)/logs/extract_$(2).log; \
+		test $$$$status -eq 0 -a -s $$@ || { tail -20 $(BUILD)/$(1)/logs/extract_$(2).log; echo "extract_corner: $(1) $(2) failed" >&2; exit 1; }
+endef
+$(foreach level,$(EXTRACT_LEVELS),$(foreach corner,$(EXTRACT_CORNERS),$(eval $(call extract_rules,$(level),$(corner)))))
+EXTRACT_SPEFS = $(foreach level,$(EXTRACT_LEVELS),$(foreach corner,$(EXTRACT_CORNERS),$(BUILD)/$(level)/results/6_final_$(corner).spef))
+
 
 # Inputs: the routed results by default. FLAT_STAGE=3_place times the placed
 # netlists with placement estimates and ideal clocks, from copies that
@@ -47,7 +76,9 @@ flat_run = env FLAT_CORNER=$(2) FLAT_CELL_LIB=$(FLAT_LIB_$(2)) FLAT_SRAM_LIB="$(
 
 FLAT_SUMMARY = $(FLAT_DIR)/$(FLAT_STAGE)_summary.rst
 
-.PHONY: flat-timing clock-skew flat-place
+.PHONY: extract flat-timing clock-skew flat-place
+extract: $(EXTRACT_SPEFS)
+
 flat-timing: $(FLAT_SETUP)
 	@mkdir -p $(FLAT_DIR)
 	@$(call flat_run,flat_timing,slow)
