@@ -35,7 +35,6 @@ endef
 $(foreach level,$(EXTRACT_LEVELS),$(foreach corner,$(EXTRACT_CORNERS),$(eval $(call extract_rules,$(level),$(corner)))))
 EXTRACT_SPEFS = $(foreach level,$(EXTRACT_LEVELS),$(foreach corner,$(EXTRACT_CORNERS),$(BUILD)/$(level)/results/6_final_$(corner).spef))
 
-
 # Inputs: the routed results by default. FLAT_STAGE=3_place times the placed
 # netlists with placement estimates and ideal clocks, from copies that
 # flat-place makes.
@@ -47,6 +46,7 @@ FLAT_TOP_SPEF_slow ?= $(FLAT_DIR)/3_place/smr_top.spef
 FLAT_TOP_SPEF_fast ?= $(FLAT_DIR)/3_place/smr_top.spef
 FLAT_LANE_SPEF_slow ?= $(FLAT_DIR)/3_place/smr_lane.spef
 FLAT_LANE_SPEF_fast ?= $(FLAT_DIR)/3_place/smr_lane.spef
+FLAT_PARASITICS ?= estimate
 FLAT_CLOCKS ?= ideal
 FLAT_SETUP = flat-place
 endif
@@ -57,6 +57,7 @@ FLAT_TOP_SPEF_fast ?= $(BUILD)/smr_top/results/6_final_fast.spef
 FLAT_LANE_SPEF_slow ?= $(BUILD)/smr_lane/results/6_final_slow.spef
 FLAT_LANE_SPEF_fast ?= $(BUILD)/smr_lane/results/6_final_fast.spef
 FLAT_PARASITICS ?= spef
+FLAT_SETUP ?= $(sort $(foreach corner,$(FLAT_CORNERS),$(FLAT_TOP_SPEF_$(corner)) $(FLAT_LANE_SPEF_$(corner))))
 FLAT_CLOCKS ?= propagated
 FLAT_SRAM_LIB ?= $(BUILD)/sram/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
 FLAT_SDC ?= flow/sdc/smr_top.func.sdc flow/sdc/smr_top.shift.sdc
@@ -68,7 +69,7 @@ flat_run = env FLAT_CORNER=$(2) FLAT_CELL_LIB=$(FLAT_LIB_$(2)) FLAT_SRAM_LIB="$(
 	FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_LANE_NETLIST=$(FLAT_LANE_NETLIST) \
 	FLAT_TOP_SPEF=$(FLAT_TOP_SPEF_$(2)) FLAT_LANE_SPEF=$(FLAT_LANE_SPEF_$(2)) \
 	FLAT_PARASITICS=$(FLAT_PARASITICS) FLAT_CLOCKS=$(FLAT_CLOCKS) FLAT_SDC="$(FLAT_SDC)" \
-	FLAT_LIMITS=$(FLAT_LIMITS) FLAT_UNANNOTATED_PCT=$(FLAT_UNANNOTATED_PCT) \
+	FLAT_LIMITS=$(FLAT_LIMITS) FLAT_UNANNOTATED_PCT=$(FLAT_UNANNOTATED_PCT) FLAT_THREADS=$(TIMING_THREADS) \
 	FLAT_RESULT=$(FLAT_DIR)/$(FLAT_STAGE)_$(2) \
 	$(PNR_CMD) scripts/$(1).tcl > $(FLAT_DIR)/$(FLAT_STAGE)_$(2).$(1).log 2>&1; \
 	status=$$?; grep "^$(1):" $(FLAT_DIR)/$(FLAT_STAGE)_$(2).$(1).log; \
@@ -87,7 +88,10 @@ flat-timing: $(FLAT_SETUP)
 		'   * - Mode' '     - Corner' '     - Setup' '     - Setup TNS' '     - Setup failing' \
 		'     - Setup into lanes' '     - Setup out of lanes' '     - Hold' '     - Hold TNS' '     - Hold failing' \
 		'     - Hold into lanes' '     - Hold out of lanes'; \
-		cat $(foreach corner,$(FLAT_CORNERS),$(FLAT_DIR)/$(FLAT_STAGE)_$(corner).rows); } > $(FLAT_SUMMARY)
+		cat $(foreach corner,$(FLAT_CORNERS),$(FLAT_DIR)/$(FLAT_STAGE)_$(corner).rows); \
+		printf '%s\n' '' '.. list-table:: Paths across each lane boundary, $(FLAT_STAGE), worst slack in ns' '   :header-rows: 1' '' \
+		'   * - Mode' '     - Corner' '     - Lane' '     - Setup into' '     - Setup out of' '     - Hold into' '     - Hold out of'; \
+		cat $(foreach corner,$(FLAT_CORNERS),$(FLAT_DIR)/$(FLAT_STAGE)_$(corner).lanes); } > $(FLAT_SUMMARY)
 	@echo "flat_timing: summary in $(FLAT_SUMMARY)"
 
 # Skew needs the clock network timed, also before the tree

@@ -34,22 +34,45 @@ proc load_design {} {
     foreach file [concat $::flat_cell_lib $::flat_sram_lib $::flat_top_netlist $::flat_lane_netlist] {
         require_file $file input
     }
-    if {$::flat_parasitics eq "spef"} {
+    if {$::flat_parasitics ne "none"} {
         require_file $::flat_top_spef "top SPEF"
         require_file $::flat_lane_spef "lane SPEF"
         foreach {file design} [list $::flat_top_spef smr_top $::flat_lane_spef smr_lane] {
-            set channel [open $file]
-            set head [read $channel 4096]
-            close $channel
-            if {![regexp {\*DESIGN\s+"([^"]*)"} $head -> found] || $found ne $design} {
-                fail "$file is no SPEF of $design"
-            }
+            check_spef $file $design
         }
     }
 
     foreach file [concat $::flat_cell_lib $::flat_sram_lib] { read_liberty $file }
     read_verilog $::flat_top_netlist
     read_verilog $::flat_lane_netlist
+}
+
+# Check the head of a SPEF
+# The extraction writes the design, the corner and the rules into comment
+# lines above the SPEF header. A routed SPEF without them, or of another
+# corner, is refused. Placement estimates carry no corner.
+proc check_spef {file design} {
+    set channel [open $file]
+    set head [read $channel 4096]
+    close $channel
+    if {![regexp {\*DESIGN\s+"([^"]*)"} $head -> found] || $found ne $design} {
+        fail "$file is no SPEF of $design"
+    }
+    if {$::flat_parasitics ne "spef"} {
+        lappend ::flat_checks "spef $design: $file, placement estimates without a corner"
+        return
+    }
+    foreach key {design corner rules database} {
+        if {![regexp -line "^// $key (.*)\$" $head -> value]} {
+            fail "$file has no '// $key' line, so its corner is unknown; make it with flow/scripts/extract_corner.tcl"
+        }
+        set marks($key) [string trim $value]
+    }
+    if {$marks(design) ne $design} { fail "$file was extracted from $marks(design), not $design" }
+    if {$marks(corner) ne $::flat_corner} {
+        fail "$file was extracted for the $marks(corner) corner ($marks(rules)), not for $::flat_corner"
+    }
+    lappend ::flat_checks "spef $design: $file, corner $marks(corner), rules $marks(rules), from $marks(database)"
 }
 
 # Link, annotate and constrain one mode, and check that nothing is left
@@ -96,7 +119,7 @@ proc link_mode {mode sdc} {
     lappend ::flat_checks "link $mode: [llength $::flat_lanes] lanes ([join [lmap lane $::flat_lanes {get_full_name $lane}]]), $physical physical-only cells without timing, 0 unlinked"
 
     # Read parasitics of the top and of each lane instance
-    if {$::flat_parasitics eq "spef"} {
+    if {$::flat_parasitics ne "none"} {
         read_spef $::flat_top_spef
         foreach lane $::flat_lanes { read_spef -path [get_full_name $lane] $::flat_lane_spef }
         check_annotation $mode
@@ -116,6 +139,7 @@ proc link_mode {mode sdc} {
     apply_uncertainty $mode
 
     check_constraints $mode
+    if {$::flat_parasitics ne "none" && $::flat_clocks eq "propagated"} { check_clock_annotation $mode }
 }
 
 # Parasitics: drivers with loads but without parasitics. Tie cells and
@@ -141,9 +165,26 @@ proc check_annotation {mode} {
     set share [expr {100.0 * [llength $missing] / $drivers}]
     set text [format "%d of %d drivers with loads, constants aside, lack parasitics in whole or in part (%.3f%%, at most %.2f%% allowed)" \
         [llength $missing] $drivers $share $::flat_unannotated_pct]
+    set ::flat_unannotated $missing
     if {$share > $::flat_unannotated_pct} { fail "parasitics $mode: $text, for example [lrange $missing 0 4]" }
     lappend ::flat_checks "parasitics $mode: $text"
     if {[llength $missing]} { lappend ::flat_checks "  for example [lrange $missing 0 3]" }
+}
+
+# Clock nets: no driver on a clock network may lack parasitics, however few.
+# A name that is neither pin nor port cannot be placed, so it counts.
+proc check_clock_annotation {mode} {
+    set missing {}
+    foreach name $::flat_unannotated {
+        set object [get_pins -quiet $name]
+        if {![llength $object]} { set object [get_ports -quiet $name] }
+        if {[llength $object] && ![llength [get_property $object clocks]]} continue
+        lappend missing $name
+    }
+    if {[llength $missing]} {
+        fail "parasitics $mode: [llength $missing] drivers on a clock network lack parasitics, for example [lrange $missing 0 4]"
+    }
+    lappend ::flat_checks "parasitics $mode: every driver on a clock network annotated"
 }
 
 # Uncertainty from the sign-off limits: the first entry that names the
@@ -250,7 +291,9 @@ proc input_lines {title} {
     set lanes [join [lmap lane $::flat_lanes { get_full_name $lane }] {, }]
     set libraries [join [lmap file [concat $::flat_cell_lib $::flat_sram_lib] { file tail $file }] {, }]
     if {$::flat_parasitics eq "spef"} {
-        set parasitics "$::flat_top_spef, and $::flat_lane_spef in each lane instance"
+        set parasitics "$::flat_top_spef, and $::flat_lane_spef in each lane instance, both extracted for this corner"
+    } elseif {$::flat_parasitics eq "estimate"} {
+        set parasitics "placement estimates, $::flat_top_spef, and $::flat_lane_spef in each lane instance"
     } else {
         set parasitics "none, so wire delays are not counted"
     }
@@ -276,13 +319,13 @@ proc read_settings {name suffix} {
     file mkdir [file dirname $::flat_stem]
     foreach {variable key} {
         corner CORNER cell_lib CELL_LIB sram_lib SRAM_LIB top_netlist TOP_NETLIST lane_netlist LANE_NETLIST
-        parasitics PARASITICS clocks CLOCKS sdc SDC limits LIMITS unannotated_pct UNANNOTATED_PCT
+        parasitics PARASITICS clocks CLOCKS sdc SDC limits LIMITS unannotated_pct UNANNOTATED_PCT threads THREADS
     } {
         set ::flat_$variable [setting FLAT_$key]
     }
-    if {$::flat_parasitics ni {spef none}} { fail "FLAT_PARASITICS is spef or none, not $::flat_parasitics" }
+    if {$::flat_parasitics ni {spef estimate none}} { fail "FLAT_PARASITICS is spef, estimate or none, not $::flat_parasitics" }
     if {$::flat_clocks ni {propagated ideal}} { fail "FLAT_CLOCKS is propagated or ideal, not $::flat_clocks" }
-    if {$::flat_parasitics eq "spef"} {
+    if {$::flat_parasitics ne "none"} {
         set ::flat_top_spef [setting FLAT_TOP_SPEF]
         set ::flat_lane_spef [setting FLAT_LANE_SPEF]
     }
@@ -298,8 +341,8 @@ if {[info exists ::flat_procs_only]} return
 
 # Settings
 read_settings flat_timing txt
-file delete $flat_stem.rows
-set_thread_count 4
+file delete $flat_stem.rows $flat_stem.lanes
+set_thread_count $flat_threads
 set started [clock milliseconds]
 
 # Load the corner
@@ -308,6 +351,7 @@ load_design
 
 # Time each mode
 set rows {}
+set lane_rows {}
 set paths_file $flat_stem.paths.txt
 write_lines $paths_file [list "Worst lane crossings, corner $flat_corner"]
 set results {}
@@ -340,7 +384,10 @@ foreach sdc $flat_sdc {
             set pins [get_pins -quiet -filter "direction == $filter" $name/*]
             foreach {check side} {setup max hold min} {
                 set end [worst_path $side -through $pins]
-                dict lappend crossing "$check $filter" [expr {$end eq "" ? "" : [get_property $end slack]}]
+                set slack [expr {$end eq "" ? "" : [get_property $end slack]}]
+                dict lappend crossing "$check $filter" $slack
+                set lane_slack($check,$filter) none
+                if {$slack ne ""} { set lane_slack($check,$filter) [ns $slack] }
                 lappend results [format "  %-5s %-6s %-8s %s" $check $direction $name [describe $end]]
                 if {$end ne ""} {
                     set channel [open $paths_file a]
@@ -351,6 +398,13 @@ foreach sdc $flat_sdc {
                 }
             }
         }
+
+        # Quote each lane's crossings on one line
+        say [format "%s %s %s crossings: setup into %s, out of %s; hold into %s, out of %s (ns)" \
+            $flat_corner $mode $name $lane_slack(setup,input) $lane_slack(setup,output) \
+            $lane_slack(hold,input) $lane_slack(hold,output)]
+        lappend lane_rows [list $mode $flat_corner $name $lane_slack(setup,input) $lane_slack(setup,output) \
+            $lane_slack(hold,input) $lane_slack(hold,output)]
     }
 
     # Paths at the SRAMs
@@ -384,6 +438,9 @@ set flat_lines [concat [input_lines "Flat timing"] $results \
         [format "Run time %.1f s" $seconds]]]
 write_lines $flat_output $flat_lines
 write_lines $flat_stem.rows [lmap row $rows {
+    string cat "   * - " [join $row "\n     - "]
+}]
+write_lines $flat_stem.lanes [lmap row $lane_rows {
     string cat "   * - " [join $row "\n     - "]
 }]
 say "corner $flat_corner: done in [format %.1f $seconds] s, result in $flat_output"
