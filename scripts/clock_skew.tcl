@@ -38,7 +38,8 @@ proc statistics {label values} {
 
 # Settings
 read_settings clock_skew skew.txt
-set_thread_count 4
+if {$flat_parasitics eq "none"} { fail "the clock network cannot be timed without parasitics (FLAT_PARASITICS none)" }
+set_thread_count $flat_threads
 set started [clock milliseconds]
 
 # Load the corner
@@ -53,9 +54,13 @@ foreach sdc $flat_sdc {
     set srams [get_cells -quiet -filter "ref_name =~ $flat_sram_cells" *]
     set lane_names [lmap lane $flat_lanes { get_full_name $lane }]
     set clocked_lanes {}
+    set top_registers 0
 
-    foreach clock [all_clocks] {
-        if {[get_property $clock is_virtual]} continue
+    # Check for a clock
+    set real_clocks [lmap clock [all_clocks] { if {[get_property $clock is_virtual]} continue; set clock }]
+    if {![llength $real_clocks]} { fail "mode $mode: no clock is defined on a pin or port" }
+
+    foreach clock $real_clocks {
         set name [get_full_name $clock]
         say "mode $mode: latencies of $name"
 
@@ -100,15 +105,21 @@ foreach sdc $flat_sdc {
 
         # Compare each lane with the top
         set top [dict get $groups top]
+        incr top_registers [llength $top]
         if {[llength $top]} {
+            say [format "%s %s %s top: %d registers, arrival min %s, max %s, mean %s (ns)" $flat_corner $mode $name \
+                [llength $top] [ns [tcl::mathfunc::min {*}$top]] [ns [tcl::mathfunc::max {*}$top]] [ns [mean $top]]]
             foreach lane $lane_names {
                 set values [dict get $groups $lane]
                 if {![llength $values]} continue
                 set window [format "%s to %s" \
                     [ns [expr {[tcl::mathfunc::min {*}$values] - [tcl::mathfunc::max {*}$top]}]] \
                     [ns [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$top]}]]]
-                lappend results [format "  %-38s mean %s ns, extremes %s ns" "$lane less top" \
-                    [ns [expr {[mean $values] - [mean $top]}]] $window]
+                set offset [ns [expr {[mean $values] - [mean $top]}]]
+                lappend results [format "  %-38s mean %s ns, extremes %s ns" "$lane less top" $offset $window]
+                say [format "%s %s %s %s: %d registers, arrival min %s, max %s, mean %s, mean less top %s (ns)" \
+                    $flat_corner $mode $name $lane [llength $values] [ns [tcl::mathfunc::min {*}$values]] \
+                    [ns [tcl::mathfunc::max {*}$values]] [ns [mean $values]] $offset]
             }
         }
 
@@ -144,10 +155,11 @@ foreach sdc $flat_sdc {
         }
     }
 
-    # Every lane must see a clock
+    # Every lane and the top must see a clock
     foreach lane $lane_names {
         if {![dict exists $clocked_lanes $lane]} { fail "mode $mode: no clock reaches a register of $lane" }
     }
+    if {!$top_registers} { fail "mode $mode: no clock reaches a register of the top" }
 }
 
 # Write the result
