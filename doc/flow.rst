@@ -56,8 +56,11 @@ settings under ``build/LEVEL``.
      - the scan shift through every chain and the lookup latency, on the
        placed netlists (``SCAN_*_NETLIST``, ``LATENCY_STAGE=6_final`` for
        the routed ones)
+   * - ``make extract``
+     - each level's routed database extracted once for each corner
    * - ``make flat-timing``, ``make clock-skew``
-     - both levels timed together from the routed netlists and parasitics
+     - both levels timed together from the routed netlists and each
+       corner's parasitics (``Flat timing across both levels``)
 
 Making the top builds the lane to GDS first when the lane's views are
 missing or out of date, since the top is placed on the routed lane's
@@ -351,6 +354,62 @@ tracer of r29 took for the end of 37 of the 48 chains (CI of commit
 ``015fd61``). ``make scan-trace-gate`` runs the tracer on two small
 netlists, one with an inverter pair (must trace) and one with a single
 inverter (must fail).
+
+Flat timing across both levels
+------------------------------
+
+The hand-off is accepted on timing of the routed top with its four lane
+instances linked, so every path that crosses a lane boundary is timed on
+both levels' own wires. ``make extract`` extracts the routed database of
+each level (``6_final.odb``) once for each corner, in a session of its own,
+with the kit's OpenRCX rules for that corner and the cut resistances of the
+kit's nominal technology LEF, as sign-off does:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Rules
+     - Written to
+   * - slow
+     - ``rules.openrcx.sky130A.max.calibre``
+     - ``build/LEVEL/results/6_final_slow.spef``
+   * - typical
+     - ``rules.openrcx.sky130A.nom.calibre``
+     - ``build/LEVEL/results/6_final_typical.spef``
+   * - fast
+     - ``rules.openrcx.sky130A.min.calibre``
+     - ``build/LEVEL/results/6_final_fast.spef``
+
+A corner is extracted again only when the content of the database, the
+rules or the script changes. Each file begins with comment lines that name
+its design, corner, rules and database, because the SPEF header names no
+corner.
+
+``make flat-timing`` times both modes at the slow and fast corners, one
+session a corner. Each session reads the top's SPEF of its corner, and the
+lane's SPEF of the same corner into every lane instance
+(``read_spef -path u_laneN``). It stops when a SPEF is missing, belongs to
+another design, or names another corner or none, when a lane is not linked,
+when more than 0.1% of the drivers or any driver on a clock network lacks
+parasitics, and when an endpoint is unconstrained. The summary in
+``build/flat/6_final_summary.rst`` gives the worst slack of each mode and
+corner, and for each lane the worst setup and hold slack of the paths into
+and out of it. The log quotes each lane on one line, for example::
+
+   flat_timing: slow func u_lane0 crossings: setup into 0.336, out of 0.248; hold into 1.225, out of 0.852 (ns)
+
+``make clock-skew`` reads the same inputs with propagated clocks and reports
+the clock arrival at the register clock pins, counted from the clock edge,
+for the top's own registers and for each lane instance, with each lane's
+mean less the top's mean::
+
+   clock_skew: slow func core_clk u_lane0: 17296 registers, arrival min 4.676, max 5.022, mean 4.837, mean less top -0.441 (ns)
+
+It also stops when a mode has no clock on a pin or port, or when no clock
+reaches a register of the top or of a lane. Set ``TIMING_THREADS`` to bound
+the threads of every session. With ``FLAT_STAGE=3_place`` both targets read
+the placed netlists and the placer's wire estimates, which carry no corner.
 
 Floorplan check
 ---------------
