@@ -6,6 +6,34 @@ FLAT_KIT_LIB = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 FLAT_LIB_slow = $(FLAT_KIT_LIB)/sky130_fd_sc_hd__ss_100C_1v60.lib
 FLAT_LIB_fast = $(FLAT_KIT_LIB)/sky130_fd_sc_hd__ff_n40C_1v95.lib
 FLAT_CORNERS = slow fast
+TIMING_THREADS ?= 4
+
+# Routed parasitics of each level, one session for each corner, with the
+# kit's rules for that corner and its nominal cut resistances, as sign-off
+# extracts them. A corner is extracted again when the database, the rules
+# or the script change in content.
+EXTRACT_LEVELS = smr_lane smr_top
+EXTRACT_CORNERS = slow typical fast
+EXTRACT_RULES_DIR = $(PDK_ROOT)/sky130A/libs.tech/openlane
+EXTRACT_RULES_slow = $(EXTRACT_RULES_DIR)/rules.openrcx.sky130A.max.calibre
+EXTRACT_RULES_typical = $(EXTRACT_RULES_DIR)/rules.openrcx.sky130A.nom.calibre
+EXTRACT_RULES_fast = $(EXTRACT_RULES_DIR)/rules.openrcx.sky130A.min.calibre
+EXTRACT_CUT_LEF = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
+
+define extract_rules
+$(BUILD)/$(1)/extract_$(2).stamp: FORCE
+	$$(call stamp,$(BUILD)/$(1)/results/6_final.odb flow/scripts/extract_corner.tcl $(EXTRACT_CUT_LEF) $(EXTRACT_RULES_$(2)),extract $(1) $(2))
+
+$(BUILD)/$(1)/results/6_final_$(2).spef: $(BUILD)/$(1)/extract_$(2).stamp
+	@mkdir -p $(BUILD)/$(1)/logs
+	@EXTRACT_DESIGN=$(1) EXTRACT_CORNER=$(2) EXTRACT_DB=$(BUILD)/$(1)/results/6_final.odb \
+		EXTRACT_RULES=$(EXTRACT_RULES_$(2)) EXTRACT_CUT_LEF=$(EXTRACT_CUT_LEF) EXTRACT_SPEF=$$@ \
+		EXTRACT_THREADS=$(TIMING_THREADS) $(PNR_CMD) flow/scripts/extract_corner.tcl > $(BUILD)/$(1)/logs/extract_$(2).log 2>&1; \
+		status=$$$$?; grep "^extract_corner:" $(BUILD)/$(1)/logs/extract_$(2).log; \
+		test $$$$status -eq 0 -a -s $$@ || { tail -20 $(BUILD)/$(1)/logs/extract_$(2).log; echo "extract_corner: $(1) $(2) failed" >&2; exit 1; }
+endef
+$(foreach level,$(EXTRACT_LEVELS),$(foreach corner,$(EXTRACT_CORNERS),$(eval $(call extract_rules,$(level),$(corner)))))
+EXTRACT_SPEFS = $(foreach level,$(EXTRACT_LEVELS),$(foreach corner,$(EXTRACT_CORNERS),$(BUILD)/$(level)/results/6_final_$(corner).spef))
 
 # Inputs: the routed results by default. FLAT_STAGE=3_place times the placed
 # netlists with placement estimates and ideal clocks, from copies that
@@ -18,6 +46,7 @@ FLAT_TOP_SPEF_slow ?= $(FLAT_DIR)/3_place/smr_top.spef
 FLAT_TOP_SPEF_fast ?= $(FLAT_DIR)/3_place/smr_top.spef
 FLAT_LANE_SPEF_slow ?= $(FLAT_DIR)/3_place/smr_lane.spef
 FLAT_LANE_SPEF_fast ?= $(FLAT_DIR)/3_place/smr_lane.spef
+FLAT_PARASITICS ?= estimate
 FLAT_CLOCKS ?= ideal
 FLAT_SETUP = flat-place
 endif
@@ -28,6 +57,7 @@ FLAT_TOP_SPEF_fast ?= $(BUILD)/smr_top/results/6_final_fast.spef
 FLAT_LANE_SPEF_slow ?= $(BUILD)/smr_lane/results/6_final_slow.spef
 FLAT_LANE_SPEF_fast ?= $(BUILD)/smr_lane/results/6_final_fast.spef
 FLAT_PARASITICS ?= spef
+FLAT_SETUP ?= $(sort $(foreach corner,$(FLAT_CORNERS),$(FLAT_TOP_SPEF_$(corner)) $(FLAT_LANE_SPEF_$(corner))))
 FLAT_CLOCKS ?= propagated
 FLAT_SRAM_LIB ?= $(BUILD)/sram/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
 FLAT_SDC ?= flow/sdc/smr_top.func.sdc flow/sdc/smr_top.shift.sdc
@@ -39,7 +69,7 @@ flat_run = env FLAT_CORNER=$(2) FLAT_CELL_LIB=$(FLAT_LIB_$(2)) FLAT_SRAM_LIB="$(
 	FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_LANE_NETLIST=$(FLAT_LANE_NETLIST) \
 	FLAT_TOP_SPEF=$(FLAT_TOP_SPEF_$(2)) FLAT_LANE_SPEF=$(FLAT_LANE_SPEF_$(2)) \
 	FLAT_PARASITICS=$(FLAT_PARASITICS) FLAT_CLOCKS=$(FLAT_CLOCKS) FLAT_SDC="$(FLAT_SDC)" \
-	FLAT_LIMITS=$(FLAT_LIMITS) FLAT_UNANNOTATED_PCT=$(FLAT_UNANNOTATED_PCT) \
+	FLAT_LIMITS=$(FLAT_LIMITS) FLAT_UNANNOTATED_PCT=$(FLAT_UNANNOTATED_PCT) FLAT_THREADS=$(TIMING_THREADS) \
 	FLAT_RESULT=$(FLAT_DIR)/$(FLAT_STAGE)_$(2) \
 	$(PNR_CMD) scripts/$(1).tcl > $(FLAT_DIR)/$(FLAT_STAGE)_$(2).$(1).log 2>&1; \
 	status=$$?; grep "^$(1):" $(FLAT_DIR)/$(FLAT_STAGE)_$(2).$(1).log; \
@@ -47,7 +77,9 @@ flat_run = env FLAT_CORNER=$(2) FLAT_CELL_LIB=$(FLAT_LIB_$(2)) FLAT_SRAM_LIB="$(
 
 FLAT_SUMMARY = $(FLAT_DIR)/$(FLAT_STAGE)_summary.rst
 
-.PHONY: flat-timing clock-skew flat-place
+.PHONY: extract flat-timing clock-skew flat-place
+extract: $(EXTRACT_SPEFS)
+
 flat-timing: $(FLAT_SETUP)
 	@mkdir -p $(FLAT_DIR)
 	@$(call flat_run,flat_timing,slow)
@@ -56,7 +88,10 @@ flat-timing: $(FLAT_SETUP)
 		'   * - Mode' '     - Corner' '     - Setup' '     - Setup TNS' '     - Setup failing' \
 		'     - Setup into lanes' '     - Setup out of lanes' '     - Hold' '     - Hold TNS' '     - Hold failing' \
 		'     - Hold into lanes' '     - Hold out of lanes'; \
-		cat $(foreach corner,$(FLAT_CORNERS),$(FLAT_DIR)/$(FLAT_STAGE)_$(corner).rows); } > $(FLAT_SUMMARY)
+		cat $(foreach corner,$(FLAT_CORNERS),$(FLAT_DIR)/$(FLAT_STAGE)_$(corner).rows); \
+		printf '%s\n' '' '.. list-table:: Paths across each lane boundary, $(FLAT_STAGE), worst slack in ns' '   :header-rows: 1' '' \
+		'   * - Mode' '     - Corner' '     - Lane' '     - Setup into' '     - Setup out of' '     - Hold into' '     - Hold out of'; \
+		cat $(foreach corner,$(FLAT_CORNERS),$(FLAT_DIR)/$(FLAT_STAGE)_$(corner).lanes); } > $(FLAT_SUMMARY)
 	@echo "flat_timing: summary in $(FLAT_SUMMARY)"
 
 # Skew needs the clock network timed, also before the tree
