@@ -78,7 +78,7 @@
       "+test=reset_axi",
       "+test=reset_both",
       "+test=border",
-      "+test=near +case=near,clamps",
+      "+test=near +case=near,clamps,far_clamp",
       "+test=grazing +case=grazing,sun_limit +pass_gap=600",
       "+test=same_pixel",
       "+test=realign"

@@ -21,7 +21,7 @@ case $bench in
     top=smr_tb
     bench_files="tb/smr_tb_axi_check.sv tb/smr_tb.sv"
     runs=("test=workload" "test=two_tiles" "test=stalls seed=1" "test=axi" "test=reset_core" "test=reset_axi"
-          "test=reset_both" "test=border" "test=near case=near,clamps" "test=grazing case=grazing,sun_limit pass_gap=600" "test=same_pixel" "test=realign")
+          "test=reset_both" "test=border" "test=near case=near,clamps,far_clamp" "test=grazing case=grazing,sun_limit pass_gap=600" "test=same_pixel" "test=realign")
     ;;
   lane)
     top=smr_lane_tb

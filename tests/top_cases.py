@@ -143,6 +143,53 @@ def case_sun_limit():
     return "sun_limit", config, beats, result
 
 
+# a plane beyond W_FAR
+#
+# Pass 2 draws a plane at camera w = 100 with W_FAR at 83, so every vertex
+# takes q_min and the plane's q is q_min at every fragment. BIAS puts the
+# compare threshold one code below the plane's d, so each fragment is in
+# shadow. A lane that clamps with a q_min 256 codes higher gets a d one code
+# lower and a lit fraction of 15. Pass 1 lays flat ground over the whole map.
+# The screen spans only 512 / 83 pixels at this w, since cx saturates at 512.
+def case_far_clamp():
+    cfg = Config()
+    cfg.sun = [
+        [matrix_entry(Fraction(1, 8)), 0, 0, translation_entry(64)],
+        [0, matrix_entry(Fraction(1, 16)), 0, translation_entry(32)],
+        [0, 0, matrix_entry(1), translation_entry(Fraction(60000, 256))],
+    ]
+    cfg.cam = [
+        [matrix_entry(1), 0, 0, 0],
+        [0, matrix_entry(1), 0, 0],
+        [0, 0, 0, translation_entry(10)],
+        [0, 0, 0, translation_entry(100)],
+    ]
+    cfg.w_far = 0x5300
+    cfg.bias = 253
+    check(cfg.q_min >> 8 & 1 == 0, "bit 8 of q_min is set, so a higher clamp is not 256 codes away")
+
+    pass1 = quad(-511, 511, -511, 511, lambda x, y: 0)
+    pass2 = [front_facing(cfg, t) for t in quad(0, 511, 0, 511, lambda x, y: 1)]
+    config = [(0, address, data) for address, data in cfg.writes()]
+    beats = beats_of(pass1, 1) + beats_of(pass2, 2)
+    result = model.run_stream(config, [b.pack() for b in beats])
+    tile = result.tiles[0]
+
+    # every lane must have fragments that see a q_min 256 codes higher
+    sensitive = [0] * model.LANES
+    for tri, x, y in pass2_fragments(tile):
+        q = model.plane_at(tri.planes[0], x - tri.xmin, y - tri.ymin)
+        check(q == cfg.q_min, "fragment (%d, %d) has q %d, not q_min" % (x, y, q))
+        fragment = model.fragment_pass2(tri, x, y, tile.shadow, cfg.q_min, cfg.q_max, cfg.bias)
+        higher = model.fragment_pass2(tri, x, y, tile.shadow, cfg.q_min + 256, cfg.q_max, cfg.bias)
+        if fragment.lit == 0 and higher.lit == 15:
+            sensitive[y % 4] += 1
+    print("far_clamp: %d fragments, lit with a q_min 256 codes higher in lanes 0 to 3: %s"
+          % (tile.fragments2, sensitive), flush=True)
+    check(min(sensitive) >= 4, "too few fragments on the compare threshold in some lane")
+    return "far_clamp", config, beats, result
+
+
 def check(condition, message):
     if not condition:
         raise SystemExit("top_cases: check failed: " + message)
@@ -167,7 +214,7 @@ def write_case(name, config, beats, result):
 
 
 def main():
-    for builder in (case_sun_limit,):
+    for builder in (case_sun_limit, case_far_clamp):
         write_case(*builder())
 
 
