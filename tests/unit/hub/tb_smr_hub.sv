@@ -739,6 +739,42 @@ module tb_smr_hub;
     at += 12;
     add_lookup(0, at, 2'b11, footprint_at(127, 63), footprint_at(-1, -1), 1);
     add_lookup(1, at, 2'b11, footprint_at(127, -1), footprint_at(-1, 63), 1);
+
+    // Shared words on the second row. Two pipes read one word of a bank
+    // through row y1 and a third lane reads another word of it through row
+    // y0, for every bank and every pair of pipes. Two ports serve each
+    // bank, so every request must be granted at its first arbitration.
+    at += 12;
+    for (int bank = 0; bank < 8; bank++) begin
+      int y1;
+      int x0;
+      y1 = 4 * (2 + bank % 3) + bank / 2;
+      x0 = 4 * (3 + bank) + 2 * (bank % 2);
+      for (int j = 0; j < 8; j++) begin
+        for (int k = j + 1; k < 8; k++) begin
+          logic [25:0] shared;
+          logic [25:0] other;
+          logic [1:0]  mask [4];
+          int          third;
+          shared = footprint_at(x0, y1 - 1);
+          other = footprint_at(x0 + 4, y1);
+          mask = '{2'b00, 2'b00, 2'b00, 2'b00};
+          mask[j / 2][j % 2] = 1'b1;
+          mask[k / 2][k % 2] = 1'b1;
+          third = 0;
+          while (third == j / 2 || third == k / 2) begin
+            third++;
+          end
+          for (int l = 0; l < 4; l++) begin
+            if (mask[l] != 2'b00) begin
+              add_lookup(l, at, mask[l], shared, shared, 1);
+            end
+          end
+          add_lookup(third, at, 2'b01, other, other, 1);
+          at += 2;
+        end
+      end
+    end
   endtask
 
   // Random lookups around a moving point, so lanes meet on banks often
