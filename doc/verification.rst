@@ -170,12 +170,16 @@ These checks run in every test:
      - Footprints beyond the map edges.
      - review finding 4
    * - ``near``
-     - ``near``, ``clamps``
+     - ``near``, ``clamps``, ``far_clamp``
      - Triangles across and at ``W_NEAR``. Then a tile whose vertices lie
        beyond both ends of the sun-depth and camera-depth ranges, with sun u
        beyond 256 texels either way and fragment u below -128 texels, so
-       that every clamp of the arithmetic acts.
-     - review finding 7
+       that every clamp of the arithmetic acts. Last, a plane at camera
+       w = 100 with ``W_FAR`` at 83, whose fragments all take 1/w =
+       ``q_min``, with ``BIAS`` one code below their d, so that every
+       fragment in every lane is in shadow. ``tests/top_cases.py`` writes
+       ``far_clamp``.
+     - review finding 7; ``q_min`` in every lane
    * - ``grazing``
      - ``grazing``, ``sun_limit``
      - A lit slope under a grazing sun. Then, with ``BIAS`` 0, a pass-2 slope
@@ -438,6 +442,73 @@ an empty FIFO, and the lookup requests, grants and denials.
      - core cycles that the source pauses before the last triangle of each
        pass (0)
 
+Mutants
+-------
+
+The sign-off command counts a mutant as caught when a bench run fails or
+hangs. Only the benches that its configurations list count, so a mutant
+that a unit test catches still survives there. The top's
+whole sign-off run of r48 caught 27 of 30 mutants and 17 of 20 in control.
+Each of its six survivors was applied to a copy of the RTL and passed all
+twelve top runs in the simulator. The table gives what now answers each.
+
+.. list-table:: Survivors of r48 at the top
+   :header-rows: 1
+
+   * - Mutant
+     - Behaviour
+     - Answer
+   * - 24, ``u_lane1.q_min_q[8]`` inverted
+     - A fragment's 1/w is clamped to ``q_min``, the q of ``W_FAR`` by the
+       vertex formula (plan, Fragments).
+     - The ``far_clamp`` tile of the ``near`` run. On the mutant 4 of 1,024
+       beats differ (lane 1's fragments lit 15 instead of 0). It passes on
+       the RTL.
+   * - 9, the row compare of lane 0 pipe 0 and lane 1 pipe 0 on bank 3
+       through row y1 stuck at "different"
+     - Requests for the same word are merged onto one port, so a bank with
+       at most two distinct words grants every request (plan, Pass-2
+       arbitration).
+     - The hub unit test's shared words on the second row, for every bank
+       and every pair of pipes. On the mutant 274 checks fail (seed 1). It
+       passes on the RTL in both simulators. At the top's ports the mutant
+       only adds denials and so moves the end of a render, which the
+       interface specification leaves free, so it survives the top bench.
+   * - 5, bit 17 of the pass-1 carry row set in the transform
+     - None. It is equivalent in every state reachable from reset.
+     - In pass 1 stage 7 keeps bits 13:0 of each product, which an added
+       2^17 cannot change. The carry register loads together with the
+       stage-6 register and its token, so a pass-2 vertex never sees a pass-1
+       carry.
+   * - 98, ``state == FULL`` inverted in lane 3's setup ``free``
+     - None. It is equivalent in every state reachable from reset.
+     - The mutant also frees the setup register in its half state, but a
+       load there needs a head that is not a second beat. The front end
+       sends the second beat of a pass-2 triangle in the broadcast slot
+       after the first (the coverage exclusion of ``smr_lane_setup``).
+   * - 103, ``done_pulse`` of the phase unit without reset
+     - None. It is equivalent in every state reachable from reset.
+     - It differs only at the edge at which the core reset asserts. The same
+       edge clears ``STATUS.DONE`` and ``irq`` and holds them until the
+       release, and from the next edge the read-out, whose ``tile_valid`` is
+       reset, keeps it low.
+   * - 108, camera bank 3's reset stage without reset
+     - None. It is equivalent in every state reachable from reset.
+     - The bank's port registers keep following their inputs in reset, so a
+       write pending at the reset edge still lands and the clear value is
+       written at address 0. The 512-cycle clear after every core reset
+       overwrites every word before the camera banks are read.
+
+The equivalences rest on these arguments and were not proved formally.
+The sign-off command's own proof did not finish on them, so they stay
+survivors in its count. With the new tests the top's mutants check gives
+28 of 30 and 17 of 20 in control on the same draw (bars 26 and 14). The
+lane's counts are unchanged (28 of 30, 20 of 20).
+
+You can run the hub unit test with ``tests/unit/hub/run.sh``, which builds
+it in Verilator and runs it there and in the simulator (``SIMULATOR``
+names the simulator's command). It is not part of CI.
+
 Not checked
 -----------
 
@@ -455,22 +526,11 @@ Not checked
   reset in mid-pass.
 * The lane's intake rate in pass 1, and in pass 2 for triangles with more
   than one pixel pair in its rows.
-* Mutants that survive, in the sign-off command's mutant runs on the RTL
-  with the rate changes (commit ``2b82215``). Top bench: 26 of 30 and 17 of
-  20 in control caught, both above the bars; the survivors are an inverted
-  bit of a lane's registered ``cfg_q_min`` (no case clamps fragments at
-  ``q_min`` with ``W_FAR`` above 64); bit 17 of a constant in the
-  transform's pass-2 carry row; bit 1 of the strip counter's value after a
-  pass end, not yet analysed; the reciprocal's upper clamp, which never
-  acts; and in control, the lane setup's FULL state inverted in its free
-  signal, ``done_pulse`` in the phase unit and a camera bank's reset
-  pipeline stage that lose their reset. Lane bench: 28 of 30 and 20 of 20
-  caught; the survivors are bit 0 of the last pair's mask held at 1 when a
-  packed pair takes the left pixel of its run
-  (``u_raster.behind_last_mask``), not yet analysed, and bit 0 of the
-  fragment's upper clamp constant (32,767 against 32,766), which only a
-  product of exactly 32,767 tells apart. None of these has a better test
-  yet.
+* Mutants that survive (see Mutants above), and in the lane bench bit 0 of
+  the last pair's mask held at 1 when a packed pair takes the left pixel of
+  its run (``u_raster.behind_last_mask``), not yet analysed, and bit 0 of
+  the fragment's upper clamp constant (32,767 against 32,766), which only a
+  product of exactly 32,767 tells apart.
 * The hub's priority saturation at 7, which now lies inside the hub: no
   run of either bench or of the hub unit test was checked to deny one lookup
   more than seven times.
