@@ -259,11 +259,13 @@ ci-bench:
 	$(MAKE) bench-mutants LEVEL=smr_lane
 	$(MAKE) bench-mutants LEVEL=smr_top
 
-# The lane to GDS and its views, the top placed on them, then equivalence,
-# the reset check, the scan shift and the lookup latency
+# The lane to GDS and its views, the top to GDS on them, each with its
+# floorplan check and its gates at placement and after routing, then
+# equivalence of the routed netlists, the reset check, the scan shift and
+# the lookup latency
 ci-flow:
-	$(MAKE) check-floorplan gate early final LEVEL=smr_lane
-	$(MAKE) check-floorplan check-floorplan-bad gate early LEVEL=smr_top
+	$(MAKE) check-floorplan gate early final gate-routed LEVEL=smr_lane
+	$(MAKE) check-floorplan check-floorplan-bad gate early final gate-routed LEVEL=smr_top
 	$(MAKE) equiv
 	$(MAKE) xcheck
 	$(MAKE) scan-flush

@@ -9,8 +9,8 @@ LATENCY_LIMIT = 7
 LATENCY_THREADS = 3
 LATENCY_BUILD = build/latency
 
-# Netlists of the placed levels, or with LATENCY_STAGE=6_final the routed ones
-LATENCY_STAGE = 3_place
+# Netlists of the routed levels, or with LATENCY_STAGE=3_place the placed ones
+LATENCY_STAGE = 6_final
 LATENCY_TOP_NETLIST = $(LATENCY_BUILD)/smr_top_$(LATENCY_STAGE).v
 LATENCY_LANE_NETLIST = $(LATENCY_BUILD)/smr_lane_$(LATENCY_STAGE).v
 LATENCY_LEFS = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef \

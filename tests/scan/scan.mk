@@ -1,9 +1,9 @@
 # Scan shift check
 
-# Netlists under check: the placed ones until the routed ones exist
+# Netlists under check: the routed ones
 SCAN_RESULTS = $(or $(BUILD),build)
-SCAN_LANE_NETLIST ?= $(SCAN_RESULTS)/smr_lane/results/3_place.v
-SCAN_TOP_NETLIST ?= $(SCAN_RESULTS)/smr_top/results/3_place.v
+SCAN_LANE_NETLIST ?= $(SCAN_RESULTS)/smr_lane/results/6_final.v
+SCAN_TOP_NETLIST ?= $(SCAN_RESULTS)/smr_top/results/6_final.v
 SCAN_BUILD ?= $(SCAN_RESULTS)/scan
 SCAN_TIMEOUT ?= 600
 
