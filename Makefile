@@ -41,7 +41,7 @@ LANE_VIEWS = $(BUILD)/smr_lane/views
 LANE_LEF = $(LANE_VIEWS)/smr_lane.lef
 LANE_LIB = $(LANE_VIEWS)/smr_lane_slow.lib
 
-.PHONY: all synth floorplan place cts route final check-floorplan check-floorplan-bad picture gate early bench bench-mutants model ci ci-bench ci-flow clean FORCE
+.PHONY: all synth floorplan place cts route final check-floorplan check-floorplan-bad picture gate early bench bench-mutants model handoff ci ci-bench ci-flow clean FORCE
 all: place
 
 # Content stamps: a stamp is rewritten only when the hashes of its inputs
@@ -227,6 +227,9 @@ include tools/xcheck.mk
 # Flat timing and clock skew across both levels, and the lookup latency
 include flow/timing.mk
 include tests/latency/latency.mk
+
+# Hand-off views of both levels
+include flow/handoff.mk
 
 # Scan shift through every chain of the netlists
 include tests/scan/scan.mk
