@@ -125,3 +125,15 @@ handoff-bad: $(HANDOFF_FILES)
 	@grep "FAIL" $(HANDOFF_BAD)/check.log
 	@test ! -e $(HANDOFF_BAD)/manifest.txt || { echo "handoff-bad: a manifest was written"; exit 1; }
 	@echo "handoff-bad: the check failed on the empty view, as it must"
+
+# Figures of the integration notes, from a checked hand-off and the runs
+# that made it (HANDOFF_RUN for the top, HANDOFF_LANE_RUN for the lane)
+HANDOFF_FIGURES = doc/integration_figures.rst
+.PHONY: handoff-table
+handoff-table: handoff
+	@test -n "$(HANDOFF_RUN)" -a -n "$(HANDOFF_LANE_RUN)" \
+		|| { echo "handoff-table: give HANDOFF_RUN and HANDOFF_LANE_RUN" >&2; exit 1; }
+	@$(PYTHON_EXE) flow/scripts/handoff_table.py --root $(HANDOFF) --run $(HANDOFF_RUN) --lane-run $(HANDOFF_LANE_RUN) \
+		--keepout $(HANDOFF_KEEPOUT_smr_top) --corners "$(HANDOFF_CORNERS)" > $(HANDOFF_FIGURES).new
+	@mv $(HANDOFF_FIGURES).new $(HANDOFF_FIGURES)
+	@echo "handoff-table: wrote $(HANDOFF_FIGURES)"
