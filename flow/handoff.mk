@@ -42,6 +42,8 @@ handoff_files = $(addprefix $(HANDOFF)/$(1)/$(1),.gds .lef .v .pg.v \
 HANDOFF_FILES = $(foreach level,$(HANDOFF_LEVELS),$(call handoff_files,$(level)))
 
 # Session of the router on one level's routed database
+# FLOW_SHIFT_PATHS stays unset, so that the functional constraints hold
+# scan_en low as sign-off's functional mode does.
 handoff_run = mkdir -p $(HANDOFF_LOGS) && env -u FLOW_SHIFT_PATHS HANDOFF_DESIGN=$(1) HANDOFF_THREADS=$(HANDOFF_THREADS) \
 	HANDOFF_DB=$(BUILD)/$(1)/results/6_final.odb $(3) $(PNR_CMD) flow/scripts/$(2).tcl > $(HANDOFF_LOGS)/$(4).log 2>&1 \
 	&& grep "^$(2):" $(HANDOFF_LOGS)/$(4).log \
@@ -78,9 +80,10 @@ $(HANDOFF)/$(1)/$(1).%.sdc: flow/sdc/$(1).%.sdc $(BUILD)/$(1)/results/6_final.gd
 		HANDOFF_SPEF_FAST=$(BUILD)/$(1)/results/6_final_fast.spef,$(1).$$*.sdc)
 endef
 
-# Parasitics and timing view of one level at one corner, each in a session
-# of its own: with several corners loaded, the fast view took the slow
-# corner's clock-to-output and would hide hold misses at the next level
+# Parasitics and timing view of one level at one corner
+# Each timing view is written in a session of its own. With several corners
+# loaded, a fast view gets the slow corner's delays and hides hold misses at
+# the next level.
 define handoff_corner
 $(HANDOFF)/$(1)/$(1)_$(2).spef: $(BUILD)/$(1)/results/6_final_$(2).spef
 	@mkdir -p $$(@D)
