@@ -56,6 +56,9 @@ def read_liberty(path):
         text = handle.read()
     text = re.sub(r"/\*.*?\*/", " ", text, flags=re.S).replace("\\\n", " ")
     tokens = TOKEN.findall(text)
+    leftover = TOKEN.sub("", text).split()
+    if leftover:
+        raise ValueError(f"{path}: cannot read '{leftover[0]}'")
     root = Group("file", [])
     stack = [root]
     position = 0
