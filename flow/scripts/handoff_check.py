@@ -293,6 +293,7 @@ def check_lef(path, level, rules, keepout):
     signals = {name: pin for name, pin in macro["pins"].items() if pin["use"] not in ("POWER", "GROUND")}
     supplies = {name: pin for name, pin in macro["pins"].items() if pin["use"] in ("POWER", "GROUND")}
     counts = {}
+    misplaced = {}
     for name, pin in sorted(signals.items()):
         if not pin["rects"]:
             fail(f"{path}: pin {name} has no shape")
@@ -300,9 +301,11 @@ def check_lef(path, level, rules, keepout):
         sides = {side for layer, rect in pin["rects"] for side in side_of(rect, width, height)}
         want = expected_side(name, rules)
         if want not in sides:
-            fail(f"{path}: pin {name} lies on {sorted(sides) or 'no edge'}, not on the {want} edge")
+            misplaced.setdefault((want, ", ".join(sorted(sides)) or "no edge"), []).append(name)
             continue
         counts[want] = counts.get(want, 0) + 1
+    for (want, found), names in sorted(misplaced.items()):
+        fail(f"{path}: {len(names)} pins on {found}, not on the {want} edge: {summary(names)}")
     say(f"{level} LEF: {width} x {height} um, {len(signals)} signal pins, "
         + ", ".join(f"{count} {side}" for side, count in sorted(counts.items())))
     for use in ("POWER", "GROUND"):
@@ -312,6 +315,7 @@ def check_lef(path, level, rules, keepout):
         layers = sorted({layer for layer, rect in pin["rects"]})
         say(f"{level} LEF: supply {name} ({pin['use'].lower()}), {len(pin['rects'])} shapes on {', '.join(layers)}")
     if keepout > 0:
+        before = len(failures)
         box = (width - keepout, height - keepout, width, height)
         for layer in ("met1", "met2", "met3"):
             if not any(shape == layer and all(abs(a - b) < 0.005 for a, b in zip(rect, box)) for shape, rect in macro["obstructions"]):
@@ -320,7 +324,8 @@ def check_lef(path, level, rules, keepout):
                   if rect[2] > box[0] and rect[3] > box[1]]
         if inside:
             fail(f"{path}: pins in the keep-out: {', '.join(sorted(inside)[:5])}")
-        say(f"{level} LEF: keep-out ({box[0]:.2f}, {box[1]:.2f}) to ({box[2]:.2f}, {box[3]:.2f}) blocked on met1 to met3, no pins in it")
+        if len(failures) == before:
+            say(f"{level} LEF: keep-out ({box[0]:.2f}, {box[1]:.2f}) to ({box[2]:.2f}, {box[3]:.2f}) blocked on met1 to met3, no pins in it")
     return macro
 
 
@@ -394,11 +399,11 @@ def check_liberty(paths, level, macro, constant, setup_only, netlist, corners):
     # Compare the corners on the worst clock-to-output and on each output
     if len(figures) == len(corners):
         worst_out = [max(figures[corner]["outputs"].values()) for corner in corners]
-        order = " > ".join(f"{corner} {value:.3f}" for corner, value in zip(corners, worst_out))
+        order = ", ".join(f"{corner} {value:.3f}" for corner, value in zip(corners, worst_out))
         if not all(earlier > later for earlier, later in zip(worst_out, worst_out[1:])):
             fail(f"{level}: worst clock to output is not ordered slow to fast: {order} ns")
         else:
-            say(f"{level}: worst clock to output {order} ns")
+            say(f"{level}: worst clock to output falls from corner to corner: {order} ns")
         common = set.intersection(*(set(figures[corner]["outputs"]) for corner in corners))
         unordered = [name for name in common
                      if not all(figures[a]["outputs"][name] > figures[b]["outputs"][name] for a, b in zip(corners, corners[1:]))]
