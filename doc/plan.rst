@@ -780,3 +780,88 @@ global routing could not finish (r31). The rows outside the blocks make
 target is missed: the channels, a front-end band of 700 um and an avenue
 of 400 um, which global routing needs, leave more free rows than the cells
 fill.
+
+Outline at RTL freeze
+~~~~~~~~~~~~~~~~~~~~~
+
+The specification's outline for the top is at most 12.6 mm2, with a width
+over height of 0.87 to 1.15, and at most 1.30 mm2 for the lane. It follows
+from the measured areas:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Block
+     - Area
+   * - Four lanes at 60%
+     - 4 x 1.278 mm2 = 5.111 mm2
+   * - Twelve SRAMs with halos of 40 um
+     - 12 x 763.1 x 496.54 um = 4.547 mm2
+   * - Keep-out
+     - 0.1225 mm2
+   * - Free area for the top's 1.465 mm2 of placed cells at 55%
+     - 2.663 mm2
+   * - Sum
+     - 12.44 mm2, about 3.53 mm a side
+
+The free area is what the die leaves after the lanes, the SRAMs, their
+halos and the keep-out. Every strip and channel in it counts, so routing
+space is only free where it is also filled with cells. An SRAM's halo
+takes no rows and carries the wires along its pin faces.
+
+The SRAM's pins sit on its two long edges: port 0 (``din0``, ``dout0``,
+``wmask0`` and part of ``addr0``) on the south face and port 1 (``dout1``
+and part of ``addr1``) on the north face, with the rest of each port's
+address and control near one end of the short edges. Both ports read in
+pass 2, so each bank needs both of its long faces served. With unrotated
+banks the faces run east to west, so the wires along them run east to west
+as well, and the hub that they reach is a north-to-south spine.
+
+The top is laid out from west to east as follows:
+
+* two columns of six banks, unrotated, R0 and MX in turn from the south,
+  so that two port 1 faces meet above each even row and two port 0 faces
+  above each odd row. The strips between the rows run east into the spine.
+  A strip between port 0 faces carries about 320 nets (two faces of each
+  column), a strip between port 1 faces about 170, and the strips at the
+  core's edges about 160, so the height that the banks leave is shared
+  out as two units to each port 0 strip and one unit to every other strip;
+* the hub spine, which holds the crossbar, the arbiters and the hub's
+  request and return registers;
+* the four lanes in one column, 20 um apart, all in orientation R0, with
+  their crossbar faces west toward the spine and their setup faces east;
+* the front-end band, which holds the front end, the AXI registers, the
+  control and the per-lane copies of the broadcast register, each beside
+  its own lane. The keep-out stands in its north-east corner.
+
+No top net runs through the channels between the lanes, which take no
+rows. A lane blocks met1 to met4, so the nets between the band and the
+spine (control, the result counters, the tile stream, scan and resets)
+cross the lanes on met5, which runs east to west.
+
+The lane's height is a quarter of the lane column, 847 um less its share
+of the channels, and its width follows from its area at 60%: 1,510.18 x
+845.92 um (1.278 mm2). The lane column sets the core's height, 3,457 um.
+The six bank rows with their halos take 2,979 um of it, which leaves 478 um
+for the strips' rows, a unit of 53 um. The banks, the spine and the lanes
+take 3,147 um of the width. The band and the spine share what the
+specification's die area leaves: at 12.6 mm2, 577 um.
+
+The bank controllers' registers (cycles 2 and 4 of the lookup schedule)
+stand in the strips beside their banks, and the hub's request and return
+registers (cycles 1 and 5) in the spine. The farthest path of the
+schedule, from the spine to the outer column's far end, is about 3.4 mm
+along the spine and 1.5 mm along a strip.
+
+Known risks of this outline, to be answered with figures from placement
+and global routing:
+
+* the front end needs about 2.0 mm2 at 55%, and a band of 477 um beside
+  the keep-out gives it 1.53 mm2, while the strips and the spine give the
+  hub about 1.45 mm2 against its 0.67 mm2, so the die area and the
+  utilization can only both be met if the hub's share of the free area
+  shrinks;
+* every lane-to-bank path of the crossbar runs along the spine, and the
+  spine's vertical tracks carry it;
+* the nets that cross the lanes on met5 have no rows for repeaters over
+  1.5 mm.

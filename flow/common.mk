@@ -21,26 +21,10 @@ export PDN_TCL = flow/scripts/pdn.tcl
 export POST_FLOORPLAN_TCL = flow/scripts/scan_swap.tcl
 export POST_GLOBAL_PLACE_TCL = flow/scripts/scan_stitch.tcl
 export FLOW_SHIFT_PATHS = 1
+# Macro halos and the channels between lanes. An SRAM's halo takes no
+# rows, so the halos carry the wires along the strips between the banks.
 export MACRO_HALO = 40
 export LANE_CHANNEL = 20
-# Routing channel between the bank columns of the top, where the wires of
-# the upper banks climb: an SRAM blocks met1 to met4, and met2 and met4 are
-# the only vertical layers. With the two halos of 40 um between columns,
-# global routing of r31 found 1,802 nets crossing the foot of the bank rows
-# against 1,219 vertical tracks, and with 240 um channels and the bank
-# controllers beside their banks (r32) the channel between the shadow
-# columns still overflowed (runs/r32_bank_channels.rst). The controllers
-# now stand in the avenue, so that only the SRAMs' pins climb, about 1,300
-# nets at the foot of the bank rows at about 2.5 tracks a micron; channels
-# of 340 um, free of rows, give the four vertical channels 760 um. The
-# lane's width follows, since the lane row is as wide as the bank columns.
-export BANK_CHANNEL = 340
-# The same, between the outer bank columns and the die's west and east
-# edges: with a halo of 40 um there, r33 overflowed at the west edge of the
-# shadow banks, whose west faces hold port 0's address and control pins
-export BANK_EDGE = 100
-# Strip of rows between the facing pin faces of a pair of banks
-export STRIP_WIDTH = 26
 
 # Placement
 export GPL_TIMING_DRIVEN = 1

@@ -1,15 +1,15 @@
 # Lane placement region
 
 # The FIFO's control registers meet the late bcast_valid and drive the
-# registered bcast_ready, both at the south face. Left free, they sat by
+# registered bcast_ready, both at the setup face. Left free, they sat by
 # the middle of the FIFO, 1.2 mm from their pins, and the routed lane of
 # r23 missed by 0.25 ns at bcast_ready. They are held in a strip along the
-# south edge for the whole flow.
+# east edge, where the setup face now stands, for the whole flow.
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set region [odb::dbRegion_create $block fifo_control]
-odb::dbBox_create $region [$core xMin] [$core yMin] [$core xMax] [expr {[$core yMin] + round(120 * $dbu)}]
+odb::dbBox_create $region [expr {[$core xMax] - round(120 * $dbu)}] [$core yMin] [$core xMax] [$core yMax]
 set members 0
 foreach inst [$block getInsts] {
     if {[regexp {^u_fifo\.(count|stored|ready|head_valid|write_ptr|read_ptr)} [$inst getName]]} {
@@ -17,4 +17,4 @@ foreach inst [$block getInsts] {
         incr members
     }
 }
-puts "lane_regions: $members FIFO control registers held along the south edge"
+puts "lane_regions: $members FIFO control registers held along the east edge"

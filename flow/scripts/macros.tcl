@@ -68,75 +68,62 @@ proc place_with_halo {inst x y orient halo_x halo_y} {
 }
 
 set sram sky130_sram_2kbyte_1rw1r_32x512_8
+set row_height 2.72
+set site_width 0.46
+proc snap {value pitch} { expr {round($value / $pitch) * $pitch} }
 
-# Banks stand two halos apart, but rows are cut only close to them, so the
-# bank controllers can sit beside the pin faces
-set row_halo $::env(SRAM_ROW_HALO)
+# Banks keep their whole halo free of rows, so that the halos carry the
+# strips' through wires
 set sram_master [[ord::get_db] findMaster $sram]
-set sram_short [expr {double([$sram_master getHeight]) / $dbu}]
-set sram_long [expr {double([$sram_master getWidth]) / $dbu}]
 
-# Lanes in one row above the front end, all in the same orientation
+# Lanes stacked in a column east of the spine, all in the same orientation,
+# setup faces east toward the front end and crossbar faces west toward the
+# spine; the channels between them take no rows
 set lanes [macros_of smr_lane {u_lane([0-9]+)$}]
 if {[llength $lanes] != 4} { error "macros: found [llength $lanes] lanes" }
+set bank_block [expr {2 * ($sram_long + 2 * $halo) + $column_gap}]
+set lane_x [snap [expr {$core_lx + $bank_block + $spine + $lane_halo}] $site_width]
 set index 0
 foreach lane $lanes {
-    set x [expr {$core_lx + $index * ($lane_width + $channel)}]
-    place_with_halo $lane $x [expr {$core_ly + $front_end + $lane_halo}] R0 [expr {$channel / 2}] $lane_halo
+    set y [expr {$core_ly + $lane_halo + $index * ($lane_height + $channel)}]
+    place_with_halo $lane $lane_x $y R0 $lane_halo $lane_halo
+    if {$index < 3} {
+        cut_rows_in $lane_x [expr {$y + $lane_height}] [expr {$lane_x + $lane_width}] [expr {$y + $lane_height + $channel}]
+    }
     incr index
 }
 
-# Shadow banks in two columns of four rows above the hub avenue,
-# unrotated and mirrored in pairs, so facing port faces share a strip. A
-# rotated bank's pins are met4 stubs across the met4 tracks, which the
-# router cannot enter (no access point on any pin of the rotated banks, r12).
+# Banks in two columns of six rows, unrotated, MX and R0 in turn from the
+# bottom, so that port 0 faces meet in the strips above the even rows and
+# port 1 faces in the strips above the odd rows, and the edge strips take
+# port 1 faces. A rotated bank's pins are met4 stubs across the met4
+# tracks, which the router cannot enter (no access point on any pin of the
+# rotated banks, r12). The shadow banks take the column beside the spine
+# and the middle rows of the outer one, the camera banks the outer
+# column's end rows.
 set shadow [macros_of $sram {u_shadow([0-9]+)\.}]
 if {[llength $shadow] != 8} { error "macros: found [llength $shadow] shadow banks" }
-foreach bank $shadow number {0 1 2 3 4 5 6 7} {
-    set column [expr {$number % 2}]
-    set row [expr {$number / 2}]
-    set x [expr {$core_lx + $bank_edge + $column * $column_pitch}]
-    set y [expr {$core_uy - $strip - $halo - $sram_short - (3 - $row) * $row_pitch}]
-    set orient [expr {$row % 2 ? "R0" : "MX"}]
-    place_with_halo $bank $x $y $orient $row_halo $row_halo
-    set shadow_x$column $x
-    if {$row == 0} { set shadow_bottom $y }
-}
-
-# Camera banks in a column under the keep-out, mirrored in pairs so that
-# facing port faces share a strip
 set camera [macros_of $sram {u_camera([0-9]+)\.}]
 if {[llength $camera] != 4} { error "macros: found [llength $camera] camera banks" }
-set x [expr {$core_lx + $bank_edge + 2 * $column_pitch}]
-set top [expr {$die_uy - $keepout - $strip - $halo - $sram_short}]
-foreach bank $camera number {0 1 2 3} {
-    set y [expr {$top - (3 - $number) * ($sram_short + 2 * $halo + $strip)}]
-    set orient [expr {$number % 2 ? "R0" : "MX"}]
-    place_with_halo $bank $x $y $orient $row_halo $row_halo
-    if {$number == 0} { set camera_bottom $y }
-}
-set camera_x $x
-
-# The channels between the bank columns and at the ends of the row carry
-# routing only: no rows from the foot of the lower column's halo to the
-# core's top edge, so that placement leaves their vertical tracks to the
-# wires of the upper banks
-set columns [list $shadow_x0 $shadow_x1 $camera_x]
-set bottoms [list $shadow_bottom $shadow_bottom $camera_bottom]
-set channels [list [list $core_lx $shadow_x0 $shadow_bottom]]
-foreach left {0 1} {
-    set right [expr {$left + 1}]
-    lappend channels [list [expr {[lindex $columns $left] + $sram_long}] [lindex $columns $right] \
-        [expr {min([lindex $bottoms $left], [lindex $bottoms $right])}]]
-}
-lappend channels [list [expr {$camera_x + $sram_long}] $core_ux $camera_bottom]
-foreach channel $channels {
-    lassign $channel from to bottom
-    set lx [expr {$from == $core_lx ? $core_lx : $from + $row_halo}]
-    set ux [expr {$to == $core_ux ? $core_ux : $to - $row_halo}]
-    set ly [expr {$bottom - $halo}]
-    cut_rows_in $lx $ly $ux $core_uy
-    puts [format "macros: routing channel (%.2f, %.2f) to (%.2f, %.2f)" $lx $ly $ux $core_uy]
+set inner_x [snap [expr {$core_lx + $halo + $sram_long + 2 * $halo + $column_gap}] $site_width]
+set outer_x [snap [expr {$core_lx + $halo}] $site_width]
+set slots [list \
+    [list $outer_x [lindex $camera 0]] [list $inner_x [lindex $shadow 0]] \
+    [list $outer_x [lindex $camera 1]] [list $inner_x [lindex $shadow 1]] \
+    [list $outer_x [lindex $shadow 6]] [list $inner_x [lindex $shadow 2]] \
+    [list $outer_x [lindex $shadow 7]] [list $inner_x [lindex $shadow 3]] \
+    [list $outer_x [lindex $camera 2]] [list $inner_x [lindex $shadow 4]] \
+    [list $outer_x [lindex $camera 3]] [list $inner_x [lindex $shadow 5]]]
+set strips [list 1 5 2 5 2 5 1]
+set y [expr {$core_ly + $strip_unit}]
+foreach row {0 1 2 3 4 5} {
+    set bank_y [snap [expr {$y + $halo}] $row_height]
+    set orient [expr {$row % 2 ? "R0" : "MX"}]
+    foreach slot [lrange $slots [expr {2 * $row}] [expr {2 * $row + 1}]] {
+        lassign $slot x bank
+        place_with_halo $bank $x $bank_y $orient $halo $halo
+    }
+    set y [expr {$y + $sram_short + 2 * $halo + [lindex $strips [expr {$row + 1}]] * $strip_unit}]
 }
 
 # Keep-out in the north-east corner: no rows, no placement and no routing

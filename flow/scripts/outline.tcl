@@ -55,14 +55,11 @@ set margin_y [expr {2 * $row_height}]
 
 if {$level eq "smr_lane"} {
 
-    # Lane: width from the three bank columns above the lane row (an
-    # unrotated SRAM of 683.1 um, a routing channel at each end of the row
-    # and between the columns), height from the area
-    set bank_row [expr {3 * 683.1 + 2 * [setting BANK_EDGE] + 2 * [setting BANK_CHANNEL]}]
-    set channel [setting LANE_CHANNEL]
-    set width [expr {($bank_row - 3 * $channel) / 4}]
-    set core_width [expr {floor(($width - 2 * $margin_x) / $site_width) * $site_width}]
-    set core_height [snap_up [expr {$placed_area / $utilization / $core_width}] $row_height]
+    # Lane: height from the top's lane column, four lanes and three
+    # channels high, width from the area
+    set die_height [setting LANE_HEIGHT]
+    set core_height [expr {floor(($die_height - 2 * $margin_y) / $row_height) * $row_height}]
+    set core_width [snap_up [expr {$placed_area / $utilization / $core_height}] $site_width]
     set die_width [expr {$core_width + 2 * $margin_x}]
     set die_height [expr {$core_height + 2 * $margin_y}]
     set core "$margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]"
@@ -80,51 +77,48 @@ if {$level eq "smr_lane"} {
     set halo [setting MACRO_HALO]
     set keepout [setting KEEPOUT_SIZE]
     set channel [setting LANE_CHANNEL]
-    set front_end [snap_up [setting FRONT_END_HEIGHT] $row_height]
-    set avenue [snap_up [setting AVENUE_HEIGHT] $row_height]
-
-    # Three bank columns stand above the lane row: two of shadow banks and
-    # the camera column, unrotated, with routing channels between the
-    # columns and at the ends of the row, so that the lane row is as wide
-    # as they are
-    set lane_row [expr {4 * $lane_width + 3 * $channel}]
-    set bank_channel [setting BANK_CHANNEL]
-    set column_pitch [expr {$sram_long + $bank_channel}]
-    set bank_edge [setting BANK_EDGE]
-    set bank_row [expr {3 * $sram_long + 2 * $bank_edge + 2 * $bank_channel}]
-    if {abs($lane_row - $bank_row) > 10} { error "outline: lane row $lane_row um does not match three bank columns of $bank_row um" }
-    set strip [setting STRIP_WIDTH]
-
-    # Banks in four rows a column, mirrored in pairs, so that facing port
-    # faces share a strip; a strip under the core's top edge and one under
-    # the keep-out
-    set row_pitch [expr {$sram_short + 2 * $halo + $strip}]
-    set shadow_height [expr {4 * $row_pitch}]
-    set camera_height [expr {$shadow_height + $keepout}]
-    set core_width [snap_up [expr {max($lane_row, $bank_row)}] $site_width]
-
-    # Fixed areas inside the core: banks and lanes with their halos, the
-    # channels between the lanes and the keep-out
     set lane_halo 5.44
-    set bank_area [expr {($sram_short + 2 * $halo) * ($sram_long + 2 * $halo)}]
-    set lane_area [expr {$lane_row * ($lane_height + 2 * $lane_halo)}]
-    set fixed [expr {12 * $bank_area + $lane_area + $keepout * $keepout}]
 
-    # The front-end band, the hub avenue below the camera column and the
-    # camera column under the keep-out set the height; below the shadow
-    # columns the avenue is taller by the keep-out
-    set core_height [snap_up [expr {$front_end + $lane_height + 2 * $lane_halo + $avenue + $camera_height}] $row_height]
+    # Lane column: four lanes stacked with their setup faces east and their
+    # crossbar faces west; it sets the core's height
+    set lane_column [expr {4 * $lane_height + 3 * $channel + 2 * $lane_halo}]
+    set core_height [snap_up $lane_column $row_height]
+
+    # Bank block west of the hub spine: two columns of six banks, unrotated
+    # and mirrored in pairs, so that facing pin faces share a strip that runs
+    # east into the spine. From the SRAM's LEF, 87 signal pins lie by a
+    # bank's port 0 face and 36 by its port 1 face, so a strip between two
+    # port 0 faces carries about 348 nets, one between two port 1 faces 144
+    # and one at the core's edge, which takes port 1 faces, 72. The core
+    # height left over by the banks and their halos goes to the strips' rows
+    # in those shares: five units to each port 0 strip, two to each port 1
+    # strip between the rows and one to each edge strip.
+    set bank_pitch [expr {$sram_short + 2 * $halo}]
+    set strip_unit [expr {($core_height - 6 * $bank_pitch) / 21.0}]
+    if {$strip_unit < 5} { error "outline: strips of $strip_unit um between the banks" }
+    set column_gap [setting BANK_COLUMN_GAP]
+    set bank_block [expr {2 * ($sram_long + 2 * $halo) + $column_gap}]
+
+    # Spine and front-end band
+    set spine [setting SPINE_WIDTH]
+    set front_end [setting FRONT_END_WIDTH]
+    set core_width [snap_up [expr {$bank_block + $spine + $lane_width + 2 * $lane_halo + $front_end}] $site_width]
+
+    # Fixed areas: banks with their halos, lanes, keep-out
+    set bank_area [expr {12 * ($sram_short + 2 * $halo) * ($sram_long + 2 * $halo)}]
+    set lane_area [expr {4 * $lane_width * $lane_height}]
     set die_width [expr {$core_width + 2 * $margin_x}]
     set die_height [expr {$core_height + 2 * $margin_y}]
     set core "$margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]"
+    set free_area [expr {$die_width * $die_height - $bank_area - $lane_area - $keepout * $keepout}]
 
-    set shape [dict create die_width $die_width die_height $die_height strip $strip \
-        front_end $front_end avenue $avenue row_pitch $row_pitch lane_row $lane_row column_pitch $column_pitch bank_channel $bank_channel bank_edge $bank_edge sram_long $sram_long \
-        lane_width $lane_width lane_height $lane_height lane_halo $lane_halo halo $halo keepout $keepout \
-        channel $channel]
-    set free_area [expr {$core_width * $core_height - $fixed}]
-    puts [format "outline: strips %.2f um, front end %.2f um, avenue %.2f um, free area %.0f um2 (%.1f%% used)" \
-        $strip $front_end $avenue $free_area [expr {100 * $placed_area / $free_area}]]
+    set shape [dict create die_width $die_width die_height $die_height \
+        sram_long $sram_long sram_short $sram_short halo $halo keepout $keepout channel $channel \
+        lane_width $lane_width lane_height $lane_height lane_halo $lane_halo \
+        strip_unit $strip_unit column_gap $column_gap spine $spine front_end $front_end]
+    puts [format "outline: strip unit %.2f um, spine %.2f um, front end %.2f um, free area %.0f um2 (%.1f%% used), die %.3f mm2, aspect %.3f" \
+        $strip_unit $spine $front_end $free_area [expr {100 * $placed_area / $free_area}] \
+        [expr {$die_width * $die_height / 1e6}] [expr {$die_width / $die_height}]]
 }
 
 dict set shape margin_x $margin_x

@@ -14,23 +14,20 @@ set die [[ord::get_db_block] getDieArea]
 
 if {$::env(DESIGN_NAME) eq "smr_lane"} {
 
-    # Setup and test pins face the front end, crossbar pins face the hub
-    set south [port_names {clk rst_n scan_* lane_id* cfg_* bcast_*}]
-    set north [port_names {lookup_open lk_* dp_* wr_* lane_eop}]
-    set_io_pin_constraint -region bottom:* -pin_names $south
-    set_io_pin_constraint -region top:* -pin_names $north
-    puts "pins: [llength $south] south, [llength $north] north"
+    # Setup and test pins face the front end on the east, crossbar pins
+    # face the hub spine on the west
+    set east [port_names {clk rst_n scan_* lane_id* cfg_* bcast_*}]
+    set west [port_names {lookup_open lk_* dp_* wr_* lane_eop}]
+    set_io_pin_constraint -region right:* -pin_names $east
+    set_io_pin_constraint -region left:* -pin_names $west
+    puts "pins: [llength $east] east, [llength $west] west"
 
 } else {
 
-    # Tile stream on the east edge beside the hub avenue, where the
-    # read-out ends; all else south
-    source $::env(OUTLINE_DIR)/outline.tcl
-    dict with ::outline {}
+    # Tile stream at the south end of the east edge, all else south
     set core [[ord::get_db_block] getCoreArea]
-    set lane_top [expr {[$core yMin] / $dbu + $front_end + $lane_height + 2 * $lane_halo}]
     set east [port_names {tile_*}]
-    set_io_pin_constraint -region [format "right:%.0f-%.0f" [expr {$lane_top + 20}] [expr {$lane_top + $avenue + $halo}]] -pin_names $east
+    set_io_pin_constraint -region right:100-700 -pin_names $east
 
     # Scan ports of the top's own chains, which nothing reads yet, each
     # pair in its chain's column of the south edge

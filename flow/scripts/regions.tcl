@@ -1,13 +1,12 @@
 # Placement regions
 
 # The front end holds most of the top's logic. Left to itself, the placer
-# spreads its adder trees up the strips beside the banks, 2 mm from its own
-# registers. During global placement the front end, the AXI registers, the
-# control and the clock and reset unit are held in the band below the
-# lanes, next to their pins and the lanes' broadcast pins, and the hub's
-# depth paths in the avenue between the lanes' north pins and the banks,
-# which they otherwise left for a corner of the die. The regions go again
-# after global placement, so repair and legalization are free.
+# spreads its adder trees into the strips between the banks, 2 mm from its
+# own registers. During global placement the front end, the AXI registers,
+# the control and the clock and reset unit are held in the band east of the
+# lanes, against the lanes' setup faces, and the hub west of the lanes, in
+# the spine and the strips between the banks. The regions go again after
+# global placement, so repair and legalization are free.
 source $::env(OUTLINE_DIR)/outline.tcl
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -77,12 +76,10 @@ proc collect {include exclude {seeds {}}} {
 }
 proc um {value} { expr {double($value) / [[ord::get_db_tech] getDbUnitsPerMicron]} }
 
-# South logic, with the south port buffers
-# The hub's result counters (cycles and fragments of a render) join them,
-# beside the AXI registers that read them: from the avenue their 64 bits
-# crossed the lane row in the 20 um channels between the lanes (r33). Their
-# reset register comes too: sharing the phase unit's, the reset crossed the
-# lane row twice and missed recovery at sign-off of r39 and r42.
+# Front-end logic, with the south port buffers
+# The hub's result counters join it, beside the AXI registers that read
+# them, with their own reset register: sharing the phase unit's, the reset
+# crossed the lanes twice and missed recovery at sign-off of r39 and r42.
 set members [collect {^u_(front_end|axi_regs|control|clock_reset)\.|^g_lane_reset|^u_hub\.u_count_reset\.|^u_hub\.u_phase\.(fragment_total_q|cycle_total_q|low_full_q|last_write_q|fragments|cycles|u_fragment_gate|u_cycle_gate|u_last_write_gate|u_result_gate)} {^$}]
 set buffers 0
 foreach bterm [$block getBTerms] {
@@ -97,57 +94,40 @@ foreach bterm [$block getBTerms] {
     }
 }
 
-# Band below the lanes and block below the camera column
-set camera_y [$core yMax]
-set shadow_y [$core yMax]
-set lane_bottom [$core yMax]
-set lane_y [$core yMin]
+# Lane column
+set lane_west [$core xMax]
+set lane_east [$core xMin]
 foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "smr_lane"} continue
     set box [$inst getBBox]
-    if {[string match u_hub.u_camera*.u_sram.* [$inst getName]]} { set camera_y [expr {min($camera_y, [$box yMin])}] }
-    if {[string match u_hub.u_shadow*.u_sram.* [$inst getName]]} { set shadow_y [expr {min($shadow_y, [$box yMin])}] }
-    if {[[$inst getMaster] getName] eq "smr_lane"} {
-        set lane_bottom [expr {min($lane_bottom, [$box yMin])}]
-        set lane_y [expr {max($lane_y, [$box yMax])}]
-    }
+    set lane_west [expr {min($lane_west, [$box xMin])}]
+    set lane_east [expr {max($lane_east, [$box xMax])}]
 }
 
 # Leave a channel along the lanes' pin faces for the buffers that repair
 # puts on the broadcast and lookup buses. Without it the band was full when
-# repair came, and the legalizer moved those buffers into the avenue, 1.5 mm
-# from their wires.
+# repair came, and the legalizer moved those buffers 1.5 mm from their
+# wires (r26).
 set pin_channel [expr {round(30 * $dbu)}]
-set band_top [expr {$lane_bottom - $pin_channel}]
+set lane_halo_dbu [expr {round($lane_halo * $dbu)}]
 
-set region [odb::dbRegion_create $block south_logic]
-odb::dbBox_create $region [$core xMin] [$core yMin] [$core xMax] $band_top
+set region [odb::dbRegion_create $block front_end_band]
+odb::dbBox_create $region [expr {$lane_east + $lane_halo_dbu + $pin_channel}] [$core yMin] [$core xMax] [$core yMax]
 dict for {name inst} $members { $region addInst $inst }
-puts [format "regions: south logic, %d cells with %d port buffers, band to %.1f um" \
-    [dict size $members] $buffers [um $band_top]]
+puts [format "regions: front-end band, %d cells with %d port buffers, east of x %.1f um" \
+    [dict size $members] $buffers [um [expr {$lane_east + $lane_halo_dbu + $pin_channel}]]]
 
-# The hub in the avenue, above the lanes' pin channel, with the bank
-# controllers: held beside their banks (r27 to r32), their request and
-# lookup buses, about 260 nets a shadow bank, climbed the channels between
-# the bank columns, which overflowed; from the avenue only the SRAMs' own
-# pins climb. The strips between the banks keep their rows for the buffers
-# beside the SRAMs' pins.
+# The hub in the spine and the strips, with the bank controllers beside
+# their banks and the lookup pipeline between the banks and the lanes'
+# crossbar faces
 set members [collect {^u_hub\.} {u_sram\.u_macro$}]
-# Below the shadow columns the avenue reaches up to the banks, which stand
-# higher than the camera column by the keep-out.
-set avenue_bottom [expr {$lane_y + $pin_channel}]
-set avenue_top [expr {$camera_y - round($halo * $dbu)}]
-set shadow_top [expr {$shadow_y - round($halo * $dbu)}]
-set shadow_right [expr {[$core xMin] + round(($bank_edge + $column_pitch + $sram_long + $bank_channel / 2) * $dbu)}]
-
-set region [odb::dbRegion_create $block avenue]
-odb::dbBox_create $region [$core xMin] $avenue_bottom [$core xMax] $avenue_top
-odb::dbBox_create $region [$core xMin] $avenue_top $shadow_right $shadow_top
+set region [odb::dbRegion_create $block hub]
+odb::dbBox_create $region [$core xMin] [$core yMin] [expr {$lane_west - $lane_halo_dbu - $pin_channel}] [$core yMax]
 dict for {name inst} $members { $region addInst $inst }
-puts [format "regions: avenue, %d cells, from y %.1f to %.1f um, below the shadow columns to %.1f um" \
-    [dict size $members] [um $avenue_bottom] [um $avenue_top] [um $shadow_top]]
+puts [format "regions: hub, %d cells, west of x %.1f um" [dict size $members] [um [expr {$lane_west - $lane_halo_dbu - $pin_channel}]]]
 
 # Cells that no region took: with the region that most of their neighbours
-# are in, else the avenue. These are mostly the request logic between the
+# are in, else the hub. These are mostly the request logic between the
 # hub's registers and the bank controllers' port registers.
 proc neighbour_region {inst} {
     set votes {}
@@ -180,5 +160,5 @@ foreach pass {1 2 3} {
     }
     set loose $left
 }
-foreach inst $loose { [$block findRegion avenue] addInst $inst }
-puts "regions: $placed loose cells joined their neighbours' regions, [llength $loose] the avenue"
+foreach inst $loose { [$block findRegion hub] addInst $inst }
+puts "regions: $placed loose cells joined their neighbours' regions, [llength $loose] the hub"

@@ -12,7 +12,7 @@ source flow/scripts/pre_global_route.tcl
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set buffer_master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_4]
-set halo [expr {round($::env(SRAM_ROW_HALO) * $dbu)}]
+set halo [expr {round($::env(MACRO_HALO) * $dbu)}]
 set row_height [[lindex [$block getRows] 0] getSite]
 set row_height [$row_height getHeight]
 

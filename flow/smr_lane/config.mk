@@ -7,9 +7,11 @@ include flow/common.mk
 
 # Floorplan
 # The lane is 60% full once placed. Taps and repair added 5% to the
-# synthesized area in the first placed run. The lane's width follows the
-# three bank columns above the lane row, with channels of 20 um between the
-# lanes; its height follows from the area.
+# synthesized area in the first placed run. Four lanes stand in one column
+# of the top, so the lane's height is a quarter of the top's lane column
+# less the channels of 20 um between the lanes, and its width follows from
+# the area (doc/plan.rst, outline).
+export LANE_HEIGHT = 880
 export TARGET_UTILIZATION = 0.60
 export CELL_GROWTH = 1.05
 

@@ -14,30 +14,17 @@ export ADDITIONAL_GDS = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/sky1
 include flow/common.mk
 
 # Floorplan
-# Three bank columns (two of shadow banks, the camera column under the
-# keep-out) stand above the row of four lanes, which is as wide as they are,
-# so that the die has no column that only the hub's logic fills; the
-# unrotated shadow banks beside the lane row of r12 to r14 left 77% of the
-# free area empty (runs/r14_top.rst). The front-end band below the lanes
-# holds the front end, the AXI registers and the control: their placed area
-# in r14 (about 0.53 mm2) at the target utilization needs about 0.96 mm2,
-# 420 um of the lane row's width besides the pin channel. The hub avenue
-# keeps its height of the r10 outline below the camera column, and is
-# taller by the keep-out below the shadow columns. The free area then comes
-# to what the target needs. The band was sized from r14; the front end of
-# the rate RTL holds about 72,000 of the top's cells, and in a band of
-# 450 um it overflowed global routing across its whole width (r32, up to
-# twice the horizontal tracks of a 200 um tile): at 700 um it has about
-# 2 mm2, near what its placed area needs at the target.
+# The four lanes stand in one column with the hub spine on their west and
+# the front-end band on their east. West of the spine, two columns of six
+# banks face each other in pairs across strips that run into the spine
+# (doc/plan.rst, outline). The lane column sets the height; the spine and
+# the band set the width.
 export TARGET_UTILIZATION = 0.55
 export CELL_GROWTH = 1.31
-export FRONT_END_HEIGHT = 700
-# The avenue holds the whole hub with the bank controllers since r33, and
-# its horizontal tracks overflowed by about a quarter under the shadow
-# columns at 225.76 um: 400 um
-export AVENUE_HEIGHT = 400
 export KEEPOUT_SIZE = 350
-export SRAM_ROW_HALO = 10
+export BANK_COLUMN_GAP = 30
+export SPINE_WIDTH = 550
+export FRONT_END_WIDTH = 520
 export MACRO_PLACEMENT_TCL = flow/scripts/macros.tcl
 
 # Layers and pins: met1 to met5, power straps on met4 and met5
