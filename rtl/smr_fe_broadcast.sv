@@ -1,6 +1,8 @@
 // Front-end triangle broadcast
 
-module smr_fe_broadcast (
+module smr_fe_broadcast #(
+  parameter int COPIES = 4
+) (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         scan_en,
@@ -17,10 +19,10 @@ module smr_fe_broadcast (
   input  logic [159:0] final_corner_part,
   input  logic [159:0] final_step,
 
-  output logic         bcast_valid,
-  output logic [1:0]   bcast_kind,
-  output logic [383:0] bcast_data,
-  input  logic         bcast_ready
+  output logic [COPIES-1:0]     bcast_valid,
+  output logic [2*COPIES-1:0]   bcast_kind,
+  output logic [384*COPIES-1:0] bcast_data,
+  input  logic                  bcast_ready
 );
 
   localparam int TOKEN_VERTEX = 0;
@@ -29,9 +31,10 @@ module smr_fe_broadcast (
   localparam int TOKEN_MARKER = 3;
   localparam int TOKEN_KEEP   = 4;
 
-  // Every stage of the front end moves only when the beat register can take a new beat
+  // Every stage of the front end moves only when the beat register can take a new beat.
+  // The copies load together, so the valid bit of copy 0 stands for all of them.
 
-  assign advance = !bcast_valid || bcast_ready;
+  assign advance = !bcast_valid[0] || bcast_ready;
 
   logic first_pass;
   logic first_part;
@@ -125,28 +128,47 @@ module smr_fe_broadcast (
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      held_keep   <= 1'b0;
-      bcast_valid <= 1'b0;
-    end else if (advance) begin
-      if (first_part)
-        held_keep <= final_token[TOKEN_KEEP];
-      bcast_valid <= valid_next;
-    end
+    if (!rst_n)
+      held_keep <= 1'b0;
+    else if (advance && first_part)
+      held_keep <= final_token[TOKEN_KEEP];
   end
 
-  logic beat_clk;
+  // Beat register, one copy a lane
 
-  smr_clock_gate u_gate_beat (
-    .clk         (clk),
-    .enable      (advance && valid_next),
-    .test_enable (scan_en),
-    .gated_clk   (beat_clk)
-  );
+  for (genvar copy = 0; copy < COPIES; copy++) begin : g_copy
+    logic         beat_valid;
+    logic [1:0]   beat_kind;
+    logic [383:0] beat_data;
+    logic         beat_clk;
 
-  always_ff @(posedge beat_clk) begin
-    bcast_kind <= kind_next;
-    bcast_data <= data_next;
+    // The copies are always equal, and synthesis would join them. Keep them
+    // apart, so that each copy is placed beside its lane and drives only
+    // that lane's pins.
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n)
+        beat_valid <= 1'b0;
+      else if (advance)
+        beat_valid <= valid_next;
+    end
+
+    smr_clock_gate u_gate_beat (
+      .clk         (clk),
+      .enable      (advance && valid_next),
+      .test_enable (scan_en),
+      .gated_clk   (beat_clk)
+    );
+
+    (* keep *)
+    always_ff @(posedge beat_clk) begin
+      beat_kind <= kind_next;
+      beat_data <= data_next;
+    end
+
+    assign bcast_valid[copy]             = beat_valid;
+    assign bcast_kind[2 * copy +: 2]     = beat_kind;
+    assign bcast_data[384 * copy +: 384] = beat_data;
   end
 
 endmodule

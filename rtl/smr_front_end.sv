@@ -1,6 +1,8 @@
 // Front end: vertex intake, transform, triangle setup and broadcast
 
-module smr_front_end (
+module smr_front_end #(
+  parameter int COPIES = 4
+) (
   input  logic          clk,
   input  logic          rst_n,
   input  logic          scan_en,
@@ -24,10 +26,10 @@ module smr_front_end (
   output logic [30:0]   lane_q_min,
   output logic [30:0]   lane_q_max,
 
-  output logic          bcast_valid,
-  output logic [1:0]    bcast_kind,
-  output logic [383:0]  bcast_data,
-  input  logic          bcast_ready
+  output logic [COPIES-1:0]     bcast_valid,
+  output logic [2*COPIES-1:0]   bcast_kind,
+  output logic [384*COPIES-1:0] bcast_data,
+  input  logic                  bcast_ready
 );
 
   logic advance;
@@ -178,7 +180,9 @@ module smr_front_end (
 
   // Broadcast
 
-  smr_fe_broadcast u_broadcast (
+  smr_fe_broadcast #(
+    .COPIES (COPIES)
+  ) u_broadcast (
     .clk               (clk),
     .rst_n             (rst_n),
     .scan_en           (scan_en),

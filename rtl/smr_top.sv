@@ -179,12 +179,14 @@ module smr_top
   logic [BIAS_WIDTH-1:0]        lane_bias;
   logic [Q_WIDTH-1:0]           lane_q_min;
   logic [Q_WIDTH-1:0]           lane_q_max;
-  logic                         bcast_valid;
-  logic [BCAST_KIND_WIDTH-1:0]  bcast_kind;
-  logic [BCAST_WIDTH-1:0]       bcast_data;
-  logic                         bcast_ready;
+  logic [LANES-1:0]                   bcast_valid;
+  logic [LANES*BCAST_KIND_WIDTH-1:0]  bcast_kind;
+  logic [LANES*BCAST_WIDTH-1:0]       bcast_data;
+  logic                               bcast_ready;
 
-  smr_front_end u_front_end (
+  smr_front_end #(
+    .COPIES (LANES)
+  ) u_front_end (
     .clk             (clk),
     .rst_n           (front_end_rst_n),
     .scan_en         (scan_en),
@@ -236,9 +238,10 @@ module smr_top
   assign bcast_ready = &lane_bcast_ready;
 
   // Offer each beat to the lanes only when all four can take it, so a lane
-  // that is ready early never takes the same beat twice.
-  logic lane_bcast_valid;
-  assign lane_bcast_valid = bcast_valid & bcast_ready;
+  // that is ready early never takes the same beat twice. Each lane takes
+  // its own copy of the beat register.
+  logic [LANES-1:0] lane_bcast_valid;
+  assign lane_bcast_valid = bcast_valid & {LANES{bcast_ready}};
 
   smr_lane u_lane0 (
     .clk          (clk),
@@ -250,9 +253,9 @@ module smr_top
     .cfg_bias     (lane_bias),
     .cfg_q_min    (lane_q_min),
     .cfg_q_max    (lane_q_max),
-    .bcast_valid  (lane_bcast_valid),
-    .bcast_kind   (bcast_kind),
-    .bcast_data   (bcast_data),
+    .bcast_valid  (lane_bcast_valid[0]),
+    .bcast_kind   (bcast_kind[0*BCAST_KIND_WIDTH +: BCAST_KIND_WIDTH]),
+    .bcast_data   (bcast_data[0*BCAST_WIDTH +: BCAST_WIDTH]),
     .bcast_ready  (lane_bcast_ready[0]),
     .lookup_open  (lookup_open[0]),
     .lk_valid     (lk_valid[0]),
@@ -284,9 +287,9 @@ module smr_top
     .cfg_bias     (lane_bias),
     .cfg_q_min    (lane_q_min),
     .cfg_q_max    (lane_q_max),
-    .bcast_valid  (lane_bcast_valid),
-    .bcast_kind   (bcast_kind),
-    .bcast_data   (bcast_data),
+    .bcast_valid  (lane_bcast_valid[1]),
+    .bcast_kind   (bcast_kind[1*BCAST_KIND_WIDTH +: BCAST_KIND_WIDTH]),
+    .bcast_data   (bcast_data[1*BCAST_WIDTH +: BCAST_WIDTH]),
     .bcast_ready  (lane_bcast_ready[1]),
     .lookup_open  (lookup_open[1]),
     .lk_valid     (lk_valid[1]),
@@ -318,9 +321,9 @@ module smr_top
     .cfg_bias     (lane_bias),
     .cfg_q_min    (lane_q_min),
     .cfg_q_max    (lane_q_max),
-    .bcast_valid  (lane_bcast_valid),
-    .bcast_kind   (bcast_kind),
-    .bcast_data   (bcast_data),
+    .bcast_valid  (lane_bcast_valid[2]),
+    .bcast_kind   (bcast_kind[2*BCAST_KIND_WIDTH +: BCAST_KIND_WIDTH]),
+    .bcast_data   (bcast_data[2*BCAST_WIDTH +: BCAST_WIDTH]),
     .bcast_ready  (lane_bcast_ready[2]),
     .lookup_open  (lookup_open[2]),
     .lk_valid     (lk_valid[2]),
@@ -352,9 +355,9 @@ module smr_top
     .cfg_bias     (lane_bias),
     .cfg_q_min    (lane_q_min),
     .cfg_q_max    (lane_q_max),
-    .bcast_valid  (lane_bcast_valid),
-    .bcast_kind   (bcast_kind),
-    .bcast_data   (bcast_data),
+    .bcast_valid  (lane_bcast_valid[3]),
+    .bcast_kind   (bcast_kind[3*BCAST_KIND_WIDTH +: BCAST_KIND_WIDTH]),
+    .bcast_data   (bcast_data[3*BCAST_WIDTH +: BCAST_WIDTH]),
     .bcast_ready  (lane_bcast_ready[3]),
     .lookup_open  (lookup_open[3]),
     .lk_valid     (lk_valid[3]),

@@ -7,6 +7,7 @@ module tb_front_end;
   localparam int MAX_TILES    = 64;
   localparam int MAX_VERTICES = 1 << 16;
   localparam int MAX_BEATS    = 1 << 16;
+  localparam int COPIES       = 4;
 
   // Case files
 
@@ -47,7 +48,13 @@ module tb_front_end;
   logic [383:0] bcast_data;
   logic         bcast_ready;
 
-  smr_front_end dut (
+  logic [COPIES-1:0]     copy_valid;
+  logic [2*COPIES-1:0]   copy_kind;
+  logic [384*COPIES-1:0] copy_data;
+
+  smr_front_end #(
+    .COPIES (COPIES)
+  ) dut (
     .clk             (clk),
     .rst_n           (rst_n),
     .scan_en         (1'b0),
@@ -67,11 +74,16 @@ module tb_front_end;
     .lane_bias       (lane_bias),
     .lane_q_min      (lane_q_min),
     .lane_q_max      (lane_q_max),
-    .bcast_valid     (bcast_valid),
-    .bcast_kind      (bcast_kind),
-    .bcast_data      (bcast_data),
+    .bcast_valid     (copy_valid),
+    .bcast_kind      (copy_kind),
+    .bcast_data      (copy_data),
     .bcast_ready     (bcast_ready)
   );
+
+  // Check beats on copy 0 of the beat register
+  assign bcast_valid = copy_valid[0];
+  assign bcast_kind  = copy_kind[1:0];
+  assign bcast_data  = copy_data[383:0];
 
   initial begin
     clk = 1'b0;
@@ -198,6 +210,26 @@ module tb_front_end;
     end
   end
 
+  // Copy checker: every copy of the beat register must equal copy 0 on
+  // every cycle. Data is compared only while valid, since a copy holds no
+  // value before its first beat.
+
+  int copy_errors;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      copy_errors <= 0;
+    end else begin
+      for (int copy = 1; copy < COPIES; copy++) begin
+        if ((copy_valid[copy] !== bcast_valid) ||
+            (bcast_valid && ({copy_kind[2 * copy +: 2], copy_data[384 * copy +: 384]} !== {bcast_kind, bcast_data}))) begin
+          $display("MISMATCH copy %0d of the beat register differs from copy 0 at cycle %0d", copy, cycle);
+          copy_errors <= copy_errors + 1;
+        end
+      end
+    end
+  end
+
   // Vertex rate of each pass, counted between consecutive accepted vertices of one pass
 
   int          last_accept;
@@ -260,7 +292,7 @@ module tb_front_end;
     rst_n = 1'b1;
 
     limit = 40 * (vertices + beats) + 2000;
-    while (((received < beats) || (sent < vertices)) && (errors < 10) && (cycle < limit)) begin
+    while (((received < beats) || (sent < vertices)) && (errors + copy_errors < 10) && (cycle < limit)) begin
       @(posedge clk);
       if ((cycle % 5000) == 0)
         $display("cycle %0d: %0d of %0d vertices sent, %0d of %0d beats received", cycle, sent, vertices,
@@ -296,6 +328,10 @@ module tb_front_end;
         $display("ERROR: the front end took vertices slower than one a cycle in pass 1 or one in two in pass 2");
         failures++;
       end
+    end
+    if (copy_errors != 0) begin
+      $display("ERROR: %0d cycles with a copy of the beat register apart from copy 0", copy_errors);
+      failures += copy_errors;
     end
     failures += errors;
     if (failures == 0) begin
