@@ -121,9 +121,9 @@ module smr_rate_probe (
         accepted[window]++;
       if (smr_tb.vtx_valid && !smr_tb.vtx_ready)
         vertex_stall[window]++;
-      if (smr_tb.dut.bcast_valid && smr_tb.dut.bcast_ready)
+      if (smr_tb.dut.bcast_valid[0] && smr_tb.dut.bcast_ready)
         beats[window]++;
-      else if (smr_tb.dut.bcast_valid)
+      else if (smr_tb.dut.bcast_valid[0])
         beat_stall[window]++;
       else
         no_beat[window]++;
