@@ -437,7 +437,8 @@ A lane takes a beat at a rising edge where its ``bcast_valid`` and its
 ``bcast_ready`` are high. The top raises the lanes' ``bcast_valid`` only when
 all four ``bcast_ready`` are high, so all four lanes take each beat together
 and none takes a beat twice. ``bcast_ready`` comes from a register in the
-lane.
+lane. Each lane's beat comes from its own copy of the front end's beat
+register, and all four copies hold the same beat.
 ``bcast_kind`` is 0 for a pass-1 triangle (one beat), 1 and 2 for the first
 and second beat of a pass-2 triangle, and 3 for an end-of-pass marker, whose
 bit 0 of ``bcast_data`` gives the pass (0 or 1). The marker follows the last

@@ -298,6 +298,15 @@ two in pass 2. The bus is wider than the 256 bits first estimated, because
 one pass-1 triangle (three edges, the box and one plane) needs 362 bits and
 pass 1 needs a triangle a beat.
 
+The beat register (valid, kind and data, 387 bits) has one copy for each
+lane, and each copy drives only that lane's ``bcast_*`` pins, so that it
+can be placed beside the lane's setup face. The next beat is computed once
+and all four copies load it together, so they hold the same beat on every
+cycle. With one register for all four lanes, a bit drove four lanes spread
+over 2.9 mm, and the top's sign-off run of r48 found its worst slew misses
+on those nets. The copies carry a ``keep`` attribute, because flat
+synthesis joins equal registers.
+
 Lane raster
 ~~~~~~~~~~~
 

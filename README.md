@@ -81,10 +81,13 @@ sign-off, on two items. 963 pins break the slew limit at the slow corner:
 most on nets along the top of the front-end band under the lanes' south
 faces, and the rest on the 88 nets that cross the lane row in the 20 um
 channels between the lanes, which have no rows for repeaters. The
-post-route repair mends a few hundred and then stops for too little gain;
-rows for repeaters in wider lane channels and a copy of the broadcast
-register beside each lane are the changes that the analysis points to, and
-neither is made. The top's cell count (98,060 against 90,000) needs the
+post-route repair mends a few hundred and then stops for too little gain.
+The analysis points to two changes. The RTL now has a copy of the
+broadcast beat register for each lane (`u_front_end.u_broadcast.g_copy[N]`),
+which the floorplan does not yet place beside its lane, and the wider lane
+channels with rows for repeaters are not made. The copies add 1,161
+registers, and the synthesized top has 101,467 cells. The top's cell count
+(98,060 at sign-off against 90,000) needs the
 narrower plane arithmetic that `doc/plan.rst` describes. The utilization of
 the top's free area (30.9% against 55%) is open too: the routing channels,
 the front-end band and the avenue that global routing needs leave more rows
