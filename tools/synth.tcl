@@ -42,3 +42,7 @@ report_results
 report_cell_usage > $out/synth_cells.txt
 report_estimate > $out/synth_estimate.txt
 write_netlist $out/synth.v
+
+# Record the fate of every register bit of the RTL. Sign-off's [[retimed]]
+# list may name only bits that this record shows joined or moved.
+write_register_record -stored $out/registers.tsv
