@@ -27,6 +27,12 @@ set route_limit [expr {[info exists ::env(ECO_ROUTE_SECONDS)] ? $::env(ECO_ROUTE
 # r42 each round mended about 20 slew pins, and the repair ended at its cap
 # of rounds with 832 left
 set rounds [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 3}]
+# Cell area counts for little here, since the top's rows are less than a
+# third full: with the default price of area, the repair of r54 stopped
+# after two rounds at -1.42 ns because further steps cost more area than
+# they were worth
+set_opt_config -area_per_period 20
+
 # Every round that gains is kept (-all_gains): on r44 and r45 the repair
 # stopped after its second round for too little gain, with 1,100 pins over
 # the slew limit and setup 0.38 ns short
