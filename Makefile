@@ -20,7 +20,7 @@ SRAM_LIB = $(SRAM_DIR)/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
 SRAM_LEF = $(SRAM_DIR)/sky130_sram_2kbyte_1rw1r_32x512_8.lef
 FLOW_HOOKS = $(addprefix flow/scripts/,pins.tcl pdn.tcl scan_swap.tcl scan_stitch.tcl pad_ties.tcl keep_port_buffers.tcl port_buffers_at_pins.tcl lane_port_buffers.tcl lane_regions.tcl)
 FLOW_HOOKS_smr_top = flow/scripts/macros.tcl flow/scripts/regions.tcl flow/scripts/regions_end.tcl flow/scripts/lane_reset_at_pins.tcl flow/scripts/reset_sync_at_pins.tcl flow/scripts/place_repair.tcl flow/scripts/scan_out_gate.tcl
-CTS_HOOKS = flow/scripts/pad_ties.tcl flow/scripts/post_cts.tcl
+CTS_HOOKS = flow/scripts/pad_ties.tcl flow/scripts/post_cts.tcl flow/scripts/lane_clock_latency.tcl
 ROUTE_HOOKS = flow/scripts/pre_global_route.tcl flow/scripts/post_global_route.tcl
 # Post-route repair, a stage of its own after routing (ECO_LEVEL names its
 # script; empty, the routed database passes on as it is). The top's repair

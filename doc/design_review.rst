@@ -4,7 +4,8 @@ Design review
 The plan was reviewed against the requirements before any design work, by
 working concrete cases through it. Each row gives the failing case, its
 severity, the fix that the plan took, and the test or run that covers it. A
-second reading of the plan added rows 13 to 15. Where a test or run does not
+second reading of the plan added rows 13 to 15, and the review of the
+outline at RTL freeze, which changes the floorplan, rows 16 to 21. Where a test or run does not
 exist yet, the row says so.
 
 .. list-table:: Findings
@@ -142,3 +143,59 @@ exist yet, the row says so.
      - high
      - ``GO`` is a per-tile commit that the capture clears.
      - bench run ``two_tiles``
+   * - 16
+     - The top's outline misses the specification: 15.72 mm2 at a width
+       over height of 0.55, with the placed cells at 24.6% of the free area
+       (r48), because each bank column stacks four banks and the upper
+       banks' wires climb in channels free of rows.
+     - high
+     - Banks in two columns of six whose strips run into a hub spine, the
+       lanes in one column between the spine and the front-end band, the
+       lane reshaped to a quarter of the column (plan, outline at RTL
+       freeze).
+     - runs r49 to r51 (``runs/r49_r51_outline.rst``) and
+       ``scripts/check_floorplan.tcl``; the die area, aspect and
+       utilization targets are missed by all three attempts and stay
+       pending
+   * - 17
+     - A spine of 110 um has about 360 vertical tracks, and across its
+       middle the crossbar needs at least 562 nets (lookup returns, requests,
+       depth writes and grant terms of the lanes below and above the cut),
+       since a lane and an SRAM block met1 to met4 and met5 runs east to
+       west.
+     - high
+     - The spine is sized from the routing of r49 and r50: 550 um on r51.
+     - runs r49 to r51, global routing
+   * - 18
+     - At 12.6 mm2 the free area is 2.82 mm2, so the utilization can be at
+       most 52% even with every strip filled, and the front end's 1.1 mm2 of
+       cells in a band of 477 um beside the keep-out sits at 72%.
+     - high
+     - None within this arrangement: the strips and the spine that routing
+       needs are free area that the hub does not fill. The band is widened
+       to 520 um and the targets stay pending.
+     - runs r49 to r51
+   * - 19
+     - ``addr1[7:8]`` sit on the port 0 face and ``addr1[2:6]`` on the east
+       edge, so a bank has 87 signal pins by its port 0 face and 36 by its
+       port 1 face; strips shared out by the first estimate give the edge
+       strips too little.
+     - low
+     - Strips shared out by those counts (five units to a port 0 strip, two
+       to a port 1 strip, one to an edge strip), with each column starting
+       with MX so that the edge strips take port 1 faces.
+     - run r50 onwards, strips clear of overflow
+   * - 20
+     - The lookup schedule still places the lane's registers at its north
+       edge and the hub's in the avenue.
+     - low
+     - The schedule names the lanes' west faces and the spine.
+     - plan, lookup schedule
+   * - 21
+     - Every bit of the broadcast register drives pins on all four lanes,
+       1.5 to 2.9 mm apart, which breaks the slew limit (963 pins, r48) and
+       crowds the band's edge along the lanes (r51).
+     - high
+     - One copy of the broadcast register for each lane, placed beside that
+       lane's setup face.
+     - front-end unit test (copies equal on every cycle); run r52

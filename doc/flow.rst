@@ -200,32 +200,28 @@ serves all four instances.
 Outline of the lane
 -------------------
 
-The lane row stands below three bank columns (two of shadow banks and the
-camera column, see the top's outline), each an unrotated bank of 683.1 um,
-with routing channels of *b* = 340 um between the columns and *e* = 100 um
-at the die's edges (``BANK_CHANNEL``, ``BANK_EDGE``), and is as wide as
-they are: four lanes and three channels of width *c*:
+The four lanes stand in one column of the top, 20 um apart
+(``LANE_CHANNEL``), so the lane's height is set by the top's height and its
+width follows from its area. ``LANE_HEIGHT`` gives the lane's die height
+*h*, and the core is the largest number of rows that fits inside it less
+two rows of margin:
 
 .. math::
 
-   w_{lane} = \frac{3 \cdot 683.1 + 2e + 2b - 3c}{4}
-
-With *c* = 20 um this gives 717.33 um, which rounds to a die of 717.14 um.
-The height comes from the cell area:
-
-.. math::
-
-   h_{core} = \frac{(A_{cells} + A_{scan}) \cdot g}{0.60 \cdot w_{core}}
+   w_{core} = \frac{(A_{cells} + A_{scan}) \cdot g}{0.60 \cdot h_{core}}
 
 where *A*\ :sub:`scan` is the area that the scan twins add to every flop and
 *g* = 1.05 is the growth from taps and repair that the first placed run
-showed. The synthesis of the lane (r38) gives 607,956 um2 in 53,254 cells
-with 17,296 flops, and the scan twins add 108,204 um2. The core is then
-707.94 x 1,770.72 um and the die 717.14 x 1,781.60 um. The lane was
-557.06 x 2,290.24 um on the bank row of r17 to r31, whose columns stood
-only two halos apart, and 513.82 x 1,425.28 um (36,645 cells) on the frozen
-RTL before the rate changes. The lane's setup pins are on
-its south face and its crossbar pins on its north face, on met2 and met4.
+showed. The synthesis of the lane gives 607,956 um2 with 17,296 flops, and
+the scan twins add 108,204 um2. With *h* = 880 um the core is 1,444.86 x
+867.68 um and the die 1,454.06 x 878.56 um (1.277 mm2, within the
+specification's 1.30 mm2). The lane's setup pins are on its east face and
+its crossbar pins on its west face, on met3.
+
+The lane was 717.14 x 1,781.60 um below the three bank columns of r32 to
+r48, and 1,510.18 x 845.92 um in the column of r49 and r50, where the top
+was too wide for its aspect once the spine had the width that routing
+needs.
 
 Outline of the top
 ------------------
@@ -233,87 +229,83 @@ Outline of the top
 The top is built of these fixed blocks, all placed by query from their
 instance and master names (``flow/scripts/macros.tcl``):
 
-* four lanes in one row, 20 um apart, above the front-end band;
-* three bank columns above the lanes and the hub avenue, each as wide as an
-  unrotated bank (683.1 x 416.54 um), with routing channels between them
-  and at the die's edges: two columns of four shadow banks and one of four
-  camera banks, all mirrored in pairs (MX, R0), so that facing port faces
-  share a strip of *s* = 26 um;
-* the keep-out, 350 x 350 um at the north-east corner of the die, above the
-  camera column.
+* two columns of six banks at the west edge, unrotated, MX and R0 in turn
+  from the south, so that port 0 faces meet in the strips above the even
+  rows and port 1 faces above the odd rows, and the strips at the core's
+  edges take port 1 faces. The shadow banks fill the column beside the
+  spine and the middle rows of the outer column, the camera banks its end
+  rows;
+* the hub spine, east of the banks;
+* the four lanes in one column east of the spine, all in orientation R0,
+  with their crossbar faces west and their setup faces east;
+* the front-end band along the east edge, with the keep-out, 350 x 350 um,
+  in the die's north-east corner.
 
 The banks stand unrotated because the SRAM's signal pins are short met4
 stubs on its long edges. In a rotated bank they run across the met4 tracks,
 the met3 under them is obstruction, and the router found no way into any of
-them (806 pins without an access point on the r12 attempt). An SRAM blocks met1 to
-met4, and met2 and met4 are the only vertical layers, so every wire to a
-bank above the lowest row climbs in the channels beside the columns. With
-halos of 40 um there (80 um between columns), global routing of r31 found
-1,802 nets across the foot of the bank rows against 1,219 tracks, and with
-240 um channels and the bank controllers beside their banks (r32) the
-channel between the shadow columns still overflowed
-(``runs/r32_bank_channels.rst``). The channels are now *b* = 340 um between
-the columns and *e* = 100 um at the die's edges, and carry no rows from the
-foot of the lower column's halo to the core's top edge; the bank
-controllers stand in the avenue, so that only the SRAMs' pins climb. Round
-each bank, rows are removed within 10 um; the strips between facing banks
-hold about 86 um of rows, where the buffers beside the SRAMs' pins stand.
+them (806 pins without an access point on the r12 attempt). An SRAM and a
+lane block met1 to met4, and met5 runs east to west, so the wires along the
+banks' faces run east to west in the strips, and every north-to-south wire
+of the crossbar runs in the spine. Each bank keeps a halo of 40 um free of
+rows (``MACRO_HALO``); the halos carry the strips' through wires. From the
+SRAM's LEF, 87 signal pins lie by a bank's port 0 face and 36 by its port 1
+face, so the core height that the banks leave is shared out as five units
+to each port 0 strip, two to each port 1 strip between the rows and one to
+each edge strip (``flow/scripts/outline.tcl``).
 
-The lane row is as wide as the bank row (``Outline of the lane``):
-3 x 683.1 + 2e + 2b = 2,929.3 um of core. The height is the front-end band
-*f*, the lane row with its halos, the hub avenue *a* below the camera
-column, and the camera column of four rows of 416.54 + 80 + *s* um under the
-keep-out. The shadow columns stand at the core's top edge, so the avenue
-below them is taller by the keep-out. The band holds the front end, the AXI
-registers, the control and the hub's result counters: the front end of the
-rate RTL has about 72,000 of the top's 98,500 cells, and the band of 450 um
-held them at close to 90% of its rows and overflowed global routing across
-its width (r32), so *f* = 700 um, of which a channel of 30 um along the
-lanes' pin faces is kept for repair buffers. The avenue holds the hub with
-the bank controllers, and at 225.76 um its horizontal tracks overflowed by
-about a quarter (r33): *a* = 400 um.
+The lane column sets the core's height: four lanes, three channels and the
+lanes' halos. The width is the bank block (two banks with their halos and
+``BANK_COLUMN_GAP``), the spine (``SPINE_WIDTH``), the lane and the band
+(``FRONT_END_WIDTH``). On r49 the die was sized to the specification's
+12.6 mm2 with a spine of 100 um and a band of 477 um, and global routing
+overflowed across the spine's middle, where the crossbar needs at least 560
+nets against about 360 vertical tracks. The spine grew to 300 um (r50) and
+550 um (r51), and the overflow moved to the band's edge along the lanes'
+setup faces (``runs/r49_r51_outline.rst``).
 
-From r12 to r14 the lanes (514 um wide) stood below the shadow columns and
-the camera column stood beside them, east of a channel of 100 um, with the
-front end in a band of 540 um and in the block below the camera column.
-That die was 3,013.46 x 4,305.76 um, and only 22.7% of its free area was
-used (r14). The lane of the rate RTL would have made it 15.4 mm2.
-
-During global placement the front end, the AXI registers, the control, the
-clock and reset unit, the lanes' reset stages and the hub's result counters
-are held in the band, and the hub with its bank controllers in the avenue
+During global placement the front end's head (the vertex intake, the
+transform and the AXI registers, with the hub's result counters) is held
+in the spine's south part below the hub, with the vertex and AXI ports
+below it; the rest of the front end, the control and the clock and reset
+unit in the band; each lane's copy of the broadcast register in a strip
+of 120 um beside that lane's setup face; and the hub west of the lanes
 (``flow/scripts/regions.tcl``). Cells that no unit claims join the region
-of most of their neighbours. Left free in r10, the placer spread the front
-end's adder trees up the strips beside the camera banks, about 2 mm from
-their own registers, and placed setup was missed by 8.5 ns
-(``runs/r10_regions.rst``). From r27 to r32 each bank controller was held in
-the rows round its own bank, which placed timing liked, but its request and
-lookup words then climbed the channels (``runs/r32_bank_channels.rst``).
+of most of their neighbours. The regions go after global placement, so
+repair and legalization are free. Left free in r10, the placer spread the
+front end's adder trees about 2 mm from their own registers, and placed
+setup was missed by 8.5 ns (``runs/r10_regions.rst``).
 
-After global placement the regions go, the port buffers move to their
-pins, and each lane's reset stage and its test-mode multiplexer move below
-the lane's ``rst_n`` pin, with the buffers on their nets removed
-(``flow/scripts/lane_reset_at_pins.tcl``), since the stage has about 4 ns
-to reach the lane's own reset tree. The tile pins lie on the east edge
-beside the avenue, where the read-out ends.
+After global placement the port buffers move to their pins, and each
+lane's reset stage and its test-mode multiplexer move beside the lane's
+``rst_n`` pin, east of its setup face, with the buffers on their nets
+removed (``flow/scripts/lane_reset_at_pins.tcl``), since the stage has
+about 4 ns to reach the lane's own reset tree. The tile pins lie at the
+south end of the east edge, and no pin lies below the lane column, where
+it could reach nothing.
 
-.. list-table:: Outline of the top (r39 synthesis)
-   :header-rows: 1
+Clock arrival across the levels
+-------------------------------
 
-   * - Figure
-     - Value
-   * - Synthesized cell area, flops (scan twins add)
-     - 992,506 um2, 18,334 (114,731 um2)
-   * - Expected placed area (31% growth for taps, tree and repair)
-     - 1,450,480 um2
-   * - Strips, front-end band, avenue
-     - 26.00, 701.76, 402.56 um
-   * - Channels between the bank columns and at the die's edges
-     - 340 and 100 um, free of rows
-   * - Die
-     - 2,938.94 x 5,350.24 um (15.72 mm2)
-   * - Rows outside the blocks and their use when placed
-     - 4.74 mm2, 30.9% (target 55%)
+A lane's registers are clocked at its clock pin's arrival plus the lane's
+own tree, whose insertion delay the lane's timing view gives as the
+minimum and maximum clock tree paths (2.88 and 3.24 ns at the slow corner
+for the lane of r51). After the top's tree is built, each lane pin gets
+small clock buffers until its arrival plus the middle of the lane's
+insertion delay meets the mean arrival at the top's registers at the slow
+corner (``flow/scripts/lane_clock_latency.tcl``), within half a buffer's
+delay, about 0.15 ns.
+
+The budget for the offset between a lane's mean register arrival and the
+top's follows from the paths that cross the lane's boundary. On r48, with
+the lanes 0.32 to 0.44 ns early, the worst of them kept 0.228 ns of setup
+into the lanes and 0.248 ns out of them at the slow corner, and 0.142 ns of
+hold out of the lanes at the fast corner (``runs/r48/flat_timing_per_corner.rst``).
+An offset moves setup into and out of a lane in opposite directions by the
+same amount, so the budget is 0.15 ns at the slow corner, half the
+smaller setup margin with the uncertainty's share left aside, and 0.07 ns
+at the fast corner, half the hold margin. ``make clock-skew`` reports each
+lane's offset.
 
 Power grid
 ----------

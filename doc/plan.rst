@@ -353,10 +353,10 @@ depends on which bank answered.
      - Place
    * - 0
      - lane request register
-     - lane, north edge
+     - lane, west face
    * - 1
      - hub request register with its compare registers, arbitration
-     - avenue
+     - spine
    * - 2
      - bank port register and grant terms; hub grant register (drives
        ``lk_grant``)
@@ -369,10 +369,10 @@ depends on which bank answered.
      - register strip
    * - 5
      - hub return register (drives ``lk_texels``, ``dp_old``)
-     - avenue
+     - spine
    * - 6
      - lane input register
-     - lane, north edge
+     - lane, west face
    * - 7
      - compare input
      - lane
@@ -409,7 +409,7 @@ its lane is granted first. A skid of two entries takes the requests that
 arrive meanwhile.
 
 The arbiter works on two cycles, because its terms must cross up to 2 mm of
-the avenue to the bank controllers. In cycle 0 it takes the request that
+the spine and the strips to the bank controllers. In cycle 0 it takes the request that
 enters each head register and registers beside the head which banks each of
 the eight footprints reads, which pairs of them read two different words of
 one bank, and the order of every pair of lanes by priority and pointer. To
@@ -488,8 +488,8 @@ the pass. The hub changes a bank group's use only when all four markers have
 arrived and eleven cycles have passed with no depth request or write from any
 lane at the hub's own registers, so every write has landed. The decision is
 registered beside the marker counts, and the phase sequence reads it a cycle
-later: the counts and the phase registers stand up to 1 mm apart in the
-avenue, and the path between them missed setup at sign-off by 0.288 ns (r39)
+later: the counts and the phase registers stood up to 1 mm apart in the
+hub's avenue of the outline of r48, and the path between them missed setup at sign-off by 0.288 ns (r39)
 and 0.688 ns (r45). Counted in lane cycles, the next phase opens 15 cycles
 after the last depth write request (about 23 after the last depth request),
 or 4 cycles after the last marker, whichever is later. The first pass-2 lookup, the read-out and
@@ -527,8 +527,8 @@ one for the front end, one for each lane, and two in series for the hub, one
 of its own and one for each bank controller, depth path, the lookup, the
 phase control, the phase control's result counters and the read-out. Each
 release then leaves a register near its loads. The result counters stand
-below the lanes beside the AXI registers that read them, far from the phase
-sequence in the avenue: while they shared the phase control's stage, its
+in the front-end band beside the AXI registers that read them, far from the
+phase sequence in the spine: while they shared the phase control's stage, its
 scan-mode multiplexer was drawn below the lanes and the reset crossed the
 lane row twice, which missed recovery at sign-off (runs r39 and r42,
 ``runs/r41_r48_post_route_repair.rst``); they have their own stage since
@@ -747,8 +747,8 @@ reason from a report, a review finding or a failing test, named in its commit
 message. The rate changes were taken in at commit ``2b82215``, since the
 workload run read 3.37 fragments a cycle against 5.0, and two changes to the
 lane's FIFO control followed from placed and signed-off timing (commits
-``cb78085`` and ``5401941``). The outline below is the one that the rate RTL
-gives. It was widened after the freeze for the reason of a report, since
+``cb78085`` and ``5401941``). The table below gives the outline of r48, which the rate RTL gave; the
+outline at RTL freeze follows it. It was widened after the freeze for the reason of a report, since
 global routing of the top could not finish on the first one (r31).
 
 The outline follows from the cell areas measured on the rate RTL and from

@@ -3,8 +3,8 @@
 # Each lane's reset leaves its pipeline register with about 4 ns to reach
 # the lane's pin and the lane's own tree. Global placement drew the register
 # and its test-mode multiplexer toward the shared core reset net, up to
-# 2 mm from the pin (-2.4 ns on the placed top of r27). Both move below the
-# pin here, and the buffers that placement put on their two nets go, so
+# 2 mm from the pin (-2.4 ns on the placed top of r27). Both move beside
+# the pin here, east of the lane's setup face, and the buffers that placement put on their two nets go, so
 # that repair buffers the short nets again.
 set block [ord::get_db_block]
 
@@ -36,17 +36,15 @@ foreach lane [$block getInsts] {
         error "lane_reset_at_pins: [$mux getName] does not take the lane's reset stage on A0"
     }
     set box [$pin getBBox]
-    lappend moves $mux [expr {[$box xMin]}] $stage [expr {[$box xMin] - [[$stage getMaster] getWidth]}]
-    set pin_y [$box yMin]
+    set x [expr {[$box xMax] + round(40 * [[ord::get_db_tech] getDbUnitsPerMicron])}]
+    lappend moves $mux $x [$box yMin] $stage [expr {$x + [[$mux getMaster] getWidth]}] [$box yMin]
 }
 
 if {[llength $buffers]} { remove_buffers {*}$buffers }
 
-# Below the lanes' pin channel, in the front-end band
-set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-foreach {inst x} $moves {
-    set y [expr {$pin_y - round(40 * $dbu)}]
+# Beyond the lanes' pin channel, in the front-end band
+foreach {inst x y} $moves {
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
 }
-puts "lane_reset_at_pins: [expr {[llength $moves] / 4}] lanes, [llength $buffers] buffers removed"
+puts "lane_reset_at_pins: [expr {[llength $moves] / 6}] lanes, [llength $buffers] buffers removed"

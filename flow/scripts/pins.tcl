@@ -25,32 +25,65 @@ if {$::env(DESIGN_NAME) eq "smr_lane"} {
 } else {
 
     # Tile stream at the south end of the east edge, all else south
-    set core [[ord::get_db_block] getCoreArea]
+    source $::env(OUTLINE_DIR)/outline.tcl
+    dict with ::outline {}
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
     set east [port_names {tile_*}]
     set_io_pin_constraint -region right:100-700 -pin_names $east
 
-    # Scan ports of the top's own chains, which nothing reads yet, each
-    # pair in its chain's column of the south edge
+    # South edge outside the lane column: a lane blocks met1 to met4, so a
+    # pin below it reaches nothing
+    set core_lx [expr {double([$core xMin]) / $dbu}]
+    set core_ux [expr {double([$core xMax]) / $dbu}]
+    set lane_west [expr {$core_lx + 2 * ($sram_long + 2 * $halo) + $column_gap + $spine}]
+    set lane_east [expr {$lane_west + $lane_width + 2 * $lane_halo}]
+
+    # Scan ports of the top's own chains, which nothing reads yet. The
+    # chains are stitched in columns of equal flop count from west to east,
+    # so once the flops have places each pair goes below its column's
+    # flops; before that the columns share the south edge by length.
     set chains {}
     foreach port [get_ports scan_in*] {
         regexp {\[([0-9]+)\]} [get_name $port] -> index
         set net [get_nets -quiet -of_objects $port]
         if {$net eq "" || ![llength [get_pins -quiet -of_objects $net]]} { lappend chains $index }
     }
-    set column [expr {double([$core dx]) / $dbu / [llength $chains]}]
-    set left [expr {double([$core xMin]) / $dbu}]
+    set chains [lsort -integer $chains]
+    set flop_x {}
+    foreach inst [$block getInsts] {
+        if {![string match sky130_fd_sc_hd__sdf* [[$inst getMaster] getName]]} continue
+        if {[$inst getPlacementStatus] eq "NONE"} continue
+        lappend flop_x [expr {double([lindex [$inst getLocation] 0]) / $dbu}]
+    }
+    set flop_x [lsort -real $flop_x]
+    set count [llength $chains]
     set chain_pins {}
-    foreach index [lsort -integer $chains] {
+    foreach index $chains {
+        set part [lsearch $chains $index]
+        if {[llength $flop_x] > 1000} {
+            set from [lindex $flop_x [expr {$part * [llength $flop_x] / $count}]]
+            set to [lindex $flop_x [expr {($part + 1) * [llength $flop_x] / $count - 1}]]
+        } else {
+            set free [expr {($lane_west - $core_lx) + ($core_ux - $lane_east)}]
+            set from [expr {$core_lx + $part * $free / $count}]
+            set to [expr {$core_lx + ($part + 1) * $free / $count}]
+            if {$from >= $lane_west} { set from [expr {$from + $lane_east - $lane_west}] }
+            if {$to > $lane_west} { set to [expr {$to + $lane_east - $lane_west}] }
+        }
+        if {$from < $lane_east && $to > $lane_west} {
+            if {$lane_west - $from >= $to - $lane_east} { set to $lane_west } else { set from $lane_east }
+        }
+        if {$to - $from < 20} { set to [expr {$from + 20}] }
         set pair [list "scan_in\[$index\]" "scan_out\[$index\]"]
-        set_io_pin_constraint -region [format "bottom:%.0f-%.0f" $left [expr {$left + $column}]] -pin_names $pair
+        set_io_pin_constraint -region [format "bottom:%.0f-%.0f" $from $to] -pin_names $pair
         lappend chain_pins {*}$pair
-        set left [expr {$left + $column}]
     }
 
     set south {}
     foreach name [port_names {clk rst_n axi_rst_n vtx_* s_axi_* irq axi_phase scan_*}] {
         if {$name ni $chain_pins} { lappend south $name }
     }
-    set_io_pin_constraint -region bottom:* -pin_names $south
+    set_io_pin_constraint -region [format "bottom:%.0f-%.0f" $lane_east $core_ux] -pin_names $south
     puts "pins: [llength $south] south, [llength $east] east, [llength $chains] scan chains in columns"
 }

@@ -6,6 +6,11 @@ source $::env(LEVEL_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Lane clock pins in step with the top's registers
+if {$::env(DESIGN_NAME) eq "smr_top"} {
+    source flow/scripts/lane_clock_latency.tcl
+}
+
 # Repair setup and hold at both corners
 source flow/scripts/pad_ties.tcl
 repair_timing_helper

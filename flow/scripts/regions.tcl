@@ -76,24 +76,6 @@ proc collect {include exclude {seeds {}}} {
 }
 proc um {value} { expr {double($value) / [[ord::get_db_tech] getDbUnitsPerMicron]} }
 
-# Front-end logic, with the south port buffers
-# The hub's result counters join it, beside the AXI registers that read
-# them, with their own reset register: sharing the phase unit's, the reset
-# crossed the lanes twice and missed recovery at sign-off of r39 and r42.
-set members [collect {^u_(front_end|axi_regs|control|clock_reset)\.|^g_lane_reset|^u_hub\.u_count_reset\.|^u_hub\.u_phase\.(fragment_total_q|cycle_total_q|low_full_q|last_write_q|fragments|cycles|u_fragment_gate|u_cycle_gate|u_last_write_gate|u_result_gate)} {^$}]
-set buffers 0
-foreach bterm [$block getBTerms] {
-    if {[string match tile_* [$bterm getName]]} continue
-    set net [$bterm getNet]
-    if {$net eq "NULL"} continue
-    foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        if {![regexp {^(input|output)[0-9]+$} [$inst getName]]} continue
-        dict set members [$inst getName] $inst
-        incr buffers
-    }
-}
-
 # Lane column
 set lane_west [$core xMax]
 set lane_east [$core xMin]
@@ -104,12 +86,63 @@ foreach inst [$block getInsts] {
     set lane_east [expr {max($lane_east, [$box xMax])}]
 }
 
+# Add the buffers of the south ports that match a pattern
+proc add_port_buffers {members_name pattern} {
+    upvar $members_name members
+    set count 0
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        if {![string match $pattern [$bterm getName]]} continue
+        set net [$bterm getNet]
+        if {$net eq "NULL"} continue
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {![regexp {^(input|output)[0-9]+$} [$inst getName]]} continue
+            dict set members [$inst getName] $inst
+            incr count
+        }
+    }
+    return $count
+}
+
 # Leave a channel along the lanes' pin faces for the buffers that repair
 # puts on the broadcast and lookup buses. Without it the band was full when
 # repair came, and the legalizer moved those buffers 1.5 mm from their
 # wires (r26).
 set pin_channel [expr {round(30 * $dbu)}]
 set lane_halo_dbu [expr {round($lane_halo * $dbu)}]
+
+# Each lane's copy of the broadcast register in the band beside that
+# lane, so that it drives only short wires into its own lane. The
+# broadcast of r48 drove all four lanes from one register over 2.9 mm and
+# broke the slew limit on 963 pins. The copies may take the band's whole
+# width: held in a strip of 120 um along the lanes (r53), the next beat's
+# wires to all four copies ran in that strip and overflowed it.
+set band_west [expr {$lane_east + $lane_halo_dbu + $pin_channel}]
+set copies 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "smr_lane"} continue
+    if {![regexp {^u_lane([0-9]+)$} [$inst getName] -> index]} continue
+    set box [$inst getBBox]
+    set region [odb::dbRegion_create $block broadcast_copy_$index]
+    odb::dbBox_create $region $band_west [$box yMin] [$core xMax] [$box yMax]
+    set prefix "u_front_end.u_broadcast.g_copy\\\[$index\\\].*"
+    foreach member [$block getInsts] {
+        if {![string match $prefix [string map {\\ {}} [$member getName]]]} continue
+        $region addInst $member
+        incr copies
+    }
+}
+puts "regions: $copies cells of the broadcast copies beside their lanes"
+
+# Front-end logic, with the south port buffers
+# The hub's result counters join it, beside the AXI registers that read
+# them, with their own reset register: sharing the phase unit's, the reset
+# crossed the lanes twice and missed recovery at sign-off of r39 and r42.
+set members [collect {^u_(front_end|axi_regs|control|clock_reset)\.|^g_lane_reset|^u_hub\.u_count_reset\.|^u_hub\.u_phase\.(fragment_total_q|cycle_total_q|low_full_q|last_write_q|fragments|cycles|u_fragment_gate|u_cycle_gate|u_last_write_gate|u_result_gate)} {^$}]
+set buffers 0
+foreach pattern {clk rst_n axi_rst_n vtx_* s_axi_* irq axi_phase scan_*} {
+    incr buffers [add_port_buffers members $pattern]
+}
 
 set region [odb::dbRegion_create $block front_end_band]
 odb::dbBox_create $region [expr {$lane_east + $lane_halo_dbu + $pin_channel}] [$core yMin] [$core xMax] [$core yMax]

@@ -2,7 +2,7 @@
 
 set block [ord::get_db_block]
 set regions [$block getRegions]
-if {[llength $regions] != 2} { error "regions_end: [llength $regions] regions, not the front-end band and the hub" }
+if {[llength $regions] != 6} { error "regions_end: [llength $regions] regions, not the front-end band, the hub and four broadcast copies" }
 foreach region $regions { odb::dbRegion_destroy $region }
 puts "regions_end: [llength $regions] regions removed after global placement"
 

@@ -23,8 +23,8 @@ export TARGET_UTILIZATION = 0.55
 export CELL_GROWTH = 1.31
 export KEEPOUT_SIZE = 350
 export BANK_COLUMN_GAP = 30
-export SPINE_WIDTH = 550
-export FRONT_END_WIDTH = 520
+export SPINE_WIDTH = 450
+export FRONT_END_WIDTH = 600
 export MACRO_PLACEMENT_TCL = flow/scripts/macros.tcl
 
 # Layers and pins: met1 to met5, power straps on met4 and met5
