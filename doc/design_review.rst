@@ -187,7 +187,7 @@ exist yet, the row says so.
      - run r50 onwards, strips clear of overflow
    * - 20
      - The lookup schedule still places the lane's registers at its north
-       edge and the hub's in the avenue.
+       edge and the hub's in the avenue of the outline of r48.
      - low
      - The schedule names the lanes' west faces and the spine.
      - plan, lookup schedule

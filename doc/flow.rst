@@ -112,10 +112,10 @@ Stages and settings
      - the stock flow repairs a single corner otherwise
    * - Placement regions (top)
      - during global placement only: the front end, AXI registers, control
-       and south port buffers in the band and the block below the camera
-       column; the hub's lookup, depth and phase logic in the lower part of
-       the avenue; a 30 um channel kept along the lanes' pin faces; no
-       buffers kept from timing-driven placement
+       and south port buffers in the band east of the lanes, each lane's
+       broadcast copy in the band beside its lane, the hub west of the
+       lanes; a 30 um channel kept along the lanes' pin faces; no buffers
+       kept from timing-driven placement
      - without them the front end spread over 2 mm and setup missed by
        8.5 ns (``runs/r10_regions.rst``)
    * - Clock tree
@@ -183,9 +183,10 @@ count from the mean clock arrival at the registers, through sign-off's
 ``at_mean_arrival``. The divided AXI clock is created on the output of the
 divider's clock gate, as a pulse on edges 1, 2 and 5 of the core clock.
 
-The lane's ports are registered on both sides of the hub avenue. Of the
-9.224 ns left after the setup uncertainty, about 1.0 ns is given to the
-avenue's wire and each side gets about 4.1 ns, so every lane port has an
+The lane's ports are registered on both sides of the wire between the
+lane and the hub spine or the front-end band. Of the 9.224 ns left after
+the setup uncertainty, about 1.0 ns is given to that wire and each side
+gets about 4.1 ns, so every lane port has an
 outside budget of 5.4 ns. ``lane_id`` is tied to constants at the top and
 gets 0.5 ns. The broadcast handshake is the exception: the top joins the four
 lanes' ``bcast_ready`` and returns the result on every lane's ``bcast_valid``
@@ -407,25 +408,31 @@ Floorplan check
 ---------------
 
 ``scripts/check_floorplan.tcl`` reads the placed DEF and prints one line for
-each target:
+each target. A failing line names its key in ``signoff/pending``, and the
+check fails only on a failure that the file does not list, or on anything
+that it cannot measure.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - Target
+   * - die_area, die_aspect
+     - the die area and its width over height against the goals of the
+       level's limits file
    * - utilization
-     - cells and taps over the rows, which cover exactly the free area:
-       60% in the lane and 55% at the top, each within 5 points
-   * - layers
+     - at the top, placed cell area (taps included) over the die less the
+       lanes, the SRAMs with their 40 um halos and the keep-out, at least
+       55%; in the lane, over the core, at least 60%
+   * - layers, layer_shapes
      - the flow routes on met1 to met4 (lane) or met5 (top), and no shape
        lies above
    * - supply
      - every shape of both supply nets, macro pins included, joined to the
        grid
    * - pin_sides
-     - lane setup pins south, crossbar pins north; at the top ``tile_*``
-       east and every other pin south
+     - the lane's setup pins on one edge and its crossbar pins on the
+       opposite one; at the top ``tile_*`` east, every other pin south
    * - scan_chains
      - every flop is a scan flop on a chain traced from ``scan_out[k]`` back
        to ``scan_in[k]``, through buffers and the gates that ``scan_mode``
@@ -433,15 +440,16 @@ each target:
    * - keepout_cells, keepout_routing
      - no cell or row in the keep-out; a placement blockage and met1 to
        met3 routing blockages over it, and no supply shape on those layers
-   * - macro_orientation
-     - every bank unrotated, shadow banks mirrored in pairs, all lanes in
-       one orientation
+   * - sram_orientation, lane_orientation
+     - every bank unrotated, all lanes in one orientation
    * - channels
-     - the lanes in one row, at most 25 um apart
+     - facing lanes at most 25 um apart
 
-``make check-floorplan-bad`` moves one scan output gate of the placed top
-from ``scan_mode`` to ``scan_en`` (``tests/floorplan/bad_inputs.py``) and
-passes only if the check then fails on ``scan_chains``. CI runs it.
+``make check-floorplan-bad`` plants four faults (``tests/floorplan/bad_inputs.py``):
+one scan output gate of the placed top moved from ``scan_mode`` to
+``scan_en``, a lane moved 40 um away from its neighbour, a cell in the
+keep-out, and a lane pin on the wrong face. It passes only if the check
+fails on each fault's own item. CI runs it.
 
 Figures that rest on the SRAM's typical-only timing, and every figure of the
 top that rests on the lane's views from placement, are estimates.

@@ -100,8 +100,8 @@ Pins
 ----
 
 The vertex stream, AXI4-Lite, interrupt, ``axi_phase``, clock, resets and
-scan ports are on the south edge. The tile stream is on the east edge,
-beside the hub avenue. The pin table gives the layers and the span of each
+scan ports are on the south edge, outside the lane column's span. The tile
+stream is at the south end of the east edge. The pin table gives the layers and the span of each
 edge. No pin lies in the keep-out.
 
 The GDS has its pin shapes on the pin datatype (16) only. If your router's
@@ -269,8 +269,8 @@ all four instances. They matter to you only if you time the block flat.
        ``lk_grant``, ``lk_texels``, ``dp_old``, ``scan_in``
      - 5.4
      -
-     - registered at both ends, with 1.0 ns of the 9.224 ns for the avenue's
-       wire and 4.1 ns for each side
+     - registered at both ends, with 1.0 ns of the 9.224 ns for the wire
+       between the lane and the spine or the band and 4.1 ns for each side
    * - ``lk_*``, ``dp_*``, ``wr_*``, ``lane_eop``, ``scan_out``
      -
      - 5.4

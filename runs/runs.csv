@@ -71,3 +71,11 @@ r47,smr_top,route,0.10,0,0.06,0,0,,98565,,reset synchronizers beside their pins;
 r48,smr_top,route,0.11,0,0.09,0,0,,98666,,barrier decision registered (RTL); 970 slew pins on the flow's extraction with the kit's rules
 r48,smr_top,signoff,0.178,0,0.073,0,0,1513100,98060,30.9,whole sign-off on the lane of r38: slack antenna drc lvs rtl equiv clocks ir power pass; open: size (98060 cells) and electrical (963 slew pins); record (runs/r48)
 r48,smr_top,checks,,,,,,,,,routed netlists: scan shift through all 48 chains; lookup latency 7 cycles for every lane and bank; flat func setup -0.153 ns on vtx_ready and hold -0.024 ns; clock skew 0.938 ns over all registers (runs/r48)
+r49,smr_lane,route,0.31,0,0.09,0,0,751761,53254,60.0,lane reshaped for a column of four: 1510.18 x 845.92 um
+r49,smr_top,grt,-0.853,-44.04,0.042,373296,not routed,1417870,,50.2,outline at 12.60 mm2 (spine 100 um; band 477 um); setup and hold placed; global routing overflows across the spine
+r50,smr_top,grt,-0.108,,0.072,181133,not routed,1409950,,34.8,spine 300 um; band 600 um; 13.83 mm2; overflow at the spine's middle
+r51,smr_lane,route,0.29,0,0.10,0,0,751970,53254,60.0,lane 1454.06 x 878.56 um
+r51,smr_top,grt,-1.243,,0.10,83080,not routed,1420770,,28.6,spine 550 um; band 520 um; 14.76 mm2; overflow along the band's west edge
+r52,smr_top,grt,0.289,,0.063,101488,not routed,1460910,101467,29.4,broadcast copies per lane (RTL) left to the placer
+r53,smr_top,grt,0.603,,0.066,154529,not routed,1503450,101467,30.3,front end's head in the spine's south part; copies in strips of 120 um; the head's nets used up met5 over the lanes
+r54,smr_top,route,-1.43,-324.7,0.038,0,0,1592900,101467,32.5,spine 450 um; band 600 um; 14.68 mm2 (4080.66 x 3598.56 um); routed; post-route repair ends at -1.43 ns with 34 slew pins
