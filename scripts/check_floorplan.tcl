@@ -297,13 +297,39 @@ proc side {bterm} {
     if {$ux >= [$die xMax]} { return east }
     return inside
 }
+# A port whose net reaches a lane, through up to two buffers
+proc port_reaches_lane {bterm} {
+    set nets [list [$bterm getNet]]
+    for {set level 0} {$level < 3} {incr level} {
+        set next {}
+        foreach net $nets {
+            if {$net eq "NULL"} continue
+            foreach iterm [$net getITerms] {
+                set master [[$iterm getInst] getMaster]
+                if {[$master getName] eq "smr_lane"} { return 1 }
+                if {[regexp {^sky130_fd_sc_hd__(clk)?(buf|dlygate|dlymetal|clkdlybuf)} [$master getName]]} {
+                    foreach other [[$iterm getInst] getITerms] {
+                        set other_net [$other getNet]
+                        if {$other_net eq "NULL" || $other_net eq $net || [$other_net getSigType] ne "SIGNAL"} continue
+                        lappend next $other_net
+                    }
+                }
+            }
+        }
+        set nets $next
+    }
+    return 0
+}
+
+# The lanes' scan ports stand on the east edge beside their lanes, the
+# top's own on the south edge
 set opposite {south north north south west east east west}
 check pin_sides 0 {
     if {$level eq "smr_lane"} {
         set groups {setup {^(clk|rst_n|scan_|lane_id|cfg_|bcast_)} crossbar {^(lookup_open|lk_|dp_|wr_|lane_eop)}}
     } else {
-        set groups {control {^(vtx_|s_axi_|irq$|axi_phase$|rst_n$|axi_rst_n$|clk$|scan_)} tile {^tile_}}
-        array set face {control south tile east}
+        set groups {lane_scan {^lane_scan:} control {^(vtx_|s_axi_|irq$|axi_phase$|rst_n$|axi_rst_n$|clk$|scan_)} tile {^tile_}}
+        array set face {control south tile east lane_scan east}
     }
     set wrong {}
     set count 0
@@ -313,6 +339,10 @@ check pin_sides 0 {
         set name [$bterm getName]
         incr count
         set found ""
+        if {$level ne "smr_lane" && [regexp {^scan_(in|out)\[} $name] && [port_reaches_lane $bterm]} {
+            lappend sides(lane_scan) [list $name [side $bterm]]
+            continue
+        }
         foreach {group pattern} $groups {
             if {[regexp $pattern $name]} { set found $group; break }
         }

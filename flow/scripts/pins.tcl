@@ -80,6 +80,37 @@ if {$::env(DESIGN_NAME) eq "smr_lane"} {
         lappend chain_pins {*}$pair
     }
 
+    # Scan ports of the lanes' chains on the east edge beside their lane,
+    # below the keep-out: the functional constraints give scan_in 4.3 ns,
+    # and from the south edge the wire to the third lane took 1.4 ns too
+    # long (r54)
+    set keepout_y [expr {[dict get $::outline die_height] - $keepout - 10}]
+    foreach port [get_ports {scan_in* scan_out*}] {
+        set net [get_nets -quiet -of_objects $port]
+        if {$net eq ""} continue
+        set lane ""
+        set nets [list $net]
+        for {set level 0} {$level < 3 && $lane eq ""} {incr level} {
+            set next {}
+            foreach pin [get_pins -quiet -of_objects $nets] {
+                set cell [get_property $pin instance]
+                set master [get_property $cell ref_name]
+                if {$master eq "smr_lane"} { set lane [get_name $cell] }
+                if {[regexp {^sky130_fd_sc_hd__(clk)?(buf|dlygate|dlymetal|clkdlybuf)} $master]} {
+                    lappend next {*}[get_nets -quiet -of_objects [get_pins -of_objects $cell]]
+                }
+            }
+            set nets $next
+            if {![llength $nets]} break
+        }
+        if {![regexp {^u_lane([0-9]+)$} $lane -> number]} continue
+        set low [expr {[$core yMin] / double($dbu) + $lane_halo + $number * ($lane_height + $channel)}]
+        set high [expr {min($low + $lane_height, $keepout_y)}]
+        if {$number == 0} { set low 720 }
+        set_io_pin_constraint -region [format "right:%.0f-%.0f" $low $high] -pin_names [list [get_name $port]]
+        lappend chain_pins [get_name $port]
+    }
+
     set south {}
     foreach name [port_names {clk rst_n axi_rst_n vtx_* s_axi_* irq axi_phase scan_*}] {
         if {$name ni $chain_pins} { lappend south $name }
