@@ -297,22 +297,30 @@ proc side {bterm} {
     if {$ux >= [$die xMax]} { return east }
     return inside
 }
-# A port whose net reaches a lane, through up to two buffers
+# A port whose net reaches a lane through buffers, inverters, delay cells
+# and the scan output gates: an input port forward to its loads, an output
+# port back to its driver
+proc is_pass_cell {inst} {
+    expr {[regexp {^sky130_fd_sc_hd__(clk)?(buf|inv|dlygate|dlymetal|clkdlybuf)} [[$inst getMaster] getName]]
+        || [string match scan_out_gate* [$inst getName]]}
+}
 proc port_reaches_lane {bterm} {
+    set output [expr {[$bterm getIoType] eq "OUTPUT"}]
     set nets [list [$bterm getNet]]
-    for {set level 0} {$level < 3} {incr level} {
+    for {set level 0} {$level < 12 && [llength $nets]} {incr level} {
         set next {}
         foreach net $nets {
             if {$net eq "NULL"} continue
             foreach iterm [$net getITerms] {
-                set master [[$iterm getInst] getMaster]
-                if {[$master getName] eq "smr_lane"} { return 1 }
-                if {[regexp {^sky130_fd_sc_hd__(clk)?(buf|dlygate|dlymetal|clkdlybuf)} [$master getName]]} {
-                    foreach other [[$iterm getInst] getITerms] {
-                        set other_net [$other getNet]
-                        if {$other_net eq "NULL" || $other_net eq $net || [$other_net getSigType] ne "SIGNAL"} continue
-                        lappend next $other_net
-                    }
+                if {$output != [$iterm isOutputSignal]} continue
+                set inst [$iterm getInst]
+                if {[[$inst getMaster] getName] eq "smr_lane"} { return 1 }
+                if {![is_pass_cell $inst]} continue
+                foreach other [$inst getITerms] {
+                    if {$output == [$other isOutputSignal]} continue
+                    set other_net [$other getNet]
+                    if {$other_net eq "NULL" || [$other_net getSigType] ne "SIGNAL" || [string match *scan_mode* [$other_net getName]]} continue
+                    lappend next $other_net
                 }
             }
         }
