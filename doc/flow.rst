@@ -282,8 +282,11 @@ lane's reset stage and its test-mode multiplexer move beside the lane's
 ``rst_n`` pin, east of its setup face, with the buffers on their nets
 removed (``flow/scripts/lane_reset_at_pins.tcl``), since the stage has
 about 4 ns to reach the lane's own reset tree. The tile pins lie at the
-south end of the east edge, and no pin lies below the lane column, where
-it could reach nothing.
+south end of the east edge, and the scan ports of each lane's chains on
+the east edge beside that lane, since the functional constraints give
+``scan_in`` 4.3 ns and from the south edge the wire to the third lane took
+1.43 ns too long (r54). No pin lies below the lane column, where it could
+reach nothing.
 
 Clock arrival across the levels
 -------------------------------
@@ -432,7 +435,8 @@ that it cannot measure.
        grid
    * - pin_sides
      - the lane's setup pins on one edge and its crossbar pins on the
-       opposite one; at the top ``tile_*`` east, every other pin south
+       opposite one; at the top ``tile_*`` and the scan ports of the lanes'
+       chains east, every other pin south
    * - scan_chains
      - every flop is a scan flop on a chain traced from ``scan_out[k]`` back
        to ``scan_in[k]``, through buffers and the gates that ``scan_mode``

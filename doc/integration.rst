@@ -100,8 +100,10 @@ Pins
 ----
 
 The vertex stream, AXI4-Lite, interrupt, ``axi_phase``, clock, resets and
-scan ports are on the south edge, outside the lane column's span. The tile
-stream is at the south end of the east edge. The pin table gives the layers and the span of each
+the scan ports of the top's own chains (0 to 15) are on the south edge,
+outside the lane column's span. The tile stream is at the south end of the
+east edge, and the scan ports of each lane's chains (16 to 47) are on the
+east edge beside that lane. The pin table gives the layers and the span of each
 edge. No pin lies in the keep-out.
 
 The GDS has its pin shapes on the pin datatype (16) only. If your router's

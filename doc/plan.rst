@@ -848,29 +848,68 @@ rows. A lane blocks met1 to met4, so the nets between the band and the
 spine (control, the result counters, the tile stream, scan and resets)
 cross the lanes on met5, which runs east to west.
 
-The lane's height is a quarter of the lane column, 847 um less its share
-of the channels, and its width follows from its area at 60%: 1,510.18 x
-845.92 um (1.278 mm2). The lane column sets the core's height, 3,457 um.
-The six bank rows with their halos take 2,979 um of it, which leaves 478 um
-for the strips' rows, a unit of 53 um. The banks, the spine and the lanes
-take 3,147 um of the width. The band and the spine share what the
-specification's die area leaves: at 12.6 mm2, 577 um.
+The lane's height is a quarter of the lane column less its share of the
+channels, and its width follows from its area at 60% of its core. The lane
+column sets the core's height, the six bank rows with their halos take
+2,979 um of it, and the rest goes to the strips' rows. The bank block (two
+banks with their halos), the lane and the spine and band share the width.
+
+Three outlines were tried at placement and global routing
+(``runs/r49_r51_outline.rst``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Lane (um)
+     - Spine, band (um)
+     - Die
+     - Global routing
+   * - r49
+     - 1,510.18 x 845.92
+     - 100, 477
+     - 12.60 mm2, aspect 1.048
+     - overflow across the spine's middle
+   * - r50
+     - 1,510.18 x 845.92
+     - 300, 600
+     - 13.83 mm2, aspect 1.150
+     - overflow at the spine's middle
+   * - r51
+     - 1,454.06 x 878.56
+     - 550, 520
+     - 14.76 mm2, aspect 1.139
+     - overflow along the band's west edge
+
+The spine of r49 has about 360 vertical tracks, and the crossbar needs at
+least 560 nets across its middle, since a lane and an SRAM block met1 to
+met4 and met5 runs east to west. A spine wide enough for the crossbar and
+a band wide enough for the front end and the four broadcast copies come on
+top of the lane column and the bank block, which take 3,147 um of a square
+die's width, so the specification's die area and utilization cannot both
+be met by this arrangement. The outline that goes on to closure is that of
+r54 (``runs/r52_r54_band.rst``), which r58 keeps: lanes of 1,454.06 x 878.56 um, a spine of
+450 um and a band of 600 um, a die of 4,080.66 x 3,598.56 um (14.68 mm2,
+aspect 1.134), with the placed cells at about 30% of the free area. The
+die area and utilization targets are missed and stay pending.
 
 The bank controllers' registers (cycles 2 and 4 of the lookup schedule)
-stand in the strips beside their banks, and the hub's request and return
-registers (cycles 1 and 5) in the spine. The farthest path of the
-schedule, from the spine to the outer column's far end, is about 3.4 mm
-along the spine and 1.5 mm along a strip.
+and the hub's request and return registers (cycles 1 and 5) stand in the
+spine. Held in the strips beside their banks (r55), the controllers'
+request and lookup buses, about 260 nets a bank, crossed the spine's
+middle and global routing overflowed. The farthest path of the schedule,
+from the spine to the outer column's far end, is about 3.4 mm along the
+spine and 1.5 mm along a strip.
 
-Known risks of this outline, to be answered with figures from placement
-and global routing:
+The review of this outline named three risks, which the runs above
+answered:
 
-* the front end needs about 2.0 mm2 at 55%, and a band of 477 um beside
-  the keep-out gives it 1.53 mm2, while the strips and the spine give the
-  hub about 1.45 mm2 against its 0.67 mm2, so the die area and the
-  utilization can only both be met if the hub's share of the free area
-  shrinks;
-* every lane-to-bank path of the crossbar runs along the spine, and the
-  spine's vertical tracks carry it;
+* the front end needs about 2.0 mm2 at 55%, while the strips and the spine
+  give the hub more than twice what it fills. On r54 the band of 600 um
+  holds the front end at about 60%, and the hub's side stays at about a
+  quarter, so the utilization target is missed;
+* every lane-to-bank path of the crossbar runs along the spine. A spine of
+  100 or 300 um overflowed (r49, r50), one of 450 um routes (r54);
 * the nets that cross the lanes on met5 have no rows for repeaters over
-  1.5 mm.
+  1.5 mm. They are few (the result counters, the tile stream, resets and
+  scan), and the slew limit is judged on them at sign-off.

@@ -18,9 +18,10 @@ HANDOFF_CELLS_fast = $(KIT_LIB)/sky130_fd_sc_hd__ff_n40C_1v95.lib
 $(foreach corner,$(HANDOFF_CORNERS),$(eval HANDOFF_MACROS_smr_lane_$(corner) =))
 $(foreach corner,$(HANDOFF_CORNERS),$(eval HANDOFF_MACROS_smr_top_$(corner) = $(SRAM_LIB) $(HANDOFF)/smr_lane/smr_lane_$(corner).lib))
 
-# Pin sides, first match wins
-HANDOFF_SIDES_smr_lane = south:clk,rst_n,scan_*,lane_id*,cfg_*,bcast_* north:*
-HANDOFF_SIDES_smr_top = east:tile_* south:*
+# Pin sides, first match wins. The scan ports of the lanes' chains (16 to
+# 47) stand on the top's east edge beside their lanes.
+HANDOFF_SIDES_smr_lane = east:clk,rst_n,scan_*,lane_id*,cfg_*,bcast_* west:*
+HANDOFF_SIDES_smr_top = east:tile_*,scan_*[[]1[6-9][]],scan_*[[]2?[]],scan_*[[]3?[]],scan_*[[]4[0-7][]] south:*
 
 # Pins without timing arcs in the functional views
 # The functional constraints hold scan_en and scan_mode low, and the top's

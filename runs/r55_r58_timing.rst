@@ -58,10 +58,35 @@ the placed top of r54:
   stopped.
 * r58 put only the lanes' scan ports on the east edge. Setup after the
   tree was -0.20 ns and -1.33 ns at global routing; detailed routing left
-  8 markers after its last pass.
+  8 markers and 50 antenna nets after its diode rounds. The post-route
+  repair started from -0.536 ns on the extracted routes, against -1.533 ns
+  on r54, and ended at +0.007 ns of setup and +0.054 ns of hold, with 222
+  pins over the slew limit and one over the capacitance limit.
 
-None of these is taken into the flow: r54 stays the routed top that goes
-to sign-off. The next beat's long path and the SRAM address path need a
-register nearer their loads, which is an RTL change, and the scan inputs of
-the lanes' chains need their ports beside the lanes with a floorplan that
-still routes clean.
+.. list-table:: Routed top, flow's extraction with the kit's slow rules
+   :header-rows: 1
+
+   * - Run
+     - Setup
+     - Hold
+     - Slew pins
+     - Router markers
+     - Antenna nets
+   * - r54
+     - -1.426 ns
+     - +0.039 ns
+     - 34
+     - 0
+     - 0
+   * - r58
+     - +0.009 ns
+     - +0.055 ns
+     - 222
+     - 8
+     - 50
+
+r58 goes to sign-off, since the setup misses of r54 need RTL changes while
+the markers, antenna nets and slew pins of r58 are repair work on the
+routed database. The next beat's long path and the SRAM address path
+still need a register nearer their loads before the repair has margin, and
+the markers and antenna nets must be mended on the routes.
