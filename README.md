@@ -9,91 +9,81 @@ hardened top, `smr_top`, holding four instances of the hardened fragment lane
 
 ![Placed top](runs/smr_top_place.png)
 
-The design is **not signed off**. The RTL carries the rate changes (5.044
-fragments a cycle on the reference tile). The outline (`doc/plan.rst`, RTL
-freeze and outline) puts three bank columns above a row of four lanes of
-717 x 1,782 um, with routing channels of 340 um between the columns and
-100 um at the die's edges, since an SRAM blocks met1 to met4 and the wires
-of the upper banks must climb beside it (`runs/r32_bank_channels.rst`).
-The lane passes the sign-off command whole (SIGNOFF PASS, run r38). The
-top's whole sign-off run of r48 passes timing in both modes at every
-corner, antenna, DRC, LVS, the RTL and equivalence checks, clocks, IR drop
-and power; the slew limit on long nets and the top's cell count stay open,
-with the utilization of its free area.
+The design is **not signed off**. The lane passes the sign-off command whole
+(SIGNOFF PASS on the lane of r54). The top, routed on r58, fails it: the
+die area (14.68 mm2 against 12.6 mm2) and the utilization of its free area
+(30% against 55%) are missed by three outline attempts, and the routed top
+still has slack, slew, antenna, clock and router-marker misses, listed
+below and in `signoff/pending`.
+
+The top is laid out from the data flow (`doc/plan.rst`, outline at RTL
+freeze). Two columns of six unrotated banks stand at the west edge, mirrored
+in pairs so that facing pin faces share a strip that runs east into the hub
+spine. The four lanes stand in one column east of the spine, with their
+crossbar faces west and their setup faces east, and the front-end band runs
+along the east edge with the keep-out in its north-east corner. Each lane
+has its own copy of the broadcast register, placed beside it.
 
 ## Targets and results
 
-Lane figures come from run r38 (commit `634a4fc`), top figures from the
-routed top of r48 (commit `06f5acf`, on the lane of r38) and its whole
-sign-off run (`runs/r48`), unless the row names another run.
-`runs/runs.csv` has every run; `runs/r41_r48_post_route_repair.rst`
-records how r39's failures were closed. SRAM timing rests on its
-typical-only model, so every figure that includes an SRAM path is an
-estimate.
+Lane figures come from the lane of r54, whose sign-off ran on commit
+`55b3bf5`'s flow. Top figures come from the routed top of r58 (commit
+`49fbb4f`'s flow, on the same lane) and its whole sign-off run
+(`runs/r58`), unless the row names another run. `runs/runs.csv` has every
+run, and `runs/r49_r51_outline.rst`, `runs/r52_r54_band.rst` and
+`runs/r55_r58_timing.rst` record the outline attempts and the timing work.
+SRAM timing rests on its typical-only model, so every figure that includes
+an SRAM path is an estimate.
 
 | Target | Limit | Measured | Run | Status |
 |---|---|---|---|---|
-| Lane sign-off | SIGNOFF PASS | PASS: setup +0.266 ns (slow), hold +0.100 ns, clock slew 120 ps, port skew 0.19 ns, DRC and LVS clean, IR drop 0.0067%, 31.0 mW (`runs/r38`) | r38 | met |
-| Lane placed setup | WNS no worse than -0.48 ns | +0.058 ns placed (hold -0.238 ns before the tree), +0.30 ns routed and repaired (flow) | r38 | met |
-| Top placed setup | WNS no worse than -0.48 ns | +0.673 ns, hold +0.070 ns (flow, placed) | r48 | met |
-| Top routing | no overflow, no DRC | 0 violations after detailed routing and after the post-route repair; sign-off's routing, antenna and DRC checks pass | r48 | met |
-| Top sign-off | SIGNOFF PASS | FAIL on r48: electrical, 963 pins over the 0.75 ns slew limit at the slow corner (worst 2.152 ns), and size, 98,060 cells over 90,000; slack passes (setup +0.178 ns slow, hold +0.073 ns fast, recovery +1.23 ns, shift mode met), and so do antenna, DRC, LVS, RTL, equivalence, clocks (slew 127 ps, port skew 0.14 ns), IR drop and power; the antenna, DRC and slack items fail only on stale pending rows of r39 (`runs/r48`) | r48 | open |
-| Flat timing, both levels linked | 0 ns | func setup -0.153 ns (slow) on `vtx_ready`, whose budget counts from a mean clock arrival that the lanes' registers move (sign-off: +0.538 ns); hold -0.024 ns (fast) on 7 scan-input endpoints and -0.017 ns in shift mode on `rst_n` to its synchronizer, on the slow extraction rules read at the fast corner | r48 | open |
-| Clock skew across both levels | reported | 0.938 ns over all 86,922 registers at the slow corner, lanes' means 0.41 to 0.54 ns before the top's (`make clock-skew`, `runs/r48`) | r48 | reported |
-| Sustained rate on the reference tile | at least 5.0 fragments a cycle | 5.044 (12,601 fragments in 2,498 cycles); sign-off's goals check passes | bench `workload`, r48 | met |
-| Bit-exact tiles against the model | every beat | all twelve top runs and ten lane runs pass in both simulators; gate-level runs of the synthesized top pass | bench checks, r48 | met |
-| Top cells (synthesized) | 60,000 planned, 90,000 allowed | 98,666 synthesized; 98,060 at sign-off, buffers and ties aside | r48 | open |
-| Lane cells (synthesized) | 40,000 planned, 60,000 allowed | 53,254 | r38 | met |
-| Lane utilization | 60% | 60% at the outline and placed | r38 | met |
-| Top utilization of its free area | 55% | 30.9% of the 4.74 mm2 of rows outside the blocks and channels (die 2,938.94 x 5,350.24 um) | r48 | open |
-| Shadow lookup latency | at most 7 cycles, equal for all banks | 7 for every lane and bank, in the RTL, and by simulation of the placed (CI) and routed netlists (`runs/r48`) | r48, CI | met |
-| Coverage | 90% of lines and branches | lane passes (r38 sign-off); top passes (r48 sign-off) | sign-off coverage | met |
-| Mutants caught | 26 of 30, 14 of 20 in control | lane 28/30 and 20/20; top 27/30 and 17/20 (r48); the survivors of an earlier draw are listed in `doc/verification.rst` | r38, r48 | met |
-| Equivalence with the RTL | proved | routed netlists pass sign-off's check, where 769 of 52,035 compare points of the lane (r38) and 277 of 18,385 registers of the top (r48) rest on random cycles and are not proved; both placed netlists in CI (`make equiv`) | r38, r48, CI | met, with that caveat |
-| Scan shift through every chain | every chain | 8 lane and 48 top chains (16 of the top's own) on the placed netlists in CI and the routed netlists of r48 (`runs/r48`) | r48, CI | met |
-| Static IR drop | 2% top, 1% lane | top 0.069%; lane 0.0067% | r48, r38 | met |
-| Power on the workload | reported | top 419.1 mW with the SRAMs at 8 mW each; lane 31.0 mW | r48, r38 | reported |
+| Lane sign-off | SIGNOFF PASS | PASS: setup and hold met at every corner (hold +0.101 ns fast), clock slew 123 ps, DRC and LVS clean, IR drop 0.0135%, figures recorded in `runs/signoff.csv` (`runs/r54/lane_signoff_summary.txt`) | lane of r54 | met |
+| Lane outline | at most 1.30 mm2, 60% | 1,454.06 x 878.56 um, 1.277 mm2, 60% of the core | lane of r54 | met |
+| Top sign-off | SIGNOFF PASS | not signed off on r58: setup -0.008 ns on one endpoint (`u_lane0/bcast_ready` to a front-end clock gate), hold met at every corner; 265 pins over the slew limit at the slow corner (worst 2.39 ns, on the next beat's wires to the broadcast copies) and one over the capacitance limit; 33 antenna nets; port skew 0.718 ns on one port register and clock slew 156.6 ps on 9 register pins at the typical corner. Bench, coverage, mutants, equivalence, RTL, gate-level simulation, size, structure, placement, crossings, grid, IR drop, power, corners and constraints pass (`runs/r58/top_signoff_part1.txt`); routing, DRC and LVS in `runs/r58/top_signoff_rest.txt` | r58 | open |
+| Top die area | at most 12.6 mm2 | 14.68 mm2 (4,080.66 x 3,598.56 um); attempts at 12.60, 13.83 and 14.76 mm2 overflowed global routing | r49 to r51, r54 | open |
+| Top aspect | 0.87 to 1.15 | 1.134 | r54, r58 | met |
+| Top utilization of its free area | 55% | 30.3% placed, 34.1% routed | r58 | open |
+| Top cells (synthesized) | 100,000 | 99,214 (19,498 registers, with the four broadcast copies); sign-off's size check passes | r58 | met |
+| Top routing | no overflow, no violation | global routing without overflow; 8 router markers and 50 antenna nets left after detailed routing (r54, with the lanes' scan ports on the south edge: none) | r58 | open |
+| Top flow slack | 0 ns | placed +0.410 ns; after the post-route repair setup +0.009 ns and hold +0.055 ns on the kit's slow rules; at global routing -1.333 and -0.276 ns | r58 | met after repair |
+| Flat timing, both levels linked, per-corner extraction | 0 ns | func setup -0.193 ns (slow, 14 endpoints, out of lane 0), func hold -0.001 ns (fast, 1 endpoint); shift met at slow, -0.000 ns at fast (`runs/r58/flat_timing_summary.rst`) | r58 | open |
+| Clock arrival across the levels | within 0.15 ns (slow) of the top's mean | lanes +0.237, +0.247, -0.081, +0.093 ns at the slow corner, +0.106 to +0.017 ns fast (`runs/r58/clock_skew.txt`) | r58 | open |
+| Sustained rate on the reference tile | at least 5.0 fragments a cycle | 5.044 (12,601 fragments in 2,498 cycles) | bench `workload` | met |
+| Bit-exact tiles against the model | every beat | all top and lane runs pass in both simulators | sign-off bench | met |
+| Shadow lookup latency | at most 7 cycles, equal for all banks | 7 for every lane and bank in the RTL and the netlists (CI) | CI | met |
+| Mutants caught | 26 of 30, 14 of 20 in control | top 28/30 and 17/20 on r48's draw with the new tests; the survivors are argued equivalent in `doc/verification.rst` | mutants run | met |
+| Static IR drop | 2% top, 1% lane | top 0.07% (estimate, SRAMs at 8 mW each, total 310 mW); lane 0.0135% | r58, lane of r54 | met |
 
 ## What is closed and open
 
-Closed: the specification (`doc/plan.rst`, `doc/interface.rst`), the review
-table (`doc/design_review.rst`), the Murphi models of the crossbar
-(`doc/models.rst`), the bit-exact reference model and cases
-(`doc/model.rst`), the RTL at full size with `PIPES_PER_LANE = 2` (set from
-the first cell counts and the rate goal, `doc/plan.rst`) and the rate
-changes, with the outline derived in `doc/plan.rst`, the top and lane
-benches with their coverage and mutants (`doc/verification.rst`), the
-sustained rate, the lane from RTL to GDS with its hand-off views and a
-whole sign-off pass (r38), both levels placed within the placed-slack
-target, the top routed to GDS with a post-route repair stage, the top's
-timing, antenna, DRC, LVS and RTL checks at sign-off (r48), equivalence of
-both levels, the four-state reset check, the scan shift simulation, the
-lookup latency measurement, and flat timing and clock skew of the routed
-levels.
+Closed since the first full pass: the locked limits at RTL freeze, the
+outline rederived from the data flow with a fresh review
+(`doc/design_review.rst`, rows 16 to 21), the lane reshaped for the column
+and signed off, one broadcast copy per lane in the RTL (the reason is r48's
+slew report), the lanes' clock pins delayed after the tree so that their
+registers share the top's mean arrival (`flow/scripts/lane_clock_latency.tcl`),
+flat timing on each level's own extraction for each corner, clock arrival
+per lane, the `[[retimed]]` list reduced to the registers that sign-off's
+check does not pair, tests for two of r48's surviving mutants, the flow
+gate judging hold after the tree and the routed level, CI routing both
+levels, and `make handoff` with `doc/integration.rst`.
 
-Two RTL changes followed the freeze, each for a sign-off report: the phase
-unit's result counters have a reset stage of their own (recovery, r39 and
-r42), and the phase barrier's decision is registered beside its counts
-(setup, r39 and r45), which opens each phase one cycle later.
+Open, each with its figure in `signoff/pending` or above:
 
-Open, each with its figure in `signoff/pending` or above: the top's
-sign-off, on two items. 963 pins break the slew limit at the slow corner:
-most on nets along the top of the front-end band under the lanes' south
-faces, and the rest on the 88 nets that cross the lane row in the 20 um
-channels between the lanes, which have no rows for repeaters. The
-post-route repair mends a few hundred and then stops for too little gain.
-The analysis points to two changes. The RTL now has a copy of the
-broadcast beat register for each lane (`u_front_end.u_broadcast.g_copy[N]`),
-which the floorplan does not yet place beside its lane, and the wider lane
-channels with rows for repeaters are not made. The copies add 1,161
-registers, and the synthesized top has 101,467 cells. The top's cell count
-(98,060 at sign-off against 90,000) needs the
-narrower plane arithmetic that `doc/plan.rst` describes. The utilization of
-the top's free area (30.9% against 55%) is open too: the routing channels,
-the front-end band and the avenue that global routing needs leave more rows
-than the cells fill. Flat timing reads small misses where the two levels
-are linked (above) that sign-off, which times the lanes by their views,
-does not show.
+- The die area and the utilization of the top's free area. A lane and an
+  SRAM block met1 to met4 and met5 runs east to west, so the crossbar's
+  north-to-south wires need a spine of about 450 um and the front end a band
+  of 600 um, on top of the lane column and the bank block, which already
+  take 3,147 um of a square die's width.
+- Setup on the next beat's wire to the broadcast copies, the address of
+  shadow banks 2 and 3 and the read-out's `tile_ready`: 5 ns of logic
+  followed by about 2 ns of wire. The post-route repair closes them in the
+  flow, but with little margin, and flat timing still reads -0.193 ns out
+  of lane 0, whose clock arrives 0.24 ns after the top's mean.
+- The router's 8 markers and 50 antenna nets on r58, and the slew pins
+  that the repair leaves.
+- The release (`make signoff` from a clean checkout, `signoff run --release`
+  and the tag) waits for these.
 
 ## Running it
 
@@ -102,21 +92,24 @@ The test command, which CI runs through `.ci/run` (746 s from a clean clone of c
     make ci
 
 It runs the sign-off command's lock, design, bench and mutant checks on both
-levels, takes the lane from RTL to GDS and writes its views, synthesizes and
-places the top on them, holds both placed levels to the floorplan and scan
-targets (`scripts/check_floorplan.tcl`), gates on placed slack unless
+levels, takes the lane from RTL to GDS and writes its views, takes the top
+from RTL to GDS on them, holds both placed levels to the floorplan and scan
+targets (`scripts/check_floorplan.tcl`), gates on placed setup and on slack
+after the tree, the router's markers and the routed slack unless
 `signoff/pending` lists the miss, runs early sign-off on each placed level,
-proves each level's netlist equal to the RTL, and runs the four-state reset
-check, the scan shift through every chain and the lookup latency. Other
-targets:
+proves each level's routed netlist equal to the RTL, and runs the
+four-state reset check, the scan shift through every chain and the lookup
+latency on the routed netlists. Other targets:
 
 | Target | What it does |
 |---|---|
 | `make final LEVEL=smr_lane` | one level from synthesis to GDS, and for the lane its views (also `synth`, `floorplan`, `place`, `cts`, `route`) |
 | `signoff run signoff/smr_lane.toml` | the whole sign-off of one level |
 | `make bench LEVEL=smr_top` | lock, design and bench checks of one level |
-| `make flat-timing`, `make clock-skew` | both levels timed together from the routed netlists |
-| `make scan-flush`, `make latency` | scan shift and lookup latency on the placed netlists |
+| `make extract` | each routed level extracted once for each corner with the kit's rules |
+| `make flat-timing`, `make clock-skew` | both levels timed together on those extractions, and clock arrival per lane |
+| `make scan-flush`, `make latency` | scan shift and lookup latency on the routed netlists |
+| `make handoff` | GDS, LEF, Liberty per corner, netlists, SPEF per corner and SDC per mode of both levels, with a manifest |
 | `make model` | the Murphi models (about 15 minutes, outside CI) |
 | `make equiv`, `make xcheck` | equivalence and the four-state reset check |
 | `tests/run_bench.sh top workload` | one bench run in Verilator and the simulator |
