@@ -87,7 +87,7 @@ Open, each with its figure in `signoff/pending` or above:
 
 ## Running it
 
-The test command, which CI runs through `.ci/run` (746 s from a clean clone of commit `7876409`):
+The test command, which CI runs through `.ci/run` (1,756 s from a clean clone of commit `d8ab788`, which routes both levels):
 
     make ci
 
