@@ -80,8 +80,10 @@ Open, each with its figure in `signoff/pending` or above:
   followed by about 2 ns of wire. The post-route repair closes them in the
   flow, but with little margin, and flat timing still reads -0.193 ns out
   of lane 0, whose clock arrives 0.24 ns after the top's mean.
-- The router's 8 markers and 50 antenna nets on r58, and the slew pins
-  that the repair leaves.
+- The router's 8 markers on r58, all spacing from the band's nets to the
+  keep-out's met1 to met3 obstruction, whose edge the rows reach; 33 antenna
+  nets at sign-off, most on SRAM address pins; and the slew pins that the
+  repair leaves.
 - The release (`make signoff` from a clean checkout, `signoff run --release`
   and the tag) waits for these.
 
