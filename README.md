@@ -39,7 +39,7 @@ an SRAM path is an estimate.
 |---|---|---|---|---|
 | Lane sign-off | SIGNOFF PASS | PASS: setup and hold met at every corner (hold +0.101 ns fast), clock slew 123 ps, DRC and LVS clean, IR drop 0.0135%, figures recorded in `runs/signoff.csv` (`runs/r54/lane_signoff_summary.txt`) | lane of r54 | met |
 | Lane outline | at most 1.30 mm2, 60% | 1,454.06 x 878.56 um, 1.277 mm2, 60% of the core | lane of r54 | met |
-| Top sign-off | SIGNOFF PASS | not signed off on r58: setup -0.008 ns on one endpoint (`u_lane0/bcast_ready` to a front-end clock gate), hold met at every corner; 265 pins over the slew limit at the slow corner (worst 2.39 ns, on the next beat's wires to the broadcast copies) and one over the capacitance limit; 33 antenna nets; port skew 0.718 ns on one port register and clock slew 156.6 ps on 9 register pins at the typical corner. Bench, coverage, mutants, equivalence, RTL, gate-level simulation, size, structure, placement, crossings, grid, IR drop, power, corners and constraints pass (`runs/r58/top_signoff_part1.txt`); routing, DRC and LVS in `runs/r58/top_signoff_rest.txt` | r58 | open |
+| Top sign-off | SIGNOFF PASS | not signed off on r58: setup -0.008 ns on one endpoint (`u_lane0/bcast_ready` to a front-end clock gate), hold met at every corner; 265 pins over the slew limit at the slow corner (worst 2.39 ns, on the next beat's wires to the broadcast copies) and one over the capacitance limit; 33 antenna nets; port skew 0.718 ns on one port register and clock slew 156.6 ps on 9 register pins at the typical corner. Bench, coverage, mutants, equivalence, RTL, gate-level simulation, size, structure, placement, crossings, grid, IR drop, power, corners and constraints pass (`runs/r58/top_signoff_part1.txt`). Routing fails on the router's 8 spacing markers at the keep-out's edge; DRC and LVS had not finished when this README was written and are not judged (`runs/r58/top_signoff_rest.txt`) | r58 | open |
 | Top die area | at most 12.6 mm2 | 14.68 mm2 (4,080.66 x 3,598.56 um); attempts at 12.60, 13.83 and 14.76 mm2 overflowed global routing | r49 to r51, r54 | open |
 | Top aspect | 0.87 to 1.15 | 1.134 | r54, r58 | met |
 | Top utilization of its free area | 55% | 30.3% placed, 34.1% routed | r58 | open |
