@@ -79,3 +79,8 @@ r51,smr_top,grt,-1.243,,0.10,83080,not routed,1420770,,28.6,spine 550 um; band 5
 r52,smr_top,grt,0.289,,0.063,101488,not routed,1460910,101467,29.4,broadcast copies per lane (RTL) left to the placer
 r53,smr_top,grt,0.603,,0.066,154529,not routed,1503450,101467,30.3,front end's head in the spine's south part; copies in strips of 120 um; the head's nets used up met5 over the lanes
 r54,smr_top,route,-1.43,-324.7,0.038,0,0,1592900,101467,32.5,spine 450 um; band 600 um; 14.68 mm2 (4080.66 x 3598.56 um); routed; post-route repair ends at -1.43 ns with 34 slew pins
+r55,smr_top,grt,,,,187516,not routed,,99214,,bank controllers in the strips beside their banks; next beat at the band's middle; read-out output beside the tile pins; spine overflowed
+r56,smr_top,route,,,,,not finished,,99214,,next beat at the band's middle and read-out beside the tile pins; detailed routing diverged and was stopped
+r57,smr_top,route,,,,,not finished,,99214,,read-out output registers beside the tile pins and lanes' scan ports east; detailed routing settled near 900 violations and was stopped
+r58,smr_top,route,0.009,0,0.055,0,8,1671270,99214,34.1,lanes' scan ports on the east edge beside their lanes; post-route repair from -0.536 ns; 222 slew pins and 50 antenna nets in the flow
+r58,smr_top,signoff,-0.008,,0.05,0,8,1671270,99214,34.1,whole run (stopped by the out-of-memory killer) and a second run: slack -0.008 ns on one endpoint; 265 slew pins; 33 antenna nets; clocks port skew 0.718 ns; routing 8 markers at the keep-out; IR 0.07%; DRC and LVS not judged (runs/r58)
