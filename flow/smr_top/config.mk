@@ -22,6 +22,8 @@ include flow/common.mk
 export TARGET_UTILIZATION = 0.55
 export CELL_GROWTH = 1.31
 export KEEPOUT_SIZE = 350
+# Rows end this far (um) from the keep-out's west and south edges
+export KEEPOUT_MARGIN = 10
 export BANK_COLUMN_GAP = 30
 export SPINE_WIDTH = 450
 export FRONT_END_WIDTH = 600
@@ -96,6 +98,12 @@ export ROUTING_ADJUSTMENTS = met1 0.5 met2 0.4 met3 0.15 met4 0.1 met5 0.1
 # SRAM inputs get a buffer beside the pin before global routing; the
 # post-route repair is a stage of its own (the Makefile's ECO_smr_top)
 export PRE_GLOBAL_ROUTE_TCL = flow/scripts/sram_pin_buffers.tcl
+# Nets whose pins span more than this (um, half the perimeter of their box)
+# route on the upper layers, and SRAM pin nets on the lower ones
+# (tools/net_layers.tcl)
+export LONG_NET_REACH = 700
+export LONG_NET_LAYERS = met3-met5
+export SRAM_PIN_NET_LAYERS = met1-met3
 # Lane inputs whose nets reach farther than this get a diode beside the pin
 export LANE_DIODE_REACH = 400
 # Rings of wire opened after detailed routing
