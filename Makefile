@@ -244,6 +244,9 @@ include flow/handoff.mk
 # Scan shift through every chain of the netlists
 include tests/scan/scan.mk
 
+# Whole sign-off, outside CI
+include flow/signoff.mk
+
 # Model checks of the crossbar protocol, from the models' own make include
 -include model/murphi/murphi.mk
 ifeq ($(wildcard model/murphi/murphi.mk),)
