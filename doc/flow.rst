@@ -61,6 +61,10 @@ settings under ``build/LEVEL``.
    * - ``make flat-timing``, ``make clock-skew``
      - both levels timed together from the routed netlists and each
        corner's parasitics (``Flat timing across both levels``)
+   * - ``make signoff``
+     - both levels rebuilt to GDS, the sign-off command on each and the
+       project's own checks, with one verdict line each, outside CI
+       (``Sign-off run``)
 
 Making the top builds the lane to GDS first when the lane's views are
 missing or out of date, since the top is placed on the routed lane's
@@ -457,3 +461,101 @@ fails on each fault's own item. CI runs it.
 
 Figures that rest on the SRAM's typical-only timing, and every figure of the
 top that rests on the lane's views from placement, are estimates.
+
+Sign-off run
+------------
+
+``make signoff`` rebuilds both levels from a clean checkout and judges them
+as the hand-off is judged. It runs outside CI, because it takes about two
+and a half hours on this machine. Its steps run one at a time, in this
+order:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - What runs
+     - Time
+   * - Layout
+     - ``make final LEVEL=smr_lane`` (GDS and views), then
+       ``make final LEVEL=smr_top``
+     - about 10 minutes for the lane (r54) and 22 for the top (r58)
+   * - Timing
+     - ``make extract``, ``make flat-timing`` and ``make clock-skew``
+     - about 6 minutes (r58)
+   * - Sign-off
+     - ``signoff run signoff/LEVEL.toml`` on the lane, then on the top
+     - about 24 minutes for the lane (r54); at least 75 minutes for the
+       top (r58)
+   * - Checks
+     - ``make check-floorplan`` on each level, ``make latency``,
+       ``make scan-flush``, ``make xcheck`` and ``make equiv``
+     - not timed on their own
+
+The top's sign-off of r58 was not run in one piece. Its whole run at
+``-j 10`` was stopped by the out-of-memory killer after 51 minutes, and
+routing, DRC and LVS then took 75 minutes in a run of their own. The two
+sign-off runs never overlap, because one run of the top can take most of
+the machine's memory.
+
+A failed step does not stop the run. A step whose inputs failed is not run
+and counts as failed, so a failed lane layout is not built again for the
+top. The floorplan check reads the placed layout that the run left and
+never places a level again. Each step writes its output to
+``build/signoff/steps/STEP.log`` and its exit status beside it. The sign-off
+command writes its reports to ``build/signoff/LEVEL``.
+
+At the end the run prints one line per level and check, and exits with an
+error unless every line is a pass::
+
+   signoff: smr_lane PASS
+   signoff: flat timing FAIL setup -0.193 ns func slow (14 endpoints)
+
+The lines and what each needs to pass:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Line
+     - Passes when
+   * - ``smr_lane layout``, ``smr_top layout``, ``extraction``
+     - the step ends without error
+   * - ``smr_lane``, ``smr_top``
+     - the last line of the sign-off command's output that begins with
+       ``SIGNOFF`` reads ``SIGNOFF PASS`` for that level. An output without
+       such a line fails as ``no verdict``. ``OPEN`` and ``PARTIAL`` are not
+       a pass.
+   * - ``smr_lane floorplan``, ``smr_top floorplan``
+     - every item of the floorplan check passes. An item that fails but is
+       listed in ``signoff/pending`` gives ``OPEN``, which is not a pass.
+   * - ``flat timing``
+     - every setup and hold slack of both modes at the slow and fast corners
+       in ``build/flat/6_final_summary.rst`` is 0 or more, with no failing
+       endpoint. A slack printed as -0.000 was negative before rounding and
+       fails.
+   * - ``clock skew``
+     - in every mode, each lane's mean register arrival less the top's lies
+       within the budget of ``Clock arrival across the levels`` at each
+       corner, in either direction
+   * - ``lookup latency``, ``scan flush``, ``reset check``, ``equivalence``
+     - the check ends without error
+
+A missing or unreadable log, summary or result fails its line.
+
+``SIGNOFF_CORES`` (10 by default) sets the sign-off command's ``-j``, and
+``SIGNOFF_FLAGS`` is added to its command line, for example
+``make signoff SIGNOFF_FLAGS=--release`` for the release or ``--record`` to
+record the figures. Run it with the default build folder, since the sign-off
+configurations and several checks read ``build/`` by name.
+
+Each stage can also be run alone: ``make signoff-layout``,
+``make signoff-runs``, ``make signoff-checks`` and ``make signoff-verdicts``.
+The last one only reads logs and results, so you can point it at another
+build folder, for example ``make signoff-verdicts BUILD=build/r58``.
+``scripts/signoff_verdicts.py`` reads every line's verdict, and
+``make signoff-verdicts-bad`` holds it to clean and planted inputs in
+``tests/cases/signoff``. It passes only if the clean inputs pass and each
+of these fails: a negative hold slack, a slack of -0.000, a lane 0.163 ns
+from the top at the slow corner, a summary and a skew result cut short, a
+sign-off output without its verdict line and a floorplan check with a miss
+listed as pending.

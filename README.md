@@ -114,6 +114,7 @@ latency on the routed netlists. Other targets:
 | `make handoff` | GDS, LEF, Liberty per corner, netlists, SPEF per corner and SDC per mode of both levels, with a manifest |
 | `make model` | the Murphi models (about 15 minutes, outside CI) |
 | `make equiv`, `make xcheck` | equivalence and the four-state reset check |
+| `make signoff` | both levels rebuilt to GDS, the sign-off command on each and the project's own checks, with one verdict line each (about two and a half hours, outside CI; Implementation flow, Sign-off run) |
 | `tests/run_bench.sh top workload` | one bench run in Verilator and the simulator |
 | `python3 model/gen_cases.py` | regenerates `tests/cases/` |
 
@@ -135,7 +136,7 @@ Verilator, rumur (for `make model`) and Python 3.11 are also used.
 | `tests/` | generated cases, unit tests, the four-state check, scan shift, lookup latency |
 | `flow/` | constraints by mode and the flow's settings and hooks per level |
 | `signoff/` | sign-off configurations, locked limits, pending items |
-| `scripts/` | the floorplan and scan target check, flat timing and clock skew |
+| `scripts/` | the floorplan and scan target check, flat timing, clock skew, and the sign-off run's steps and verdicts |
 | `tools/` | tool-specific scripts and notes |
 | `doc/` | specification, interface, review, models, verification, flow |
 | `runs/` | run table, run records and layout pictures |
