@@ -4,15 +4,12 @@
 # estimates, and routing moves the arrivals apart: on r58 lanes 0 and 1
 # were clocked 0.24 ns after the top's mean at the slow corner, where the
 # estimate had them 0.18 ns after it. Here the last delay cell of each lane
-# takes the master that lands nearest the target on the extracted routes,
-# and the cells that changed are placed and routed again.
+# takes the size that lands nearest on the extracted routes, and the cells
+# that changed are placed and routed again.
 source flow/scripts/lane_clock.tcl
 
 lassign [top_register_mean] count top_mean
-set insertion [lane_insertion]
-set target [expr {$top_mean - $insertion}]
-puts [format "lane_clock_trim: %d registers of the top at %.3f ns, lane insertion delay %.3f ns, target %.3f ns" \
-    $count $top_mean $insertion $target]
+puts [format "lane_clock_trim: %d registers of the top at %.3f ns" $count $top_mean]
 
 # Choose the masters, with the routes' parasitics as they stand
 set block [ord::get_db_block]
@@ -20,18 +17,18 @@ set changed {}
 foreach lane [get_cells -filter "ref_name == smr_lane" *] {
     set name [get_full_name $lane]
     set pin [get_pins $name/clk]
-    set start [rise_latency $pin]
+    set start [lane_offset $pin $top_mean]
     set cell [pin_driver $pin]
     if {![string match ${name}_clock_delay* $cell]} {
-        puts [format "lane_clock_trim: %s pin at %.3f ns, no delay cell to trim" $name $start]
+        puts [format "lane_clock_trim: %s registers at %+.3f ns of the top's mean, no delay cell to trim" $name $start]
         continue
     }
     set inst [$block findInst $cell]
     set before [[$inst getMaster] getName]
-    set master [choose_delay_master $cell $pin $target {}]
+    set master [choose_delay_master $cell $pin $top_mean {}]
     if {$master ne $before} { lappend changed $inst }
-    puts [format "lane_clock_trim: %s pin from %.3f to %.3f ns, %s from %s to %s" \
-        $name $start [rise_latency $pin] $cell $before $master]
+    puts [format "lane_clock_trim: %s registers from %+.3f to %+.3f ns of the top's mean, %s from %s to %s" \
+        $name $start [lane_offset $pin $top_mean] $cell $before $master]
 }
 
 # Place and route the changed cells again, the others held

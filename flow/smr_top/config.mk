@@ -100,8 +100,11 @@ export ROUTING_ADJUSTMENTS = met1 0.5 met2 0.4 met3 0.15 met4 0.1 met5 0.1
 export PRE_GLOBAL_ROUTE_TCL = flow/scripts/sram_pin_buffers.tcl
 # Nets whose pins span more than this (um, half the perimeter of their box)
 # route on the upper layers, and SRAM pin nets on the lower ones
-# (tools/net_layers.tcl)
-export LONG_NET_REACH = 700
+# (tools/net_layers.tcl). At 700 um (1,528 nets, r59) the spine's vertical
+# wires crowded met4, and the routed top had 773 pins over the slew limit
+# there against 222 on r58; 1,000 um takes the lane crossings and the next
+# beat's nets up the band.
+export LONG_NET_REACH = 1000
 export LONG_NET_LAYERS = met3-met5
 export SRAM_PIN_NET_LAYERS = met1-met3
 # Lane inputs whose nets reach farther than this get a diode beside the pin
