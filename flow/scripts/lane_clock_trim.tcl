@@ -4,8 +4,9 @@
 # estimates, and routing moves the arrivals apart: on r58 lanes 0 and 1
 # were clocked 0.24 ns after the top's mean at the slow corner, where the
 # estimate had them 0.18 ns after it. Here the last delay cell of each lane
-# takes the size that lands nearest on the extracted routes, and the cells
-# that changed are placed and routed again.
+# takes the size that lands nearest on the extracted routes, an early lane
+# without one gets one, and the cells that changed are placed and routed
+# again.
 source flow/scripts/lane_clock.tcl
 
 lassign [top_register_mean] count top_mean
@@ -19,13 +20,27 @@ foreach lane [get_cells -filter "ref_name == smr_lane" *] {
     set pin [get_pins $name/clk]
     set start [lane_offset $pin $top_mean]
     set cell [pin_driver $pin]
+    set before none
+
+    # Give an early lane without a delay cell one
     if {![string match ${name}_clock_delay* $cell]} {
-        puts [format "lane_clock_trim: %s registers at %+.3f ns of the top's mean, no delay cell to trim" $name $start]
-        continue
+        if {$start > -0.05} {
+            puts [format "lane_clock_trim: %s registers at %+.3f ns of the top's mean, no delay cell" $name $start]
+            continue
+        }
+        insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -load_pins [list $name/clk] \
+            -buffer_name ${name}_clock_delay -net_name ${name}_clock_delay
+        set cell [pin_driver $pin]
+    } else {
+        set before [[[$block findInst $cell] getMaster] getName]
     }
     set inst [$block findInst $cell]
-    set before [[$inst getMaster] getName]
     set master [choose_delay_master $cell $pin $top_mean {}]
+    if {$before eq "none" && abs([lane_offset $pin $top_mean]) >= abs($start)} {
+        remove_buffers $cell
+        puts [format "lane_clock_trim: %s registers at %+.3f ns of the top's mean, nearer without a delay cell" $name $start]
+        continue
+    }
     if {$master ne $before} { lappend changed $inst }
     puts [format "lane_clock_trim: %s registers from %+.3f to %+.3f ns of the top's mean, %s from %s to %s" \
         $name $start [lane_offset $pin $top_mean] $cell $before $master]
