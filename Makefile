@@ -42,7 +42,7 @@ LANE_VIEWS = $(BUILD)/smr_lane/views
 LANE_LEF = $(LANE_VIEWS)/smr_lane.lef
 LANE_LIB = $(LANE_VIEWS)/smr_lane_slow.lib
 
-.PHONY: all synth floorplan place cts route final check-floorplan check-floorplan-bad picture gate gate-routed early bench bench-mutants model handoff ci ci-bench ci-flow clean FORCE
+.PHONY: all synth floorplan place cts route final check-floorplan check-floorplan-bad picture picture-routed gate gate-routed early bench bench-mutants model handoff ci ci-bench ci-flow clean FORCE
 all: place
 
 # Content stamps: a stamp is rewritten only when the hashes of its inputs
@@ -121,6 +121,11 @@ $(BUILD)/$(1)/results/3_place.odb: $(BUILD)/$(1)/results/2_floorplan.odb
 $(RUNS)/$(1)_place.png: $(BUILD)/$(1)/results/3_place.odb flow/scripts/picture.tcl
 	TECH_LEF=$(KIT_LEF)/sky130_fd_sc_hd.tlef SC_LEF=$(KIT_LEF)/sky130_fd_sc_hd_merged.lef ADDITIONAL_LEFS="$(6)" \
 	PICTURE_DEF=$(BUILD)/$(1)/results/3_place.def PICTURE_FILE=$$@ $(VIEWER_CMD) flow/scripts/picture.tcl > $(BUILD)/$(1)/logs/picture.log 2>&1
+
+$(RUNS)/$(1)_route.png: $(BUILD)/$(1)/results/6_final.gds flow/scripts/picture.tcl
+	TECH_LEF=$(KIT_LEF)/sky130_fd_sc_hd.tlef SC_LEF=$(KIT_LEF)/sky130_fd_sc_hd_merged.lef ADDITIONAL_LEFS="$(6)" \
+	PICTURE_DEF=$(BUILD)/$(1)/results/6_final.def PICTURE_FILE=$$@ PICTURE_ROUTED=1 \
+	$(VIEWER_CMD) flow/scripts/picture.tcl > $(BUILD)/$(1)/logs/picture_route.log 2>&1
 
 $(BUILD)/$(1)/cts.stamp: FORCE
 	$$(call stamp,$$($(1)_CONFIG) $(CTS_HOOKS) $(CTS_HOOKS_$(1)),cts $$(CTS_ARGS_$(1)))
@@ -212,6 +217,7 @@ check-floorplan-bad: $(BUILD)/smr_top/results/3_place.odb $(BUILD)/smr_lane/resu
 			|| { echo "check_floorplan: the planted fault $$fault did not fail $$item"; exit 1; }; \
 	done
 picture: $(RUNS)/$(LEVEL)_place.png
+picture-routed: $(RUNS)/$(LEVEL)_route.png
 
 # Placed setup, and slack after the tree and routing with the router's
 # violations, unless signoff/pending lists the miss
