@@ -233,9 +233,9 @@ early: $(BUILD)/$(LEVEL)/results/3_place.odb
 bench:
 	signoff run signoff/$(LEVEL).toml --only lock,design,bench
 
-# Bench with its mutants, as CI runs it
+# Bench with its mutants and coverage, as CI runs it
 bench-mutants:
-	signoff run signoff/$(LEVEL).toml --only lock,design,bench,mutants -j 6 --out $(BUILD)/signoff/$(LEVEL).bench
+	signoff run signoff/$(LEVEL).toml --only lock,design,bench,mutants,coverage -j 6 --out $(BUILD)/signoff/$(LEVEL).bench
 
 # Equivalence and the four-state reset check
 include tools/equiv.mk
@@ -274,15 +274,15 @@ ci-bench:
 
 # The lane to GDS and its views, the top to GDS on them, each with its
 # floorplan check and its gates at placement and after routing, then
-# equivalence of the routed netlists, the reset check, the scan shift and
-# the lookup latency
+# equivalence, the reset check, the scan shift and the lookup latency. The
+# early sign-off of the placed top runs beside its routing, and the checks
+# on the routed netlists side by side, which keeps CI near half an hour.
 ci-flow:
 	$(MAKE) check-floorplan gate early final gate-routed LEVEL=smr_lane
-	$(MAKE) check-floorplan check-floorplan-bad gate early final gate-routed LEVEL=smr_top
-	$(MAKE) equiv
-	$(MAKE) xcheck
-	$(MAKE) scan-flush
-	$(MAKE) latency
+	$(MAKE) check-floorplan check-floorplan-bad gate LEVEL=smr_top
+	$(MAKE) -j 2 early final LEVEL=smr_top
+	$(MAKE) gate-routed LEVEL=smr_top
+	$(MAKE) -j 4 equiv xcheck scan-flush latency
 
 clean:
 	rm -rf $(BUILD)/smr_lane $(BUILD)/smr_top $(SRAM_DIR)
