@@ -42,7 +42,7 @@ LANE_VIEWS = $(BUILD)/smr_lane/views
 LANE_LEF = $(LANE_VIEWS)/smr_lane.lef
 LANE_LIB = $(LANE_VIEWS)/smr_lane_slow.lib
 
-.PHONY: all synth floorplan place cts route final check-floorplan check-floorplan-bad picture picture-routed gate gate-routed early bench bench-mutants model handoff ci ci-bench ci-flow clean FORCE
+.PHONY: all synth floorplan place cts detail-route route final check-floorplan check-floorplan-bad picture picture-routed gate gate-routed gate-detail early bench bench-mutants model handoff ci ci-bench ci-flow clean FORCE
 all: place
 
 # Content stamps: a stamp is rewritten only when the hashes of its inputs
@@ -195,6 +195,7 @@ synth: $(BUILD)/$(LEVEL)/synth/synth.v
 floorplan: $(BUILD)/$(LEVEL)/results/2_floorplan.odb
 place: $(BUILD)/$(LEVEL)/results/3_place.odb
 cts: $(BUILD)/$(LEVEL)/results/4_cts.odb
+detail-route: $(BUILD)/$(LEVEL)/results/5_3_fillcell.odb
 route: $(BUILD)/$(LEVEL)/results/5_route.odb
 # The lane's final stage also writes its views, since its sign-off reads
 # the GDS with the pin shapes that the top's wires reach: after the lane
@@ -225,6 +226,8 @@ gate: $(BUILD)/$(LEVEL)/results/3_place.odb
 	tclsh flow/scripts/flow_gate.tcl $(LEVEL) place $(BUILD)/$(LEVEL)/logs
 gate-routed: $(BUILD)/$(LEVEL)/results/6_final.gds
 	tclsh flow/scripts/flow_gate.tcl $(LEVEL) route $(BUILD)/$(LEVEL)/logs
+gate-detail: $(BUILD)/$(LEVEL)/results/5_3_fillcell.odb
+	tclsh flow/scripts/flow_gate.tcl $(LEVEL) detail $(BUILD)/$(LEVEL)/logs
 
 # Sign-off: constraints and taps on the placed layout, and the bench
 early: $(BUILD)/$(LEVEL)/results/3_place.odb
@@ -272,17 +275,19 @@ ci-bench:
 	$(MAKE) bench-mutants LEVEL=smr_lane
 	$(MAKE) bench-mutants LEVEL=smr_top
 
-# The lane to GDS and its views, the top to GDS on them, each with its
-# floorplan check and its gates at placement and after routing, then
-# equivalence, the reset check, the scan shift and the lookup latency. The
-# early sign-off of the placed top runs beside its routing, and the checks
-# on the routed netlists side by side, which keeps CI near half an hour.
+# The lane to GDS and its views, and the top on them through detailed
+# routing, each with its floorplan check and its gates at placement and
+# after routing, then equivalence of both levels' last netlists. The top's
+# post-route repair and GDS (about 10 minutes), the reset check, the scan
+# shift and the lookup latency run in make signoff, which keeps CI near
+# half an hour; the early sign-off of the placed top runs beside its
+# routing.
 ci-flow:
 	$(MAKE) check-floorplan gate early final gate-routed LEVEL=smr_lane
 	$(MAKE) check-floorplan check-floorplan-bad gate LEVEL=smr_top
-	$(MAKE) -j 2 early final LEVEL=smr_top
-	$(MAKE) gate-routed LEVEL=smr_top
-	$(MAKE) -j 4 equiv xcheck scan-flush latency
+	$(MAKE) -j 2 early detail-route LEVEL=smr_top
+	$(MAKE) gate-detail LEVEL=smr_top
+	$(MAKE) -j 2 equiv
 
 clean:
 	rm -rf $(BUILD)/smr_lane $(BUILD)/smr_top $(SRAM_DIR)

@@ -10,17 +10,20 @@ set logs [lindex $argv 2]
 # Figures a stage is judged on: name, metrics file, key, and whether the
 # figure must be at least zero or exactly zero. Hold is judged once the
 # clock tree stands, at global routing, since the placed figure has ideal
-# clocks and hold repair follows the tree.
+# clocks and hold repair follows the tree. The detailed routing stage ends
+# before the post-route repair.
 set figures(place) {
     placed_setup 3_5_place_dp detailedplace__timing__setup__ws slack
 }
-set figures(route) {
+set figures(detail) {
     tree_setup   5_1_grt      globalroute__timing__setup__ws   slack
     tree_hold    5_1_grt      globalroute__timing__hold__ws    slack
     route_drc    5_2_route    detailedroute__route__drc_errors count
+}
+set figures(route) [concat $figures(detail) {
     routed_setup 6_report     finish__timing__setup__ws        slack
     routed_hold  6_report     finish__timing__hold__ws         slack
-}
+}]
 if {![info exists figures($stage)]} {
     puts "flow_gate: FAIL $level: unknown stage '$stage'"
     exit 1
