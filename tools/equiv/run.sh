@@ -37,7 +37,7 @@ if [ -z "$source" ] && [ -f "$results/6_final.v" ]; then
   source=$results/6_final.v
 fi
 if [ -z "$source" ]; then
-  for stage in 6_final 5_route 4_cts 3_place 2_floorplan; do
+  for stage in 6_final 5_route 5_3_fillcell 4_cts 3_place 2_floorplan; do
     if [ -f "$results/$stage.odb" ]; then
       source=$results/$stage.odb
       break
