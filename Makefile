@@ -20,8 +20,7 @@ SRAM_LIB = $(SRAM_DIR)/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
 SRAM_LEF = $(SRAM_DIR)/sky130_sram_2kbyte_1rw1r_32x512_8.lef
 FLOW_HOOKS = $(addprefix flow/scripts/,pins.tcl pdn.tcl scan_swap.tcl scan_stitch.tcl pad_ties.tcl keep_port_buffers.tcl port_buffers_at_pins.tcl lane_port_buffers.tcl lane_regions.tcl)
 FLOW_HOOKS_smr_top = flow/scripts/macros.tcl flow/scripts/regions.tcl flow/scripts/regions_end.tcl flow/scripts/lane_reset_at_pins.tcl flow/scripts/reset_sync_at_pins.tcl flow/scripts/place_repair.tcl flow/scripts/scan_out_gate.tcl
-CTS_HOOKS = flow/scripts/pad_ties.tcl flow/scripts/post_cts.tcl
-CTS_HOOKS_smr_top = flow/scripts/lane_clock.tcl flow/scripts/lane_clock_latency.tcl
+CTS_HOOKS = flow/scripts/pad_ties.tcl flow/scripts/post_cts.tcl flow/scripts/lane_clock_latency.tcl
 ROUTE_HOOKS = flow/scripts/pre_global_route.tcl flow/scripts/post_global_route.tcl
 # Post-route repair, a stage of its own after routing (ECO_LEVEL names its
 # script; empty, the routed database passes on as it is). The top's repair
@@ -29,7 +28,7 @@ ROUTE_HOOKS = flow/scripts/pre_global_route.tcl flow/scripts/post_global_route.t
 # (runs/r14_top.rst), and 2,463 on r35, most in the lanes' pin channel,
 # where detailed routing alone had left none (runs/r32_bank_channels.rst).
 ECO_smr_top ?= $(TOOLS_ECO)
-ECO_INPUTS_smr_top = $(TOOLS_ECO_INPUTS) flow/scripts/lane_clock.tcl flow/scripts/lane_clock_trim.tcl
+ECO_INPUTS_smr_top = $(TOOLS_ECO_INPUTS)
 ROUTE_HOOKS_smr_top = flow/scripts/sram_pin_buffers.tcl flow/scripts/lane_pin_diodes.tcl $(TOOLS_ROUTE_HOOKS)
 # The lane takes its repair always: on the outline of r32 the routed lane
 # read -0.06 ns in the flow, on a path launched under a gated branch of
@@ -128,7 +127,7 @@ $(RUNS)/$(1)_route.png: $(BUILD)/$(1)/results/6_final.gds flow/scripts/picture.t
 	$(VIEWER_CMD) flow/scripts/picture.tcl > $(BUILD)/$(1)/logs/picture_route.log 2>&1
 
 $(BUILD)/$(1)/cts.stamp: FORCE
-	$$(call stamp,$$($(1)_CONFIG) $(CTS_HOOKS) $(CTS_HOOKS_$(1)),cts $$(CTS_ARGS_$(1)))
+	$$(call stamp,$$($(1)_CONFIG) $(CTS_HOOKS),cts $$(CTS_ARGS_$(1)))
 
 $(BUILD)/$(1)/results/4_cts.odb: $(BUILD)/$(1)/results/3_place.odb $(BUILD)/$(1)/cts.stamp
 	@echo "flow: $(1) clock tree"

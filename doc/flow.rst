@@ -296,23 +296,13 @@ Clock arrival across the levels
 -------------------------------
 
 A lane's registers are clocked at its clock pin's arrival plus the lane's
-own tree. The lane's timing view gives that tree as the minimum and maximum
-clock tree paths, indexed by the pin's slew (2.88 and 3.24 ns at the slow
-corner and the smallest slew for the lane of r51). Most of the lane's
-registers sit at the ends of its longest branches, so the maximum path at
-the pin's slew stands for them: on r59 flat timing clocked them 3.45 to
-3.47 ns after their pin, where the maximum path gave 3.46 ns and the mean
-of the two paths 3.06 ns.
-
-After the top's tree is built, each lane pin gets clock buffers until the
-lane's registers meet the mean arrival at the top's registers at the slow
-corner, and the last buffer takes the size that lands nearest
-(``flow/scripts/lane_clock_latency.tcl``). Routing moves the arrivals
-again, so the post-route repair sizes each lane's last buffer once more on
-the extracted routes, and gives an early lane without one a buffer
-(``flow/scripts/lane_clock_trim.tcl``). Delay cells are not used, because
-their slow edges (0.6 ns at the lane pin on r59) lengthen the lane's own
-tree.
+own tree, whose insertion delay the lane's timing view gives as the
+minimum and maximum clock tree paths (2.88 and 3.24 ns at the slow corner
+for the lane of r51). After the top's tree is built, each lane pin gets
+small clock buffers until its arrival plus the middle of the lane's
+insertion delay meets the mean arrival at the top's registers at the slow
+corner (``flow/scripts/lane_clock_latency.tcl``), within half a buffer's
+delay, about 0.15 ns.
 
 The budget for the offset between a lane's mean register arrival and the
 top's follows from the paths that cross the lane's boundary. On r48, with

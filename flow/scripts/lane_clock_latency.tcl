@@ -1,43 +1,77 @@
 # Lane clock pins in step with the top's registers
 
 # A lane's registers are clocked at its pin's arrival plus the lane's own
-# tree. The top's tree drove the lane pins so early that the lanes'
-# registers were clocked 0.32 to 0.44 ns before the top's (r48, flat
-# timing on per-corner extraction). After the tree, each lane pin gets a
-# chain of clock buffers until its registers meet the mean arrival at the
-# top's registers at the slow corner, and the last buffer of each chain
-# takes the size that lands nearest: with one size only, r58 overshot by
-# 0.18 ns on lanes 0 and 1.
-source flow/scripts/lane_clock.tcl
+# tree, whose insertion delay its timing view gives as the minimum and
+# maximum clock tree paths. The top's tree drove the lane pins so early
+# that the lanes' registers were clocked 0.32 to 0.44 ns before the top's
+# (r48, flat timing on per-corner extraction). After the tree, each lane
+# pin gets delay cells until its arrival plus the middle of the lane's
+# insertion delay meets the mean arrival at the top's registers, at the
+# slow corner, within half a delay cell.
 
-lassign [top_register_mean] count top_mean
-puts [format "lane_clock_latency: %d registers of the top at %.3f ns" $count $top_mean]
+# Latency of the rising clock edge at a pin at the slow corner, midway
+# between the early and the late arrival
+proc rise_latency {pin} {
+    with_output_to_variable text { report_arrival -scene slow -digits 4 $pin }
+    foreach line [split $text \n] {
+        if {[regexp {^\(\S+ \^\) r (\S+):(\S+) f} $line -> early late] && $early ne "---"} {
+            return [expr {($early + $late) / 2.0}]
+        }
+    }
+    error "lane_clock_latency: no rising clock arrival at [get_full_name $pin]"
+}
 
-# Delay each lane pin
-set update { estimate_parasitics -placement }
+# Insertion delay of the lane from its slow view: the minimum and maximum
+# clock tree paths at the smallest input transition, averaged
+proc lane_insertion {} {
+    set view ""
+    foreach lib $::env(MACRO_SLOW_LIBS) {
+        if {[string match *smr_lane_slow.lib $lib]} { set view $lib }
+    }
+    if {$view eq "" || ![file exists $view]} { error "lane_clock_latency: no slow view of the lane" }
+    set channel [open $view]
+    set text [read $channel]
+    close $channel
+    set values {}
+    foreach kind {min max} {
+        set pattern [string map [list KIND $kind] {timing_type : KIND_clock_tree_path;\s*cell_rise\(\S+\) \{\s*values\("([0-9.]+)}]
+        if {![regexp $pattern $text -> value]} { error "lane_clock_latency: no ${kind}_clock_tree_path in $view" }
+        lappend values $value
+    }
+    expr {([lindex $values 0] + [lindex $values 1]) / 2.0}
+}
+
+# Mean latency at the top's own registers
+set latencies {}
+foreach pin [get_pins */CLK] {
+    if {![string match sky130_fd_sc_hd__*df* [get_property [get_property $pin instance] ref_name]]} continue
+    lappend latencies [rise_latency $pin]
+}
+if {![llength $latencies]} { error "lane_clock_latency: no register of the top" }
+set top_mean [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]
+set insertion [lane_insertion]
+puts [format "lane_clock_latency: %d registers of the top at %.3f ns, lane insertion delay %.3f ns" \
+    [llength $latencies] $top_mean $insertion]
+
+# Delay each lane pin in steps of one small clock buffer
+set delay_cell sky130_fd_sc_hd__clkbuf_2
 foreach lane [get_cells -filter "ref_name == smr_lane" *] {
     set name [get_full_name $lane]
     set pin [get_pins $name/clk]
-    set start [lane_offset $pin $top_mean]
-    set cells {}
-    while {[llength $cells] < 8} {
-        set offset [lane_offset $pin $top_mean]
-        if {$offset > -0.03} break
-        insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_2 -load_pins [list $name/clk] \
+    set target [expr {$top_mean - $insertion}]
+    set start [rise_latency $pin]
+    set cells 0
+    set step 0.0
+    while {$cells < 8} {
+        set arrival [rise_latency $pin]
+        set missing [expr {$target - $arrival}]
+        if {$missing < 0.5 * $step || ($cells == 0 && $missing < 0.05)} break
+        insert_buffer -buffer_cell $delay_cell -load_pins [list $name/clk] \
             -buffer_name ${name}_clock_delay -net_name ${name}_clock_delay
-        eval $update
-        set cell [pin_driver $pin]
-        set master [choose_delay_master $cell $pin $top_mean $update]
-
-        # Take the buffer out again where the lane lands nearer without it
-        if {abs([lane_offset $pin $top_mean]) >= abs($offset)} {
-            remove_buffers $cell
-            eval $update
-            break
-        }
-        lappend cells "$cell ($master)"
-        if {$master ne [lindex $::lane_delay_masters end]} break
+        estimate_parasitics -placement
+        set step [expr {[rise_latency $pin] - $arrival}]
+        incr cells
     }
-    puts [format "lane_clock_latency: %s registers from %+.3f to %+.3f ns of the top's mean, delay cells: %s" \
-        $name $start [lane_offset $pin $top_mean] [expr {[llength $cells] ? [join $cells {, }] : "none"}]]
+    puts [format "lane_clock_latency: %s pin from %.3f to %.3f ns (target %.3f ns), %d delay cells" \
+        $name $start [rise_latency $pin] $target $cells]
 }

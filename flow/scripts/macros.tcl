@@ -130,11 +130,7 @@ foreach row {0 1 2 3 4 5} {
 # on met1 to met3
 set keepout_lx [expr {$die_ux - $keepout}]
 set keepout_ly [expr {$die_uy - $keepout}]
-# Rows also stop a margin short of the keep-out. On r58 the rows ended at
-# its edge, and the router left 8 spacing markers between the pins of the
-# cells there and the met1 to met3 obstruction.
-set margin $::env(KEEPOUT_MARGIN)
-cut_rows_in [expr {$keepout_lx - $margin}] [expr {$keepout_ly - $margin}] $die_ux $die_uy
+cut_rows_in $keepout_lx $keepout_ly $die_ux $die_uy
 set box [list [expr {round($keepout_lx * $dbu)}] [expr {round($keepout_ly * $dbu)}] [expr {round($die_ux * $dbu)}] [expr {round($die_uy * $dbu)}]]
 odb::dbBlockage_create $block {*}$box
 foreach layer {met1 met2 met3} {

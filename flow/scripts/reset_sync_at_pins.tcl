@@ -11,7 +11,6 @@ set block [ord::get_db_block]
 set core [$block getCoreArea]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set moved 0
-set muxes 0
 foreach {pin_name sync} {rst_n u_clock_reset.u_core_reset_sync axi_rst_n u_clock_reset.u_axi_reset_sync} {
     set bterm [$block findBTerm $pin_name]
     if {$bterm eq "NULL"} { error "reset_sync_at_pins: no pin $pin_name" }
@@ -27,20 +26,5 @@ foreach {pin_name sync} {rst_n u_clock_reset.u_core_reset_sync axi_rst_n u_clock
     }
     if {$count != 2} { error "reset_sync_at_pins: $count registers in $sync, not 2" }
     incr moved $count
-
-    # Move the test-mode multiplexer after the synchronizer beside it too.
-    # Left to global placement, the core's multiplexer stood at the north
-    # end of the band on r59 to r61, 3.2 mm from its synchronizer, and the
-    # reset's recovery path ran up to it and down again to lane 0's reset
-    # stage through 40 buffers (-2.7 ns on r61).
-    set output [[[$block findInst "${sync}.q\$_DFF_P_"] findITerm Q] getNet]
-    foreach iterm [$output getITerms] {
-        set inst [$iterm getInst]
-        if {![string match sky130_fd_sc_hd__mux2* [[$inst getMaster] getName]]} continue
-        $inst setLocation [expr {$x + $count * 15 * $dbu}] $y
-        incr count
-        incr muxes
-    }
 }
-if {$muxes != 2} { error "reset_sync_at_pins: $muxes test-mode multiplexers after the synchronizers, not 2" }
-puts "reset_sync_at_pins: $moved registers and $muxes multiplexers moved beside the reset pins"
+puts "reset_sync_at_pins: $moved registers moved beside the reset pins"

@@ -60,6 +60,3 @@ source flow/scripts/lane_pin_diodes.tcl
 detailed_placement
 global_connect
 check_placement
-
-# Routing layers of the long nets and of the SRAM pin nets
-source tools/net_layers.tcl

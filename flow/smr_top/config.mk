@@ -22,8 +22,6 @@ include flow/common.mk
 export TARGET_UTILIZATION = 0.55
 export CELL_GROWTH = 1.31
 export KEEPOUT_SIZE = 350
-# Rows end this far (um) from the keep-out's west and south edges
-export KEEPOUT_MARGIN = 10
 export BANK_COLUMN_GAP = 30
 export SPINE_WIDTH = 450
 export FRONT_END_WIDTH = 600
@@ -98,17 +96,6 @@ export ROUTING_ADJUSTMENTS = met1 0.5 met2 0.4 met3 0.15 met4 0.1 met5 0.1
 # SRAM inputs get a buffer beside the pin before global routing; the
 # post-route repair is a stage of its own (the Makefile's ECO_smr_top)
 export PRE_GLOBAL_ROUTE_TCL = flow/scripts/sram_pin_buffers.tcl
-# Nets whose pins span more than LONG_NET_REACH (um, half the perimeter of
-# their box) may be held to the upper layers, and SRAM pin nets to the
-# lower ones (tools/net_layers.tcl); 0 and an empty range leave them free.
-# Held, the long nets of r59 (over 700 um, 1,528 nets) and r60 (1,000 um)
-# made detailed routing start from 317,000 to 412,000 violations against
-# 73,000 on r58 and take six times as long, and r59's routed top had 773
-# pins over the slew limit in the spine against 222. The SRAM pin nets
-# alone on met1 to met3 (r61) still slowed detailed routing about threefold.
-export LONG_NET_REACH = 0
-export LONG_NET_LAYERS = met3-met5
-export SRAM_PIN_NET_LAYERS =
 # Lane inputs whose nets reach farther than this get a diode beside the pin
 export LANE_DIODE_REACH = 400
 # Rings of wire opened after detailed routing
