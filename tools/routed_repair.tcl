@@ -21,9 +21,6 @@ proc routed_report {label} {
 }
 routed_report before
 
-# Lane clock pins on the extracted routes
-source flow/scripts/lane_clock_trim.tcl
-
 set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0.0}]
 set route_limit [expr {[info exists ::env(ECO_ROUTE_SECONDS)] ? $::env(ECO_ROUTE_SECONDS) : 1800}]
 # Rounds of repair on top of the tool's own extra rounds (ECO_ROUNDS): on

@@ -29,13 +29,11 @@ CTS_ARGS_smr_top = -max_skew 0.4 -max_sink_slew 0.2
 # sign-off of r24 found 175 ps at the typical corner (limit 150).
 CTS_ARGS_smr_lane = -max_skew 0.3 -max_sink_slew 0.2
 
-# Top level: routing layers of long nets and SRAM pin nets before global
-# routing (tools/net_layers.tcl, sourced by the SRAM pin buffer hook), open
-# rings of wire after detailed routing (tools/post_detail_route.tcl, named
-# by the top's flow configuration), and
+# Top level: open rings of wire after detailed routing
+# (tools/post_detail_route.tcl, named by the top's flow configuration), and
 # the post-route repair (tools/routed_repair.tcl), whose estimates take the
 # extraction rules through tools/pnr_rc.tcl. The Makefile takes these into
 # its content stamps.
-TOOLS_ROUTE_HOOKS = tools/post_detail_route.tcl tools/net_layers.tcl
+TOOLS_ROUTE_HOOKS = tools/post_detail_route.tcl
 TOOLS_ECO = tools/routed_repair.tcl
 TOOLS_ECO_INPUTS = tools/pnr_rc.tcl
