@@ -84,3 +84,8 @@ r56,smr_top,route,,,,,not finished,,99214,,next beat at the band's middle and re
 r57,smr_top,route,,,,,not finished,,99214,,read-out output registers beside the tile pins and lanes' scan ports east; detailed routing settled near 900 violations and was stopped
 r58,smr_top,route,0.009,0,0.055,0,8,1671270,99214,34.1,lanes' scan ports on the east edge beside their lanes; post-route repair from -0.536 ns; 222 slew pins and 50 antenna nets in the flow
 r58,smr_top,signoff,-0.008,,0.05,0,8,1671270,99214,34.1,whole run (stopped by the out-of-memory killer) and a second run: slack -0.008 ns on one endpoint; 265 slew pins; 33 antenna nets; clocks port skew 0.718 ns; routing 8 markers at the keep-out; IR 0.07%; DRC and LVS not judged (runs/r58)
+r59,smr_top,route,-0.498,-73.965,0.054,0,0,,99214,,rows 10 um short of the keep-out; nets over 700 um held to met3-met5 and SRAM pin nets to met1-met3; lane clock trim on the routes; 773 slew pins; detailed routing 1642 s; sign-off slack group -0.640 ns
+r60,smr_top,route,,,,0,not finished,,99214,,nets over 1000 um held to met3-met5 with the SRAM pin nets; detailed routing from 316886 violations; stopped after 1860 s
+r61,smr_top,route,-2.73,,0.01,0,0,,99214,,SRAM pin nets alone held to met1-met3; detailed routing 1790 s; recovery from the core reset through a multiplexer 3.2 mm away; 510 slew pins
+r62,smr_top,route,-2.95,,0.08,0,0,,99214,,first release build: no net held; recovery -2.95 ns through 40 buffers; 230 slew pins; detailed routing 648 s
+r63,smr_top,route,,,,0,not finished,,99214,,second release build: reset multiplexers beside their synchronizers; placed -0.025 ns; detailed routing near 700 violations after 20 minutes; stopped
