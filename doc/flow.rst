@@ -48,10 +48,15 @@ settings under ``build/LEVEL``.
    * - ``make final``
      - metal fill, the final report, ``6_final.def``, ``6_final.v`` and the
        GDS
+   * - ``make picture-routed``
+     - a small picture of the routed level in ``runs/``
+   * - ``make detail-route``
+     - the level through detailed routing, without the post-route repair
    * - ``make ci``
-     - both benches with mutants, the lane to GDS with its views, the top
-       through placement, the check, the gate, early sign-off,
-       equivalence, the reset check, the scan shift and the lookup latency
+     - both benches with mutants and coverage, the lane to GDS with its
+       views, the top through detailed routing, the floorplan check, the
+       gates, early sign-off and equivalence of both levels' last
+       netlists
    * - ``make scan-flush``, ``make latency``
      - the scan shift through every chain and the lookup latency, on the
        placed netlists (``SCAN_*_NETLIST``, ``LATENCY_STAGE=6_final`` for

@@ -93,19 +93,22 @@ The test command, which CI runs through `.ci/run` (1,756 s from a clean clone of
 
     make ci
 
-It runs the sign-off command's lock, design, bench and mutant checks on both
-levels, takes the lane from RTL to GDS and writes its views, takes the top
-from RTL to GDS on them, holds both placed levels to the floorplan and scan
-targets (`scripts/check_floorplan.tcl`), gates on placed setup and on slack
-after the tree, the router's markers and the routed slack unless
-`signoff/pending` lists the miss, runs early sign-off on each placed level,
-proves each level's routed netlist equal to the RTL, and runs the
-four-state reset check, the scan shift through every chain and the lookup
-latency on the routed netlists. Other targets:
+It runs the sign-off command's lock, design, bench, mutant and coverage
+checks on both levels, takes the lane from RTL to GDS and writes its views,
+takes the top through detailed routing on them, holds both placed levels
+to the floorplan and scan targets (`scripts/check_floorplan.tcl`), gates on
+placed setup, on slack after the tree and on the router's markers unless
+`signoff/pending` lists the miss, and on the lane's routed slack, runs
+early sign-off on each placed level, and proves each level's last netlist
+equal to the RTL. The top's post-route repair and GDS, the four-state
+reset check, the scan shift through every chain and the lookup latency on
+the routed netlists run in `make signoff`, since with them CI took more
+than half an hour. Other targets:
 
 | Target | What it does |
 |---|---|
-| `make final LEVEL=smr_lane` | one level from synthesis to GDS, and for the lane its views (also `synth`, `floorplan`, `place`, `cts`, `route`) |
+| `make final LEVEL=smr_lane` | one level from synthesis to GDS, and for the lane its views (also `synth`, `floorplan`, `place`, `cts`, `detail-route`, `route`) |
+| `make picture-routed LEVEL=smr_top` | a small picture of the routed level in `runs/` |
 | `signoff run signoff/smr_lane.toml` | the whole sign-off of one level |
 | `make bench LEVEL=smr_top` | lock, design and bench checks of one level |
 | `make extract` | each routed level extracted once for each corner with the kit's rules |
