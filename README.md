@@ -7,7 +7,7 @@ fractions, and streams the tile out. It is built on sky130hd at 105 MHz as one
 hardened top, `smr_top`, holding four instances of the hardened fragment lane
 `smr_lane` and twelve 512 x 32 SRAMs around the crossbar hub.
 
-![Placed top](runs/smr_top_place.png)
+![Routed top](runs/smr_top_route.png)
 
 The design is **not signed off**. The lane passes the sign-off command whole
 (SIGNOFF PASS on the lane of r54). The top, routed on r58, fails it: the
