@@ -472,36 +472,33 @@ Sign-off run
 
 ``make signoff`` rebuilds both levels from a clean checkout and judges them
 as the hand-off is judged. It runs outside CI, because it takes about two
-and a half hours on this machine. Its steps run one at a time, in this
-order:
+hours on this machine. Its steps run one at a time, in this order, with
+the times of the release run r64:
 
 .. list-table::
    :header-rows: 1
 
    * - Step
      - What runs
-     - Time
+     - Time (r64)
    * - Layout
      - ``make final LEVEL=smr_lane`` (GDS and views), then
        ``make final LEVEL=smr_top``
-     - about 10 minutes for the lane (r54) and 22 for the top (r58)
+     - 3 minutes for the lane and 22 for the top
    * - Timing
      - ``make extract``, ``make flat-timing`` and ``make clock-skew``
-     - about 6 minutes (r58)
+     - 4 minutes
    * - Sign-off
      - ``signoff run signoff/LEVEL.toml`` on the lane, then on the top
-     - about 24 minutes for the lane (r54); at least 75 minutes for the
-       top (r58)
+     - 19 minutes for the lane and 67 for the top
    * - Checks
      - ``make check-floorplan`` on each level, ``make latency``,
        ``make scan-flush``, ``make xcheck`` and ``make equiv``
-     - not timed on their own
+     - 3 minutes
 
-The top's sign-off of r58 was not run in one piece. Its whole run at
-``-j 10`` was stopped by the out-of-memory killer after 51 minutes, and
-routing, DRC and LVS then took 75 minutes in a run of their own. The two
-sign-off runs never overlap, because one run of the top can take most of
-the machine's memory.
+The two sign-off runs never overlap, because one run of the top takes
+about 17 GB of memory: r58's whole run of the top was stopped by the
+out-of-memory killer while CI and the hand-off ran beside it.
 
 A failed step does not stop the run. A step whose inputs failed is not run
 and counts as failed, so a failed lane layout is not built again for the

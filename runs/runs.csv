@@ -89,3 +89,5 @@ r60,smr_top,route,,,,0,not finished,,99214,,nets over 1000 um held to met3-met5 
 r61,smr_top,route,-2.73,,0.01,0,0,,99214,,SRAM pin nets alone held to met1-met3; detailed routing 1790 s; recovery from the core reset through a multiplexer 3.2 mm away; 510 slew pins
 r62,smr_top,route,-2.95,,0.08,0,0,,99214,,first release build: no net held; recovery -2.95 ns through 40 buffers; 230 slew pins; detailed routing 648 s
 r63,smr_top,route,,,,0,not finished,,99214,,second release build: reset multiplexers beside their synchronizers; placed -0.025 ns; detailed routing near 700 violations after 20 minutes; stopped
+r64,smr_lane,signoff,0.304,,0.101,0,0,1277479,53254,60.2,release run of commit 6e87999 (make signoff with the release bars from a clean checkout): SIGNOFF PASS; figures equal to the lane of r54
+r64,smr_top,signoff,-0.008,,0.003,0,8,1592600,99214,34.1,release run of commit 6e87999: layout equal to r58; fails routing (8 markers); antenna (33); slack; clocks; electrical (265 slew pins); die-area goal; record; DRC and LVS clean; flat timing and clock skew fail

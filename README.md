@@ -9,12 +9,14 @@ hardened top, `smr_top`, holding four instances of the hardened fragment lane
 
 ![Routed top](runs/smr_top_route.png)
 
-The design is **not signed off**. The lane passes the sign-off command whole
-(SIGNOFF PASS on the lane of r54). The top, routed on r58, fails it: the
-die area (14.68 mm2 against 12.6 mm2) and the utilization of its free area
-(30% against 55%) are missed by three outline attempts, and the routed top
-still has slack, slew, antenna, clock and router-marker misses, listed
-below and in `signoff/pending`.
+The design is **not signed off**. Release 1.0 is commit `6e87999`, tagged
+`v1.0`. One `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of
+it (run r64) gives SIGNOFF PASS for the lane and fails the top. The top
+misses its die area (14.68 mm2 against 12.6 mm2) and the utilization of its
+free area (30% against 55%), which three outline attempts could not reach,
+and its routed layout still has slack, slew, antenna, clock and
+router-marker misses. Each miss is listed below with its best figure and
+cause, and in `signoff/pending`.
 
 The top is laid out from the data flow (`doc/plan.rst`, outline at RTL
 freeze). Two columns of six unrotated banks stand at the west edge, mirrored
@@ -26,33 +28,33 @@ has its own copy of the broadcast register, placed beside it.
 
 ## Targets and results
 
-Lane figures come from the lane of r54, whose sign-off ran on commit
-`55b3bf5`'s flow. Top figures come from the routed top of r58 (commit
-`49fbb4f`'s flow, on the same lane) and its whole sign-off run
-(`runs/r58`), unless the row names another run. `runs/runs.csv` has every
-run, and `runs/r49_r51_outline.rst`, `runs/r52_r54_band.rst` and
-`runs/r55_r58_timing.rst` record the outline attempts and the timing work.
-SRAM timing rests on its typical-only model, so every figure that includes
-an SRAM path is an estimate.
+Figures come from the release run r64, `make signoff SIGNOFF_FLAGS=--release`
+from a clean checkout of commit `6e87999` (`runs/r64`), unless a row names
+another run. Its layouts repeat those of the lane of r54 and the top of
+r58 figure for figure. `runs/runs.csv` has every run, and the records in
+`runs/` (`r49_r51_outline.rst`, `r52_r54_band.rst`, `r55_r58_timing.rst`,
+`r59_r63_routing.rst`) cover the outline attempts, the timing work and the
+routing trials. SRAM timing rests on its typical-only model, so every
+figure that includes an SRAM path is an estimate.
 
 | Target | Limit | Measured | Run | Status |
 |---|---|---|---|---|
-| Lane sign-off | SIGNOFF PASS | PASS: setup and hold met at every corner (hold +0.101 ns fast), clock slew 123 ps, DRC and LVS clean, IR drop 0.0135%, figures recorded in `runs/signoff.csv` (`runs/r54/lane_signoff_summary.txt`) | lane of r54 | met |
-| Lane outline | at most 1.30 mm2, 60% | 1,454.06 x 878.56 um, 1.277 mm2, 60% of the core | lane of r54 | met |
-| Top sign-off | SIGNOFF PASS | not signed off on r58: setup -0.008 ns on one endpoint (`u_lane0/bcast_ready` to a front-end clock gate), hold met at every corner; 265 pins over the slew limit at the slow corner (worst 2.39 ns, on the next beat's wires to the broadcast copies) and one over the capacitance limit; 33 antenna nets; port skew 0.718 ns on one port register and clock slew 156.6 ps on 9 register pins at the typical corner. Bench, coverage, mutants, equivalence, RTL, gate-level simulation, size, structure, placement, crossings, grid, IR drop, power, corners and constraints pass (`runs/r58/top_signoff_part1.txt`). Routing fails on the router's 8 spacing markers at the keep-out's edge; DRC and LVS had not finished when this README was written and are not judged (`runs/r58/top_signoff_rest.txt`) | r58 | open |
+| Lane sign-off | SIGNOFF PASS | PASS with the release bars: setup and hold met at every corner (setup +0.304 ns slow, hold +0.101 ns fast), DRC and LVS clean, figures equal to those recorded in `runs/signoff.csv` (`runs/r64/lane_signoff_summary.txt`) | r64 | met |
+| Lane outline | at most 1.30 mm2, 60% | 1,454.06 x 878.56 um, 1.277 mm2, 60% of the core | r64 | met |
+| Top sign-off | SIGNOFF PASS | not signed off: setup -0.008 ns on one endpoint (`u_lane0/bcast_ready` to a front-end clock gate), hold met at every corner; 265 pins over the slew limit at the slow corner (worst 2.39 ns, on the next beat's wires to the broadcast copies) and one over the capacitance limit; 33 antenna nets; port skew 0.718 ns on one port register and clock slew 156.6 ps on 9 register pins at the typical corner; routing fails on the router's 8 spacing markers at the keep-out's edge; DRC clean; LVS clean (the lanes and SRAMs compared at their pins). Bench, coverage, mutants, equivalence, RTL, gate-level simulation, size, structure, placement, crossings, grid, IR drop, power, corners and constraints pass (`runs/r64/top_signoff_summary.txt`) | r64 | open |
 | Top die area | at most 12.6 mm2 | 14.68 mm2 (4,080.66 x 3,598.56 um); attempts at 12.60, 13.83 and 14.76 mm2 overflowed global routing | r49 to r51, r54 | open |
-| Top aspect | 0.87 to 1.15 | 1.134 | r54, r58 | met |
-| Top utilization of its free area | 55% | 30.3% placed, 34.1% routed | r58 | open |
-| Top cells (synthesized) | 100,000 | 99,214 (19,498 registers, with the four broadcast copies); sign-off's size check passes | r58 | met |
-| Top routing | no overflow, no violation | global routing without overflow; 8 router markers and 50 antenna nets left after detailed routing (r54, with the lanes' scan ports on the south edge: none) | r58 | open |
-| Top flow slack | 0 ns | placed +0.410 ns; after the post-route repair setup +0.009 ns and hold +0.055 ns on the kit's slow rules; at global routing -1.333 and -0.276 ns | r58 | met after repair |
-| Flat timing, both levels linked, per-corner extraction | 0 ns | func setup -0.193 ns (slow, 14 endpoints, out of lane 0), func hold -0.001 ns (fast, 1 endpoint); shift met at slow, -0.000 ns at fast (`runs/r58/flat_timing_summary.rst`) | r58 | open |
-| Clock arrival across the levels | within 0.15 ns (slow) of the top's mean | lanes +0.237, +0.247, -0.081, +0.093 ns at the slow corner, +0.106 to +0.017 ns fast (`runs/r58/clock_skew.txt`) | r58 | open |
+| Top aspect | 0.87 to 1.15 | 1.134 | r64 | met |
+| Top utilization of its free area | 55% | 30.3% placed, 34.1% routed | r64 | open |
+| Top cells (synthesized) | 100,000 | 99,214 (19,498 registers, with the four broadcast copies); sign-off's size check passes | r64 | met |
+| Top routing | no overflow, no violation | global routing without overflow; 8 router markers and 50 antenna nets left after detailed routing; with rows 10 um short of the keep-out (r59 to r63) none and at most one, on placements that were worse in other ways (`runs/r59_r63_routing.rst`) | r64 | open |
+| Top flow slack | 0 ns | placed +0.410 ns; after the post-route repair setup +0.009 ns and hold +0.055 ns on the kit's slow rules; at global routing -1.333 and -0.276 ns | r64 | met after repair |
+| Flat timing, both levels linked, per-corner extraction | 0 ns | func setup -0.193 ns (slow, 14 endpoints, out of lane 0), func hold -0.001 ns (fast, 1 endpoint); shift met at slow, -0.000 ns at fast (`runs/r64/flat_timing_summary.rst`) | r64 | open |
+| Clock arrival across the levels | within 0.15 ns (slow) and 0.07 ns (fast) of the top's mean | lanes +0.237, +0.247, -0.081, +0.093 ns at the slow corner, +0.106, +0.110, +0.017 and +0.059 ns fast (`runs/r64/clock_skew.txt`) | r64 | open |
 | Sustained rate on the reference tile | at least 5.0 fragments a cycle | 5.044 (12,601 fragments in 2,498 cycles) | bench `workload` | met |
 | Bit-exact tiles against the model | every beat | all top and lane runs pass in both simulators | sign-off bench | met |
-| Shadow lookup latency | at most 7 cycles, equal for all banks | 7 for every lane and bank in the RTL and the netlists (CI) | CI | met |
-| Mutants caught | 26 of 30, 14 of 20 in control | top 28/30 and 17/20 on r48's draw with the new tests; the survivors are argued equivalent in `doc/verification.rst` | mutants run | met |
-| Static IR drop | 2% top, 1% lane | top 0.07% (estimate, SRAMs at 8 mW each, total 310 mW); lane 0.0135% | r58, lane of r54 | met |
+| Shadow lookup latency | at most 7 cycles, equal for all banks | 7 for every lane and bank in the RTL and in the routed netlists (`make latency`) | r64 | met |
+| Mutants caught | 26 of 30, 14 of 20 in control | top 28/30 and 17/20, lane 28/30 and 20/20; mutant 9 is caught by the hub unit test and the other survivors are argued equivalent in `doc/verification.rst` | r64 | met |
+| Static IR drop | 2% top, 1% lane | top 0.069% (estimate, 429.7 mW on the workload at the typical corner, 286 mW of it in the lanes and SRAMs); lane 0.0135% | r64 | met |
 
 ## What is closed and open
 
@@ -60,13 +62,13 @@ Closed since the first full pass: the locked limits at RTL freeze, the
 outline rederived from the data flow with a fresh review
 (`doc/design_review.rst`, rows 16 to 21), the lane reshaped for the column
 and signed off, one broadcast copy per lane in the RTL (the reason is r48's
-slew report), the lanes' clock pins delayed after the tree so that their
-registers share the top's mean arrival (`flow/scripts/lane_clock_latency.tcl`),
-flat timing on each level's own extraction for each corner, clock arrival
-per lane, the `[[retimed]]` list reduced to the registers that sign-off's
-check does not pair, tests for two of r48's surviving mutants, the flow
-gate judging hold after the tree and the routed level, CI routing both
-levels, and `make handoff` with `doc/integration.rst`.
+slew report), the lanes' clock pins delayed after the tree
+(`flow/scripts/lane_clock_latency.tcl`), flat timing on each level's own
+extraction for each corner, clock arrival per lane, the `[[retimed]]` list
+reduced to the registers that sign-off's check does not pair, tests for two
+of r48's surviving mutants, the flow gate judging hold after the tree, CI
+routing both levels, `make handoff` with `doc/integration.rst`, `make
+signoff` with one verdict line per level and check, and release 1.0.
 
 Open, each with its figure in `signoff/pending` or above:
 
@@ -78,18 +80,40 @@ Open, each with its figure in `signoff/pending` or above:
 - Setup on the next beat's wire to the broadcast copies, the address of
   shadow banks 2 and 3 and the read-out's `tile_ready`: 5 ns of logic
   followed by about 2 ns of wire. The post-route repair closes them in the
-  flow, but with little margin, and flat timing still reads -0.193 ns out
-  of lane 0, whose clock arrives 0.24 ns after the top's mean.
-- The router's 8 markers on r58, all spacing from the band's nets to the
-  keep-out's met1 to met3 obstruction, whose edge the rows reach; 33 antenna
-  nets at sign-off, most on SRAM address pins; and the slew pins that the
-  repair leaves.
-- The release (`make signoff` from a clean checkout, `signoff run --release`
-  and the tag) waits for these.
+  flow with little margin, sign-off reads -0.008 ns on one endpoint, and
+  flat timing reads -0.193 ns out of lane 0, whose registers are clocked
+  0.24 ns after the top's mean.
+- The router's 8 markers at the keep-out's edge, 33 antenna nets at the
+  SRAM address pins on the banks' side faces, 265 slew pins, one port
+  register 0.718 ns off the mean and 9 clock pins at 156.6 ps. Rows that
+  stop 10 um short of the keep-out removed the markers, and a lane clock
+  model fitted to flat timing placed the lanes' registers within 0.03 ns of
+  it, but in r59 to r63 each such change gave placement a worse start than
+  r58's (`runs/r59_r63_routing.rst`), so the release keeps r58's flow.
+
+## Release 1.0
+
+Release 1.0 is commit `6e87999`, tagged `v1.0`. From a clean checkout of it,
+`make signoff SIGNOFF_FLAGS=--release` (run r64, 118 minutes) rebuilt both
+levels, ran the sign-off command with the release bars on each, and ran
+the project's checks (`runs/r64/verdicts.txt`):
+
+| Line | Verdict |
+|---|---|
+| `smr_lane` sign-off | PASS |
+| `smr_top` sign-off | FAIL on routing, antenna, slack, clocks, electrical, the die-area goal and the record; DRC and LVS clean |
+| floorplan check | lane PASS, top OPEN on die area and utilization |
+| flat timing | FAIL, setup -0.193 ns (func, slow) and hold -0.001 ns (func, fast) |
+| clock skew across the levels | FAIL, lanes 0 and 1 at +0.237 and +0.247 ns (slow) |
+| lookup latency, scan flush, reset check, equivalence | PASS |
+
+`make handoff` built all 24 views of both levels from that build, and
+`doc/integration_figures.rst` was generated from them. The figures above
+were compared with the run's reports.
 
 ## Running it
 
-The test command, which CI runs through `.ci/run` (1,756 s from a clean clone of commit `d8ab788`, which routes both levels):
+The test command, which CI runs through `.ci/run` (957 s from a clean clone of commit `6e87999`, with the release run beside it):
 
     make ci
 
@@ -117,7 +141,7 @@ than half an hour. Other targets:
 | `make handoff` | GDS, LEF, Liberty per corner, netlists, SPEF per corner and SDC per mode of both levels, with a manifest |
 | `make model` | the Murphi models (about 15 minutes, outside CI) |
 | `make equiv`, `make xcheck` | equivalence and the four-state reset check |
-| `make signoff` | both levels rebuilt to GDS, the sign-off command on each and the project's own checks, with one verdict line each (about two and a half hours, outside CI; Implementation flow, Sign-off run) |
+| `make signoff` | both levels rebuilt to GDS, the sign-off command on each and the project's own checks, with one verdict line each (118 minutes for r64, outside CI; Implementation flow, Sign-off run) |
 | `tests/run_bench.sh top workload` | one bench run in Verilator and the simulator |
 | `python3 model/gen_cases.py` | regenerates `tests/cases/` |
 
