@@ -45,7 +45,7 @@ figure that includes an SRAM path is an estimate.
 | Top die area | at most 12.6 mm2 | 14.68 mm2 (4,080.66 x 3,598.56 um); attempts at 12.60, 13.83 and 14.76 mm2 overflowed global routing | r49 to r51, r54 | open |
 | Top aspect | 0.87 to 1.15 | 1.134 | r64 | met |
 | Top utilization of its free area | 55% | 30.3% placed, 34.1% routed | r64 | open |
-| Top cells (synthesized) | 100,000 | 99,214 (19,498 registers, with the four broadcast copies); sign-off's size check passes | r64 | met |
+| Top cells (synthesized) | 100,000 | 99,214 from synthesis (19,498 registers, with the four broadcast copies); sign-off's size check counts 98,642 without buffers and ties, and passes | r64 | met |
 | Top routing | no overflow, no violation | global routing without overflow; 8 router markers and 50 antenna nets left after detailed routing; with rows 10 um short of the keep-out (r59 to r63) none and at most one, on placements that were worse in other ways (`runs/r59_r63_routing.rst`) | r64 | open |
 | Top flow slack | 0 ns | placed +0.410 ns; after the post-route repair setup +0.009 ns and hold +0.055 ns on the kit's slow rules; at global routing -1.333 and -0.276 ns | r64 | met after repair |
 | Flat timing, both levels linked, per-corner extraction | 0 ns | func setup -0.193 ns (slow, 14 endpoints, out of lane 0), func hold -0.001 ns (fast, 1 endpoint); shift met at slow, -0.000 ns at fast (`runs/r64/flat_timing_summary.rst`) | r64 | open |
