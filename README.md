@@ -113,7 +113,7 @@ were compared with the run's reports.
 
 ## Running it
 
-The test command, which CI runs through `.ci/run` (957 s from a clean clone of commit `6e87999`, with the release run beside it):
+The test command, which CI runs through `.ci/run` (871 s from a clean clone of commit `45ef6a0`):
 
     make ci
 
