@@ -28,13 +28,16 @@ ROUTE_HOOKS = flow/scripts/pre_global_route.tcl flow/scripts/post_global_route.t
 # (runs/r14_top.rst), and 2,463 on r35, most in the lanes' pin channel,
 # where detailed routing alone had left none (runs/r32_bank_channels.rst).
 ECO_smr_top ?= $(TOOLS_ECO)
-ECO_INPUTS_smr_top = $(TOOLS_ECO_INPUTS)
+ECO_INPUTS_smr_top = $(TOOLS_ECO_INPUTS) flow/scripts/corner_parasitics.tcl flow/scripts/eco_round.tcl
 ROUTE_HOOKS_smr_top = flow/scripts/sram_pin_buffers.tcl flow/scripts/lane_pin_diodes.tcl $(TOOLS_ROUTE_HOOKS)
 # The lane takes its repair always: on the outline of r32 the routed lane
 # read -0.06 ns in the flow, on a path launched under a gated branch of
 # its clock tree (runs/r32_bank_channels.rst)
 ECO_smr_lane ?= flow/scripts/eco.tcl
+ECO_INPUTS_smr_lane = flow/scripts/corner_parasitics.tcl flow/scripts/eco_round.tcl
 ROUTE_HOOKS_smr_lane =
+# The final report's hook, which times each corner on its own extraction
+FINISH_HOOKS = flow/scripts/final_corners.tcl flow/scripts/corner_parasitics.tcl
 
 # Lane views for the top, from the lane's placed database
 LANE_VIEWS = $(BUILD)/smr_lane/views
@@ -154,7 +157,10 @@ $(BUILD)/$(1)/results/5_route.odb: $(BUILD)/$(1)/results/5_3_fillcell.odb $(BUIL
 		grep -h "^eco:\|^routed_repair:\|^worst slack" $(BUILD)/$(1)/logs/$$(basename $$(notdir $$(ECO_$(1)))).log,\
 		@cp $$< $$@)
 
-$(BUILD)/$(1)/results/6_final.gds: $(BUILD)/$(1)/results/5_route.odb
+$(BUILD)/$(1)/finish.stamp: FORCE
+	$$(call stamp,$$($(1)_CONFIG) $(FINISH_HOOKS),finish)
+
+$(BUILD)/$(1)/results/6_final.gds: $(BUILD)/$(1)/results/5_route.odb $(BUILD)/$(1)/finish.stamp
 	@echo "flow: $(1) fill, final report and GDS"
 	@$$(call flow_step,$(1),do-finish)
 	@$$(call flow_step,$(1),do-gds)
@@ -170,18 +176,20 @@ $(eval $(call level_rules,smr_lane,flow/sdc/smr_lane.func.sdc,,lane,,,))
 $(eval $(call level_rules,smr_top,flow/sdc/smr_top.func.sdc,$(LANE_LEF) $(LANE_LIB),top,$(SRAM_LIB) $(LANE_LIB),$(SRAM_LEF) $(LANE_LEF),smr_lane))
 
 # Lane views for the top: abstract, timing and GDS from the routed lane, one
-# corner a session. The timing views come from constraints without the
+# corner a session, each on the lane's extraction for that corner
+# (flow/timing.mk). The timing views come from constraints without the
 # input drivers, which would otherwise count in every arc and name the
 # slow library at the fast corner.
 LANE_RESULTS = $(BUILD)/smr_lane/results
 LANE_GDS = $(LANE_VIEWS)/smr_lane.gds
-$(LANE_LEF) $(LANE_LIB) $(LANE_GDS): $(LANE_RESULTS)/6_final.gds flow/scripts/lef_antenna.awk flow/scripts/pin_shapes.py
+$(LANE_LEF) $(LANE_LIB) $(LANE_GDS): $(LANE_RESULTS)/6_final.gds flow/scripts/lef_antenna.awk flow/scripts/pin_shapes.py \
+		$(foreach corner,slow fast typical,$(LANE_RESULTS)/6_final_$(corner).spef)
 	@echo "flow: smr_lane views"
 	@mkdir -p $(LANE_VIEWS)
 	@cp $(LANE_RESULTS)/6_final.odb $(LANE_RESULTS)/6_views.odb
-	@cp $(LANE_RESULTS)/6_final.spef $(LANE_RESULTS)/6_views.spef
 	@grep -v '^set_driving_cell' $(LANE_RESULTS)/6_final.sdc > $(LANE_RESULTS)/6_views.sdc
 	@for corner in slow fast typical; do \
+		cp $(LANE_RESULTS)/6_final_$$corner.spef $(LANE_RESULTS)/6_views.spef && \
 		$(call flow_step,smr_lane,do-generate_abstract,ABSTRACT_SOURCE=6_views CORNERS=$$corner \
 			TYPICAL_LIB_FILES=$(KIT_LIB)/sky130_fd_sc_hd__tt_025C_1v80.lib) && \
 		mv $(LANE_RESULTS)/smr_lane_$$corner.lib $(LANE_VIEWS)/ || exit 1; \

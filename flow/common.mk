@@ -44,3 +44,14 @@ export PRE_DETAIL_PLACE_TCL = flow/scripts/pad_ties.tcl
 export PRE_GLOBAL_ROUTE_TCL = flow/scripts/pre_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = flow/scripts/post_global_route.tcl
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
+
+# Routed parasitics for timing at several corners in one session (the
+# post-route repairs and the final report, flow/scripts/corner_parasitics.tcl):
+# each corner from the kit's rules for it, with the kit's nominal cut
+# resistances, as sign-off extracts them
+RCX_RULES_DIR = $(PDK_ROOT)/sky130A/libs.tech/openlane
+export RCX_RULES_slow = $(RCX_RULES_DIR)/rules.openrcx.sky130A.max.calibre
+export RCX_RULES_fast = $(RCX_RULES_DIR)/rules.openrcx.sky130A.min.calibre
+export RCX_RULES_typical = $(RCX_RULES_DIR)/rules.openrcx.sky130A.nom.calibre
+export RCX_CUT_LEF = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
+export POST_FINAL_REPORT_TCL = flow/scripts/final_corners.tcl

@@ -23,27 +23,9 @@ if {[$block getName] ne $design} {
 }
 
 # Take the cut resistances from the kit's nominal technology LEF
-# The platform's technology LEF has none, and sign-off extracts every corner
-# with the nominal values.
-set channel [open $::env(EXTRACT_CUT_LEF)]
-set layer ""
-set cuts {}
-foreach line [split [read $channel] \n] {
-    if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line -> name]} { set layer $name }
-    if {[regexp {^\s*END\s+(\S+)} $line -> name] && $name eq $layer} { set layer "" }
-    if {$layer ne "" && [regexp {^\s*RESISTANCE\s+([0-9.eE+-]+)\s*;} $line -> ohms]} { dict set cuts $layer $ohms }
-}
-close $channel
-set tech [ord::get_db_tech]
-set applied {}
-dict for {name ohms} $cuts {
-    set cut [$tech findLayer $name]
-    if {$cut eq "NULL" || [$cut getType] ne "CUT"} continue
-    $cut setResistance $ohms
-    lappend applied "$name $ohms"
-}
-if {![llength $applied]} {
-    puts "extract_corner: FAIL no cut resistance of $::env(EXTRACT_CUT_LEF) matches a layer of the database"
+source flow/scripts/corner_parasitics.tcl
+if {[catch {apply_cut_resistances $::env(EXTRACT_CUT_LEF)} applied]} {
+    puts "extract_corner: FAIL $applied"
     exit 1
 }
 puts "extract_corner: cut resistances in ohms: [join $applied {, }]"
