@@ -1,20 +1,26 @@
 # Post-route repair of the top (laypnr)
 #
-# Slew, capacitance, setup and hold are repaired on extracted routes with
-# the kit's rules for the slow corner (RCX_RULES), and only the nets that
-# change are routed again, in rounds that laypnr undoes where they lose.
-# The repair of flow/scripts/eco.tcl stalled in detailed routing in the
-# lanes' pin channel on r35 and r40; here the router's time is bounded.
+# Slew, capacitance and setup are repaired on extracted routes with the
+# kit's rules for the slow corner, and only the nets that change are
+# routed again, in rounds that laypnr's repair_routed_timing undoes where
+# they lose. That command extracts with one rules file and times every
+# corner on it, so it repairs no hold: hold follows in a round of its own
+# on each corner's own extraction (flow/scripts/corner_parasitics.tcl),
+# where the fast corner has the kit's min rules, as in sign-off. The
+# repair of flow/scripts/eco.tcl, in one round for everything, stalled in
+# detailed routing in the lanes' pin channel on r35 and r40; here the
+# router's time is bounded.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_2_route.odb 5_1_grt.sdc
 source tools/pnr_rc.tcl
 set_propagated_clock [all_clocks]
+source flow/scripts/corner_parasitics.tcl
+source flow/scripts/eco_round.tcl
+puts "routed_repair: cut resistances in ohms: [join [apply_cut_resistances $::env(RCX_CUT_LEF)] {, }]"
 
+# Each corner extracted with its own rules, and the figures of both
 proc routed_report {label} {
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
-    set spef $::env(RESULTS_DIR)/5_4_routed_repair.spef
-    write_spef $spef
-    foreach corner $::env(CORNERS) { read_spef -corner $corner $spef }
+    corner_parasitics 5_4_routed_repair_$label
     report_worst_slack -max
     report_worst_slack -min
     puts "routed_repair: $label, [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations"
@@ -36,9 +42,17 @@ set_opt_config -area_per_period 20
 # Every round that gains is kept (-all_gains): on r44 and r45 the repair
 # stopped after its second round for too little gain, with 1,100 pins over
 # the slew limit and setup 0.38 ns short
-repair_routed_timing -all_gains -rounds $rounds -setup_margin $setup_margin -hold_margin 0.05 \
-    -extract_args [list -ext_model_file $::env(RCX_RULES)] \
+repair_routed_timing -all_gains -rounds $rounds -setup_margin $setup_margin -skip_hold \
+    -extract_args [list -ext_model_file $::env(RCX_RULES_slow)] \
     -route_args [list -droute_time_limit $route_limit -output_drc $::env(REPORTS_DIR)/5_4_routed_repair_drc.rpt]
+routed_report repaired
+
+# Hold on each corner's own extraction, with 0.05 ns in hand, in one round
+# that places and routes only what it changes
+eco_begin
+repair_timing -hold -hold_margin 0.05
+set changed [eco_end [list -droute_time_limit $route_limit -output_drc $::env(REPORTS_DIR)/5_4_routed_hold_drc.rpt]]
+puts "routed_repair: hold round, $changed nets routed again"
 check_antennas -report_file $::env(REPORTS_DIR)/routed_repair_antennas.log
 puts "routed_repair: [finish_route] markers left after finish_route"
 
