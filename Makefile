@@ -29,7 +29,7 @@ ROUTE_HOOKS = flow/scripts/pre_global_route.tcl flow/scripts/post_global_route.t
 # where detailed routing alone had left none (runs/r32_bank_channels.rst).
 ECO_smr_top ?= $(TOOLS_ECO)
 ECO_INPUTS_smr_top = $(TOOLS_ECO_INPUTS) flow/scripts/corner_parasitics.tcl flow/scripts/eco_round.tcl
-ROUTE_HOOKS_smr_top = flow/scripts/sram_pin_buffers.tcl flow/scripts/lane_pin_diodes.tcl $(TOOLS_ROUTE_HOOKS)
+ROUTE_HOOKS_smr_top = flow/scripts/sram_pin_buffers.tcl flow/scripts/lane_pin_diodes.tcl flow/scripts/beside_pin.tcl $(TOOLS_ROUTE_HOOKS)
 # The lane takes its repair always: on the outline of r32 the routed lane
 # read -0.06 ns in the flow, on a path launched under a gated branch of
 # its clock tree (runs/r32_bank_channels.rst)

@@ -5,20 +5,22 @@
 # ends on a lane pin breaks the met2 side-area rule there: 47 nets did after
 # detailed routing of r35, 44 of them broadcast bits into the lanes' south
 # faces. Each lane input whose net reaches farther than LANE_DIODE_REACH um
-# from the pin gets a diode in the first row outside the lane's halo, so
-# that the top's wire ends on a diffusion next to the pin.
+# from the pin gets a diode beside the face that holds the pin, just
+# outside the lane's halo and level with the pin (flow/scripts/beside_pin.tcl),
+# so that the top's wire ends on a diffusion next to the pin.
+source flow/scripts/beside_pin.tcl
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set diode_master [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2]
 set reach [expr {round($::env(LANE_DIODE_REACH) * $dbu)}]
-set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set lane_halo [expr {round(5.44 * $dbu)}]
+set rows [beside_pin_rows]
 
 set diodes 0
+set ::lane_pin_diodes {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne "smr_lane"} continue
     set lane_box [$inst getBBox]
-    set middle_y [expr {([$lane_box yMin] + [$lane_box yMax]) / 2}]
     foreach iterm [$inst getITerms] {
         if {![$iterm isInputSignal]} continue
         set net [$iterm getNet]
@@ -42,14 +44,10 @@ foreach inst [$block getInsts] {
 
         set diode [odb::dbInst_create $block $diode_master "lane_pin_diode_$diodes"]
         [$diode findITerm DIODE] connect $net
-        if {$pin_y < $middle_y} {
-            set y [expr {[$lane_box yMin] - $lane_halo - $row_height}]
-        } else {
-            set y [expr {[$lane_box yMax] + $lane_halo}]
-        }
-        $diode setLocation [expr {$pin_x - [$diode_master getWidth] / 2}] $y
+        $diode setLocation {*}[beside_pin $rows $lane_box $pin_box $lane_halo [$diode_master getWidth]]
         $diode setPlacementStatus PLACED
         $diode setDoNotTouch 1
+        lappend ::lane_pin_diodes [list $diode $iterm]
         incr diodes
     }
 }

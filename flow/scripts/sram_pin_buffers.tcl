@@ -13,14 +13,13 @@ set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set buffer_master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_4]
 set halo [expr {round($::env(MACRO_HALO) * $dbu)}]
-set row_height [[lindex [$block getRows] 0] getSite]
-set row_height [$row_height getHeight]
+source flow/scripts/beside_pin.tcl
+set rows [beside_pin_rows]
 
 set buffers {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne "sky130_sram_2kbyte_1rw1r_32x512_8"} continue
     set macro_box [$inst getBBox]
-    set middle_y [expr {([$macro_box yMin] + [$macro_box yMax]) / 2}]
     foreach iterm [$inst getITerms] {
         if {![$iterm isInputSignal]} continue
         set net [$iterm getNet]
@@ -28,10 +27,9 @@ foreach inst [$block getInsts] {
         if {[string match clk* [[$iterm getMTerm] getName]]} continue
 
         set pin_box [$iterm getBBox]
-        set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-        set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
 
-        # Insert the buffer in the first row outside the halo
+        # Insert the buffer beside the face that holds the pin, just outside
+        # the halo and level with the pin (flow/scripts/beside_pin.tcl)
         set index [llength $buffers]
         set pin_net [odb::dbNet_create $block "sram_pin_net_$index"]
         $iterm disconnect
@@ -39,16 +37,11 @@ foreach inst [$block getInsts] {
         set buffer [odb::dbInst_create $block $buffer_master "sram_pin_buffer_$index"]
         [$buffer findITerm A] connect $net
         [$buffer findITerm X] connect $pin_net
-        if {$pin_y < $middle_y} {
-            set y [expr {[$macro_box yMin] - $halo - $row_height}]
-        } else {
-            set y [expr {[$macro_box yMax] + $halo}]
-        }
-        $buffer setLocation [expr {$pin_x - [$buffer_master getWidth] / 2}] $y
+        $buffer setLocation {*}[beside_pin $rows $macro_box $pin_box $halo [$buffer_master getWidth]]
         $buffer setPlacementStatus PLACED
         $buffer setDoNotTouch 1
         $pin_net setDoNotTouch 1
-        lappend buffers [$buffer getName]
+        lappend buffers [list $buffer $iterm]
     }
 }
 puts "sram_pin_buffers: [llength $buffers] buffers"
@@ -56,7 +49,9 @@ puts "sram_pin_buffers: [llength $buffers] buffers"
 # Diodes beside the lanes' input pins, legalized with the buffers
 source flow/scripts/lane_pin_diodes.tcl
 
-# Legalize the new buffers
+# Legalize the new buffers and diodes
 detailed_placement
 global_connect
 check_placement
+puts "sram_pin_buffers: farthest buffer [beside_pin_farthest $buffers] um from its pin"
+puts "lane_pin_diodes: farthest diode [beside_pin_farthest $::lane_pin_diodes] um from its pin"
