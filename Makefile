@@ -39,6 +39,11 @@ ROUTE_HOOKS_smr_lane =
 # The final report's hook, which times each corner on its own extraction
 FINISH_HOOKS = flow/scripts/final_corners.tcl flow/scripts/corner_parasitics.tcl
 
+# The top's registers take the names that sign-off's RTL check pairs them
+# by (flow/scripts/register_names.sh); the lane's check pairs every register
+# under synthesis's own names
+REGISTER_NAMES_smr_top = flow/scripts/register_names.sh flow/scripts/register_list.py
+
 # Lane views for the top, from the lane's placed database
 LANE_VIEWS = $(BUILD)/smr_lane/views
 LANE_LEF = $(LANE_VIEWS)/smr_lane.lef
@@ -82,12 +87,15 @@ $(1)_CONFIG = flow/$(1)/config.mk flow/common.mk $(2)
 # The lane's views enter by their content, through the stamp: a lane run
 # again with the same result does not redo the top
 $(BUILD)/$(1)/synth.stamp: FORCE $(3)
-	$$(call stamp,$$(RTL_$(1)) tools/synth.tcl $(2) $(3),$(4) $$(SYNTH_CMD))
+	$$(call stamp,$$(RTL_$(1)) tools/synth.tcl $(2) $(3) $$(REGISTER_NAMES_$(1)),$(4) $$(SYNTH_CMD))
 
 $(BUILD)/$(1)/synth/synth.v: $(BUILD)/$(1)/synth.stamp $(SRAM_DIR)/views.stamp | $(3)
 	@mkdir -p $(BUILD)/$(1)/synth
 	@echo "synth: $(1)"
-	@SYNTH_TOP=$(1) SYNTH_FILES="$(RTL)" SYNTH_SDC=$(2) SYNTH_OUT=$(BUILD)/$(1)/synth \
+	$$(if $$(REGISTER_NAMES_$(1)),@flow/scripts/register_names.sh $(1) $(BUILD)/$(1)/synth/registers.list "$(7)" \
+		$(KIT_LIB)/sky130_fd_sc_hd__tt_025C_1v80.lib $(SRAM_LIB) -- $(RTL))
+	@SYNTH_REGISTER_NAMES=$$(if $$(REGISTER_NAMES_$(1)),$(BUILD)/$(1)/synth/registers.list) \
+	SYNTH_TOP=$(1) SYNTH_FILES="$(RTL)" SYNTH_SDC=$(2) SYNTH_OUT=$(BUILD)/$(1)/synth \
 	SYNTH_LIBS="$(SLOW_LIB) $(5)" SYNTH_LEFS="$(KIT_LEF)/sky130_fd_sc_hd.tlef $(KIT_LEF)/sky130_fd_sc_hd_merged.lef $(6)" \
 	SYNTH_BLACKBOXES="$(7)" NUM_CORES=8 $(SYNTH_CMD) > $(BUILD)/$(1)/synth/synth.log 2>&1 \
 	|| { tail -20 $(BUILD)/$(1)/synth/synth.log; exit 1; }
