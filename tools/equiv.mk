@@ -14,7 +14,11 @@ equiv-smr_lane:
 	tools/equiv/run.sh smr_lane $(EQUIV_RTL)
 
 # Take the lanes and SRAMs as library cells, as the synthesis does, so that
-# both are compared at their pins
+# both are compared at their pins. The top's reference names the bits of
+# unpacked arrays as its synthesis does (--names slang, the register names
+# of sign-off's RTL check); with element names it found no relation
+# between the registers.
 equiv-smr_top:
+	EQUIV_REF_OPTIONS="--names slang" \
 	EQUIV_LIBS="$(EQUIV_CELL_LIB) $(EQUIV_SRAM_LIB) $(EQUIV_LANE_LIB)" EQUIV_BUDGET=$(EQUIV_BUDGET) \
 	tools/equiv/run.sh smr_top $(EQUIV_RTL)

@@ -24,13 +24,29 @@ foreach lef $::env(SYNTH_LEFS) {
 set_dont_use {sky130_fd_sc_hd__sdf* sky130_fd_sc_hd__sedf* sky130_fd_sc_hd__dlclkp* sky130_fd_sc_hd__probe* sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__dlygate* sky130_fd_sc_hd__dlymetal*}
 set_tie_cells -high {sky130_fd_sc_hd__conb_1 HI} -low {sky130_fd_sc_hd__conb_1 LO}
 
-# Register names follow the RTL, for the equivalence and RTL checks
-set_register_policy keep
+# Register names follow the RTL, for the equivalence and RTL checks. Where
+# SYNTH_REGISTER_NAMES gives the names that Yosys with slang gives the RTL
+# (flow/scripts/register_names.sh), by which sign-off's RTL check pairs
+# registers, the registers take those names: bits of unpacked arrays are
+# named as that reader names them (-arrays bits), and the list settles the
+# arrays whose rows it joins or keeps apart. Without the list, the check of
+# the top read element k of entry_valid_q[8] as entry_valid_q[7 - k] and
+# found 1,656 registers with other next states.
+set register_names [expr {[info exists ::env(SYNTH_REGISTER_NAMES)] ? $::env(SYNTH_REGISTER_NAMES) : ""}]
+set read_options {}
+if {$register_names ne ""} {
+    if {![file isfile $register_names]} { error "synth: no register list $register_names" }
+    set_register_policy -like $register_names keep
+    lappend read_options -arrays bits
+    puts "synth: register names from $register_names"
+} else {
+    set_register_policy keep
+}
 set_keep_registers
 set_design_rules -same_polarity
 
 # Sources
-set options [list -top $top]
+set options [list -top $top {*}$read_options]
 foreach box $blackboxes { lappend options -blackbox $box }
 read_rtl {*}$options {*}$::env(SYNTH_FILES)
 

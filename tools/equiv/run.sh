@@ -77,7 +77,7 @@ for lib in $libs; do
   lib_list="$lib_list${lib_list:+, }'$lib'"
 done
 echo "equiv: $level, writing the reference from ${#rtl_files[@]} RTL files"
-gatesyn ref --top "$level" "${lib_options[@]}" --remove-port scan_out \
+gatesyn ref --top "$level" "${lib_options[@]}" ${EQUIV_REF_OPTIONS:-} --remove-port scan_out \
   --findings "$work/in/ref.findings" -o "$work/in/ref.v" "${rtl_files[@]}" > "$work/ref.log" 2>&1 \
   || { tail -5 "$work/ref.log"; fail "reference not written"; }
 grep -E "^(x|z|undriven|latch|full_case|parallel_case) " "$work/in/ref.findings" | sed "s/^/equiv: reference finding, /"
