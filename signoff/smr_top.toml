@@ -73,29 +73,6 @@ name = ["scan_out*"]
 modes = ["func"]
 output_ns = [0.0, 4.3]
 
-# Registers that sign-off's RTL check does not pair with the netlist's.
-# Synthesis keeps each of them under its RTL name (its register record
-# shows no register joined or moved), and the project's equivalence check
-# proves the synthesized netlist equal to the RTL with registers free.
-# Without these entries the check of the routed top found exactly these
-# registers unpaired or with other next states, and no others.
-[[retimed]]
-registers = ["u_front_end.u_broadcast.g_copy*", "u_front_end.u_broadcast.held_keep"]
-reason = "the four copies of the broadcast beat register load the same value on every cycle, and the check left all 1,548 of their bits unpaired, with held_keep, which feeds their valid bits"
-
-[[retimed]]
-registers = ["u_front_end.u_setup.token*", "u_front_end.final_token*"]
-reason = "the keep bit of the setup's token pipeline (token[9] to token[39] in steps of 5, and final_token[4]) has no partner in the netlist for the check, although synthesis keeps each stage's bit"
-
-[[retimed]]
-registers = ["u_front_end.u_transform.strip_start*", "u_front_end.u_transform.pass_end*", "u_front_end.u_strip.parity",
-             "u_front_end.u_strip.select_swap*", "u_front_end.u_strip.count", "u_front_end.u_strip.swap_second"]
-reason = "the check finds other next states for the transform's eight-stage strip and pass flags and for the strip unit's swap state that follows them, where the equivalence check proves the netlist equal"
-
-[[retimed]]
-registers = ["u_hub.g_depth*.u_depth.entry_valid_q*", "u_hub.g_depth*.u_depth.pending2_q*", "u_hub.g_depth*.u_depth.pick2_q*"]
-reason = "the check finds other next states for the forwarding window's valid bits and for the picked entry and pending flags of cycle 2 (20 bits of each depth path), where the equivalence check proves the netlist equal. Synthesis removes only the unread valid, bank, has and address bits of the oldest entry"
-
 # Ports that the function leaves unused
 [[allow]]
 what = "unread_input"
