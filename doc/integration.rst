@@ -188,9 +188,11 @@ bound the wire from each reset pin to its first synchronizer stage to
 5.0 ns and cut hold from the pins.
 
 A core reset alone aborts a render, drops ``vtx_ready`` and ``tile_valid``
-and leaves the AXI port working. An AXI reset alone returns the registers
-to their defaults, drops every AXI ready and valid and stops ``axi_clk``,
-while a started render finishes. The full rules are in the interface
+and leaves the AXI port working. An AXI reset alone returns the RW
+registers to their defaults and clears ``CTRL.GO`` and ``STATUS.DONE`` (a
+DONE set while it is in reset is lost), while ``DISCARDS``, ``FRAGMENTS``,
+``CYCLES``, ``BUSY`` and ``CLEARING`` keep their values; it drops every AXI
+ready and valid and stops ``axi_clk``, while a started render finishes. The full rules are in the interface
 specification (section Clocks and resets). Your vertex source and tile
 receiver must share ``rst_n``, and your AXI master must share
 ``axi_rst_n``, since a transfer in flight at a reset is dropped on the
@@ -298,9 +300,10 @@ all four instances. They matter to you only if you time the block flat.
 Scan
 ----
 
-The block has 48 scan chains, full scan, with ``scan_in[47:0]``,
-``scan_out[47:0]``, ``scan_en`` and ``scan_mode`` on the south edge. Chains
-0 to 15 are the top's own, and chains 16 + 8i to 23 + 8i are lane i's.
+The block has 48 scan chains, full scan. ``scan_en``, ``scan_mode`` and
+``scan_in`` and ``scan_out`` of chains 0 to 15, the top's own, are on the
+south edge; those of chains 16 + 8i to 23 + 8i, lane i's, are on the east
+edge beside lane i.
 ``scan_out`` is gated by ``scan_mode`` and is low in functional mode. A
 load takes as many ``clk`` cycles as the longest chain, 86.5 us at 25 MHz
 on run r48.

@@ -35,11 +35,15 @@ memories two edges later, since their resets pass pipeline registers.
        ``CTRL.GO`` is cleared and held at 0. The core counters
        (``DISCARDS``, ``FRAGMENTS``, ``CYCLES``) and ``STATUS`` clear. After
        release the block clears both memories (512 cycles, ``STATUS.CLEARING``
-       high) and then waits for ``CTRL.GO``. The AXI port keeps working.
+       high) and then waits for ``CTRL.GO``: ``CLEARING`` falls at the 517th
+       core edge after the pin rises, and the first vertex can be accepted
+       at the 518th. The AXI port keeps working.
    * - ``axi_rst_n``
      - 4 core cycles
-     - Returns every AXI register to its default, clears ``CTRL.GO``, stops
-       ``axi_clk`` and holds ``s_axi_awready``, ``s_axi_wready``,
+     - Returns the RW registers to their defaults and clears ``CTRL.GO`` and
+       ``STATUS.DONE`` (a DONE set while it is in reset is lost);
+       ``DISCARDS``, ``FRAGMENTS``, ``CYCLES``, ``BUSY`` and ``CLEARING``
+       keep their values. It stops ``axi_clk`` and holds ``s_axi_awready``, ``s_axi_wready``,
        ``s_axi_arready``, ``s_axi_bvalid`` and ``s_axi_rvalid`` low. A render
        that has started finishes on the configuration that it captured at its
        first vertex, and its vertices keep flowing. The next tile waits for
@@ -145,7 +149,7 @@ Every input is driven by ``sky130_fd_sc_hd__buf_4`` and every output drives
    * - ``scan_in``, ``scan_out``
      - in, out
      - 48
-     - south
+     - south (0 to 15), east (16 to 47, beside lane i)
      - scan chains: 0 to 15 are the top's own, 16 + 8i to 23 + 8i are lane i's
 
 Vertex stream
@@ -229,8 +233,8 @@ AXI4-Lite registers
 -------------------
 
 Addresses are byte addresses; bits 1:0 of ``awaddr`` and ``araddr`` are
-ignored. ``wstrb`` is honoured per byte. Unlisted addresses read 0 and ignore
-writes. Every response is OKAY. The slave takes at most one write (AW and W
+ignored. ``wstrb`` is honoured per byte. Unlisted addresses, and bits
+outside a register's fields, read 0 and ignore writes. Every response is OKAY. The slave takes at most one write (AW and W
 together) and one read at a time.
 
 .. list-table:: Registers
@@ -294,7 +298,7 @@ together) and one read at a time.
      - RO
      - 0
      - core cycles of the last finished render, from its first accepted
-       vertex to the last depth write of pass 2
+       vertex to its last depth write (0 if it has none)
    * - 0x040 + 16r + 4c
      - ``SUN[r][c]``
      - RW
@@ -312,6 +316,37 @@ fraction bits. ``FRAGMENTS`` and ``CYCLES`` are updated when a render's pass 2
 ends, so their ratio is the sustained rate of that render.
 
 ``irq`` is high while ``STATUS.DONE`` and ``CTRL.IRQ_EN`` are both 1.
+
+A read returns the value that the register holds at the edge of its AR
+handshake; a change at that same edge shows in the next read. Core events
+reach the registers at these core edges, counted from the edge at which the
+event happens (0 is that edge):
+
+.. list-table:: Core events in the registers
+   :header-rows: 1
+
+   * - Event
+     - Field
+     - Edges
+   * - Tile start accepted (its vertex beat moves)
+     - ``CTRL.GO`` clears, ``STATUS.BUSY`` sets
+     - 1
+   * - Last tile beat moves
+     - ``STATUS.BUSY`` clears
+     - 0
+   * - Last tile beat moves
+     - ``STATUS.DONE`` sets (and ``irq`` rises)
+     - 1
+   * - Discarded vertex accepted
+     - ``DISCARDS`` counts it
+     - 1
+   * - End of pass 2 (the read-out starts, five core edges before
+       ``tile_valid`` rises for the first beat)
+     - ``FRAGMENTS`` and ``CYCLES`` take the render's figures
+     - 0
+   * - Memory clear after ``rst_n`` rises
+     - ``STATUS.CLEARING`` clears
+     - 517, counted from the pin (Resets)
 
 Requests that meet
 ------------------
@@ -340,6 +375,11 @@ Requests that meet
    * - A register written while a render runs
      - The render keeps the values that it captured at its tile start; the
        new values apply from the next tile start.
+   * - A configuration or ``CTRL.GO`` write and a tile start
+     - A write accepted before the edge that accepts a tile start applies
+       to that tile (a ``GO`` written then is used by that tile, and the
+       next tile waits for a new one); one accepted at that edge or later
+       applies to the next tile.
    * - ``CTRL.GO`` written while the core domain is in reset
      - The write is ignored and ``GO`` reads 0.
    * - ``STATUS.DONE`` cleared in the cycle that hardware sets it
@@ -352,13 +392,15 @@ Scan
 
 In shift mode ``scan_mode`` and ``scan_en`` are 1 and ``clk`` runs at 25 MHz
 (40 ns). ``scan_in[k]`` enters chain k and ``scan_out[k]`` leaves it, one bit
-a rising edge. Chain lengths are in ``doc/plan.rst``.
+a rising edge. Chain lengths and the load time are in the integration notes
+(*Verden-SMR integration notes*, section Scan).
 
 Lane ports
 ----------
 
 ``smr_lane`` is hardened once and placed four times. The top ties
-``lane_id`` to the instance number. In the tables, cycle 0 is the cycle in
+``lane_id`` to the instance number. P is the lane's number of pipes,
+``PIPES_PER_LANE``: 1 or 2, and 2 in ``smr_top``. In the tables, cycle 0 is the cycle in
 which the lane's own request register holds a request.
 
 .. list-table:: ``smr_lane`` ports
@@ -402,7 +444,7 @@ which the lane's own request register holds a request.
      - pass-2 lookups may be issued
    * - ``lk_valid``, ``lk_mask``, ``lk_footprint``
      - out
-     - 1, 2, 52
+     - 1, P, 26 P
      - lookup request of a pixel pair, in cycle 0
    * - ``lk_grant``
      - in
@@ -411,7 +453,7 @@ which the lane's own request register holds a request.
        that request
    * - ``lk_texels``
      - in
-     - 128
+     - 64 P
      - in cycle 5: the four texels of each pipe
    * - ``dp_valid``, ``dp_bank``, ``dp_addr``, ``dp_mask``, ``dp_new``
      - out
@@ -520,4 +562,6 @@ triangle's run in the lane starts in the same row with the same pair and
 covers the other pixel, the lane may send both as one request. Its mask is
 11 and each half holds the depth of its own triangle. Whether it does so
 depends on timing, so a bench must accept both forms. The two fragments lie
-on different pixels, so the outcome is the same either way.
+on different pixels, so the outcome is the same either way. At one pipe the
+lane sends one depth request a fragment, with ``dp_mask`` 01 or 10, and
+never joins two triangles in one request.

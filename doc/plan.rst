@@ -49,9 +49,9 @@ than digit-serially. For an integer ``x >= 1``::
     r = K0[s] - ((K1[s] * t) >> 15) + ((K2[s] * ((t * t) >> 15)) >> 15)
     r = clamp(r, 2^15, 2^16)              # 2^16 / (x / 2^p), 16 fraction bits
 
-so ``1/x`` is about ``r / 2^(16 + p)``. The coefficients are 2^16/c, 2^16/c^2
-and 2^16/c^3, each rounded to a sparse signed-digit constant (at most seven,
-six and four non-zero digits):
+so ``1/x`` is about ``r / 2^(16 + p)``. The coefficients are the sparse
+signed-digit constants of the table, near 2^16/c, 2^16/c^2 and 2^16/c^3 (at
+most seven, six and four non-zero digits):
 
 .. list-table:: Reciprocal coefficients
    :header-rows: 1
@@ -544,14 +544,11 @@ render lets it finish on its captured configuration.
 Scan and clock gating
 ---------------------
 
-Every register is on a scan chain, and chains hold about 1,000 registers, so
-a load takes about 40 us at the 25 MHz shift clock. The first synthesis with
-scan counted 15,665 registers at the top and 7,640 in a lane, so the top has
-16 chains of its own (about 980 registers each) and each lane 8 (about 955),
-all brought to the top's ports (48 chains). The retimed front end raised the
-top to 17,310 registers, in fifteen chains of 1,114 or 1,115 and the AXI
-chain of 599 (r14), which keeps a load under 45 us. Flops on the divided clock get
-chains of their own, so no shift path crosses between the two clock trees.
+Every register is on a scan chain. The top has 16 chains of its own, one
+of them for the registers on the divided clock, so that no shift path
+crosses between the two clock trees, and each lane 8, all brought to the
+top's ports (48 chains). Chain lengths and the load time are in the
+integration notes (*Verden-SMR integration notes*, section Scan).
 Register groups with a load enable are clock-gated with
 ``sky130_fd_sc_hd__sdlclkp_1`` behind the ``smr_clock_gate`` wrapper, whose
 test enable is ``scan_en``.
