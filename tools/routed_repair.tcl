@@ -39,6 +39,19 @@ set rounds [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 3}]
 # they were worth
 set_opt_config -area_per_period 20
 
+# laypnr's repair_routed_timing leaves a route alone that misses setup by
+# more than about a tenth of the period: on r66 it started from -1.00 ns
+# and repaired nothing (RCX-0943). A first round of slew, capacitance and
+# setup repair on the extracted routes (repair_design, repair_timing)
+# brings the miss within its reach, and places and routes only what it
+# changes.
+eco_begin
+repair_design
+repair_timing -setup -repair_tns 100 -setup_margin $setup_margin
+set changed [eco_end [list -droute_time_limit $route_limit -output_drc $::env(REPORTS_DIR)/5_4_routed_setup_drc.rpt]]
+puts "routed_repair: setup round, $changed nets routed again"
+routed_report setup_round
+
 # Every round that gains is kept (-all_gains): on r44 and r45 the repair
 # stopped after its second round for too little gain, with 1,100 pins over
 # the slew limit and setup 0.38 ns short
