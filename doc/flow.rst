@@ -46,8 +46,9 @@ settings under ``build/LEVEL``.
    * - ``make route``
      - global routing with antenna repair, detailed routing and fill cells
    * - ``make final``
-     - metal fill, the final report, ``6_final.def``, ``6_final.v`` and the
-       GDS
+     - metal fill, the final report with each corner on its own extraction
+       (``flow/scripts/final_corners.tcl``), ``6_final.def``, ``6_final.v``
+       and the GDS
    * - ``make picture-routed``
      - a small picture of the routed level in ``runs/``
    * - ``make detail-route``
@@ -139,11 +140,15 @@ Stages and settings
        margin
      - congestion shows before detailed routing; the margin covers the
        changes of detailed routing
-   * - SRAM pin buffers (top)
-     - before global routing, a buffer in the first row outside the halo
-       for every SRAM input, kept from repair with its net to the pin
+   * - SRAM pin buffers and lane pin diodes (top)
+     - before global routing, a buffer for every SRAM input, kept from
+       repair with its net to the pin, and a diode on every lane input
+       whose net reaches over 400 um; each beside the face that holds its
+       pin, just outside the halo and level with the pin, or in the
+       nearest row where that face has none (``flow/scripts/beside_pin.tcl``)
      - a net that came over the macro on met5 broke the via4 antenna rule
-       at the pin, where no diode has room (36 nets in r12)
+       at the pin, where no diode has room (36 nets in r12); the lane's
+       abstract has no diode and repair cannot place one inside it
    * - Detailed routing
      - up to three rounds of antenna repair; a free site beside every tie
        cell
@@ -154,11 +159,14 @@ Stages and settings
        the router's check does not report
    * - Post-route repair
      - a stage of its own between routing and fill: slew, capacitance,
-       setup and hold repair on the extracted routes, and only the changed
-       nets routed again. The lane uses ``flow/scripts/eco.tcl``; the top
-       ``tools/routed_repair.tcl``, in rounds that are undone where they
-       lose, with the kit's extraction rules for the slow corner, a setup
-       margin of 0.1 ns and a bound on the router's time
+       setup and hold repair on the extracted routes, each corner on the
+       kit's rules for it (``flow/scripts/corner_parasitics.tcl``), and
+       only the changed nets routed again. The lane uses
+       ``flow/scripts/eco.tcl``; the top ``tools/routed_repair.tcl``: one
+       round of slew, capacitance and setup repair, then further rounds
+       that are undone where they lose, on the slow corner's rules, with a
+       setup margin of 0.1 ns and a bound on the router's time, then hold
+       with 0.05 ns in hand in one round on each corner's own extraction
      - antenna repair adds its buffers and diodes after the last timing
        repair (1,208 slew misses at sign-off in r12); the flow's own
        extraction read 38% less wire resistance than sign-off's
@@ -172,8 +180,8 @@ Stages and settings
      - lane met1 to met4, top met1 to met5
      - the specification's layer split
    * - Lane views
-     - from the routed lane, one corner a session, from constraints
-       without the driving cells; input pins get a gate area of 0.06 um2;
+     - from the routed lane, one corner a session on that corner's
+       extraction, from constraints without the driving cells; input pins get a gate area of 0.06 um2;
        pin shapes copied to the drawing datatype in the GDS
      - with several corners loaded the fast view gets slow delays; the
        abstract has no antenna data; the top's wires must reach drawn metal
