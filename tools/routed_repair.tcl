@@ -39,18 +39,15 @@ set rounds [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 3}]
 # they were worth
 set_opt_config -area_per_period 20
 
-# laypnr's repair_routed_timing leaves a route alone that misses setup by
-# more than about a tenth of the period: on r66 it started from -1.00 ns
-# and repaired nothing (RCX-0943). A first round of slew, capacitance and
-# setup repair on the extracted routes (repair_design, repair_timing)
-# brings the miss within its reach, and places and routes only what it
-# changes.
-eco_begin
-repair_design
-repair_timing -setup -repair_tns 100 -setup_margin $setup_margin
-set changed [eco_end [list -droute_time_limit $route_limit -output_drc $::env(REPORTS_DIR)/5_4_routed_setup_drc.rpt]]
-puts "routed_repair: setup round, $changed nets routed again"
-routed_report setup_round
+# Detailed routing ends with a few markers at the keep-out's edge that it
+# cannot mend, and its router then rests (DRT-9976): later routing only
+# counts, until the effort changes. On r66 repair_routed_timing therefore
+# repaired nothing (RCX-0943: the route is far from closing) and the top
+# stayed at -1.00 ns; a first round of repair_design and repair_timing
+# with its own routing took it to -2.27 ns through detours around the
+# congestion. At high effort the command runs, and undoes what routes
+# worse.
+set_effort high
 
 # Every round that gains is kept (-all_gains): on r44 and r45 the repair
 # stopped after its second round for too little gain, with 1,100 pins over
