@@ -11,7 +11,8 @@ TIMING_THREADS ?= 4
 # Routed parasitics of each level, one session for each corner, with the
 # kit's rules for that corner and its nominal cut resistances, as sign-off
 # extracts them. A corner is extracted again when the database, the rules
-# or the script change in content.
+# or the script change in content, and only once the level's final stage
+# has written the database (the lane's views read these files).
 EXTRACT_LEVELS = smr_lane smr_top
 EXTRACT_CORNERS = slow typical fast
 EXTRACT_RULES_DIR = $(PDK_ROOT)/sky130A/libs.tech/openlane
@@ -21,7 +22,7 @@ EXTRACT_RULES_fast = $(EXTRACT_RULES_DIR)/rules.openrcx.sky130A.min.calibre
 EXTRACT_CUT_LEF = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
 
 define extract_rules
-$(BUILD)/$(1)/extract_$(2).stamp: FORCE
+$(BUILD)/$(1)/extract_$(2).stamp: FORCE $(BUILD)/$(1)/results/6_final.gds
 	$$(call stamp,$(BUILD)/$(1)/results/6_final.odb flow/scripts/extract_corner.tcl $(EXTRACT_CUT_LEF) $(EXTRACT_RULES_$(2)),extract $(1) $(2))
 
 $(BUILD)/$(1)/results/6_final_$(2).spef: $(BUILD)/$(1)/extract_$(2).stamp

@@ -91,3 +91,6 @@ r62,smr_top,route,-2.95,,0.08,0,0,,99214,,first release build: no net held; reco
 r63,smr_top,route,,,,0,not finished,,99214,,second release build: reset multiplexers beside their synchronizers; placed -0.025 ns; detailed routing near 700 violations after 20 minutes; stopped
 r64,smr_lane,signoff,0.304,,0.101,0,0,1277479,53254,60.2,release run of commit 6e87999 (make signoff with the release bars from a clean checkout): SIGNOFF PASS; figures equal to the lane of r54
 r64,smr_top,signoff,-0.008,,0.003,0,8,1592600,99214,34.1,release run of commit 6e87999: layout equal to r58; fails routing (8 markers); antenna (33); slack; clocks; electrical (265 slew pins); die-area goal; record; DRC and LVS clean; flat timing and clock skew fail
+r65,smr_lane,route,0.299,,0.104,0,0,1277479,53254,60.2,post-route repair and final report on per-corner extraction (slow max rules, fast min rules); the same placement as r64's lane; SIGNOFF PASS (setup +0.316 ns slow, hold +0.102 ns fast)
+r65,smr_top,route,,,,0,not finished,,98738,,repairs on per-corner extraction and pin diodes beside the lanes' faces; new lane views gave another synthesis and placement (placed -0.087 ns); detailed routing from 119490 violations still at 70 to 300 after 38 minutes at the keep-out's corner; stopped
+r66,smr_top,route,-0.865,-98.80,0.095,0,7,,99294,,register names of the RTL check's reader (no [[retimed]] entry); placed +0.422 ns; detailed routing from 115228 violations in 1174 s to 7 markers at the keep-out's edge; post-route repair at high effort: 23 slew pins; hold on per-corner extraction
