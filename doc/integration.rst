@@ -8,14 +8,13 @@ sky130hd at 105 MHz. It holds four instances of the hardened fragment lane
 The ports and registers are specified in the interface specification
 (*Verden-SMR interface*), and the design in *Verden-SMR plan*.
 
-The block is not signed off. The figures below come from the routed top of
-run r48 with the lane of run r38, and the floorplan is being redesigned: the
-specification's limits hold the die to 12.6 mm2 or less, with a width to
-height ratio of 0.87 to 1.15, and the lane to 1.30 mm2 or less, which the
-outline of run r48 does not meet. A floorplan with the banks around a
-crossbar spine and a reshaped lane replaces it. Take every size, pin
-position and strap from the generated tables, which name their run, and
-expect them to change with the next hand-off.
+The block is not signed off. The generated tables of the layout come from
+the hand-off of release 1.0 (run r64). The other figures come from run r66,
+the latest layout, on the same outline and pins (its post-route repair,
+pin diodes and register names differ). The die is 14.68 mm2, over the
+specification's 12.6 mm2; the lane, 1.277 mm2, meets its 1.30 mm2. Take
+every size, pin position and strap from the generated tables, which name
+their run, and expect them to change with the next hand-off.
 
 Hand-off views
 --------------
@@ -71,7 +70,7 @@ The SRAM has a typical view only, which serves every corner with its arcs
 derated by 10%. Each timing view of the top times its lanes by the lanes'
 own view of the same corner.
 
-``make handoff-table HANDOFF_RUN=r48 HANDOFF_LANE_RUN=r38`` renews the
+``make handoff-table HANDOFF_RUN=r64 HANDOFF_LANE_RUN=r64`` renews the
 tables of the next section from a checked hand-off
 (``flow/scripts/handoff_table.py``). Give it the runs that built the
 databases.
@@ -91,8 +90,8 @@ met5, over the whole outline, so nothing of yours may route over the block.
 The keep-out is a square in the north-east corner for the radiation and
 temperature monitor, which is placed later. The block has no cells and no
 met1 to met3 there, and the LEF lists met1 to met3 over the keep-out as an
-obstruction of its own. In run r48 the block's met4 and met5 power straps
-cross the keep-out, so met4 and met5 stay blocked there too. The check of
+obstruction of its own. The block's met4 and met5 power straps cross the
+keep-out, so met4 and met5 stay blocked there too. The check of
 ``make handoff`` reads the GDS and fails if any met1 to met3 shape or cut
 lies in the keep-out.
 
@@ -110,8 +109,8 @@ The GDS has its pin shapes on the pin datatype (16) only. If your router's
 wires must end on drawn metal, copy the pin shapes to the drawing datatype
 (20) first, as the flow does for the lane inside the top.
 
-The LEF gives an antenna gate area on each input pin that drives a gate,
-177 of the 248 inputs in run r48. The other 71 are read by no cell.
+The LEF gives an antenna gate area on each input pin that drives a gate;
+the inputs without one are read by no cell.
 
 Power
 -----
@@ -306,16 +305,16 @@ south edge; those of chains 16 + 8i to 23 + 8i, lane i's, are on the east
 edge beside lane i.
 ``scan_out`` is gated by ``scan_mode`` and is low in functional mode. A
 load takes as many ``clk`` cycles as the longest chain, 86.5 us at 25 MHz
-on run r48.
+on run r66.
 
-.. list-table:: Chain lengths, routed netlists of run r48 (lanes of run r38)
+.. list-table:: Chain lengths, routed netlists of run r66
    :header-rows: 1
 
    * - Chains
      - Registers each
      - Clock
    * - 0 to 14
-     - 1,182 or 1,183
+     - 1,259 (chain 0) or 1,260
      - ``clk``
    * - 15
      - 599
@@ -325,17 +324,17 @@ on run r48.
      - ``clk``
 
 All 48 chains were shifted without a mismatch on the routed netlists of run
-r48 (``make scan-flush``).
+r66 (``make scan-flush``).
 
 Lookup latency
 --------------
 
 A shadow-map lookup must take at most 7 cycles from a lane's address
 register to its compare input, the same for all eight banks. It was
-measured on the routed netlists of run r48 (``make latency
+measured on the routed netlists of run r66 (``make latency
 LATENCY_STAGE=6_final``) by counting register stages, and in both benches.
 
-.. list-table:: Lookup latency in cycles, routed netlists of run r48
+.. list-table:: Lookup latency in cycles, routed netlists of run r66
    :header-rows: 1
 
    * - Lane
@@ -357,16 +356,21 @@ that rests on it is an estimate: the timing of paths into and out of the
 banks, whose read data follow the falling edge of the clock, the top's
 power and its IR drop.
 
-The following was not checked or is open on run r48:
+The following is open on run r66, each with its figure in
+``signoff/pending``:
 
-- The top misses sign-off on two items: 963 pins over the 0.75 ns slew
-  limit at the slow corner, and its cell count.
-- Flat timing of both levels misses by 0.153 ns (slow, setup) on
-  ``vtx_ready`` and by up to 0.024 ns (fast, hold) on scan inputs. The
-  timing views do not show these, since they time the lanes by their own
-  views.
+- The die is 14.68 mm2 against 12.6 mm2, and 30.9% of its free area holds
+  cells against 55%.
+- Setup misses by 0.907 ns at the slow corner on 249 endpoints, and flat
+  timing of both levels by 0.764 ns; hold is met at every corner.
+- In shift mode the reset pins bypass the synchronizers, and removal from
+  ``rst_n`` and ``axi_rst_n`` to the reset pins misses by up to 0.436 ns.
+  Hold the resets stable through a scan load.
+- 57 pins over the 0.75 ns slew limit at the slow corner, 12 nets over the
+  antenna rule, the port registers' clock arrival up to 1.087 ns from
+  their mean, 7 router markers at the keep-out's edge, and
+  ``s_axi_wstrb[2]`` without a port buffer.
+- The lanes' registers are clocked up to 0.274 ns before the top's at the
+  slow corner, against a budget of 0.15 ns.
 - The timing views have not been compared with flat timing of the block.
-- The parasitics of the hand-off in the tables above were extracted per
-  corner by a script outside the flow, ahead of the flow's own extraction
-  for each corner.
 - No chip-level placement, routing, DRC or LVS with these views was run.

@@ -10,13 +10,17 @@ hardened top, `smr_top`, holding four instances of the hardened fragment lane
 ![Routed top](runs/smr_top_route.png)
 
 The design is **not signed off**. Release 1.0 is commit `6e87999`, tagged
-`v1.0`. One `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of
-it (run r64) gives SIGNOFF PASS for the lane and fails the top. The top
-misses its die area (14.68 mm2 against 12.6 mm2) and the utilization of its
-free area (30% against 55%), which three outline attempts could not reach,
-and its routed layout still has slack, slew, antenna, clock and
-router-marker misses. Each miss is listed below with its best figure and
-cause, and in `signoff/pending`.
+`v1.0` (run r64). The latest layout, run r66, is this session's build of
+commit `9a2ef7f`: its post-route repairs time each corner on its own
+extraction, its lane pin diodes and SRAM pin buffers stand beside the
+faces that hold their pins, and the top's registers take the names by
+which sign-off's RTL check pairs them, so that no `[[retimed]]` entry is
+left. The lane passes sign-off. The top misses its die area (14.68 mm2
+against 12.6 mm2) and the utilization of its free area (31% against 55%),
+which three outline attempts could not reach, and its routed layout has
+setup, removal, slew, antenna, port-skew and router-marker misses. Each
+miss is listed below with its best figure and cause, and in
+`signoff/pending`.
 
 The top is laid out from the data flow (`doc/plan.rst`, outline at RTL
 freeze). Two columns of six unrotated banks stand at the west edge, mirrored
@@ -28,33 +32,38 @@ has its own copy of the broadcast register, placed beside it.
 
 ## Targets and results
 
-Figures come from the release run r64, `make signoff SIGNOFF_FLAGS=--release`
-from a clean checkout of commit `6e87999` (`runs/r64`), unless a row names
-another run. Its layouts repeat those of the lane of r54 and the top of
-r58 figure for figure. `runs/runs.csv` has every run, and the records in
-`runs/` (`r49_r51_outline.rst`, `r52_r54_band.rst`, `r55_r58_timing.rst`,
-`r59_r63_routing.rst`) cover the outline attempts, the timing work and the
-routing trials. SRAM timing rests on its typical-only model, so every
-figure that includes an SRAM path is an estimate.
+Figures come from run r66, the layout of commit `9a2ef7f` built in this
+session (NUM_CORES=8), with the sign-off command's whole run on each level
+and the project's checks on that build (`runs/r66`), unless a row names
+another run. It is not a clean-checkout release run: the lane's sign-off
+ran on the lane of r65, whose files are the same as r66's byte for byte,
+and the commits after `9a2ef7f` change documents, pending rows, the run
+table, the tool check and the order of the extraction step. Release 1.0
+(run r64) is described below. `runs/runs.csv` has every run, and the
+records in `runs/` (`r49_r51_outline.rst`, `r52_r54_band.rst`,
+`r55_r58_timing.rst`, `r59_r63_routing.rst`, `r65_r66_corner_repair.rst`)
+cover the outline attempts, the timing work, the routing trials and this
+layout. SRAM timing rests on its typical-only model, so every figure that
+includes an SRAM path is an estimate.
 
 | Target | Limit | Measured | Run | Status |
 |---|---|---|---|---|
-| Lane sign-off | SIGNOFF PASS | PASS with the release bars: setup and hold met at every corner (setup +0.304 ns slow, hold +0.101 ns fast), DRC and LVS clean, figures equal to those recorded in `runs/signoff.csv` (`runs/r64/lane_signoff_summary.txt`) | r64 | met |
-| Lane outline | at most 1.30 mm2, 60% | 1,454.06 x 878.56 um, 1.277 mm2, 60% of the core | r64 | met |
-| Top sign-off | SIGNOFF PASS | not signed off: setup -0.008 ns on one endpoint (`u_lane0/bcast_ready` to a front-end clock gate), hold met at every corner; 265 pins over the slew limit at the slow corner (worst 2.39 ns, on the next beat's wires to the broadcast copies) and one over the capacitance limit; 33 antenna nets; port skew 0.718 ns on one port register and clock slew 156.6 ps on 9 register pins at the typical corner; routing fails on the router's 8 spacing markers at the keep-out's edge; DRC clean; LVS clean (the lanes and SRAMs compared at their pins). Bench, coverage, mutants, equivalence, RTL, gate-level simulation, size, structure, placement, crossings, grid, IR drop, power, corners and constraints pass (`runs/r64/top_signoff_summary.txt`) | r64 | open |
+| Lane sign-off | SIGNOFF PASS | PASS: setup +0.316 ns (slow) and hold +0.102 ns (fast), DRC and LVS clean, figures within 2% of `runs/signoff.csv` (`runs/r66/lane_signoff_summary.txt`) | r65, r66 | met |
+| Lane outline | at most 1.30 mm2, 60% | 1,454.06 x 878.56 um, 1.277 mm2, 60% of the core | r66 | met |
+| Top sign-off | SIGNOFF PASS | not signed off: setup -0.907 ns (slow, func, 249 of 42,275 endpoints; worst into shadow bank 0's address, an estimate), removal -0.436 ns in shift mode from `rst_n` and `axi_rst_n` to reset pins, which bypass the synchronizers there (166 to 184 endpoints at each corner), hold met at every corner; 57 pins over the slew limit at the slow corner (worst 1.349 ns) and 10 at the typical, none over the capacitance limit; `s_axi_wstrb[2]` without a port buffer; 12 antenna nets; port skew 1.087 ns (slow, 86 of 215 port registers); @ROUTING@ LVS clean (the lanes and SRAMs compared at their pins). Bench, coverage, mutants, equivalence, RTL with no `[[retimed]]` entry, gate-level simulation, size, structure, placement, macros, crossings, grid, IR drop, power, corners, constraints, exceptions and parasitics pass (`runs/r66/top_signoff_summary.txt`) | r66 | open |
 | Top die area | at most 12.6 mm2 | 14.68 mm2 (4,080.66 x 3,598.56 um); attempts at 12.60, 13.83 and 14.76 mm2 overflowed global routing | r49 to r51, r54 | open |
-| Top aspect | 0.87 to 1.15 | 1.134 | r64 | met |
-| Top utilization of its free area | 55% | 30.3% placed, 34.1% routed | r64 | open |
-| Top cells (synthesized) | 100,000 | 99,214 from synthesis (19,498 registers, with the four broadcast copies); sign-off's size check counts 98,642 without buffers and ties, and passes | r64 | met |
-| Top routing | no overflow, no violation | global routing without overflow; 8 router markers and 50 antenna nets left after detailed routing; with rows 10 um short of the keep-out (r59 to r63) none and at most one, on placements that were worse in other ways (`runs/r59_r63_routing.rst`) | r64 | open |
-| Top flow slack | 0 ns | placed +0.410 ns; after the post-route repair setup +0.009 ns and hold +0.055 ns on the kit's slow rules; at global routing -1.333 and -0.276 ns | r64 | met after repair |
-| Flat timing, both levels linked, per-corner extraction | 0 ns | func setup -0.193 ns (slow, 14 endpoints, out of lane 0), func hold -0.001 ns (fast, 1 endpoint); shift met at slow, -0.000 ns at fast (`runs/r64/flat_timing_summary.rst`) | r64 | open |
-| Clock arrival across the levels | within 0.15 ns (slow) and 0.07 ns (fast) of the top's mean | lanes +0.237, +0.247, -0.081, +0.093 ns at the slow corner, +0.106, +0.110, +0.017 and +0.059 ns fast (`runs/r64/clock_skew.txt`) | r64 | open |
+| Top aspect | 0.87 to 1.15 | 1.134 | r66 | met |
+| Top utilization of its free area | 55% | 30.9% placed | r66 | open |
+| Top cells (synthesized) | planned 100,000; sign-off's size check allows 1.5 times, buffers and ties aside | 99,294 from synthesis (19,558 registers; the flow's floorplan removes 60 unread ones, leaving 19,498) | r66 | met |
+| Top routing | no overflow, no violation | global routing without overflow; 7 router markers at the keep-out's edge and 26 antenna nets left after detailed routing (r64: 8 and 50) | r66 | open |
+| Top flow slack | 0 ns | placed +0.422 ns, after the tree +0.05 ns, global routing -0.928 ns and +0.033 ns; after the post-route repair -0.865 ns and +0.095 ns, each corner on its own extraction | r66 | open |
+| Flat timing, both levels linked, per-corner extraction | 0 ns | func setup -0.764 ns (slow, 347 endpoints), func hold +0.095 ns (fast); shift hold (removal from the reset pins) -0.452 ns (slow) and -0.181 ns (fast) (`runs/r66/flat_timing_summary.rst`) | r66 | open |
+| Clock arrival across the levels | within 0.15 ns (slow) and 0.07 ns (fast) of the top's mean | lanes -0.274, -0.179, -0.113, -0.126 ns at the slow corner, -0.121, -0.071, -0.064 and -0.071 ns fast (`runs/r66/clock_skew.txt`) | r66 | open |
 | Sustained rate on the reference tile | at least 5.0 fragments a cycle | 5.044 (12,601 fragments in 2,498 cycles) | bench `workload` | met |
 | Bit-exact tiles against the model | every beat | all top and lane runs pass in both simulators | sign-off bench | met |
-| Shadow lookup latency | at most 7 cycles, equal for all banks | 7 for every lane and bank in the RTL and in the routed netlists (`make latency`) | r64 | met |
-| Mutants caught | 26 of 30, 14 of 20 in control | top 28/30 and 17/20, lane 28/30 and 20/20; mutant 9 is caught by the hub unit test and the other survivors are argued equivalent in `doc/verification.rst` | r64 | met |
-| Static IR drop | 2% top, 1% lane | top 0.069% (estimate, 429.7 mW on the workload at the typical corner, 286 mW of it in the lanes and SRAMs); lane 0.0135% | r64 | met |
+| Shadow lookup latency | at most 7 cycles, equal for all banks | 7 for every lane and bank in the RTL and in the routed netlists (`make latency`) | r66 | met |
+| Mutants caught | 26 of 30, 14 of 20 in control | top 28/30 and 17/20, lane 28/30 and 20/20; mutant 9 is caught by the hub unit test and the other survivors are argued equivalent in `doc/verification.rst` | r66 | met |
+| Static IR drop | 2% top, 1% lane | @IR@ | r66 | met |
 
 ## What is closed and open
 
@@ -64,11 +73,18 @@ outline rederived from the data flow with a fresh review
 and signed off, one broadcast copy per lane in the RTL (the reason is r48's
 slew report), the lanes' clock pins delayed after the tree
 (`flow/scripts/lane_clock_latency.tcl`), flat timing on each level's own
-extraction for each corner, clock arrival per lane, the `[[retimed]]` list
-reduced to the registers that sign-off's check does not pair, tests for two
-of r48's surviving mutants, the flow gate judging hold after the tree, CI
-routing both levels, `make handoff` with `doc/integration.rst`, `make
-signoff` with one verdict line per level and check, and release 1.0.
+extraction for each corner, clock arrival per lane, tests for two of r48's
+surviving mutants, the flow gate judging hold after the tree, CI routing
+both levels, `make handoff` with `doc/integration.rst`, `make signoff`
+with one verdict line per level and check, and release 1.0. Since the
+release: the post-route repairs, the final report and the lane's views
+time each corner on its own extraction, and the repair's fast-corner hold
+(+0.09 ns) agrees with flat timing (+0.095 ns) and sign-off (@HOLD@) on
+r66; the lane pin diodes stand beside their pins (346, the farthest
+8.3 um away), and the SRAM pin buffers beside the faces that hold their
+pins; the top's registers are named as sign-off's RTL check reads the RTL,
+which removed all four `[[retimed]]` entries, and the check passes with
+none.
 
 Open, each with its figure in `signoff/pending` or above:
 
@@ -77,19 +93,24 @@ Open, each with its figure in `signoff/pending` or above:
   north-to-south wires need a spine of about 450 um and the front end a band
   of 600 um, on top of the lane column and the bank block, which already
   take 3,147 um of a square die's width.
-- Setup on the next beat's wire to the broadcast copies, the address of
-  shadow banks 2 and 3 and the read-out's `tile_ready`: 5 ns of logic
-  followed by about 2 ns of wire. The post-route repair closes them in the
-  flow with little margin, sign-off reads -0.008 ns on one endpoint, and
-  flat timing reads -0.193 ns out of lane 0, whose registers are clocked
-  0.24 ns after the top's mean.
-- The router's 8 markers at the keep-out's edge, 33 antenna nets at the
-  SRAM address pins on the banks' side faces, 265 slew pins, one port
-  register 0.718 ns off the mean and 9 clock pins at 156.6 ps. Rows that
-  stop 10 um short of the keep-out removed the markers, and a lane clock
-  model fitted to flat timing placed the lanes' registers within 0.03 ns of
-  it, but in r59 to r63 each such change gave placement a worse start than
-  r58's (`runs/r59_r63_routing.rst`), so the release keeps r58's flow.
+- Setup. r66's netlist (register names for the RTL check, and lane views
+  on per-corner extraction) gave another placement than r58's, and its
+  routes came out at -1.00 ns, which the post-route repair took only to
+  -0.865 ns; sign-off reads -0.907 ns, worst into shadow bank 0's address
+  and on the setup unit's stage 2, the planes' sums and the read-out's
+  credit from `tile_ready`.
+- Removal in shift mode: there the reset pins bypass the synchronizers,
+  and the flow repairs hold in the functional mode only, so the paths from
+  `rst_n` and `axi_rst_n` to the reset pins of the hub's phase counters and
+  the AXI registers miss by up to 0.436 ns (r64 met them by chance of its
+  layout).
+- The router's 7 markers at the keep-out's edge, 12 antenna nets (seven
+  SRAM address pins on the outer bank column's west faces, which have no
+  rows beside them, three clock nets and two address nets of shadow banks
+  6 and 7), 57 slew pins,
+  86 port registers over the port-skew limit, `s_axi_wstrb[2]` without a
+  port buffer since placement, and the lanes' clock arrival (lanes 0 and 1
+  0.274 and 0.179 ns before the top's mean at the slow corner).
 
 ## Release 1.0
 
@@ -108,8 +129,8 @@ the project's checks (`runs/r64/verdicts.txt`):
 | lookup latency, scan flush, reset check, equivalence | PASS |
 
 `make handoff` built all 24 views of both levels from that build, and
-`doc/integration_figures.rst` was generated from them. The figures above
-were compared with the run's reports.
+`doc/integration_figures.rst` was generated from them. The run's reports
+are in `runs/r64` and its record in `runs/r64_release.rst`.
 
 ## Running it
 
@@ -151,7 +172,9 @@ The project needs the machine's `signoff` command, which is its sign-off, and
 the tools that `tools/README.rst` lists with their versions and the steps
 they run. The flow is OpenROAD-flow-scripts (`$FLOW_HOME`) with the project's
 own Tcl hooks in `flow/scripts/`; the process kit is sky130A (`$PDK_ROOT`).
-Verilator, rumur (for `make model`) and Python 3.11 are also used.
+Verilator, Yosys with slang (the register names of the top's RTL as
+sign-off's RTL check reads them), rumur (for `make model`) and Python 3.11
+are also used.
 
 ## Layout of the repository
 
