@@ -10,8 +10,8 @@ The ports and registers are specified in the interface specification
 
 The block is not signed off. The generated tables of the layout come from
 the hand-off of release 1.0 (run r64). The other figures come from run r66,
-the latest layout, on the same outline and pins (its post-route repair,
-pin diodes and register names differ). The die is 14.68 mm2, over the
+the latest layout, on the same outline, pins and grid, with its own
+netlist and placement. The die is 14.68 mm2, over the
 specification's 12.6 mm2; the lane, 1.277 mm2, meets its 1.30 mm2. Take
 every size, pin position and strap from the generated tables, which name
 their run, and expect them to change with the next hand-off.
@@ -139,15 +139,14 @@ edge to its end.
      - Run
    * - ``smr_top``
      - 2%
-     - 0.069% (estimate)
-     - 419.1 mW with the SRAMs at 8 mW each and each lane at its own
-       31.05 mW (estimate)
-     - r48
+     - 0.07% (estimate)
+     - 431.96 mW with each lane at its own 30.03 mW (estimate)
+     - r66
    * - ``smr_lane``
      - 1%
-     - 0.0067%
-     - 31.0 mW
-     - r38
+     - 0.0135%
+     - 30.03 mW
+     - r66
 
 Clocks
 ------

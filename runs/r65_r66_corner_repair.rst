@@ -159,9 +159,97 @@ and closed to +0.009 ns.
 Hold at the fast corner on the same database
 --------------------------------------------
 
-@HOLD@
+Worst hold slack at ff_n40C_1v95 in the functional mode on r66's routed top:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Source
+     - Parasitics
+     - Hold
+   * - Post-route repair, report after its hold round
+       (``routed_repair: after``)
+     - each corner extracted with its own rules, the fast corner on the
+       kit's min rules
+     - +0.09 ns
+   * - Final report of the flow (``finish__timing__hold__ws``)
+     - the same, on ``6_final``
+     - +0.0947 ns
+   * - Flat timing, both levels linked (``make flat-timing``)
+     - each level's own extraction for the fast corner
+     - +0.095 ns
+   * - Sign-off's slack check (``timing/func/ff_n40C_1v95/hold.rpt``)
+     - sign-off's own extraction
+     - +0.0932 ns
+
+The four agree within 2 ps. On r64 the repair read +0.055 ns on the slow
+corner's parasitics where flat timing read -0.001 ns. The lane agrees as
+well: its repair read +0.10 ns, its final report +0.104 ns and its
+sign-off +0.102 ns at the fast corner (setup +0.30, +0.299 and
++0.316 ns at the slow corner).
+
+The shift mode is not among these figures: the flow times and repairs the
+functional mode only, and in shift mode the reset pins bypass the
+synchronizers. Flat timing reads removal from ``rst_n`` and ``axi_rst_n``
+to the reset pins at -0.452 ns (slow) and -0.181 ns (fast), and sign-off
+-0.436, -0.238 and -0.149 ns at the slow, typical and fast corners; on r64
+flat timing read -0.000 ns on them at the fast corner. They stay open in
+``signoff/pending`` (smr_top:slack, flat_setup_smr_top).
 
 Sign-off
 --------
 
-@SIGNOFF@
+Sign-off ran on r66 at both levels (``runs/r66``); the lane's run was on
+the lane of r65, which is r66's file for file.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - r64 (release)
+     - r66
+   * - Lane
+     - SIGNOFF PASS
+     - SIGNOFF PASS, setup +0.316 ns, hold +0.102 ns
+   * - Top RTL check
+     - PASS with four ``[[retimed]]`` entries
+     - PASS with none, 258 of 61,873 points on random cycles
+   * - Top antenna
+     - 33 nets
+     - 12 nets: seven SRAM address pins on the outer column's west faces,
+       three clock nets, two address nets of shadow banks 6 and 7
+   * - Top slack
+     - setup -0.008 ns on one endpoint
+     - setup -0.907 ns on 249 endpoints; removal in shift mode -0.436 ns
+       (slow) to -0.149 ns (fast); hold met
+   * - Top electrical
+     - 265 slew pins, one capacitance pin
+     - 57 slew pins, no capacitance pin, ``s_axi_wstrb[2]`` without a port
+       buffer
+   * - Top clocks
+     - port skew 0.718 ns on one register, clock slew 156.6 ps
+     - port skew 1.087 ns on 86 of 215 port registers, clock slew met
+   * - Top routing
+     - 8 markers at the keep-out's edge
+     - 8 markers at the keep-out's edge
+   * - Top LVS
+     - clean
+     - clean
+   * - Top DRC
+     - clean
+     - one m4.7 marker, a met4 hole under 0.2 um2 in the band that the
+       post-route repair's routing left
+   * - Flat timing
+     - setup -0.193 ns, hold -0.001 ns (func, fast)
+     - setup -0.764 ns, hold +0.095 ns (func, fast), shift removal
+       -0.452 ns
+   * - Clock arrival across the levels
+     - lanes +0.237 to -0.081 ns (slow)
+     - lanes -0.274 to -0.113 ns (slow)
+   * - Lookup latency, scan flush, reset check, equivalence
+     - PASS
+     - PASS
+
+Not run: a release run from a clean checkout (``make signoff
+SIGNOFF_FLAGS=--release``) of this layout, and ``make handoff`` on it; the
+hand-off figures of the integration notes stay those of r64.

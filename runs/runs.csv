@@ -94,3 +94,4 @@ r64,smr_top,signoff,-0.008,,0.003,0,8,1592600,99214,34.1,release run of commit 6
 r65,smr_lane,route,0.299,,0.104,0,0,1277479,53254,60.2,post-route repair and final report on per-corner extraction (slow max rules, fast min rules); the same placement as r64's lane; SIGNOFF PASS (setup +0.316 ns slow, hold +0.102 ns fast)
 r65,smr_top,route,,,,0,not finished,,98738,,repairs on per-corner extraction and pin diodes beside the lanes' faces; new lane views gave another synthesis and placement (placed -0.087 ns); detailed routing from 119490 violations still at 70 to 300 after 38 minutes at the keep-out's corner; stopped
 r66,smr_top,route,-0.865,-98.80,0.095,0,7,,99294,,register names of the RTL check's reader (no [[retimed]] entry); placed +0.422 ns; detailed routing from 115228 violations in 1174 s to 7 markers at the keep-out's edge; post-route repair at high effort: 23 slew pins; hold on per-corner extraction
+r66,smr_top,signoff,-0.907,,-0.436,0,9,1640700,99278,30.9,sign-off of this session's build of commit 9a2ef7f: RTL check passes with no [[retimed]] entry; fails DRC (one m4.7 hole); open: routing (8 markers at the keep-out's edge), antenna (12), slack (setup -0.907 ns; shift removal -0.436 ns from the reset pins), clocks (port skew 1.087 ns), electrical (57 slew pins; s_axi_wstrb[2] without a port buffer), die-area goal, record; LVS clean; power 431.96 mW, IR 0.07%

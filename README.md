@@ -18,8 +18,8 @@ which sign-off's RTL check pairs them, so that no `[[retimed]]` entry is
 left. The lane passes sign-off. The top misses its die area (14.68 mm2
 against 12.6 mm2) and the utilization of its free area (31% against 55%),
 which three outline attempts could not reach, and its routed layout has
-setup, removal, slew, antenna, port-skew and router-marker misses. Each
-miss is listed below with its best figure and cause, and in
+setup, removal, slew, antenna, port-skew, router-marker and DRC misses.
+Each miss is listed below with its best figure and cause, and in
 `signoff/pending`.
 
 The top is laid out from the data flow (`doc/plan.rst`, outline at RTL
@@ -50,7 +50,7 @@ includes an SRAM path is an estimate.
 |---|---|---|---|---|
 | Lane sign-off | SIGNOFF PASS | PASS: setup +0.316 ns (slow) and hold +0.102 ns (fast), DRC and LVS clean, figures within 2% of `runs/signoff.csv` (`runs/r66/lane_signoff_summary.txt`) | r65, r66 | met |
 | Lane outline | at most 1.30 mm2, 60% | 1,454.06 x 878.56 um, 1.277 mm2, 60% of the core | r66 | met |
-| Top sign-off | SIGNOFF PASS | not signed off: setup -0.907 ns (slow, func, 249 of 42,275 endpoints; worst into shadow bank 0's address, an estimate), removal -0.436 ns in shift mode from `rst_n` and `axi_rst_n` to reset pins, which bypass the synchronizers there (166 to 184 endpoints at each corner), hold met at every corner; 57 pins over the slew limit at the slow corner (worst 1.349 ns) and 10 at the typical, none over the capacitance limit; `s_axi_wstrb[2]` without a port buffer; 12 antenna nets; port skew 1.087 ns (slow, 86 of 215 port registers); @ROUTING@ LVS clean (the lanes and SRAMs compared at their pins). Bench, coverage, mutants, equivalence, RTL with no `[[retimed]]` entry, gate-level simulation, size, structure, placement, macros, crossings, grid, IR drop, power, corners, constraints, exceptions and parasitics pass (`runs/r66/top_signoff_summary.txt`) | r66 | open |
+| Top sign-off | SIGNOFF PASS | not signed off: setup -0.907 ns (slow, func, 249 of 42,275 endpoints; worst into shadow bank 0's address, an estimate), removal -0.436 ns in shift mode from `rst_n` and `axi_rst_n` to reset pins, which bypass the synchronizers there (166 to 184 endpoints at each corner), hold met at every corner; 57 pins over the slew limit at the slow corner (worst 1.349 ns) and 10 at the typical, none over the capacitance limit; `s_axi_wstrb[2]` without a port buffer; 12 antenna nets; port skew 1.087 ns (slow, 86 of 215 port registers); routing fails on 8 met1 spacing markers at the keep-out's edge (the router counts 7) and DRC on one met4 hole under its minimum area in the band, left by the post-route repair's routing; LVS clean (the lanes and SRAMs compared at their pins). Bench, coverage, mutants, equivalence, RTL with no `[[retimed]]` entry, gate-level simulation, size, structure, placement, macros, crossings, grid, IR drop, power, corners, constraints, exceptions, parasitics and SDC pass (`runs/r66/top_signoff_summary.txt`) | r66 | open |
 | Top die area | at most 12.6 mm2 | 14.68 mm2 (4,080.66 x 3,598.56 um); attempts at 12.60, 13.83 and 14.76 mm2 overflowed global routing | r49 to r51, r54 | open |
 | Top aspect | 0.87 to 1.15 | 1.134 | r66 | met |
 | Top utilization of its free area | 55% | 30.9% placed | r66 | open |
@@ -63,7 +63,7 @@ includes an SRAM path is an estimate.
 | Bit-exact tiles against the model | every beat | all top and lane runs pass in both simulators | sign-off bench | met |
 | Shadow lookup latency | at most 7 cycles, equal for all banks | 7 for every lane and bank in the RTL and in the routed netlists (`make latency`) | r66 | met |
 | Mutants caught | 26 of 30, 14 of 20 in control | top 28/30 and 17/20, lane 28/30 and 20/20; mutant 9 is caught by the hub unit test and the other survivors are argued equivalent in `doc/verification.rst` | r66 | met |
-| Static IR drop | 2% top, 1% lane | @IR@ | r66 | met |
+| Static IR drop | 2% top, 1% lane | top 0.07% (estimate, 431.96 mW on the workload at the typical corner, each lane counted at its own 30.03 mW); lane 0.0135% | r66 | met |
 
 ## What is closed and open
 
@@ -79,7 +79,7 @@ both levels, `make handoff` with `doc/integration.rst`, `make signoff`
 with one verdict line per level and check, and release 1.0. Since the
 release: the post-route repairs, the final report and the lane's views
 time each corner on its own extraction, and the repair's fast-corner hold
-(+0.09 ns) agrees with flat timing (+0.095 ns) and sign-off (@HOLD@) on
+(+0.09 ns) agrees with flat timing (+0.095 ns) and sign-off (+0.0932 ns) on
 r66; the lane pin diodes stand beside their pins (346, the farthest
 8.3 um away), and the SRAM pin buffers beside the faces that hold their
 pins; the top's registers are named as sign-off's RTL check reads the RTL,
@@ -104,6 +104,8 @@ Open, each with its figure in `signoff/pending` or above:
   `rst_n` and `axi_rst_n` to the reset pins of the hub's phase counters and
   the AXI registers miss by up to 0.436 ns (r64 met them by chance of its
   layout).
+- One met4 hole under its minimum area (m4.7) in the band, which the
+  post-route repair's routing left after the pass that opens such rings.
 - The router's 7 markers at the keep-out's edge, 12 antenna nets (seven
   SRAM address pins on the outer bank column's west faces, which have no
   rows beside them, three clock nets and two address nets of shadow banks
