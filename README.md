@@ -136,7 +136,7 @@ are in `runs/r64` and its record in `runs/r64_release.rst`.
 
 ## Running it
 
-The test command, which CI runs through `.ci/run` (871 s from a clean clone of commit `45ef6a0`):
+The test command, which CI runs through `.ci/run` (2,471 s from a clean clone of commit `60906ab`, with a sign-off run's DRC beside it for its first 28 minutes; over the half hour that CI aims at, since the top's detailed routing of r66's layout takes about 16 minutes of it, against under 5 for r58's):
 
     make ci
 
