@@ -226,8 +226,8 @@ beat, 1,024 beats. Beat b carries row ``b / 16`` and pixels
 pixel is ``{depth[11:0], lit[3:0]}``: the camera depth of the nearest fragment
 and its lit fraction (0 to 15). A pixel that no fragment reached reads
 ``0xFFF0``. ``tile_last`` is high on beat 1,023 only. ``tile_valid`` stays
-high, with the beat unchanged, until ``tile_ready`` takes it. ``STATUS.DONE``
-is set when the last beat moves.
+high, with the beat unchanged, until ``tile_ready`` takes it. The last beat's
+move sets ``STATUS.DONE``, at the edge that the register table gives.
 
 AXI4-Lite registers
 -------------------
@@ -382,8 +382,9 @@ Requests that meet
        applies to the next tile.
    * - ``CTRL.GO`` written while the core domain is in reset
      - The write is ignored and ``GO`` reads 0.
-   * - ``STATUS.DONE`` cleared in the cycle that hardware sets it
-     - It stays set.
+   * - ``STATUS.DONE`` clear and the last tile beat
+     - A clear accepted at or before the edge at which the last beat moves
+       leaves ``DONE`` set. One accepted at a later edge clears it.
    * - ``CTRL.GO`` set while a tile runs
      - It waits, and lets the next tile start once that tile's turn comes.
 

@@ -107,7 +107,7 @@ These checks run in every test:
        clear ``STATUS.DONE`` is placed on the AXI edge where the last beat
        moves, and ``DONE`` must stay set.
      - per-tile commit; register written while a render runs; ``CTRL.GO`` set
-       while a tile runs; ``STATUS.DONE`` cleared in the cycle it is set
+       while a tile runs; ``STATUS.DONE`` cleared at the last beat's edge
    * - ``stalls``
      - ``reference``
      - Random gaps on ``vtx_valid`` (30%), ``tile_ready`` low 40% of the
