@@ -20,7 +20,8 @@ SRAM_LIB = $(SRAM_DIR)/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
 SRAM_LEF = $(SRAM_DIR)/sky130_sram_2kbyte_1rw1r_32x512_8.lef
 FLOW_HOOKS = $(addprefix flow/scripts/,pins.tcl pdn.tcl scan_swap.tcl scan_stitch.tcl pad_ties.tcl keep_port_buffers.tcl port_buffers_at_pins.tcl lane_port_buffers.tcl lane_regions.tcl)
 FLOW_HOOKS_smr_top = flow/scripts/macros.tcl flow/scripts/regions.tcl flow/scripts/regions_end.tcl flow/scripts/lane_reset_at_pins.tcl flow/scripts/reset_sync_at_pins.tcl flow/scripts/place_repair.tcl flow/scripts/scan_out_gate.tcl
-CTS_HOOKS = flow/scripts/pad_ties.tcl flow/scripts/post_cts.tcl flow/scripts/lane_clock_latency.tcl
+CTS_HOOKS = flow/scripts/pad_ties.tcl flow/scripts/post_cts.tcl flow/scripts/lane_clock_latency.tcl flow/scripts/clock_latency.tcl flow/scripts/timing_modes.tcl
+CTS_HOOKS_smr_top = flow/sdc/smr_top.shift.sdc
 ROUTE_HOOKS = flow/scripts/pre_global_route.tcl flow/scripts/post_global_route.tcl
 # Post-route repair, a stage of its own after routing (ECO_LEVEL names its
 # script; empty, the routed database passes on as it is). The top's repair
@@ -28,8 +29,10 @@ ROUTE_HOOKS = flow/scripts/pre_global_route.tcl flow/scripts/post_global_route.t
 # (runs/r14_top.rst), and 2,463 on r35, most in the lanes' pin channel,
 # where detailed routing alone had left none (runs/r32_bank_channels.rst).
 ECO_smr_top ?= $(TOOLS_ECO)
-ECO_INPUTS_smr_top = $(TOOLS_ECO_INPUTS) flow/scripts/corner_parasitics.tcl flow/scripts/eco_round.tcl
-ROUTE_HOOKS_smr_top = flow/scripts/sram_pin_buffers.tcl flow/scripts/lane_pin_diodes.tcl flow/scripts/beside_pin.tcl $(TOOLS_ROUTE_HOOKS)
+ECO_INPUTS_smr_top = $(TOOLS_ECO_INPUTS) flow/scripts/corner_parasitics.tcl flow/scripts/eco_round.tcl \
+	flow/scripts/timing_modes.tcl flow/sdc/smr_top.shift.sdc flow/scripts/clock_trim.tcl flow/scripts/clock_latency.tcl flow/scripts/fill_holes.tcl
+ROUTE_HOOKS_smr_top = flow/scripts/sram_pin_buffers.tcl flow/scripts/lane_pin_diodes.tcl flow/scripts/beside_pin.tcl \
+	flow/scripts/timing_modes.tcl flow/sdc/smr_top.shift.sdc flow/scripts/fill_holes.tcl $(TOOLS_ROUTE_HOOKS)
 # The lane takes its repair always: on the outline of r32 the routed lane
 # read -0.06 ns in the flow, on a path launched under a gated branch of
 # its clock tree (runs/r32_bank_channels.rst)
@@ -37,7 +40,8 @@ ECO_smr_lane ?= flow/scripts/eco.tcl
 ECO_INPUTS_smr_lane = flow/scripts/corner_parasitics.tcl flow/scripts/eco_round.tcl
 ROUTE_HOOKS_smr_lane =
 # The final report's hook, which times each corner on its own extraction
-FINISH_HOOKS = flow/scripts/final_corners.tcl flow/scripts/corner_parasitics.tcl
+FINISH_HOOKS = flow/scripts/final_corners.tcl flow/scripts/corner_parasitics.tcl flow/scripts/timing_modes.tcl
+FINISH_HOOKS_smr_top = flow/sdc/smr_top.shift.sdc
 
 # The top's registers take the names that sign-off's RTL check pairs them
 # by (flow/scripts/register_names.sh); the lane's check pairs every register
@@ -138,7 +142,7 @@ $(RUNS)/$(1)_route.png: $(BUILD)/$(1)/results/6_final.gds flow/scripts/picture.t
 	$(VIEWER_CMD) flow/scripts/picture.tcl > $(BUILD)/$(1)/logs/picture_route.log 2>&1
 
 $(BUILD)/$(1)/cts.stamp: FORCE
-	$$(call stamp,$$($(1)_CONFIG) $(CTS_HOOKS),cts $$(CTS_ARGS_$(1)))
+	$$(call stamp,$$($(1)_CONFIG) $(CTS_HOOKS) $(CTS_HOOKS_$(1)),cts $$(CTS_ARGS_$(1)))
 
 $(BUILD)/$(1)/results/4_cts.odb: $(BUILD)/$(1)/results/3_place.odb $(BUILD)/$(1)/cts.stamp
 	@echo "flow: $(1) clock tree"
@@ -166,7 +170,7 @@ $(BUILD)/$(1)/results/5_route.odb: $(BUILD)/$(1)/results/5_3_fillcell.odb $(BUIL
 		@cp $$< $$@)
 
 $(BUILD)/$(1)/finish.stamp: FORCE
-	$$(call stamp,$$($(1)_CONFIG) $(FINISH_HOOKS),finish)
+	$$(call stamp,$$($(1)_CONFIG) $(FINISH_HOOKS) $(FINISH_HOOKS_$(1)),finish)
 
 $(BUILD)/$(1)/results/6_final.gds: $(BUILD)/$(1)/results/5_route.odb $(BUILD)/$(1)/finish.stamp
 	@echo "flow: $(1) fill, final report and GDS"

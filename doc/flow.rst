@@ -128,11 +128,27 @@ Stages and settings
        kept from timing-driven placement
      - without them the front end spread over 2 mm and setup missed by
        8.5 ns (``runs/r10_regions.rst``)
+   * - After global placement (top)
+     - a buffer given back to every signal port but the scan ports that
+       has none; a placement blockage 10 um wide along the keep-out's west
+       edge, around the fixed tap cells
+     - ``buffer_ports`` passed over ``s_axi_wstrb[2]``, whose loads were
+       two buffers that placement then removed; cells that abut the
+       keep-out's met1 obstruction left spacing markers that the router
+       cannot mend, and rows cut short at the floorplan gave global
+       placement another start (``runs/r59_r63_routing.rst``)
    * - Clock tree
      - the tree first, then the constraints read again with
        ``clock_tree_built`` set, so port budgets follow the tree, then
        setup and hold repair at both corners
      - the budgets count from the mean clock arrival at the registers
+   * - Modes (top)
+     - every repair that mends hold, from the tree on, times the shift
+       mode (``SHIFT_SDC``) beside the functional one, each at both
+       corners (``flow/scripts/timing_modes.tcl``)
+     - in shift mode the reset pins bypass their synchronizers, a path
+       that the functional mode does not have; r66 missed removal there by
+       0.436 ns at sign-off
    * - Global routing
      - layer adjustments (``ROUTING_ADJUSTMENTS``) set only for routing:
        0.6, 0.45, 0.2, 0.15 on met1 to met4 in the lane, 0.5, 0.4, 0.15,
@@ -154,9 +170,14 @@ Stages and settings
        cell
      - ``conb_1`` beside some cells breaks the n-well spacing rule
    * - After detailed routing (top)
-     - rings of wire opened (``tools/post_detail_route.tcl``)
+     - rings of wire opened (``tools/post_detail_route.tcl``), then every
+       hole left in a net's own metal under the layer's minimum enclosed
+       area filled with that net's metal (``flow/scripts/fill_holes.tcl``);
+       the post-route repair does the same after its last routing
      - sign-off of r39 found two met4 holes under the minimum area, which
-       the router's check does not report
+       the router's check does not report; the ring that left r66's met4
+       hole was closed through a via's enclosure, which the opening pass
+       does not see
    * - Post-route repair
      - a stage of its own between routing and fill: slew, capacitance,
        setup and hold repair on the extracted routes, each corner on the
@@ -166,7 +187,11 @@ Stages and settings
        round of slew, capacitance and setup repair, then further rounds
        that are undone where they lose, on the slow corner's rules, with a
        setup margin of 0.1 ns and a bound on the router's time, then hold
-       with 0.05 ns in hand in one round on each corner's own extraction
+       with 0.05 ns in hand in one round on each corner's own extraction.
+       Ahead of these, the top trims its clock on the extracted routes
+       (``flow/scripts/clock_trim.tcl``): one delay cell at each lane pin
+       whose registers come over 0.1 ns before the top's mean, and one on
+       each clock net whose port registers come over 0.2 ns before it
      - antenna repair adds its buffers and diodes after the last timing
        repair (1,208 slew misses at sign-off in r12); the flow's own
        extraction read 38% less wire resistance than sign-off's
@@ -316,6 +341,15 @@ small clock buffers until its arrival plus the middle of the lane's
 insertion delay meets the mean arrival at the top's registers at the slow
 corner (``flow/scripts/lane_clock_latency.tcl``), within half a buffer's
 delay, about 0.15 ns.
+
+The routes, extracted with the kit's slow rules, delay the top's long tree
+more than the short way to each lane pin, so the post-route repair trims
+the pins once more on the extracted routes (``flow/scripts/clock_trim.tcl``).
+Each lane whose registers come over 0.1 ns before the top's mean gets one
+more clock cell, of the size among six buffers and delay cells that brings
+it nearest. Port registers more than 0.2 ns early get the same on each
+clock net that drives them, since port budgets count from the top's mean
+and sign-off allows 0.5 ns of port skew. Late ones are left.
 
 The budget for the offset between a lane's mean register arrival and the
 top's follows from the paths that cross the lane's boundary. On r48, with

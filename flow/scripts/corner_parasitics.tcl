@@ -39,8 +39,19 @@ proc apply_cut_resistances {lef} {
     return $applied
 }
 
+# Scenes that time a corner: the corner's own, and that of each other
+# mode (shift_<corner>, flow/scripts/timing_modes.tcl)
+proc corner_scenes {corner} {
+    set scenes {}
+    foreach scene [sta::scenes] {
+        set name [$scene name]
+        if {$name eq $corner || [string match *_$corner $name]} { lappend scenes $name }
+    }
+    return $scenes
+}
+
 # Extract each corner of CORNERS with its rules (RCX_RULES_<corner>), write
-# RESULTS_DIR/<stem>_<corner>.spef and read it into that corner alone
+# RESULTS_DIR/<stem>_<corner>.spef and read it into that corner's scenes
 proc corner_parasitics {stem} {
     foreach corner $::env(CORNERS) {
         set rules $::env(RCX_RULES_$corner)
@@ -48,7 +59,7 @@ proc corner_parasitics {stem} {
         extract_parasitics -ext_model_file $rules
         set spef $::env(RESULTS_DIR)/${stem}_$corner.spef
         write_spef $spef
-        read_spef -corner $corner $spef
+        foreach scene [corner_scenes $corner] { read_spef -corner $scene $spef }
         puts "corner_parasitics: $corner from [file tail $rules] into $spef"
     }
 }

@@ -17,12 +17,15 @@ set block [ord::get_db_block]
 proc is_port_buffer {inst} { regexp {^(input|output)} [$inst getName] }
 # The top's region hook runs this before the scan chains are stitched and
 # gives back no buffer there, since the stitch and gate hooks rewire the
-# scan ports' buffers after it
+# scan ports' buffers after it. Ports that match ::port_buffers_skip keep
+# what they have.
 set restored 0
 if {[info exists ::port_buffers_restore] && !$::port_buffers_restore} { set ports {} } else { set ports [$block getBTerms] }
+set skipped [expr {[info exists ::port_buffers_skip] ? $::port_buffers_skip : {}}]
 foreach bterm $ports {
     set net [$bterm getNet]
     if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] eq "clk"} continue
+    if {[lsearch -exact [lmap pattern $skipped { string match $pattern [$bterm getName] }] 1] >= 0} continue
     set cells [lmap iterm [$net getITerms] { $iterm getInst }]
     set masters [lmap inst $cells { [$inst getMaster] getName }]
     # Skip a port tied off until the scan chains reach it

@@ -1,9 +1,8 @@
 # Timing repair after the clock tree
 
 # Read the constraints again, so that port budgets follow the tree's latency
-set ::clock_tree_built 1
-source $::env(LEVEL_SDC)
-set_propagated_clock [all_clocks]
+source flow/scripts/timing_modes.tcl
+timing_modes $::env(LEVEL_SDC)
 estimate_parasitics -placement
 
 # Lane clock pins in step with the top's registers
@@ -18,3 +17,4 @@ detailed_placement
 check_placement -verbose
 report_worst_slack -max
 report_worst_slack -min
+report_shift_hold

@@ -2,6 +2,10 @@
 
 source flow/scripts/pre_global_route.tcl
 
+# Time the shift mode too, for the hold repair after global routing
+source flow/scripts/timing_modes.tcl
+timing_modes $::env(RESULTS_DIR)/4_cts.sdc
+
 # Drive each SRAM input from a buffer beside its pin, which repair keeps.
 # The SRAM's pins take only 0.06 um2 of gate area, and a net that reached a
 # pin over the macro on met5 broke the via4 antenna rule there (36 nets in

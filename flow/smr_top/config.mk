@@ -3,6 +3,8 @@
 export DESIGN_NAME = smr_top
 export DESIGN_NICKNAME = smr_top
 export SDC_FILE = flow/sdc/smr_top.func.sdc
+# Hold repair times the shift mode as well (flow/scripts/timing_modes.tcl)
+export SHIFT_SDC = flow/sdc/smr_top.shift.sdc
 
 # SRAM and lane views
 # The SRAM has a typical view only, which serves both corners.
@@ -88,6 +90,9 @@ export GRT_SLEW_MARGIN = 20
 # added 903 buffers and a sixth more overflow in the front-end band on r41;
 # the post-route repair mends those nets instead
 export GRT_REPAIR_AFTER_TIMING = 0
+# Setup is sized once more after the reroute that follows the setup repair
+# (flow/scripts/post_global_route.tcl)
+export GRT_SETUP_AFTER_REROUTE = 1
 
 # Global routing: lighter derating than in the lane, since the front-end
 # band under the lanes carries the broadcast buses in few tracks
