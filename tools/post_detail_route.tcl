@@ -11,3 +11,7 @@
 # such step. The step is left out.
 puts "post_detail_route: [check_antennas] antenna violations after the diode rounds"
 puts "post_detail_route: [finish_route] markers left after finish_route"
+
+# finish_route leaves rings closed through a via's enclosure (a met4 hole
+# of r66, rule m4.7, on net308940): fill such holes
+source flow/scripts/fill_holes.tcl

@@ -13,7 +13,8 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_2_route.odb 5_1_grt.sdc
 source tools/pnr_rc.tcl
-set_propagated_clock [all_clocks]
+source flow/scripts/timing_modes.tcl
+timing_modes $::env(RESULTS_DIR)/5_1_grt.sdc
 source flow/scripts/corner_parasitics.tcl
 source flow/scripts/eco_round.tcl
 puts "routed_repair: cut resistances in ohms: [join [apply_cut_resistances $::env(RCX_CUT_LEF)] {, }]"
@@ -23,9 +24,9 @@ proc routed_report {label} {
     corner_parasitics 5_4_routed_repair_$label
     report_worst_slack -max
     report_worst_slack -min
+    report_shift_hold
     puts "routed_repair: $label, [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations"
 }
-routed_report before
 
 set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0.0}]
 set route_limit [expr {[info exists ::env(ECO_ROUTE_SECONDS)] ? $::env(ECO_ROUTE_SECONDS) : 1800}]
@@ -38,6 +39,16 @@ set rounds [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 3}]
 # after two rounds at -1.42 ns because further steps cost more area than
 # they were worth
 set_opt_config -area_per_period 20
+
+routed_report before
+
+# Lane clock pins and early port registers trimmed to the top's mean on the
+# extracted routes, in a round of their own, so that the setup repair sees
+# the final clock
+eco_begin
+source flow/scripts/clock_trim.tcl
+set changed [eco_end [list -droute_time_limit $route_limit -output_drc $::env(REPORTS_DIR)/5_4_routed_trim_drc.rpt]]
+puts "routed_repair: clock trim, $changed nets routed again"
 
 # Detailed routing ends with a few markers at the keep-out's edge that it
 # cannot mend, and its router then rests (DRT-9976): later routing only
@@ -65,6 +76,7 @@ set changed [eco_end [list -droute_time_limit $route_limit -output_drc $::env(RE
 puts "routed_repair: hold round, $changed nets routed again"
 check_antennas -report_file $::env(REPORTS_DIR)/routed_repair_antennas.log
 puts "routed_repair: [finish_route] markers left after finish_route"
+source flow/scripts/fill_holes.tcl
 
 filler_placement $::env(FILL_CELLS)
 global_connect
