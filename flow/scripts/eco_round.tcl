@@ -12,14 +12,13 @@ proc eco_net_signature {net} {
     return [lsort $pins]
 }
 
-# Record every net but the supplies, clock nets included since a trim
-# changes them, and every placed cell; call ahead of the repair. The
+# Record every signal net and placed cell; call ahead of the repair. The
 # fillers come out and incremental global routing starts.
 proc eco_begin {} {
     set block [ord::get_db_block]
     set ::eco_nets [dict create]
     foreach net [$block getNets] {
-        if {[$net getSigType] in {POWER GROUND}} continue
+        if {[$net getSigType] ne "SIGNAL"} continue
         dict set ::eco_nets [$net getName] [eco_net_signature $net]
     }
     set ::eco_masters [dict create]
@@ -55,7 +54,7 @@ proc eco_end {route_args} {
 
     set changed 0
     foreach net [$block getNets] {
-        if {[$net getSigType] in {POWER GROUND}} continue
+        if {[$net getSigType] ne "SIGNAL"} continue
         set name [$net getName]
         if {[dict exists $::eco_nets $name] && [dict get $::eco_nets $name] eq [eco_net_signature $net]} continue
         set wire [$net getWire]
