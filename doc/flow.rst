@@ -153,9 +153,12 @@ Stages and settings
      - layer adjustments (``ROUTING_ADJUSTMENTS``) set only for routing:
        0.6, 0.45, 0.2, 0.15 on met1 to met4 in the lane, 0.5, 0.4, 0.15,
        0.1, 0.1 on met1 to met5 at the top; antenna repair with a 30% ratio
-       margin
+       margin; at the top, one more setup round by sizing alone after the
+       reroute that follows the setup repair (``GRT_SETUP_AFTER_REROUTE``)
      - congestion shows before detailed routing; the margin covers the
-       changes of detailed routing
+       changes of detailed routing; the reroute leads nets round the
+       repair's own congestion (-0.72 to -2.52 ns on r67, -0.77 ns after
+       the sizing round)
    * - SRAM pin buffers and lane pin diodes (top)
      - before global routing, a buffer for every SRAM input, kept from
        repair with its net to the pin, and a diode on every lane input
