@@ -70,9 +70,9 @@ detailed routing can fill. The flow takes the first
 
 r67's detailed routing took 1,904 s from 110,872 violations and left no
 marker and no antenna net. The hole fill found five holes on met3 and
-met4, and writing the database then stopped on one of them (ODB-9016, a
-fill box odd in both directions by the database unit). The fill now widens such a box by one unit into the
-net's own metal, and r67 went no further.
+met4, and writing the database then stopped on one of them (a fill box
+odd in both directions by the database unit). The fill now widens such a
+box by one unit into the net's own metal, and r67 went no further.
 
 r68
 ---

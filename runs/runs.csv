@@ -95,6 +95,6 @@ r65,smr_lane,route,0.299,,0.104,0,0,1277479,53254,60.2,post-route repair and fin
 r65,smr_top,route,,,,0,not finished,,98738,,repairs on per-corner extraction and pin diodes beside the lanes' faces; new lane views gave another synthesis and placement (placed -0.087 ns); detailed routing from 119490 violations still at 70 to 300 after 38 minutes at the keep-out's corner; stopped
 r66,smr_top,route,-0.865,-98.80,0.095,0,7,,99294,,register names of the RTL check's reader (no [[retimed]] entry); placed +0.422 ns; detailed routing from 115228 violations in 1174 s to 7 markers at the keep-out's edge; post-route repair at high effort: 23 slew pins; hold on per-corner extraction
 r66,smr_top,signoff,-0.907,,-0.436,0,9,1640700,99278,30.9,sign-off of this session's build of commit 9a2ef7f: RTL check passes with no [[retimed]] entry; fails DRC (one m4.7 hole); open: routing (8 markers at the keep-out's edge), antenna (12), slack (setup -0.907 ns; shift removal -0.436 ns from the reset pins), clocks (port skew 1.087 ns), electrical (57 slew pins; s_axi_wstrb[2] without a port buffer), die-area goal, record; LVS clean; power 431.96 mW, IR 0.07%
-r67,smr_top,route,-2.52,,0.01,0,not written,,99294,,shift mode timed in every hold repair; s_axi_wstrb[2] buffer given back after global placement; 10 um blockage at the keep-out's west edge; tree latency 2.85 to 6.56 ns (r66 4.74 to 8.29); global routing -0.72 ns in the repair's last row and -2.52 ns after its reroute; detailed routing from 110872 violations in 1904 s to no marker and no antenna net; writing the database stopped on a hole fill box odd in both directions (ODB-9016); stopped
+r67,smr_top,route,-2.52,,0.01,0,not written,,99294,,shift mode timed in every hold repair; s_axi_wstrb[2] buffer given back after global placement; 10 um blockage at the keep-out's west edge; tree latency 2.85 to 6.56 ns (r66 4.74 to 8.29); global routing -0.72 ns in the repair's last row and -2.52 ns after its reroute; detailed routing from 110872 violations in 1904 s to no marker and no antenna net; writing the database stopped on a hole fill box odd in both directions; stopped
 r68,smr_top,route,-0.635,-137.26,0.088,0,0,,99294,,r67 with setup sized once more after the reroute on the global routes (-2.52 to -0.77 ns) and the hole fill mended; detailed routing from 111622 violations in 1329 s to no marker, no antenna net, no hole; clock trim on the routes (4 lane pins, 80 port registers on 11 clock nets); post-route repair -0.86 to -0.63 ns, hold +0.09 ns over both modes; 184 slew and 2 capacitance pins
 r68,smr_top,signoff,-0.741,-64.62,0.088,0,0,1613601,99278,30.6,sign-off of this session's build of the flow of commit b13c5df: hold and removal met in both modes; DRC, LVS, routing and antenna clean (their lines fail only on pending rows read before they were taken out); open: slack (setup -0.741 ns, recovery -0.514 ns, tile_last -0.053 ns), electrical (251 slew, 2 capacitance pins), clocks (port skew 0.841 ns on 6 registers, clock slew 390 ps typical on 74 pins behind the trim's cells), die-area goal, record; power 432.07 mW, IR 0.069%
