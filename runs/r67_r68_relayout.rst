@@ -159,8 +159,8 @@ checks. The lane passes. The top's run read ``signoff/pending`` as it
 stood before the antenna, routing and DRC rows were taken out, so its
 antenna, routing and DRC lines fail only on those rows ("nothing fails
 under the pending row"). ``signoff run --only antenna,routing`` on the
-same database with the rows gone passes antenna (1 of 1 items); its
-routing line had not ended when this record was written.
+same database with the rows gone passes both (antenna 1 of 1 items,
+routing 5 of 5, ``runs/r68/recheck_antenna_routing.txt``).
 
 .. list-table::
    :header-rows: 1

@@ -52,7 +52,7 @@ that includes an SRAM path is an estimate.
 |---|---|---|---|---|
 | Lane sign-off | SIGNOFF PASS | PASS: setup +0.316 ns (slow) and hold +0.102 ns (fast), DRC and LVS clean (`runs/r68/lane_signoff_summary.txt`) | r68 | met |
 | Lane outline | at most 1.30 mm2, 60% | 1,454.06 x 878.56 um, 1.277 mm2, 60% of the core | r68 | met |
-| Top sign-off | SIGNOFF PASS | not signed off: setup -0.741 ns (slow, func, 342 of 42,275 endpoints; worst into shadow bank 0's address, an estimate), recovery -0.514 ns on one endpoint (the core reset synchronizer to lane 3's reset stage) and `tile_last` 0.053 ns late at its port; hold and removal met in both modes at every corner; 251 pins over the slew limit at the slow corner (worst 2.941 ns), 101 at the typical and 19 at the fast, 2 over the capacitance limit; port skew 0.841 ns (slow, 6 of 215 port registers) and clock slew 390 ps at the typical corner on 74 register pins behind the clock trim's cells; DRC, LVS, routing and antenna clean (the run read `signoff/pending` before those three rows were taken out, so its antenna, routing and DRC lines fail only on their rows; `signoff run --only antenna` with the rows gone passes); every signal port has its buffer. Bench, coverage, mutants, equivalence, RTL, gate-level simulation, size, structure, placement, macros, crossings, grid, IR drop, power, corners, constraints, exceptions, parasitics and SDC pass (`runs/r68/top_signoff_summary.txt`) | r68 | open |
+| Top sign-off | SIGNOFF PASS | not signed off: setup -0.741 ns (slow, func, 342 of 42,275 endpoints; worst into shadow bank 0's address, an estimate), recovery -0.514 ns on one endpoint (the core reset synchronizer to lane 3's reset stage) and `tile_last` 0.053 ns late at its port; hold and removal met in both modes at every corner; 251 pins over the slew limit at the slow corner (worst 2.941 ns), 101 at the typical and 19 at the fast, 2 over the capacitance limit; port skew 0.841 ns (slow, 6 of 215 port registers) and clock slew 390 ps at the typical corner on 74 register pins behind the clock trim's cells; DRC, LVS, routing and antenna clean (the run read `signoff/pending` before those three rows were taken out, so its antenna, routing and DRC lines fail only on their rows; `signoff run --only antenna,routing` with the rows gone passes both, `runs/r68/recheck_antenna_routing.txt`); every signal port has its buffer. Bench, coverage, mutants, equivalence, RTL, gate-level simulation, size, structure, placement, macros, crossings, grid, IR drop, power, corners, constraints, exceptions, parasitics and SDC pass (`runs/r68/top_signoff_summary.txt`) | r68 | open |
 | Top die area | at most 12.6 mm2 | 14.68 mm2 (4,080.66 x 3,598.56 um); attempts at 12.60, 13.83 and 14.76 mm2 overflowed global routing | r49 to r51, r54 | open |
 | Top aspect | 0.87 to 1.15 | 1.134 | r68 | met |
 | Top utilization of its free area | 55% | 30.6% placed | r68 | open |
