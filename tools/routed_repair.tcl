@@ -42,13 +42,20 @@ set_opt_config -area_per_period 20
 
 routed_report before
 
-# Lane clock pins and early port registers trimmed to the top's mean on the
-# extracted routes, in a round of their own, so that the setup repair sees
-# the final clock
-eco_begin
+# Lane clock pins, early port registers and SRAM ports trimmed on the
+# extracted routes (flow/scripts/clock_trim.tcl), in rounds of their own,
+# so that the setup repair sees the final clock: the cells go in, their
+# nets are routed and extracted, and each cell is sized again on its wires
 source flow/scripts/clock_trim.tcl
+eco_begin
+clock_trim_insert
 set changed [eco_end [list -droute_time_limit $route_limit -output_drc $::env(REPORTS_DIR)/5_4_routed_trim_drc.rpt]]
 puts "routed_repair: clock trim, $changed nets routed again"
+corner_parasitics 5_4_routed_repair_trim
+eco_begin
+clock_trim_tune
+set changed [eco_end [list -droute_time_limit $route_limit -output_drc $::env(REPORTS_DIR)/5_4_routed_tune_drc.rpt]]
+puts "routed_repair: clock trim sized on its routes, $changed nets routed again"
 
 # Detailed routing ends with a few markers at the keep-out's edge that it
 # cannot mend, and its router then rests (DRT-9976): later routing only
