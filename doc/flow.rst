@@ -192,9 +192,12 @@ Stages and settings
        setup margin of 0.1 ns and a bound on the router's time, then hold
        with 0.05 ns in hand in one round on each corner's own extraction.
        Ahead of these, the top trims its clock on the extracted routes
-       (``flow/scripts/clock_trim.tcl``): one delay cell at each lane pin
-       whose registers come over 0.1 ns before the top's mean, and one on
-       each clock net whose port registers come over 0.2 ns before it
+       (``flow/scripts/clock_trim.tcl``): a clock cell, or a chain of up to
+       three, at each lane pin whose registers come over 0.1 ns before the
+       top's mean, on each clock net whose port registers come over 0.2 ns
+       before it, and at each shadow SRAM port whose inputs miss setup
+       while its read data has slack; the cells are routed, extracted and
+       sized once more
      - antenna repair adds its buffers and diodes after the last timing
        repair (1,208 slew misses at sign-off in r12); the flow's own
        extraction read 38% less wire resistance than sign-off's
@@ -348,11 +351,23 @@ delay, about 0.15 ns.
 The routes, extracted with the kit's slow rules, delay the top's long tree
 more than the short way to each lane pin, so the post-route repair trims
 the pins once more on the extracted routes (``flow/scripts/clock_trim.tcl``).
-Each lane whose registers come over 0.1 ns before the top's mean gets one
-more clock cell, of the size among six buffers and delay cells that brings
-it nearest. Port registers more than 0.2 ns early get the same on each
-clock net that drives them, since port budgets count from the top's mean
-and sign-off allows 0.5 ns of port skew. Late ones are left.
+Each lane whose registers come over 0.1 ns before the top's mean gets a
+clock cell beside its clock pin, or a chain of up to three, of the sizes
+among thirteen buffers and delay cells that bring it nearest while the
+slew at the pin stays within the tree's own aim of 0.2 ns at the slow
+corner (the lane's insertion delay grows with that slew). Port registers
+more than 0.2 ns early get the same on each clock net that drives them,
+placed at their centre, since port budgets count from the top's mean and
+sign-off allows 0.5 ns of port skew. Late ones are left. The new cells'
+nets are routed and extracted, and the first cell of each chain is sized
+again on its wires.
+
+The same trim spends skew on the shadow SRAMs, whose clock pins the routed
+tree reaches up to 1.4 ns before the registers that drive their addresses
+(r68). A port whose inputs miss setup while the paths out of its read data
+keep more slack is clocked later by half the difference, at most 1 ns, so
+that both sides keep the same slack; the hold repair that follows times the
+SRAM's inputs at the fast corner with the later clock.
 
 The budget for the offset between a lane's mean register arrival and the
 top's follows from the paths that cross the lane's boundary. On r48, with
