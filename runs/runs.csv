@@ -98,3 +98,6 @@ r66,smr_top,signoff,-0.907,,-0.436,0,9,1640700,99278,30.9,sign-off of this sessi
 r67,smr_top,route,-2.52,,0.01,0,not written,,99294,,shift mode timed in every hold repair; s_axi_wstrb[2] buffer given back after global placement; 10 um blockage at the keep-out's west edge; tree latency 2.85 to 6.56 ns (r66 4.74 to 8.29); global routing -0.72 ns in the repair's last row and -2.52 ns after its reroute; detailed routing from 110872 violations in 1904 s to no marker and no antenna net; writing the database stopped on a hole fill box odd in both directions; stopped
 r68,smr_top,route,-0.635,-137.26,0.088,0,0,,99294,,r67 with setup sized once more after the reroute on the global routes (-2.52 to -0.77 ns) and the hole fill mended; detailed routing from 111622 violations in 1329 s to no marker, no antenna net, no hole; clock trim on the routes (4 lane pins, 80 port registers on 11 clock nets); post-route repair -0.86 to -0.63 ns, hold +0.09 ns over both modes; 184 slew and 2 capacitance pins
 r68,smr_top,signoff,-0.741,-64.62,0.088,0,0,1613601,99278,30.6,sign-off of this session's build of the flow of commit b13c5df: hold and removal met in both modes; DRC, LVS, routing and antenna clean (their lines fail only on pending rows read before they were taken out); open: slack (setup -0.741 ns, recovery -0.514 ns, tile_last -0.053 ns), electrical (251 slew, 2 capacitance pins), clocks (port skew 0.841 ns on 6 registers, clock slew 390 ps typical on 74 pins behind the trim's cells), die-area goal, record; power 432.07 mW, IR 0.069%
+r69,smr_top,route,-0.74,-79.61,0.09,0,0,,99294,,r68's routes with the post-route repair of commit b6479fd: clock trim on the routes in chains sized within the tree's slew aim (3 lane pins at 3.973 to 3.994 ns against 3.979 ns; 80 port registers on 11 nets; 14 shadow SRAM ports delayed by up to 1 ns for their inputs' setup); setup -0.855 after the trim to -0.74 ns (worst tile_data[22] at its port); 1861 hold buffers; hold +0.09 ns over both modes; 239 slew and 2 capacitance pins; no marker; one hole filled
+r69,smr_top,signoff,-0.552,-23.36,0.074,0,0,1619200,99278,30.6,make signoff on this session's build: setup -0.552 ns on 207 endpoints (token[3] to the broadcast copy); recovery -0.691 ns (core reset synchronizer to lane 3's reset stage); output tile_data[22] -0.219 ns; hold and removal met in both modes; clock slew met; port skew 0.838 ns on 6 registers; 303 slew and 3 capacitance pins; DRC, LVS, routing and antenna clean; flat func setup -0.790 ns (447 endpoints); lanes' clock arrival within budget (+0.038 ns slow, +0.028 ns fast at most); power 432.56 mW, IR 0.069%
+r69,smr_lane,signoff,0.316,,0.102,0,0,1277479,53254,60.2,make signoff of run r69 on the lane of r68 (lane flow unchanged since r65): SIGNOFF PASS; figures equal to r68

@@ -10,18 +10,19 @@ hardened top, `smr_top`, holding four instances of the hardened fragment lane
 ![Routed top](runs/smr_top_route.png)
 
 The design is **not signed off**. Release 1.0 is commit `6e87999`, tagged
-`v1.0` (run r64). The latest layout, run r68, is this session's build of
-the flow of commit `b13c5df`: every repair that mends hold times the shift
-mode beside the functional one, every signal port keeps a buffer, cells
-stand 10 um off the keep-out, setup is sized once more after the reroute on
-the global routes, the lanes' and port registers' clock is trimmed on the
-extracted routes, and small holes in a net's own metal are filled. The
-lane passes sign-off. The top misses its die area (14.68 mm2 against
-12.6 mm2) and the utilization of its free area (31% against 55%), which
-three outline attempts could not reach, and its routed layout has setup,
-recovery, slew, capacitance, port-skew and clock-slew misses and a lane
-clock arrival over its budget. Each miss is listed below with its best
-figure and cause, and in `signoff/pending`.
+`v1.0` (run r64). The latest layout, run r69, is r68's routed top with the
+post-route repair of commit `b6479fd`: every repair that mends hold times
+the shift mode beside the functional one, every signal port keeps a
+buffer, cells stand 10 um off the keep-out, setup is sized once more after
+the reroute on the global routes, small holes in a net's own metal are
+filled, and on the extracted routes the clock of the lanes, the early port
+registers and the shadow SRAM ports is trimmed by chains of clock cells
+sized within the tree's slew aim. The lane passes sign-off. The top misses
+its die area (14.68 mm2 against 12.6 mm2) and the utilization of its free
+area (31% against 55%), which three outline attempts could not reach, and
+its routed layout has setup, recovery, output, slew, capacitance and
+port-skew misses. Each miss is listed below with its best figure and
+cause, and in `signoff/pending`.
 
 The top is laid out from the data flow (`doc/plan.rst`, outline at RTL
 freeze). Two columns of six unrotated banks stand at the west edge, mirrored
@@ -33,39 +34,40 @@ has its own copy of the broadcast register, placed beside it.
 
 ## Targets and results
 
-Figures come from run r68, laid out in this session (NUM_CORES=8) with the
-flow of commit `b13c5df`, with the sign-off command's whole run on each
-level and the project's checks on that build (`runs/r68`), unless a row
-names another run. It is not a clean-checkout release run: the top's
-placement and routing ran in a second build folder while r67 finished,
-and its post-route repair was run again after `b13c5df` restored the ECO
-rounds of the lane. Later commits change documents, pending rows and the
-run table only. Release 1.0 (run r64) is described below.
+Figures come from run r69 (NUM_CORES=8): r68's routed top, whose
+placement, tree and routes the flow of commit `b13c5df` made, with the
+post-route repair, fill and GDS of the flow of commit `b6479fd`, and the
+sign-off command's whole run on each level and the project's checks on
+that build (`make signoff`, `runs/r69`), unless a row names another run.
+It is not a clean-checkout release run. Later commits change documents,
+pending rows and the run table only. Release 1.0 (run r64) is described
+below.
 `runs/runs.csv` has every run, and the records in `runs/`
 (`r49_r51_outline.rst`, `r52_r54_band.rst`, `r55_r58_timing.rst`,
-`r59_r63_routing.rst`, `r65_r66_corner_repair.rst`, `r67_r68_relayout.rst`)
+`r59_r63_routing.rst`, `r65_r66_corner_repair.rst`, `r67_r68_relayout.rst`,
+`r69_clock_trim.rst`)
 cover the outline attempts, the timing work, the routing trials and the
 last layouts. SRAM timing rests on its typical-only model, so every figure
 that includes an SRAM path is an estimate.
 
 | Target | Limit | Measured | Run | Status |
 |---|---|---|---|---|
-| Lane sign-off | SIGNOFF PASS | PASS: setup +0.316 ns (slow) and hold +0.102 ns (fast), DRC and LVS clean (`runs/r68/lane_signoff_summary.txt`) | r68 | met |
-| Lane outline | at most 1.30 mm2, 60% | 1,454.06 x 878.56 um, 1.277 mm2, 60% of the core | r68 | met |
-| Top sign-off | SIGNOFF PASS | not signed off: setup -0.741 ns (slow, func, 342 of 42,275 endpoints; worst into shadow bank 0's address, an estimate), recovery -0.514 ns on one endpoint (the core reset synchronizer to lane 3's reset stage) and `tile_last` 0.053 ns late at its port; hold and removal met in both modes at every corner; 251 pins over the slew limit at the slow corner (worst 2.941 ns), 101 at the typical and 19 at the fast, 2 over the capacitance limit; port skew 0.841 ns (slow, 6 of 215 port registers) and clock slew 390 ps at the typical corner on 74 register pins behind the clock trim's cells; DRC, LVS, routing and antenna clean (the run read `signoff/pending` before those three rows were taken out, so its antenna, routing and DRC lines fail only on their rows; `signoff run --only antenna,routing` with the rows gone passes both, `runs/r68/recheck_antenna_routing.txt`); every signal port has its buffer. Bench, coverage, mutants, equivalence, RTL, gate-level simulation, size, structure, placement, macros, crossings, grid, IR drop, power, corners, constraints, exceptions, parasitics and SDC pass (`runs/r68/top_signoff_summary.txt`) | r68 | open |
+| Lane sign-off | SIGNOFF PASS | PASS: setup +0.316 ns (slow) and hold +0.102 ns (fast), DRC and LVS clean (`runs/r69/lane_signoff_summary.txt`) | r69 | met |
+| Lane outline | at most 1.30 mm2, 60% | 1,454.06 x 878.56 um, 1.277 mm2, 60% of the core | r69 | met |
+| Top sign-off | SIGNOFF PASS | not signed off (SIGNOFF OPEN, 26 checks pass): setup -0.552 ns (slow, func, 207 of 42,275 endpoints, TNS -23.36 ns; worst `token[3]` into the broadcast copy `g_copy[0].beat_data[72]`, whose clock comes about 1 ns before the launch), recovery -0.691 ns on one endpoint (the core reset synchronizer to lane 3's reset stage) and `tile_data[22]` 0.219 ns late at its port; hold and removal met in both modes at every corner; 303 pins over the slew limit at the slow corner (worst 2.937 ns), 115 at the typical and 22 at the fast, 3 over the capacitance limit; port skew 0.838 ns (slow, 6 of 215 port registers); clock slew met; DRC, LVS, routing and antenna clean; every signal port has its buffer. Bench, coverage, mutants, equivalence, RTL, gate-level simulation, size, structure, placement, macros, crossings, grid, IR drop, power, corners, constraints, exceptions, parasitics and SDC pass (`runs/r69/top_signoff_summary.txt`) | r69 | open |
 | Top die area | at most 12.6 mm2 | 14.68 mm2 (4,080.66 x 3,598.56 um); attempts at 12.60, 13.83 and 14.76 mm2 overflowed global routing | r49 to r51, r54 | open |
-| Top aspect | 0.87 to 1.15 | 1.134 | r68 | met |
-| Top utilization of its free area | 55% | 30.6% placed | r68 | open |
-| Top cells (synthesized) | planned 100,000; sign-off's size check allows 1.5 times, buffers and ties aside | 99,294 from synthesis (19,558 registers; the flow's floorplan removes 60 unread ones, leaving 19,498) | r68 | met |
-| Top routing | no overflow, no violation | global routing without overflow; no router marker, no antenna net and no small hole after detailed routing and after the post-route repair | r68 | met |
-| Top flow slack | 0 ns | placed +0.537 ns, after the tree -0.01 ns, global routing -2.52 ns in the flow's figures and -0.77 ns after the sizing round, hold +0.03 ns over both modes; after the post-route repair -0.635 ns and +0.088 ns, each corner on its own extraction | r68 | open |
-| Flat timing, both levels linked, per-corner extraction | 0 ns | func setup -0.635 ns (slow, 586 endpoints, an estimate into shadow bank 0's address), func hold +0.088 ns (fast); shift hold met, +0.502 ns (slow) and +0.088 ns (fast) (`runs/r68/flat_timing_summary.rst`) | r68 | open |
-| Clock arrival across the levels | within 0.15 ns (slow) and 0.07 ns (fast) of the top's mean | lanes +0.247, +0.263, -0.042, +0.035 ns at the slow corner; +0.065, +0.067, -0.035, -0.014 ns fast (`runs/r68/clock_skew.txt`) | r68 | open (slow) |
+| Top aspect | 0.87 to 1.15 | 1.134 | r69 | met |
+| Top utilization of its free area | 55% | 30.6% placed | r68, r69 | open |
+| Top cells (synthesized) | planned 100,000; sign-off's size check allows 1.5 times, buffers and ties aside | 99,294 from synthesis (19,558 registers; the flow's floorplan removes 60 unread ones, leaving 19,498) | r68, r69 | met |
+| Top routing | no overflow, no violation | global routing without overflow; no router marker, no antenna net and no small hole after detailed routing and after the post-route repair (one hole filled) | r69 | met |
+| Top flow slack | 0 ns | placed +0.537 ns, after the tree -0.01 ns, global routing -2.52 ns in the flow's figures and -0.77 ns after the sizing round, hold +0.03 ns over both modes (r68's routes); after the post-route repair -0.74 ns (worst `tile_data[22]` at its port, which the flow reads 0.52 ns worse than sign-off) and +0.09 ns, each corner on its own extraction | r68, r69 | open |
+| Flat timing, both levels linked, per-corner extraction | 0 ns | func setup -0.790 ns (slow, 447 endpoints, worst `tile_data[22]` at its port), func hold +0.088 ns (fast); shift hold met, +0.497 ns (slow) and +0.088 ns (fast) (`runs/r69/flat_timing_summary.rst`) | r69 | open |
+| Clock arrival across the levels | within 0.15 ns (slow) and 0.07 ns (fast) of the top's mean | lanes +0.022, +0.026, +0.038, +0.036 ns at the slow corner; +0.023, +0.028, +0.009, -0.014 ns fast (`runs/r69/clock_skew.txt`, `runs/r69/verdicts.txt`) | r69 | met |
 | Sustained rate on the reference tile | at least 5.0 fragments a cycle | 5.044 (12,601 fragments in 2,498 cycles) | bench `workload` | met |
 | Bit-exact tiles against the model | every beat | all top and lane runs pass in both simulators | sign-off bench | met |
-| Shadow lookup latency | at most 7 cycles, equal for all banks | 7 for every lane and bank in the RTL and in the routed netlists (`make latency`) | r68 | met |
-| Mutants caught | 26 of 30, 14 of 20 in control | top 28/30 and 17/20, lane 28/30 and 20/20; mutant 9 is caught by the hub unit test and the other survivors are argued equivalent in `doc/verification.rst` | r68 | met |
-| Static IR drop | 2% top, 1% lane | top 0.069% (estimate, 432.07 mW on the workload at the typical corner, each lane counted at its own 30.03 mW); lane 0.0135% | r68 | met |
+| Shadow lookup latency | at most 7 cycles, equal for all banks | 7 for every lane and bank in the RTL and in the routed netlists (`make latency`) | r69 | met |
+| Mutants caught | 26 of 30, 14 of 20 in control | top 28/30 and 17/20, lane 28/30 and 20/20; mutant 9 is caught by the hub unit test and the other survivors are argued equivalent in `doc/verification.rst` | r69 | met |
+| Static IR drop | 2% top, 1% lane | top 0.069% (estimate, 432.56 mW on the workload at the typical corner, each lane counted at its own 30.03 mW); lane 0.0135% | r69 | met |
 
 ## What is closed and open
 
@@ -83,12 +85,16 @@ release: the post-route repairs, the final report and the lane's views
 time each corner on its own extraction; the lane pin diodes and SRAM pin
 buffers stand beside the faces that hold their pins; the top's registers
 are named as sign-off's RTL check reads the RTL, so no `[[retimed]]`
-entry is left. On r68: hold and removal in shift mode are met at every
-corner (each hold repair times both modes), every signal port has its
-buffer, the router leaves no marker at the keep-out's edge and no antenna
-net, sign-off's antenna check passes, and no hole under its minimum area
-is left. Each of r66's misses was mended in the flow itself, so no ECO
-script or metal patch was written for them.
+entry is left. On r68 and r69: hold and removal in shift mode are met at
+every corner (each hold repair times both modes), every signal port has
+its buffer, the router leaves no marker at the keep-out's edge and no
+antenna net, sign-off's antenna check passes, and no hole under its
+minimum area is left. On r69 the clock trim on the routes is sized within
+the tree's slew aim and again on its own routes, so the clock slew is met
+and the lanes' clock arrival is within its budget at both corners, and the
+shadow SRAM ports' clock is delayed where their inputs missed setup, which
+takes the SRAM paths out of the worst. Each of r66's misses was mended in
+the flow itself, so no ECO script or metal patch was written for them.
 
 Open, each with its figure in `signoff/pending` or above:
 
@@ -97,25 +103,27 @@ Open, each with its figure in `signoff/pending` or above:
   north-to-south wires need a spine of about 450 um and the front end a band
   of 600 um, on top of the lane column and the bank block, which already
   take 3,147 um of a square die's width.
-- Setup: -0.741 ns at sign-off on 342 endpoints, worst into shadow bank
-  0's address (an estimate), with recovery -0.514 ns from the core reset
-  synchronizer to lane 3's reset stage and `tile_last` 0.053 ns late at
-  its port; flat timing -0.635 ns. Release 1.0 read -0.008 ns on r58's
-  placement, which later netlists have not matched.
-- Slew and capacitance: 251 pins over the slew limit at the slow corner
-  (worst 2.941 ns) and 2 over the capacitance limit.
-- Clocks: port skew 0.841 ns on 6 of 215 port registers (r64 0.718 ns on
-  one), and clock slew 390 ps at the typical corner on 74 register pins
-  behind the small cells that the clock trim put ahead of early port
-  registers; the trim chooses its cells by delay alone.
-- The lanes' clock arrival at the slow corner: lanes 0 and 1 at +0.247 and
-  +0.263 ns against 0.15 ns, since the trim timed their new cells without
-  the wire to the pin.
-- CI time: a clean clone of `b13c5df` ran `.ci/run` in 3,325 s beside the
-  sign-off run of r68, against the half hour that CI aims at; the top's
-  detailed routing of this layout takes about 22 minutes of it (1,329 s),
-  where the spine's middle and the band beside the lanes ask for up to
-  153% of what detailed routing can fill.
+- Setup: -0.552 ns at sign-off on 207 endpoints (r68 -0.741 ns on 342),
+  worst from the setup unit into a broadcast copy whose clock comes about
+  1 ns before the launch; recovery -0.691 ns from the core reset
+  synchronizer to lane 3's reset stage, through 41 buffers over 3.1 mm
+  (r68 -0.514 ns); `tile_data[22]` 0.219 ns late at its port; flat timing
+  -0.790 ns at that port. Release 1.0 read -0.008 ns on r58's placement,
+  which later netlists have not matched. The tree is balanced on the
+  placement's estimates, and its routes spread the registers' clock over
+  1.36 ns (`runs/r69_clock_trim.rst`).
+- Slew and capacitance: 303 pins over the slew limit at the slow corner
+  (worst 2.937 ns) and 3 over the capacitance limit (r68: 251 and 2).
+- Clocks: port skew 0.838 ns on 6 of 215 port registers (r64 0.718 ns on
+  one), worst a camera register that the trim did not take.
+- The flow reads the outputs 0.52 ns worse than sign-off (`tile_data[22]`
+  -0.74 ns against -0.219 ns), so its figure after the post-route repair
+  is not sign-off's.
+- CI time: `.ci/run` passed in 3,008 s on the landing of commit `2f6cbf1`,
+  against the half hour that CI aims at (r64: 871 s); the top's detailed
+  routing of this placement takes about 22 minutes of it (1,329 s), where
+  the spine's middle and the band beside the lanes ask for up to 153% of
+  what detailed routing can fill. r69 changes no step that CI runs.
 
 ## Release 1.0
 
@@ -139,7 +147,7 @@ are in `runs/r64` and its record in `runs/r64_release.rst`.
 
 ## Running it
 
-The test command, which CI runs through `.ci/run` (3,325 s from a clean clone of commit `b13c5df`, beside a sign-off run of the top; over the half hour that CI aims at, since the top's detailed routing of this layout takes about 22 minutes of it):
+The test command, which CI runs through `.ci/run` (3,008 s on the landing of commit `2f6cbf1`; over the half hour that CI aims at, since the top's detailed routing of this layout takes about 22 minutes of it):
 
     make ci
 
