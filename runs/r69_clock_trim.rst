@@ -227,6 +227,7 @@ wire would take about 0.6 ns); give the tree's balance the routes' delays rather
 placement's estimates; and bring the placement's congestion back to what
 r58 routed in five minutes, for CI's time.
 
-Not run: a release run from a clean checkout of this layout, and CI from
-a clean clone of it. CI on the landing of commit ``2f6cbf1`` (the flow of
-r68, whose CI part this commit does not change) passed in 3,008 s.
+Not run: a release run from a clean checkout of this layout. CI from a
+clean clone of commit ``ca0f015`` (``.ci/run``, alone on the machine)
+passed in 2,745 s, over its half hour; CI on the landing of commit
+``2f6cbf1`` had passed in 3,008 s.

@@ -119,8 +119,9 @@ Open, each with its figure in `signoff/pending` or above:
 - The flow reads the outputs 0.52 ns worse than sign-off (`tile_data[22]`
   -0.74 ns against -0.219 ns), so its figure after the post-route repair
   is not sign-off's.
-- CI time: `.ci/run` passed in 3,008 s on the landing of commit `2f6cbf1`,
-  against the half hour that CI aims at (r64: 871 s); the top's detailed
+- CI time: `.ci/run` passed in 2,745 s from a clean clone of commit
+  `ca0f015` and in 3,008 s on the landing of commit `2f6cbf1`, against the
+  half hour that CI aims at (r64: 871 s); the top's detailed
   routing of this placement takes about 22 minutes of it (1,329 s), where
   the spine's middle and the band beside the lanes ask for up to 153% of
   what detailed routing can fill. r69 changes no step that CI runs.
@@ -147,7 +148,7 @@ are in `runs/r64` and its record in `runs/r64_release.rst`.
 
 ## Running it
 
-The test command, which CI runs through `.ci/run` (3,008 s on the landing of commit `2f6cbf1`; over the half hour that CI aims at, since the top's detailed routing of this layout takes about 22 minutes of it):
+The test command, which CI runs through `.ci/run` (2,745 s from a clean clone of commit `ca0f015`, alone on the machine; 3,008 s on the landing of commit `2f6cbf1`; over the half hour that CI aims at, since the top's detailed routing of this layout takes about 22 minutes of it):
 
     make ci
 
