@@ -30,7 +30,8 @@ ROUTE_HOOKS = flow/scripts/pre_global_route.tcl flow/scripts/post_global_route.t
 # where detailed routing alone had left none (runs/r32_bank_channels.rst).
 ECO_smr_top ?= $(TOOLS_ECO)
 ECO_INPUTS_smr_top = $(TOOLS_ECO_INPUTS) flow/scripts/corner_parasitics.tcl flow/scripts/eco_round.tcl \
-	flow/scripts/timing_modes.tcl flow/sdc/smr_top.shift.sdc flow/scripts/clock_trim.tcl flow/scripts/clock_latency.tcl flow/scripts/fill_holes.tcl
+	flow/scripts/timing_modes.tcl flow/sdc/smr_top.shift.sdc flow/scripts/clock_trim.tcl flow/scripts/clock_latency.tcl flow/scripts/fill_holes.tcl \
+	flow/scripts/buffer_pairs.tcl flow/scripts/beside_pin.tcl flow/scripts/rcx_parasitics.tcl flow/scripts/rcx_extract.tcl
 ROUTE_HOOKS_smr_top = flow/scripts/sram_pin_buffers.tcl flow/scripts/lane_pin_diodes.tcl flow/scripts/beside_pin.tcl \
 	flow/scripts/timing_modes.tcl flow/sdc/smr_top.shift.sdc flow/scripts/fill_holes.tcl $(TOOLS_ROUTE_HOOKS)
 # The lane takes its repair always: on the outline of r32 the routed lane

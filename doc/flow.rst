@@ -190,18 +190,31 @@ Stages and settings
        round of slew, capacitance and setup repair, then further rounds
        that are undone where they lose, on the slow corner's rules, with a
        setup margin of 0.1 ns and a bound on the router's time, then hold
-       with 0.05 ns in hand in one round on each corner's own extraction.
-       Ahead of these, the top trims its clock on the extracted routes
+       with 0.05 ns in hand in one round on each corner's own extraction,
+       then slew and capacitance once more with 20% of the limit in hand,
+       and hold again. Ahead of these, the top takes out the weaker buffer
+       of each pair of repair buffers that stand within 20 um with one
+       driving only the other (``flow/scripts/buffer_pairs.tcl``), and
+       trims its clock on the extracted routes
        (``flow/scripts/clock_trim.tcl``): a clock cell, or a chain of up to
        three, at each lane pin whose registers come over 0.1 ns before the
        top's mean, on each clock net whose port registers come over 0.2 ns
-       before it, and at each shadow SRAM port whose inputs miss setup
-       while its read data has slack; the cells are routed, extracted and
-       sized once more
+       before it, and at each SRAM port and each group of the top's other
+       registers on one clock net whose inputs miss setup while their
+       outputs have slack, by half the difference up to 1 ns; the cells are
+       routed, extracted and sized once more. The hold rounds and the last
+       slew round read parasitics extracted as sign-off extracts them, in
+       OpenROAD from the routed DEF (``flow/scripts/rcx_parasitics.tcl``);
+       the clock trim and the setup rounds read the router's extraction, with
+       which the setup repair extracts in its rounds
      - antenna repair adds its buffers and diodes after the last timing
        repair (1,208 slew misses at sign-off in r12); the flow's own
        extraction read 38% less wire resistance than sign-off's
-       (``runs/r41_r48_post_route_repair.rst``)
+       (``runs/r41_r48_post_route_repair.rst``); each repair round put its
+       buffers beside the last one's, so that the core reset reached lane
+       3 through 41 buffers (recovery -0.691 ns on r69); the router's
+       extraction read 16% less capacitance on a clock trunk net than
+       sign-off's, and the registers 0.25 to 0.45 ns earlier
    * - Repair margins (top)
      - setup 0.3 ns, slew 50% before routing and 20% on the global routes,
        capacitance 20%; port buffers kept from repair
@@ -425,10 +438,15 @@ Flat timing across both levels
 
 The hand-off is accepted on timing of the routed top with its four lane
 instances linked, so every path that crosses a lane boundary is timed on
-both levels' own wires. ``make extract`` extracts the routed database of
-each level (``6_final.odb``) once for each corner, in a session of its own,
-with the kit's OpenRCX rules for that corner and the cut resistances of the
-kit's nominal technology LEF, as sign-off does:
+both levels' own wires. ``make extract`` extracts the routed layout of
+each level once for each corner, in a session of its own, with the kit's
+OpenRCX rules for that corner and the cut resistances of the kit's nominal
+technology LEF. The top is extracted as sign-off extracts it, in OpenROAD
+from its routed DEF (``flow/scripts/rcx_extract.tcl``): the router's own
+extraction of r69's top read 16% less capacitance on a clock trunk net,
+and flat timing found ``tile_data[22]`` 0.790 ns late where sign-off found
+0.219 ns. The lane is extracted by the router from ``6_final.odb``, since its
+timing views, on which the top is laid out, are made from these files:
 
 .. list-table::
    :header-rows: 1

@@ -31,12 +31,13 @@ signoff:
 	-$(MAKE) --no-print-directory signoff-checks
 	$(MAKE) --no-print-directory signoff-verdicts
 
-# Build both levels to GDS, then extract and time them together. Old
-# timing results are removed first, so that a failed run leaves none.
+# Build both levels to GDS, then extract (corners side by side) and time
+# them together. Old timing results are removed first, so that a failed run
+# leaves none.
 signoff-layout:
 	@$(SIGNOFF_STEP) layout_smr_lane "" $(SIGNOFF_MAKE) final LEVEL=smr_lane
 	@$(SIGNOFF_STEP) layout_smr_top layout_smr_lane $(SIGNOFF_MAKE) final LEVEL=smr_top
-	@$(SIGNOFF_STEP) extract layout_smr_lane,layout_smr_top $(SIGNOFF_MAKE) extract
+	@$(SIGNOFF_STEP) extract layout_smr_lane,layout_smr_top $(SIGNOFF_MAKE) -j 3 extract
 	@rm -f $(FLAT_SUMMARY) $(SIGNOFF_SKEW_FILES)
 	@$(SIGNOFF_STEP) flat_timing extract $(SIGNOFF_MAKE) flat-timing
 	@$(SIGNOFF_STEP) clock_skew extract $(SIGNOFF_MAKE) clock-skew

@@ -33,7 +33,31 @@ $(BUILD)/$(1)/results/6_final_$(2).spef: $(BUILD)/$(1)/extract_$(2).stamp
 		status=$$$$?; grep "^extract_corner:" $(BUILD)/$(1)/logs/extract_$(2).log; \
 		test $$$$status -eq 0 -a -s $$@ || { tail -20 $(BUILD)/$(1)/logs/extract_$(2).log; echo "extract_corner: $(1) $(2) failed" >&2; exit 1; }
 endef
-$(foreach level,$(EXTRACT_LEVELS),$(foreach corner,$(EXTRACT_CORNERS),$(eval $(call extract_rules,$(level),$(corner)))))
+
+# The top is extracted as sign-off extracts it: OpenROAD on the routed DEF
+# (flow/scripts/rcx_extract.tcl). the router's own extraction read 16% less
+# capacitance on the clock trunk of r69 than sign-off, and flat timing
+# found tile_data[22] 0.790 ns late where sign-off found 0.219 ns. The
+# lane keeps the router's extraction, since its timing views, and with them
+# the top's layout, are made from these files.
+EXTRACT_LEFS_smr_top = $(KIT_LEF)/sky130_fd_sc_hd.tlef $(KIT_LEF)/sky130_fd_sc_hd_merged.lef $(SRAM_LEF) $(LANE_LEF)
+define extract_rcx_rules
+$(BUILD)/$(1)/extract_$(2).stamp: FORCE $(BUILD)/$(1)/results/6_final.gds
+	$$(call stamp,$(BUILD)/$(1)/results/6_final.def flow/scripts/rcx_extract.tcl flow/scripts/corner_parasitics.tcl $(EXTRACT_CUT_LEF) $(EXTRACT_RULES_$(2)) $(EXTRACT_LEFS_$(1)),extract $(1) $(2) rcx)
+
+$(BUILD)/$(1)/results/6_final_$(2).spef: $(BUILD)/$(1)/extract_$(2).stamp
+	@mkdir -p $(BUILD)/$(1)/logs
+	@RCX_DESIGN=$(1) RCX_CORNER=$(2) RCX_DEF=$(BUILD)/$(1)/results/6_final.def RCX_LEFS="$(EXTRACT_LEFS_$(1))" \
+		RCX_RULES=$(EXTRACT_RULES_$(2)) RCX_CUT_LEF=$(EXTRACT_CUT_LEF) RCX_SPEF=$$@.raw \
+		$(RCX_CMD) -no_splash -no_init -threads 1 -exit flow/scripts/rcx_extract.tcl > $(BUILD)/$(1)/logs/extract_$(2).log 2>&1; \
+		status=$$$$?; grep "^rcx_extract:" $(BUILD)/$(1)/logs/extract_$(2).log; \
+		test $$$$status -eq 0 -a -s $$@.raw || { tail -20 $(BUILD)/$(1)/logs/extract_$(2).log; echo "rcx_extract: $(1) $(2) failed" >&2; exit 1; }
+	@# The marks that flat timing reads back (flow/scripts/extract_corner.tcl)
+	@{ printf '// design %s\n// corner %s\n// rules %s\n// database %s\n' $(1) $(2) $(notdir $(EXTRACT_RULES_$(2))) $(abspath $(BUILD)/$(1)/results/6_final.def); \
+		cat $$@.raw; } > $$@.new && rm $$@.raw && mv $$@.new $$@
+endef
+$(foreach corner,$(EXTRACT_CORNERS),$(eval $(call extract_rules,smr_lane,$(corner))))
+$(foreach corner,$(EXTRACT_CORNERS),$(eval $(call extract_rcx_rules,smr_top,$(corner))))
 EXTRACT_SPEFS = $(foreach level,$(EXTRACT_LEVELS),$(foreach corner,$(EXTRACT_CORNERS),$(BUILD)/$(level)/results/6_final_$(corner).spef))
 
 # Inputs: the routed results by default. FLAT_STAGE=3_place times the placed

@@ -4,7 +4,7 @@
 # extracted with the kit's slow rules, delay some branches more than
 # others: on r68 the top's registers and SRAM clock pins lay 6.68 to 8.50 ns
 # after the clock on the global routes against 6.34 to 6.56 ns on the
-# estimates the tree was built on. Three kinds of clock pin are trimmed
+# estimates the tree was built on. Four kinds of clock pin are trimmed
 # here, each by a clock cell ahead of it, or a chain of up to three:
 #
 # * each lane's clock pin, to the top's mean arrival less the lane's own
@@ -17,7 +17,14 @@
 #   delayed by half the difference of the two slacks, at most 1 ns, so that
 #   both sides are left with the same slack. On r68 the address pins of
 #   shadow banks 0 to 7 missed by up to 0.64 ns while their read data kept
-#   0.49 to 2.56 ns.
+#   0.49 to 2.56 ns;
+# * the top's other registers whose inputs miss setup while the paths out
+#   of them have slack to spare, by the same rule, grouped by the net that
+#   clocks them. On r69 the broadcast copy's registers were clocked 1.1 ns
+#   before the setup unit's registers that feed them (setup -0.552 ns at
+#   sign-off), since the tree's routes spread the registers' clock over
+#   1.36 ns; a trial of this rule on 40 registers of r69's routes took the
+#   flat timing's total from -82.5 to -66.7 ns.
 #
 # The cells are placed beside a macro's clock pin, or at the centre of the
 # port registers, so that the wire from the old tree keeps its length. A
@@ -39,7 +46,9 @@ source flow/scripts/beside_pin.tcl
 
 set trim_aim 0.1
 set trim_slew 0.2
-set trim_sram_shift_max 1.0
+set trim_shift_max 1.0
+# Failing register ends looked at, worst first
+set trim_skew_paths 1000
 set trim_stages 3
 set trim_cells {}
 foreach size {1 2 4 8 16} { lappend trim_cells sky130_fd_sc_hd__clkbuf_$size }
@@ -187,12 +196,45 @@ proc clock_trim_insert {} {
             set in_slack [trim_slack to $inputs]
             set out_slack [trim_slack from [get_pins $clock]]
             if {$in_slack eq "" || $out_slack eq "" || $in_slack >= 0 || $out_slack - $in_slack < 2 * $::trim_aim} continue
-            set shift [expr {min(($out_slack - $in_slack) / 2.0, $::trim_sram_shift_max)}]
+            set shift [expr {min(($out_slack - $in_slack) / 2.0, $::trim_shift_max)}]
             puts [format "clock_trim: %s inputs %.3f ns, read data %.3f ns, clock to be %.3f ns later" $clock $in_slack $out_slack $shift]
             trim_pins [list $clock] [expr {[rise_latency [get_pins $clock]] + $shift}] \
                 [string map {. _} $name]_clk${port}_trim [trim_beside $clock $::env(MACRO_HALO)]
         }
     }
+
+    # Other registers whose inputs miss setup and whose outputs have slack,
+    # by the net that clocks them
+    set failing [dict create]
+    foreach path [find_timing_paths -path_delay max -group_path_count $::trim_skew_paths -endpoint_path_count 1 -slack_max 0] {
+        set end [get_property $path endpoint]
+        if {[get_property $end is_port] || [get_property $end lib_pin_name] eq "RESET_B"} continue
+        set clock [trim_register $end]
+        if {$clock eq "" || $clock in $port_registers} continue
+        set net [get_full_name [get_nets -of_objects [get_pins $clock]]]
+        if {![dict exists $failing $net] || $clock ni [dict get $failing $net]} { dict lappend failing $net $clock }
+    }
+    set group 0
+    set trimmed 0
+    dict for {net pins} $failing {
+        set cells [lsort -unique [lmap pin $pins { get_full_name [get_property [get_pins $pin] instance] }]]
+        set inputs {}
+        foreach cell $cells {
+            foreach pin [get_pins -of_objects [get_cells $cell] -filter "direction == input"] {
+                if {[get_property $pin lib_pin_name] ni {CLK RESET_B SET_B}} { lappend inputs $pin }
+            }
+        }
+        set in_slack [trim_slack to $inputs]
+        set out_slack [trim_slack from [get_pins $pins]]
+        if {$in_slack eq "" || $out_slack eq "" || $in_slack >= 0 || $out_slack - $in_slack < 2 * $::trim_aim} continue
+        set shift [expr {min(($out_slack - $in_slack) / 2.0, $::trim_shift_max)}]
+        puts [format "clock_trim: %d registers on %s, inputs %.3f ns, outputs %.3f ns, clock to be %.3f ns later" \
+            [llength $pins] $net $in_slack $out_slack $shift]
+        trim_pins $pins [expr {[mean_latency $pins] + $shift}] skew_clock_trim_$group [trim_centre $pins]
+        incr group
+        incr trimmed [llength $pins]
+    }
+    puts "clock_trim: $trimmed registers of [dict size $failing] clock nets with failing inputs trimmed in $group groups"
 }
 
 # The clock pin of a register of the top that a port path reaches

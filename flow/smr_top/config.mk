@@ -45,6 +45,15 @@ export IO_PLACER_V = met2 met4
 # Density 0.62 lies a little above the free area's target use, so that the
 # placer can reach it in the regions
 export PLACE_DENSITY = 0.62
+# Two free sites on each side of every cell in global placement, one in
+# detailed placement. Without them the front-end band and the spine's
+# middle asked for up to 153% of what detailed routing can fill (r68), and
+# the top's detailed routing took 24 minutes of CI (2,745 s in all); a trial
+# on r68's netlist at four threads took the crowded share of the die from
+# 12% to 8% and the first pass's violations from 111,622 to 57,340, and its
+# detailed routing converged in 7 minutes
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 2
+export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
 export DONT_BUFFER_PORTS = 1
 export GPL_KEEP_OVERFLOW = 0
 export PRE_GLOBAL_PLACE_TCL = flow/scripts/regions.tcl
