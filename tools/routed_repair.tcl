@@ -19,9 +19,15 @@ source flow/scripts/corner_parasitics.tcl
 source flow/scripts/eco_round.tcl
 puts "routed_repair: cut resistances in ohms: [join [apply_cut_resistances $::env(RCX_CUT_LEF)] {, }]"
 
-# Each corner extracted with its own rules, and the figures of both
-proc routed_report {label} {
-    corner_parasitics 5_4_routed_repair_$label
+# Each corner extracted with its own rules, and the figures of both. The
+# hold rounds and the last slew round read the parasitics as sign-off
+# extracts them, in OpenROAD (flow/scripts/rcx_parasitics.tcl). The clock
+# trim and the setup rounds read laypnr's own extraction, with which
+# repair_routed_timing extracts in its rounds: a trim chosen on sign-off's
+# parasitics left that repair far more to mend (r72, runs/r70_r73_relayout.rst).
+source flow/scripts/rcx_parasitics.tcl
+proc routed_report {label {extract corner_parasitics}} {
+    $extract 5_4_routed_repair_$label
     report_worst_slack -max
     report_worst_slack -min
     report_shift_hold
@@ -42,12 +48,17 @@ set_opt_config -area_per_period 20
 
 routed_report before
 
-# Lane clock pins, early port registers and SRAM ports trimmed on the
-# extracted routes (flow/scripts/clock_trim.tcl), in rounds of their own,
-# so that the setup repair sees the final clock: the cells go in, their
-# nets are routed and extracted, and each cell is sized again on its wires
+# The buffer pairs that earlier repairs left (flow/scripts/buffer_pairs.tcl)
+# come out first, in the round of the clock trim. Then lane clock pins,
+# early port registers, SRAM ports and registers whose inputs miss setup
+# are trimmed on the extracted routes (flow/scripts/clock_trim.tcl), in
+# rounds of their own, so that the setup repair sees the final clock: the
+# cells go in, their nets are routed and extracted, and each cell is sized
+# again on its wires
+source flow/scripts/buffer_pairs.tcl
 source flow/scripts/clock_trim.tcl
 eco_begin
+buffer_pairs_remove
 clock_trim_insert
 set changed [eco_end [list -droute_time_limit $route_limit -output_drc $::env(REPORTS_DIR)/5_4_routed_trim_drc.rpt]]
 puts "routed_repair: clock trim, $changed nets routed again"
@@ -73,7 +84,7 @@ set_effort high
 repair_routed_timing -all_gains -rounds $rounds -setup_margin $setup_margin -skip_hold \
     -extract_args [list -ext_model_file $::env(RCX_RULES_slow)] \
     -route_args [list -droute_time_limit $route_limit -output_drc $::env(REPORTS_DIR)/5_4_routed_repair_drc.rpt]
-routed_report repaired
+routed_report repaired rcx_parasitics
 
 # Hold on each corner's own extraction, with 0.05 ns in hand, in one round
 # that places and routes only what it changes
@@ -81,6 +92,24 @@ eco_begin
 repair_timing -hold -hold_margin 0.05
 set changed [eco_end [list -droute_time_limit $route_limit -output_drc $::env(REPORTS_DIR)/5_4_routed_hold_drc.rpt]]
 puts "routed_repair: hold round, $changed nets routed again"
+
+# Slew and capacitance once more, on the routes extracted as sign-off
+# extracts them, since the hold buffers drive wires of their own (r69: 239
+# slew pins left in the flow's extraction, 303 at sign-off), with 5% of
+# each limit in hand; then hold again on the changed nets. With 20% in hand
+# on laypnr's extraction, the round of r70 put 882 buffers into 799 nets,
+# and routing them took the router's whole time bound (1,500 s).
+set slew_margin [expr {[info exists ::env(ECO_SLEW_MARGIN)] ? $::env(ECO_SLEW_MARGIN) : 5}]
+routed_report held rcx_parasitics
+eco_begin
+repair_design -slew_margin $slew_margin -cap_margin $slew_margin
+set changed [eco_end [list -droute_time_limit $route_limit -output_drc $::env(REPORTS_DIR)/5_4_routed_slew_drc.rpt]]
+puts "routed_repair: slew round, $changed nets routed again"
+rcx_parasitics 5_4_routed_repair_slew
+eco_begin
+repair_timing -hold -hold_margin 0.05
+set changed [eco_end [list -droute_time_limit $route_limit -output_drc $::env(REPORTS_DIR)/5_4_routed_hold2_drc.rpt]]
+puts "routed_repair: second hold round, $changed nets routed again"
 check_antennas -report_file $::env(REPORTS_DIR)/routed_repair_antennas.log
 puts "routed_repair: [finish_route] markers left after finish_route"
 source flow/scripts/fill_holes.tcl

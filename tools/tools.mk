@@ -10,6 +10,9 @@ export OPENROAD_EXE = $(PNR)
 
 # Pictures: OpenROAD, which cannot read laypnr's databases, reads DEF
 VIEWER_CMD = QT_QPA_PLATFORM=offscreen openroad -exit -no_splash
+# Extraction as sign-off runs it: OpenROAD on the routed DEF
+# (flow/scripts/rcx_parasitics.tcl)
+export RCX_CMD = openroad
 
 # Simulation and equivalence
 SIM_CMD = poppy sim
