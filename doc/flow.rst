@@ -118,8 +118,13 @@ Stages and settings
      - chains follow the placement and do not pull on it
    * - Placement
      - slow and fast corners, timing- and routability-driven, hold margin
-       0.1 ns, density 0.66 (lane) and 0.55 (top)
-     - the stock flow repairs a single corner otherwise
+       0.1 ns, density 0.66 (lane) and 0.62 (top); at the top two free
+       sites on each side of every cell in global placement and one in
+       detailed placement
+     - the stock flow repairs a single corner otherwise; without the
+       padding 12% of the top asked for more than detailed routing can
+       fill, and its detailed routing took 17.7 minutes against 4.5
+       (``runs/r70_r73_relayout.rst``)
    * - Placement regions (top)
      - during global placement only: the front end, AXI registers, control
        and south port buffers in the band east of the lanes, each lane's

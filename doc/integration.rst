@@ -9,7 +9,7 @@ The ports and registers are specified in the interface specification
 (*Verden-SMR interface*), and the design in *Verden-SMR plan*.
 
 The block is not signed off. The generated tables of the layout and the
-other figures come from run r69, the latest layout, and its hand-off. The
+other figures come from run r73, the latest layout, and its hand-off. The
 die is 14.68 mm2, over the
 specification's 12.6 mm2; the lane, 1.277 mm2, meets its 1.30 mm2. Take
 every size, pin position and strap from the generated tables, which name
@@ -69,7 +69,7 @@ The SRAM has a typical view only, which serves every corner with its arcs
 derated by 10%. Each timing view of the top times its lanes by the lanes'
 own view of the same corner.
 
-``make handoff-table HANDOFF_RUN=r69 HANDOFF_LANE_RUN=r69`` renews the
+``make handoff-table HANDOFF_RUN=r73 HANDOFF_LANE_RUN=r73`` renews the
 tables of the next section from a checked hand-off
 (``flow/scripts/handoff_table.py``). Give it the runs that built the
 databases.
@@ -139,13 +139,13 @@ edge to its end.
    * - ``smr_top``
      - 2%
      - 0.069% (estimate)
-     - 432.56 mW with each lane at its own 30.03 mW (estimate)
-     - r69
+     - 430.26 mW with each lane at its own 30.03 mW (estimate)
+     - r73
    * - ``smr_lane``
      - 1%
      - 0.0135%
      - 30.03 mW
-     - r69
+     - r73
 
 Clocks
 ------
@@ -303,9 +303,9 @@ south edge; those of chains 16 + 8i to 23 + 8i, lane i's, are on the east
 edge beside lane i.
 ``scan_out`` is gated by ``scan_mode`` and is low in functional mode. A
 load takes as many ``clk`` cycles as the longest chain, 86.5 us at 25 MHz
-on run r69.
+on run r73.
 
-.. list-table:: Chain lengths, routed netlists of run r69
+.. list-table:: Chain lengths, routed netlists of run r73
    :header-rows: 1
 
    * - Chains
@@ -322,17 +322,17 @@ on run r69.
      - ``clk``
 
 All 48 chains were shifted without a mismatch on the routed netlists of run
-r69 (``make scan-flush``).
+r73 (``make scan-flush``).
 
 Lookup latency
 --------------
 
 A shadow-map lookup must take at most 7 cycles from a lane's address
 register to its compare input, the same for all eight banks. It was
-measured on the routed netlists of run r69 (``make latency
+measured on the routed netlists of run r73 (``make latency
 LATENCY_STAGE=6_final``) by counting register stages, and in both benches.
 
-.. list-table:: Lookup latency in cycles, routed netlists of run r69
+.. list-table:: Lookup latency in cycles, routed netlists of run r73
    :header-rows: 1
 
    * - Lane
@@ -354,19 +354,25 @@ that rests on it is an estimate: the timing of paths into and out of the
 banks, whose read data follow the falling edge of the clock, the top's
 power and its IR drop.
 
-The following is open on run r69, each with its figure in
+The following is open on run r73, each with its figure in
 ``signoff/pending``:
 
-- The die is 14.68 mm2 against 12.6 mm2, and 30.6% of its free area holds
+- The die is 14.68 mm2 against 12.6 mm2, and 30.5% of its free area holds
   cells against 55%.
-- Setup misses by 0.552 ns at the slow corner on 207 endpoints (worst from
-  the setup unit into a broadcast copy), recovery by 0.691 ns from the core
-  reset synchronizer to lane 3's reset stage, and ``tile_data[22]`` by
-  0.219 ns at its port; flat timing of both levels misses setup by
-  0.790 ns at that port. Hold and removal are met in both modes at every
-  corner.
-- 303 pins over the 0.75 ns slew limit at the slow corner and 3 over the
-  capacitance limit.
-- Port skew of 0.838 ns on 6 of the 215 port registers against 0.5 ns.
+- Setup misses by 0.23 ns at the slow corner on 49 endpoints (worst a
+  shadow bank's read data into its capture register; 30 from the setup
+  unit's reciprocal into the lanes' plane units). Recovery, removal, hold
+  and every output are met in both modes at every corner. Flat timing of
+  both levels misses setup by 0.231 ns on 64 endpoints, worst from
+  ``tile_ready`` into the read-out's credit, and by 0.050 ns out of lane 0
+  and 0.067 ns into lane 3.
+- 118 pins over the 0.75 ns slew limit at the slow corner, 32 at the
+  typical and 5 at the fast, worst 2.55 ns on a ``scan_mode`` net; none
+  over the capacitance limit.
+- Port skew of 0.703 ns on 5 of the 217 port registers against 0.5 ns, and
+  1.282 ns on 8 of 1,680 in shift mode against 1.2 ns; clock slew of
+  173.4 ps at the typical corner on 5 register clock pins against 150 ps.
+- Lane 3's mean clock arrival is 0.153 ns after the top's at the slow
+  corner, against the 0.15 ns that the lane's views allow for.
 - The timing views have not been compared with flat timing of the block.
 - No chip-level placement, routing, DRC or LVS with these views was run.

@@ -91,13 +91,19 @@ r62,smr_top,route,-2.95,,0.08,0,0,,99214,,first release build: no net held; reco
 r63,smr_top,route,,,,0,not finished,,99214,,second release build: reset multiplexers beside their synchronizers; placed -0.025 ns; detailed routing near 700 violations after 20 minutes; stopped
 r64,smr_lane,signoff,0.304,,0.101,0,0,1277479,53254,60.2,release run of commit 6e87999 (make signoff with the release bars from a clean checkout): SIGNOFF PASS; figures equal to the lane of r54
 r64,smr_top,signoff,-0.008,,0.003,0,8,1592600,99214,34.1,release run of commit 6e87999: layout equal to r58; fails routing (8 markers); antenna (33); slack; clocks; electrical (265 slew pins); die-area goal; record; DRC and LVS clean; flat timing and clock skew fail
-r65,smr_lane,route,0.299,,0.104,0,0,1277479,53254,60.2,post-route repair and final report on per-corner extraction (slow max rules, fast min rules); the same placement as r64's lane; SIGNOFF PASS (setup +0.316 ns slow, hold +0.102 ns fast)
+r65,smr_lane,route,0.299,,0.104,0,0,1277479,53254,60.2,"post-route repair and final report on per-corner extraction (slow max rules, fast min rules); the same placement as r64's lane; SIGNOFF PASS (setup +0.316 ns slow, hold +0.102 ns fast)"
 r65,smr_top,route,,,,0,not finished,,98738,,repairs on per-corner extraction and pin diodes beside the lanes' faces; new lane views gave another synthesis and placement (placed -0.087 ns); detailed routing from 119490 violations still at 70 to 300 after 38 minutes at the keep-out's corner; stopped
 r66,smr_top,route,-0.865,-98.80,0.095,0,7,,99294,,register names of the RTL check's reader (no [[retimed]] entry); placed +0.422 ns; detailed routing from 115228 violations in 1174 s to 7 markers at the keep-out's edge; post-route repair at high effort: 23 slew pins; hold on per-corner extraction
-r66,smr_top,signoff,-0.907,,-0.436,0,9,1640700,99278,30.9,sign-off of this session's build of commit 9a2ef7f: RTL check passes with no [[retimed]] entry; fails DRC (one m4.7 hole); open: routing (8 markers at the keep-out's edge), antenna (12), slack (setup -0.907 ns; shift removal -0.436 ns from the reset pins), clocks (port skew 1.087 ns), electrical (57 slew pins; s_axi_wstrb[2] without a port buffer), die-area goal, record; LVS clean; power 431.96 mW, IR 0.07%
+r66,smr_top,signoff,-0.907,,-0.436,0,9,1640700,99278,30.9,"sign-off of this session's build of commit 9a2ef7f: RTL check passes with no [[retimed]] entry; fails DRC (one m4.7 hole); open: routing (8 markers at the keep-out's edge), antenna (12), slack (setup -0.907 ns; shift removal -0.436 ns from the reset pins), clocks (port skew 1.087 ns), electrical (57 slew pins; s_axi_wstrb[2] without a port buffer), die-area goal, record; LVS clean; power 431.96 mW, IR 0.07%"
 r67,smr_top,route,-2.52,,0.01,0,not written,,99294,,shift mode timed in every hold repair; s_axi_wstrb[2] buffer given back after global placement; 10 um blockage at the keep-out's west edge; tree latency 2.85 to 6.56 ns (r66 4.74 to 8.29); global routing -0.72 ns in the repair's last row and -2.52 ns after its reroute; detailed routing from 110872 violations in 1904 s to no marker and no antenna net; writing the database stopped on a hole fill box odd in both directions; stopped
-r68,smr_top,route,-0.635,-137.26,0.088,0,0,,99294,,r67 with setup sized once more after the reroute on the global routes (-2.52 to -0.77 ns) and the hole fill mended; detailed routing from 111622 violations in 1329 s to no marker, no antenna net, no hole; clock trim on the routes (4 lane pins, 80 port registers on 11 clock nets); post-route repair -0.86 to -0.63 ns, hold +0.09 ns over both modes; 184 slew and 2 capacitance pins
-r68,smr_top,signoff,-0.741,-64.62,0.088,0,0,1613601,99278,30.6,sign-off of this session's build of the flow of commit b13c5df: hold and removal met in both modes; DRC, LVS, routing and antenna clean (their lines fail only on pending rows read before they were taken out); open: slack (setup -0.741 ns, recovery -0.514 ns, tile_last -0.053 ns), electrical (251 slew, 2 capacitance pins), clocks (port skew 0.841 ns on 6 registers, clock slew 390 ps typical on 74 pins behind the trim's cells), die-area goal, record; power 432.07 mW, IR 0.069%
+r68,smr_top,route,-0.635,-137.26,0.088,0,0,,99294,,"r67 with setup sized once more after the reroute on the global routes (-2.52 to -0.77 ns) and the hole fill mended; detailed routing from 111622 violations in 1329 s to no marker, no antenna net, no hole; clock trim on the routes (4 lane pins, 80 port registers on 11 clock nets); post-route repair -0.86 to -0.63 ns, hold +0.09 ns over both modes; 184 slew and 2 capacitance pins"
+r68,smr_top,signoff,-0.741,-64.62,0.088,0,0,1613601,99278,30.6,"sign-off of this session's build of the flow of commit b13c5df: hold and removal met in both modes; DRC, LVS, routing and antenna clean (their lines fail only on pending rows read before they were taken out); open: slack (setup -0.741 ns, recovery -0.514 ns, tile_last -0.053 ns), electrical (251 slew, 2 capacitance pins), clocks (port skew 0.841 ns on 6 registers, clock slew 390 ps typical on 74 pins behind the trim's cells), die-area goal, record; power 432.07 mW, IR 0.069%"
 r69,smr_top,route,-0.74,-79.61,0.09,0,0,,99294,,r68's routes with the post-route repair of commit b6479fd: clock trim on the routes in chains sized within the tree's slew aim (3 lane pins at 3.973 to 3.994 ns against 3.979 ns; 80 port registers on 11 nets; 14 shadow SRAM ports delayed by up to 1 ns for their inputs' setup); setup -0.855 after the trim to -0.74 ns (worst tile_data[22] at its port); 1861 hold buffers; hold +0.09 ns over both modes; 239 slew and 2 capacitance pins; no marker; one hole filled
-r69,smr_top,signoff,-0.552,-23.36,0.074,0,0,1619200,99278,30.6,make signoff on this session's build: setup -0.552 ns on 207 endpoints (token[3] to the broadcast copy); recovery -0.691 ns (core reset synchronizer to lane 3's reset stage); output tile_data[22] -0.219 ns; hold and removal met in both modes; clock slew met; port skew 0.838 ns on 6 registers; 303 slew and 3 capacitance pins; DRC, LVS, routing and antenna clean; flat func setup -0.790 ns (447 endpoints); lanes' clock arrival within budget (+0.038 ns slow, +0.028 ns fast at most); power 432.56 mW, IR 0.069%
+r69,smr_top,signoff,-0.552,-23.36,0.074,0,0,1619200,99278,30.6,"make signoff on this session's build: setup -0.552 ns on 207 endpoints (token[3] to the broadcast copy); recovery -0.691 ns (core reset synchronizer to lane 3's reset stage); output tile_data[22] -0.219 ns; hold and removal met in both modes; clock slew met; port skew 0.838 ns on 6 registers; 303 slew and 3 capacitance pins; DRC, LVS, routing and antenna clean; flat func setup -0.790 ns (447 endpoints); lanes' clock arrival within budget (+0.038 ns slow, +0.028 ns fast at most); power 432.56 mW, IR 0.069%"
 r69,smr_lane,signoff,0.316,,0.102,0,0,1277479,53254,60.2,make signoff of run r69 on the lane of r68 (lane flow unchanged since r65): SIGNOFF PASS; figures equal to r68
+r70,smr_top,route,-0.40,-33.17,0.10,0,not finished,,99294,,r68's routes with the post-route repair of this session's first draft: 567 repair-buffer pairs out; trims on the router's extraction (80 port registers on 11 nets; 311 registers in 110 groups); 2182 hold buffers; -0.40 ns and +0.10 ns on the router's extraction before a slew round with 20% in hand whose 882 buffers in 799 nets left 1977 routing violations at the router's 1500 s bound; the next extraction stopped on 30 shorts; no database
+r71,smr_top,route,-0.499,-80.5,,0,not finished,,99294,,as r70 with the trims chosen on the extraction of sign-off's kind (200 registers in 66 groups): setup rounds from -1.145 to -0.499 ns on the router's extraction (r70: -0.854 to -0.397 ns); -0.66 ns on sign-off's kind before hold; 2671 hold buffers; stopped before the slew round
+r72,smr_top,route,-0.74,,0.08,0,0,,99294,30.5,new placement with cell padding (2 sites in global and 1 in detailed placement): 8% of the die crowded (r68 12%); detailed routing converged in 4.5 minutes (r68 17.7); post-route repair as r71 with a slew round of 5% on sign-off's kind: analysis of sign-off's kind setup -0.71 ns on 662 endpoints (TNS -148.5 ns); recovery met; tile_data[37] -0.01 ns; 120 slew pins; no capacitance pin; fast hold +0.08 ns
+r73,smr_top,route,-0.26,,0.09,0,0,,99294,30.5,r72's routes with the post-route repair of commit 6f0ea9e: 622 repair-buffer pairs out; trims on the router's extraction (4 lane pins; 64 port registers on 4 nets; 577 registers in 136 groups); 1774 and 177 hold buffers; slew round 32 buffers in 30 nets; -0.38 ns and +0.09 ns on sign-off's kind after the first hold round; 34 slew pins on the router's extraction at the end
+r73,smr_lane,signoff,0.316,,0.102,0,0,1277479,53254,60.2,sign-off of the lane's database of r68 again for r73 (run beside the top's post-route repair): SIGNOFF PASS; figures equal to r68
+r73,smr_top,signoff,-0.23,-1.891,0.084,0,0,1622600,99278,30.5,"sign-off of this session's build of commit 6f0ea9e: setup -0.23 ns on 49 endpoints (shadow bank 3's read data; the setup unit's reciprocal into the lanes' plane units); recovery and outputs met; hold and removal met in both modes; 118 slew pins (worst 2.55 ns on a scan_mode net); no capacitance pin; port skew 0.703 ns on 5 registers and 1.282 ns in shift mode on 8; clock slew 173.4 ps typical on 5 pins; routing check 2 met4 spacing markers; DRC, LVS and antenna clean; flat func setup -0.231 ns (64 endpoints); lane 3's clock arrival +0.153 ns slow; power 430.26 mW; IR 0.069%"
