@@ -133,8 +133,9 @@ The runs
 
 Trims chosen on sign-off's kind of extraction and then repaired on the
 router's (r71, r72) left the setup repair far more to mend on its own
-extraction, and r72 ended worse at sign-off's kind than it began
-(-0.84 ns, TNS -95.5 ns, 495 endpoints on r72's routes before the repair).
+extraction, and r72 ended with a larger total at sign-off's kind than it
+began with: TNS -148.5 against -95.5 ns and 662 against 495 failing
+endpoints, the worst -0.71 against -0.84 ns.
 The committed flow therefore chooses the trim on the router's extraction.
 
 Cell padding
@@ -289,5 +290,7 @@ What r73 leaves open, and the causes as far as they were traced:
   early sign-off of the placed top that CI runs with it, against 4.5
   minutes in this session's build. A second clean clone, with only the
   sign-off's DRC beside it, reached the top's fill step after 29 minutes
-  and stopped there when the disk filled; CI alone was not timed to its
-  end.
+  and stopped there when the disk filled. A third, of commit ``0123bdf``
+  (which changes documents only) with nothing else on the machine, passed
+  in 1,889 s, 89 s over the half hour; the top's detailed routing took
+  8.7 minutes of it, beside the early sign-off.

@@ -135,15 +135,11 @@ Open, each with its figure in `signoff/pending` or above:
 - The flow reads its last setup slack on the router's extraction
   (-0.26 ns against sign-off's -0.23 ns), since its setup repair extracts
   with it.
-- CI time: `.ci/run` passed in 2,138 s from a clean clone of commit
-  `6f0ea9e` while the top's sign-off ran on the same machine (r69's layout:
-  2,745 s alone, r64's 871 s); the top's detailed routing took 9.5
-  minutes of it beside the early sign-off of the placed top, and 4.5
-  minutes in this session's build. A second clean clone, with only the
-  sign-off's DRC beside it, reached the top's fill step after 29 minutes
-  and stopped there when the disk filled, so CI alone on this commit has
-  not been timed to its end; the half hour that CI aims at is not shown
-  to be met.
+- CI time: `.ci/run` passed in 1,889 s from a clean clone of commit
+  `0123bdf` with nothing else on the machine (r69's layout: 2,745 s; r64:
+  871 s), 89 s over the half hour that CI aims at. The top's detailed
+  routing took 8.7 minutes of it beside the early sign-off of the placed
+  top that CI runs with it, against 4.5 minutes in this session's build.
 - Routing: the routing check finds 2 met4 spacing markers at (1956.47,
   962.04) um between lane 1's `wr_data[20]` net and a repair buffer's net
   that global routing passed over in every incremental round of the
@@ -171,7 +167,7 @@ are in `runs/r64` and its record in `runs/r64_release.rst`.
 
 ## Running it
 
-The test command, which CI runs through `.ci/run` (2,138 s from a clean clone of commit `6f0ea9e` with the top's sign-off running beside it; not yet timed alone, see What is closed and open):
+The test command, which CI runs through `.ci/run` (1,889 s from a clean clone of commit `0123bdf` alone on the machine, over the half hour that CI aims at; see What is closed and open):
 
     make ci
 
